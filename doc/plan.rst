@@ -1,0 +1,657 @@
+Narthex-SEQ design plan
+=======================
+
+Narthex-SEQ is the job sequencer of the NR physical layer in our handset modem.
+For each NR slot the L1 control processor writes one descriptor per job (an
+FFT, a channel estimate, a MIMO detection or an LDPC decode, in uplink or
+downlink), and each descriptor also names the jobs that must wait for it. The
+sequencer holds a job until all of its predecessors have finished, issues ready
+jobs earliest deadline first to the four engine classes, aborts jobs that miss
+their deadline and reports the outcome of each job to the processor through a
+completion queue. The block is flat, with one level (``narthex_seq``), and runs
+at 850 MHz in ASAP7. It also carries the MIMO detector's LLR bus from its north
+edge to its south edge. That bus has nothing to do with sequencing and only
+passes through.
+
+What can be seen at the ports and in the registers is specified in *Narthex-SEQ
+interface*, which is binding. This plan explains how the block meets it, and
+how the block is sized, laid out, clocked and checked.
+
+Data flow
+---------
+
+A job takes this path through the block:
+
+1. The descriptor arrives on ``desc_data`` and is written into the ring of its
+   class and direction. There are eight rings of 256 entries.
+2. The ring manager gives the descriptor the next slot of its ring. Once that
+   slot is free, it copies the job into the two context memories of its class
+   and into the successor list memory, and loads the slot's predecessor
+   counter.
+3. When the counter reaches zero the job is ready and enters the ready window
+   of its class, together with its deadline.
+4. The window's comparator tree picks the job with the earliest deadline. The
+   issue port reads the rest of the context and offers it on ``eng_C_context``.
+   From then on a deadline monitor watches the job.
+5. The engine's completion comes back on ``cpl_C_data``. The release engine
+   reads the job's successor list and decrements each successor's counter,
+   which can make more jobs ready (step 3). A done record goes to the
+   completion queue and the slot is free again.
+
+As an example, take an uplink FFT job F and a channel estimation job E that
+needs F's output. F is the first descriptor pushed into ring 0 since reset and
+gets slot 0, and E is the first one in ring 2 and gets slot 128. Software
+pushes F with ``succ_count`` 1 and ``succ0`` = 128, and then E with
+``pred_count`` 1. F is ready as soon as it is allocated and goes out on
+``eng_fft``, while E waits with a count of one. When F completes, the release
+of slot 128 takes E's count to zero, E's deadline is read, and E is offered on
+``eng_chest`` eight cycles after F's completion was accepted. Had F finished
+before E was pushed, the release would have found slot 128 free. It would then
+have been counted as an early release, and E would have been ready at
+allocation.
+
+Units
+-----
+
+=============================== ============================================================== ===============
+Unit                            Job                                                            Estimated cells
+=============================== ============================================================== ===============
+``desc_ingress``                Input register, two-entry buffer, ring select and write                  2,000
+                                pointers, ``desc_ready``
+``ring_manager``                Picks a ring whose head slot is free, reads the head, writes             4,500
+                                the context and the successor list, loads the counter
+``scoreboard``                  512 slots with state, 3-bit counter, has-successors flag and            14,500
+                                ready mask bit, two release ports and one allocation port
+``release_engine``              Arbitrates completions and aborts, reads successor lists,                3,500
+                                queues successor words and packs two releases per cycle
+``ready_window`` (x4)           ``READY_DEPTH`` entries, deadline fetch, refill from the ready          15,500
+                                mask, two-stage earliest-deadline tree
+``issue_port`` (x4)             High context read, output register and skid buffer                       3,600
+``deadline_monitors``           16 monitors and abort selection                                          3,000
+``completion_queue``            Record arbitration, two-bank queue, cut-through when empty               1,800
+``cfg_ring_node``, ``cfg_regs`` Ring node on ``ring_clk``, handshake crossing, configuration             2,500
+                                and status registers in the core
+``timebase_sync``               Gray synchronizers and conversion to binary                                150
+``llr_feedthrough``             Three stations of 257 flops and nothing else                               800
+Total                                                                                             about 51,900
+=============================== ============================================================== ===============
+
+Clock gates, synchronizers, reset synchronizers and the three memory types sit
+behind wrappers (``clock_gate``, ``sync_cell``, ``reset_sync``, ``sram_ring``,
+``sram_context``, ``sram_list``), and a change of cell or macro touches only
+its wrapper.
+
+The ready windows move the size most. Their estimate comes to about 240 cells
+per entry in each class, and one step of ``READY_DEPTH`` therefore moves the
+block by about 1,000 cells. The first synthesis gives the real count, and
+``READY_DEPTH`` is then set within 8 to 24 to come nearest 48,000 cells as
+placed.
+
+Memories
+--------
+
+All macros are single ported, and the accesses per job form a bandwidth budget.
+
+===================== ===================== ===== ============== ==================== ============================================
+Use                   Macro                 Count Size (um)      Address              Accesses per job
+===================== ===================== ===== ============== ==================== ============================================
+Descriptor rings      ``fakeram_256x128``   8     16.72 x 84.0   ring position        one write, one read
+Context, low half     ``fakeram7_128x64``   4     16.72 x 21.6   slot within class    one write, at most one deadline read
+Context, high half    ``fakeram7_128x64``   4     16.72 x 21.6   slot within class    one write, one issue read
+Successor lists       ``fakeram_256x64``    2     16.72 x 42.0   ``slot[8:1]``        one queued write, one read (with successors)
+Completion queue      ``fakeram_256x64``    2     16.72 x 42.0   ``entry[8:1]``       one write, one read (none on cut-through)
+===================== ===================== ===== ============== ==================== ============================================
+
+The low context half holds only the deadline, and the high half holds the
+descriptor's ``params`` and the successor count. A job that is ready at
+allocation goes to its window with the deadline from the descriptor. A job that
+waited takes one deadline read, either at the zero detection when it goes
+straight to the window or at refill when it was marked in the ready mask, and
+never both. Each half therefore sees two accesses per job, and one class
+sustains one job in two cycles. With the work spread over the four classes,
+each class averages a quarter of a job per cycle and each half is about 50%
+busy. A class can still issue one job per cycle in a burst, because the issue
+reads only the high half.
+
+A descriptor ring also sees a write and a read per job and sustains one job in
+two cycles. The eight rings together could take four jobs per cycle, against
+the one per cycle that the input link delivers. A write to a ring goes ahead of
+a head read of the same ring, because ``desc_ready`` may fall only when a ring
+is full.
+
+The successor lists are interleaved by ``slot[0]``. A job with successors costs
+one list write at allocation and one read at completion, and the has-successors
+flag keeps leaf jobs away from the banks. With three jobs in four carrying
+successors at one job per cycle, the two banks see 0.75 writes and 0.75 reads
+per cycle, which is 1.5 accesses on two banks or about 75% each. Since a list
+is needed only at completion, its write waits in a small queue for the bank
+that the cycle's read leaves free. The two release ports run at the same 75%,
+with 1.5 successors per job on average over two ports.
+
+The completion queue interleaves its banks by entry. A record costs one write
+and one read, and one record per cycle fills both banks. The queue must
+therefore put the write and the read of a cycle in different banks. A record
+that finds the queue empty cuts through to the port without touching a bank,
+which is the usual case while the processor keeps up.
+
+The macro Liberty is typical only. It gives 218 ps from clock to output and 50
+ps of setup and hold on each input. Sign-off derates instances that have only a
+typical view by 10%, and we plan with an access of 240 ps and 55 ps of setup.
+All figures in this plan that rest on these numbers are estimates. The kit has
+no simulation model for ``fakeram7_128x64``, and the project keeps one with a
+registered read like the kit's other models.
+
+Normal operation
+----------------
+
+Allocation
+^^^^^^^^^^
+
+Slots are allocated in a fixed order, ``r*64 + (n mod 64)`` for the n-th
+descriptor of ring r, and software therefore knows the slot of each job when it
+builds the graph (*Narthex-SEQ interface*, Slot allocation). Each class owns
+128 slots and each ring 64 of them. The ring manager looks at the heads of the
+eight rings and picks, in rotating order, a ring whose head slot is free. It
+reads the head descriptor, writes both context halves and queues the successor
+list write, and loads the counter through the scoreboard's allocation port with
+``pred_count`` minus the early releases already counted in the slot.
+
+Releases and the counters
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Completions and aborts of all classes share one release pipeline, which reads
+at most one successor list per cycle. The list comes out as a successor word,
+and the words wait in a queue that packs two releases per cycle across jobs, so
+a job with one successor and a job with three share cycles instead of taking
+two each. Leaf completions skip the list read and the queue. The scoreboard
+applies both releases of a cycle. The counter update (decode, decrement and
+zero detect) takes one cycle, as the requirements fix it, and the decrement
+lines fan out to all 512 counters. The scoreboard is therefore placed as one
+compact region.
+
+Issue
+^^^^^
+
+Each class has a ready window of ``READY_DEPTH`` entries, each holding a slot
+and its deadline, and a two-stage comparator tree over the window. The tree
+keeps back-to-back issue in one class correct, and a job picked in one cycle is
+not picked again in the next. A job inserted into an empty window is passed to
+the tree in the same cycle. A class issues when its issue enable is set, its
+engine port can take the job and a deadline monitor is free. The issue port
+reads the high context half and builds the context from it, the slot, the
+deadline, the issue time and the tag. Its skid buffer lets ``eng_C_ready`` go
+straight into a register.
+
+Deadline monitors
+^^^^^^^^^^^^^^^^^
+
+Sixteen monitors form one pool, with two reserved for each class and eight
+shared. The tag of an issued job is the index of its monitor and that monitor's
+generation count. Each monitor compares its job's deadline with the core
+timebase in each cycle. Deadlines are 24 bits and are compared modulo 2^24.
+Software keeps each live deadline within 2^22 ticks of the timebase. Any two
+live deadlines then lie within 2^23 of each other, and the modular comparison
+orders them correctly.
+
+Completion queue
+^^^^^^^^^^^^^^^^
+
+Done, drop, late and error records meet at the queue's arbiter and are written
+into the two banks, or cut through to the port when the queue is empty. The
+queue holds 512 records. When it is full, ``cpl_C_ready`` goes low and aborts
+and errors wait. No record is lost.
+
+Throughput
+----------
+
+Dispatch peaks at four jobs per cycle, one per class, and sustains one job per
+cycle, which is the rate at which descriptors arrive.
+
+The monitors set the other bound. A job holds its monitor from the cycle it is
+picked until its completion has been processed, which is about two cycles more
+than its time from issue to completion. At one job per cycle, sixteen monitors
+allow a mean hold of 16 cycles (Little's law). The engines must therefore
+answer in a mean of at most 14 cycles from issue to completion. One class can
+hold at most ten monitors, its two reserved ones and the eight shared ones, so
+the others always keep two each.
+
+The workload run measures the sustained rate under these assumptions:
+
+============================ ================================================================
+Item                         Assumption
+============================ ================================================================
+Descriptors                  Offered each cycle, spread over the eight rings
+Engines                      Mean time from issue to completion of at most 14 cycles
+Successors                   At most three jobs in four have any, 1.5 per job at most on average
+Measurement window           At least 50,000 cycles in steady state
+============================ ================================================================
+
+It prints ``FIGURE jobs_per_kcycle N``, the jobs issued per 1,000 cycles over
+the window, rounded to the nearest integer. The goal is 1,000.
+
+Completion to issue
+-------------------
+
+The requirements allow at most 10 cycles from a completion at the engine port
+to the issue of a freed successor when nothing contends. Here is the path for
+the first pair of releases, counted from the edge at which the completion is
+accepted:
+
+===== ================================================================================
+Cycle Step
+===== ================================================================================
+0     Completion in the port register
+1     Release arbitration and successor list read
+2     Successor word registered, counters looked up
+3     Counter update, deadline read for a count that reaches zero
+4     Insert into the window, passed on to the tree when the window is empty
+5     Comparator tree, first stage
+6     Comparator tree, second stage, monitor taken
+7     High context read
+8     Context in the output register, ``eng_C_valid`` high
+===== ================================================================================
+
+A class issues one job per cycle, so six successors in one class could not all
+issue within 10 cycles (the sixth would be offered at cycle 13). We therefore
+read the bound as applying to the first freed successor of each class and to
+the last pair of a six-successor release spread over the classes. The release
+ports handle two successors per cycle, so the last pair comes two cycles after
+the first, and the first pair must be offered by cycle 8. For example, a job
+whose successors lie in FFT and channel estimation, then MIMO and LDPC, then
+FFT and channel estimation again, has its last two successors offered at cycle
+10, when the FFT and channel estimation ports are free again after issuing the
+first pair at cycle 8.
+
+The latency run prints ``FIGURE release_latency_max N`` (at most 10). The LLR
+run prints ``FIGURE llr_latency N`` (exactly 3).
+
+Special cases
+-------------
+
+Early releases and count errors
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Because software names successors by slot, a release can reach a slot that is
+still free. The counter keeps such early releases (modulo 8) and the allocation
+subtracts them. More early releases than ``pred_count`` make the job ready at
+once with a count error record. A release to a slot that is ready, running or
+aborted is a release error. It is recorded and counted, and the slot is left
+unchanged. The two push rules of *Narthex-SEQ interface*, Software rules, keep
+correct software away from both errors.
+
+Hazards in the release pipeline
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The pipeline reads state that it writes a few cycles later, and three cases
+need care.
+
+Counter lookup. The zero detection at cycle 2 decides whether a deadline read
+is made, but the counter it looks at may still change. It must see all older
+updates still in flight, the other release port in the same cycle and an
+allocation of the same slot. For example, if two successor words one cycle
+apart both name slot 200 with a count of two, the second lookup sees the first
+update and finds zero. Each job that becomes ready gets one deadline read and
+one window insert, and no more.
+
+List read against a queued write. A job with successors can be allocated, issue
+and complete while its list write still waits for its bank. Each list read is
+therefore compared with the queued writes, and a matching entry is forwarded
+(the newest one for that slot). Without this the read would return the previous
+occupant's list.
+
+Abort against completion. An expired monitor only requests an abort. The slot
+becomes aborted when the abort wins the release pipeline and reads the
+successor list. A completion processed before that is an ordinary completion,
+with a done record, and it cancels the pending abort. When both arrive in one
+cycle, the completion goes first. Otherwise a late completion could free the
+slot before the abort had released its successors, and the abort would then
+release the list of the slot's next occupant.
+
+Full window
+^^^^^^^^^^^
+
+A job that becomes ready while its window is full is marked in the class's
+128-bit ready mask instead. While the mask is not empty, newly ready jobs of
+the class are marked there too, and cannot overtake the jobs already waiting.
+When an entry frees, the window refills from the mask with a deadline read,
+searching from the slot after the last one refilled. A marked job therefore
+enters the window within 128 refills. A lowest-slot search would let uplink
+slots of a class (the lower 64) starve its downlink slots. Releases and
+allocations never wait for window space, and an engine that holds its ready low
+stops only that class.
+
+Aborts and late completions
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+When an abort is processed, a drop record is written and the successors are
+released as a completion would release them. The aborted job keeps its monitor,
+and with it its tag, until the engine's completion arrives. That completion is
+checked against the monitor its tag names, writes a late record and frees the
+slot and the monitor. No tag is stored per slot. A completion whose monitor is
+held by another slot, or by a later generation, is a protocol error
+(*Narthex-SEQ interface*, Completion word).
+
+Resets
+^^^^^^
+
+A reset of one domain alone is specified in *Narthex-SEQ interface*, Resets. In
+short, a core reset drops all jobs and clears the core, and a ring reset clears
+only the ring node, whose forwarding register keeps passing words. The LLR
+feedthrough passes data through either reset.
+
+Clocks, resets and modes
+------------------------
+
+======== ================= ================= =====================================
+Clock    Functional period Shift period      Reaches
+======== ================= ================= =====================================
+core_clk 1,176 ps          10 ns             everything but the ring node
+ring_clk 5,000 ps          10 ns             the ring node, asynchronous to core
+======== ================= ================= =====================================
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks in both
+modes. Timing is signed off at SS (0.63 V, 100 C) and FF with OCV.
+
+Each reset pin goes through ``reset_sync`` in its own domain, for assertion as
+well as release. The reset that the logic sees therefore changes only after an
+edge of its clock. The synchronized reset gates the port handshakes
+(``desc_ready``, the four ``cpl_C_ready``, the four ``eng_C_valid`` and
+``cq_valid``) straight from its flop, and these ports are low from the edge at
+which it rises. It is also the synchronous reset of the logic, which clears at
+the next edge. Outputs thus change only after clock edges, and no neighbor sees
+a handshake fall in the middle of a cycle. No other flop has an asynchronous
+reset, because no ASAP7 scan flop offers one. While a domain is in reset, its
+clock gates are forced open to let the synchronous reset reach the flops behind
+them. Both clocks must run while a reset is asserted.
+
+There are two modes, ``func`` and ``shift``, and the constraint files and
+limits use these names:
+
+====== ============= ============= =================================================
+Mode   ``test_mode`` ``scan_en``   Clocks
+====== ============= ============= =================================================
+func   0             0             core_clk at 850 MHz, ring_clk at 200 MHz
+shift  1             1             both at 100 MHz from the tester
+====== ============= ============= =================================================
+
+Both pins are held by case analysis. In ``shift`` the resets come straight from
+their pins and all clock gates are open. No scan chain mixes the two domains,
+and no shift path crosses between clocks.
+
+Crossings
+^^^^^^^^^
+
+================= =================================== ================================================
+Crossing          How                                 Constraint
+================= =================================== ================================================
+Register ring     Four-phase request and acknowledge  Held data and handshake bounded by one core
+                  through ``sync_cell``, data held    period
+                  stable until acknowledged
+Timebase          Gray code, each bit through its     ``time_gray`` to the first stage bounded by one
+                  own two-flop synchronizer           core period
+Resets            ``reset_sync`` in each domain, the  Pin to the first stage bounded by one period of
+                  core reset state into the ring      the capturing clock
+                  node through ``sync_cell``
+================= =================================== ================================================
+
+The timebase advances at most once in two core cycles (2,352 ps). Bounding its
+paths to one core period keeps the spread between bits well under that. Each
+sample then sees at most one bit in transition and the core reads the old or
+the new count. The ring node answers a request for the core with status reset
+while it sees the core in reset. These bounds, together with the removal of the
+hold checks on the same asynchronous paths, are the block's only timing
+exceptions.
+
+Port budgets
+------------
+
+Each budget is the part of the cycle taken outside the block, and it applies to
+both directions of a link (``desc_ready`` has 530 ps like ``desc_data``). The
+budgets count from the mean clock arrival at our registers, and our insertion
+delay does not eat into them. What is left inside is the period less the budget
+and the 35 ps of uncertainty. It has to cover our clock-to-output or setup and
+the wire to the pin.
+
+=================== ============================== ====== ============ =================================
+Link                Ports                          Budget Left inside  Counted from
+=================== ============================== ====== ============ =================================
+Descriptors         ``desc_*``                     530 ps 611 ps       mean clock arrival
+Engine ports        ``eng_C_*``                    470 ps 671 ps       mean clock arrival
+Engine completions  ``cpl_C_*``                    590 ps 551 ps       mean clock arrival
+Completion queue    ``cq_*``                       530 ps 611 ps       mean clock arrival
+LLR in              ``llr_in_*``                   470 ps 671 ps + L   clock pin
+LLR out             ``llr_out_*``                  470 ps 671 ps - L   clock pin
+Register ring       ``cfg_*`` (5,000 ps period)    2.5 ns 2,465 ps     mean clock arrival
+=================== ============================== ====== ============ =================================
+
+The neighbors time the LLR bus against our clock pin and assume that our
+insertion delay L stays within 350 ps. At the input, a late capture clock only
+helps setup, but data may arrive at the pin as early as the clock edge, so each
+input needs about L plus 8 ps of delay before its station-1 flop to meet hold.
+At the output, the launch comes L after the pin edge, so station 3 has 421 ps
+to the pin at our aim of 250 ps and 321 ps at the cap. Station 3 is therefore
+placed close to the south edge.
+
+Each port is assumed to be driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5
+fF, because the requirements give no figures for the neighbors.
+
+Floorplan
+---------
+
+Size
+^^^^
+
+============================================== ==============
+Item                                           Area (um2)
+============================================== ==============
+Standard cells, about 48,000 at 0.135 um2      about 6,500
+8 x ``fakeram_256x128`` (16.72 x 84.0)         11,236
+4 x ``fakeram_256x64`` (16.72 x 42.0)          2,809
+8 x ``fakeram7_128x64`` (16.72 x 21.6)         2,889
+Cells and macros                               about 23,400
+Core at 52% utilization                        about 45,000
+============================================== ==============
+
+An outline twice as tall as it is wide then gives about 150 by 300 um. The
+cells fill about a quarter of the area outside the macros, which leaves room
+for the macro channels, the hold buffers and the LLR stations. The cell area is
+an estimate, and the first synthesis fixes the outline.
+
+Regions
+^^^^^^^
+
+The data flows from west to east, and the LLR bus runs north to south over the
+whole block on M5 and M7, which the macros (obstructions up to M4) leave free.
+The ring macros are 84 um tall. Each band therefore takes about 90 um and the
+centre keeps about 120 um.
+
+=========================== ====================================================================
+Region                      Contents
+=========================== ====================================================================
+North band (about 90 um)    Rings 0 to 3 (FFT and channel estimation) in two back-to-back
+                            pairs with their ring logic in the channels, LLR station 1
+South band (about 90 um)    Rings 4 to 7 (MIMO and LDPC), arranged alike, LLR station 3
+Centre west                 Descriptor ingress, completion queue macros and output, ring node,
+                            timebase and reset synchronizers
+Centre                      Ring manager, scoreboard, release engine with the two successor
+                            macros, deadline monitors, LLR station 2
+Centre east                 Ready windows and comparator trees
+East edge                   Context macros in two back-to-back columns, classes from FFT in the
+                            north to LDPC in the south, and the issue ports and completion
+                            registers in the channel beside their pins
+=========================== ====================================================================
+
+Each macro has all its pins on one edge, on M4. Macros are kept at R0 or MY and
+flipped so that the pin edge faces the logic that uses it, with a channel of at
+least 10 um on that side. The backs of a back-to-back pair have no pins and sit
+side by side. In the context columns the low halves face west, toward the ready
+windows and the deadline reads, and the high halves face east, toward the issue
+ports.
+
+Pins
+^^^^
+
+====== ===== =====================================================================
+Side   Pins  Contents
+====== ===== =====================================================================
+West   324   Descriptors, completion queue, register ring, timebase, scan, clocks
+             and resets
+East   592   Engine ports and completions, grouped by class
+North  257   ``llr_in_valid``, ``llr_in_data``
+South  257   ``llr_out_valid``, ``llr_out_data``
+====== ===== =====================================================================
+
+The east pins are grouped by class in the order ``fft``, ``chest``, ``mimo``,
+``ldpc`` from north to south, about 75 um per class, in the same order as the
+rings and the context macros. ``core_clk`` sits near the middle of the west
+edge, which halves the longest run of the tree. Pins are spread evenly along
+their edges, on M4 at the west and east and on M7 at the north and south. Each
+LLR bit has the same x on the north and south edges, and the bus runs straight
+through.
+
+Routing
+^^^^^^^
+
+Signals route on M1 to M7. Even on one layer the LLR bus would take only 8% of
+the M5 tracks (3,125 across the 150 um width at 48 nm pitch) or 11% of the M7
+tracks (2,343 at 64 nm). The M5 power straps are spread wider than the M6 ones
+to leave it room. The bus's three stations sit in rows across the bands and the
+centre, and each leg between them is about 100 um long with a whole cycle to
+cross it.
+
+Clock plan
+----------
+
+The core tree starts at ``core_clk`` and reaches the flops and the 20 macro
+clock pins. We aim at 250 ps of insertion against the 350 ps cap and keep the
+skew within 80 ps with the macro clock pins counted. Each picosecond of
+insertion costs hold delay on the 257 LLR inputs. With HB4xp67 at about 40 ps
+and 0.10 um2 at the fast corner, that is about 0.65 um2 per picosecond, so the
+100 ps between our aim and the cap would cost about 65 um2 of hold buffers. The
+tree is wired on M4 to M7, with its long vertical runs on M5, to keep its wire
+fast.
+
+The macro clock pins join the register tree and may be clocked up to 30 ps
+early, inside the skew limit, because their paths have time to spare. With the
+macro clock 30 ps early and the derated macro figures, the paths keep these
+estimates:
+
+==================== ========================== =====================================
+Path                 Arithmetic (ps)            Left
+==================== ========================== =====================================
+Macro read to flop   1,176 + 30 - 35 - 240      931 ps less the flop's setup
+Flop to macro write  1,176 - 30 - 35 - 55       1,056 ps less the clock-to-output
+==================== ========================== =====================================
+
+Clocking the macros up to 30 ps early takes as much off the 50 ps hold need of
+their 1,984 inputs.
+
+Clock gates cover the ready windows, the monitors, the issue ports, the queue
+staging and the ring node, and never the LLR stations. The gated branches are
+balanced with the rest of the tree. The ring tree is small and separate, and is
+balanced by itself.
+
+Power plan
+----------
+
+The follow-pin rails run on M1 and M2 and the straps on M5 and M6. Each macro's
+M4 straps are tied to the M5 straps above it. The grid is sized for a static
+drop within 3% on each rail, with the macros at 3 mW per ``fakeram_256x128``,
+1.5 mW per ``fakeram_256x64`` and 1 mW per ``fakeram7_128x64`` (38 mW in all)
+and the cells at the power that the workload run's activity gives. The sign-off
+IR analysis measures it.
+
+LVT is the main flavor. SLVT goes only where a path needs it and is kept to 25%
+of the cells.
+
+Hold-buffer budget
+------------------
+
+Hold buffers may take at most 10% of the cell area, themselves included, which
+is a ninth of the other cells. With about 6,500 um2 of other cells that allows
+about 720 um2, and we budget 700 um2 of some 7,200 um2 in all. HB1xp67 to
+HB4xp67 are kept for hold repair only, which lets the script read the figure
+from the netlist by cell type.
+
+=============== =============================================================== ==========
+Group           Need                                                            Budget
+=============== =============================================================== ==========
+LLR inputs      257 inputs, near 250 ps each against the clock pin, about six    160 um2
+                HB4xp67 per input
+Macro inputs    1,984 data, address and enable pins with 50 ps of hold at       200 um2
+                every corner (an estimate), less the early macro clock
+Shift paths     Scan links between flops, where skew exceeds clock-to-output     200 um2
+Ordinary paths  The rest                                                        140 um2
+Total                                                                           700 um2
+=============== =============================================================== ==========
+
+Scan
+----
+
+Full scan uses 16 chains. Chains 0 to 14 hold the core flops and chain 15 the
+ring node's flops, with ``scan_in`` and ``scan_out`` on the west edge. The
+chains are stitched by location after the first global placement and balanced
+in length. Only the reset synchronizer flops stay off the chains. No chain ends
+on the first stage of a synchronizer, because the ``scan_out`` wire would load
+the node that has to resolve metastability. The LLR station flops are on the
+chains, and in functional mode their scan multiplexer adds no logic to the bus.
+
+Verification
+------------
+
+The reference model is written from *Narthex-SEQ interface* before the RTL. It
+predicts, per slot, the records and their order, the register values, and which
+jobs may issue in each cycle under the earliest-deadline rule. The
+self-checking testbench drives the block with engine, processor and ring models
+and compares what it sees at the ports with the model. Where the interface
+leaves an order free, the testbench accepts any of the allowed orders.
+
+============= ================================================================================
+Run           What it shows
+============= ================================================================================
+workload      Sustained dispatch under the workload assumptions, bank and context port
+              conflicts counted, ``FIGURE jobs_per_kcycle``, activity for the power analysis
+latency       Completion to issue without contention, first freed successor of each class
+              and last pair of a six-successor release, back-to-back issue in one class,
+              ``FIGURE release_latency_max``
+llr           Random data through the feedthrough, also across both resets,
+              ``FIGURE llr_latency``
+core_reset    Core reset in mid-traffic with every clock gate closed, no handshake on the
+              reset edge, a stale completion afterwards, accesses in the first cycle after
+              the reset ends, ring node answering with status reset
+ring_reset    Ring reset in mid-traffic with words for other nodes passing through, and a
+              request in the first cycle after the reset ends
+full_window   One engine stalled with more than ``READY_DEPTH`` ready jobs in its class
+              while the others complete, refill from the mask in both directions
+deep_graph    A deep graph pushed in topological order with rings wrapping past 64 slots,
+              mixed successor counts, early releases, with a watchdog
+aborts        Aborts, drop and late records, monitors held through late completions,
+              all sixteen monitors held, aborts disabled, deadlines across the 2^24 wrap
+errors        Release, completion and count errors with their records and counters
+registers     All registers over the ring, reset values, busy and bad-address answers,
+              a clear meeting an event
+hazards       Abort against completion, list read against a queued write, counter lookup
+              against close releases and an allocation of the same slot
+random        Random traffic of all kinds with seed 7, checked against the model
+============= ================================================================================
+
+The project's scripts measure what the sign-off command does not:
+
+=============================== ==============================================================
+Script                          Measures
+=============================== ==============================================================
+Clock report                    Insertion at every sink, port registers and macros included
+                                (at most 350 ps), and skew with macro pins (at most 80 ps)
+Hold-buffer area                HB1xp67 to HB4xp67 area by group, against 10% of cell area
+SLVT share                      SLVT cells as a share of all cells (at most 25%)
+Utilization                     Starting utilization with macros counted (52%)
+Reset simulation                Four-state simulation in which no control output is unknown
+                                after reset
+Scan shift simulation           A pattern shifted through each of the 16 chains in ``shift``
+Floorplan check                 Outline, utilization, macro orientation and channels, pin
+                                sides and east class order, chains, routing layers
+=============================== ==============================================================
+
+None of these figures has been measured yet. The clock, hold and SLVT figures
+come from the routed database, and the utilization and floorplan figures from
+the placed one.
