@@ -321,7 +321,13 @@ Only one request is in progress at a time. A request that arrives while another
 is in progress is answered in place with status busy, and a request that
 arrives while the core is in reset is answered in place with status reset. A
 request in progress when the core reset asserts is answered with status ok or
-reset, and a write in progress may or may not take effect.
+reset, and a write in progress may or may not take effect. When both busy and
+reset apply, the answer is reset. An answer other than an ok read carries the
+request's data field unchanged. A response word, whatever its node, passes
+through unchanged, and the status bits of a request are ignored. A request
+counts as in progress until its answer has left the node, and the node sees a
+core reset two or three ring cycles late, so a very short core reset may be
+answered by the core itself with status reset.
 
 Registers
 ^^^^^^^^^
