@@ -12,12 +12,27 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
+  logic functional;
 
   always_ff @(posedge clk) begin
     stage1 <= rst_n;
     stage2 <= stage1;
   end
 
-  assign reset = test_mode ? ~rst_n : ~stage2;
+  // The test bypass is built from cells, so that with test_mode held low no
+  // path leads from the pin past the synchronizer. Synthesis would otherwise
+  // add a consensus term that keeps the pin in the cone of every reset.
+  INVx1_ASAP7_75t_L u_mode (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AOI22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (functional),
+    .B2 (stage2),
+    .Y  (reset)
+  );
 
 endmodule
