@@ -1,0 +1,144 @@
+# Steps shared by the layout stages
+
+source [file join [file dirname [info script]] config.tcl]
+source $flow_dir/netlist.tcl
+source $platform_dir/liberty_suppressions.tcl
+set_thread_count $::env(THREADS)
+
+proc stage_dir {stage} {
+  global build_dir
+  file mkdir $build_dir/$stage
+  return $build_dir/$stage
+}
+
+proc read_libraries {} {
+  global lib_dir vt_flavors corner_tags macro_masters
+  define_corners {*}[dict keys $corner_tags]
+  dict for {corner tag} $corner_tags {
+    foreach flavor $vt_flavors {
+      foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${flavor}_${tag}_nldm_2*.lib*]] {
+        read_liberty -corner $corner $file
+      }
+    }
+    # The macros have a typical view only, derated in the constraints.
+    foreach master $macro_masters {
+      read_liberty -corner $corner $lib_dir/$master.lib
+    }
+  }
+}
+
+proc read_physical_libraries {} {
+  global tech_lef cell_lefs lef_dir macro_masters
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach master $macro_masters {
+    read_lef $lef_dir/$master.lef
+  }
+}
+
+# Constraints must read without a warning, so that a constraint that matches
+# nothing stops the flow here rather than at sign-off.
+proc read_constraints {} {
+  global platform_dir dont_use_cells
+  tee -variable sdc_log [list read_sdc $::env(SDC)]
+  if {[regexp -line {^\[(WARNING|ERROR) STA-.*$} $sdc_log message]} {
+    error "constraints $::env(SDC): $message"
+  }
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+proc require_constrained_endpoints {} {
+  tee -variable setup_log {check_setup -unconstrained_endpoints -no_clock -verbose}
+  if {[string match "*unconstrained*" $setup_log] || [string match "*no clock*" $setup_log]} {
+    error "constraints leave endpoints untimed:\n$setup_log"
+  }
+}
+
+proc open_stage {stage} {
+  global build_dir
+  read_db $build_dir/$stage/narthex_seq.odb
+  read_libraries
+  read_constraints
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Every supply pin must sit on a supply net after cells are added.
+proc require_supplies {} {
+  global_connect
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    error "[llength $open] supply pins unconnected, such as [lrange $open 0 4]"
+  }
+}
+
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+proc report_stage {stage} {
+  global timing_corner
+  set dir [stage_dir $stage]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set core [[ord::get_db_block] getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  set tap_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [cell_area $inst]}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      set tap_area [expr {$tap_area + [cell_area $inst]}]
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + [cell_area $inst]}]
+    }
+  }
+  set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+
+  estimate_parasitics -placement
+  set worst [sta::worst_slack -max -corner $timing_corner]
+  set total [sta::total_negative_slack -max -corner $timing_corner]
+
+  set summary [join [list \
+    [format "stage          %s" $stage] \
+    [format "core_um2       %.1f" $core_area] \
+    [format "cells          %d" $cells] \
+    [format "cell_um2       %.1f" $cell_area] \
+    [format "tap_um2        %.1f" $tap_area] \
+    [format "macro_um2      %.1f" $macro_area] \
+    [format "utilization    %.1f %%" $utilization] \
+    [format "wns_ss_ps      %.1f" $worst] \
+    [format "tns_ss_ps      %.1f" $total]] "\n"]
+  set report [open $dir/summary.txt w]
+  puts $report $summary
+  close $report
+  puts $summary
+
+  report_design_area
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  tee -file $dir/paths.txt -quiet {report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1}
+}
+
+proc save_stage {stage} {
+  set dir [stage_dir $stage]
+  write_db $dir/narthex_seq.odb
+  write_def $dir/narthex_seq.def
+  write_verilog $dir/narthex_seq.v
+}

@@ -1,0 +1,83 @@
+# Layout settings of narthex_seq, by stage
+
+set design narthex_seq
+set flow_dir [file dirname [file normalize [info script]]]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+
+# Libraries
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
+set vt_flavors {LVT SLVT}
+set corner_tags {ss SS ff FF}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set timing_corner ss
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect 2.0
+set site_name asap7sc7p5t
+# Eight rows and the M4 pitch meet every 2.16 um. Macros sit on this grid so
+# that they stay on the row grid and their pins stay on the M4 tracks.
+set macro_grid_y 2.16
+set macro_halo 2.0
+set macro_channel_min 10.0
+set edge_row_min 14.0
+set west_channel 18.0
+set east_channel 18.0
+
+# Macro roles, by instance name within each master
+set cq_macro_pattern {*queue*}
+set low_context_pattern {*context_low*}
+set high_context_pattern {*context_high*}
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M7
+set pin_corner_margin 3.0
+set pin_length 0.192
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 40
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set macro_strap_pitch 5.4
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.62
+set llr_station_band 12.0
+set scoreboard_density 0.6
+set scoreboard_pattern {u_scoreboard.*}
+
+# Scan
+set scan_enable_port scan_en
+set scan_enable_band_buffer BUFx6f_ASAP7_75t_L
+set scan_enable_leaf_buffer BUFx2_ASAP7_75t_L
+set scan_enable_leaf_fanout 24
+set scan_in_port scan_in
+set scan_out_port scan_out
+set core_chain_count 15
+set scan_band_strips 4
+set ring_chain 15
+set core_clock_port core_clk
+set ring_clock_port ring_clk
+set reset_ports {core_rst_n ring_rst_n}
+set first_stage_pattern {*stage1*}
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
