@@ -151,14 +151,18 @@ the job is marked in the class's ready mask instead. Whenever a window entry
 frees, the window refills from the mask, searching from the slot after the last
 one refilled, so a marked job enters the window within 128 refills of its class.
 
-Each cycle, every class whose issue enable is set, whose engine port can take a
-job, and for which a deadline monitor is free, issues the window job with the
-earliest deadline. Deadlines are compared modulo 2^24: deadline a is earlier
+Each cycle, every class whose issue enable is set, whose engine port has room,
+and for which a deadline monitor is free, picks the window job with the
+earliest deadline. The job takes its monitor when it is picked, and is then
+running. A port has room while fewer than three of its picked jobs wait for the
+engine, and picked jobs are offered in pick order. The earliest-deadline rule
+applies at the pick. Deadlines are compared modulo 2^24: deadline a is earlier
 than b when ``(b - a) mod 2^24`` lies in ``[1, 2^23)``. Between equal deadlines
-the order is free. The verifiable form of this rule is that a job issued in
-cycle t has a deadline no later than that of any other job of its class that
-was ready at cycle t-12 or earlier, as long as the class had at most
-``READY_DEPTH`` ready jobs since then.
+the order is free. The verifiable form of this rule is that a job offered at
+its engine port for the first time in cycle t, with the port empty before it,
+has a deadline no later than that of any other job of its class that was ready
+at cycle t-12 or earlier, as long as the class had at most ``READY_DEPTH``
+ready jobs since then.
 
 Up to four jobs issue in one cycle, one per class.
 
@@ -179,7 +183,10 @@ Bits          Field          Meaning
 
 The issue tag is ``{monitor, generation}``: bits ``[6:3]`` give the deadline
 monitor that the job holds and bits ``[2:0]`` count how often that monitor has
-been taken since reset, modulo 8. Engines treat it as opaque.
+been taken since reset, this take included, modulo 8, so the first job on a
+monitor after reset has generation 1. Engines treat it as opaque. A picked job
+can be aborted while it still waits at its engine port, and is then still
+offered.
 
 Deadline monitors
 ^^^^^^^^^^^^^^^^^
@@ -241,7 +248,7 @@ Bits         Field        Meaning
 ``[11:3]``   ``slot``     Slot that the record is about
 ``[18:12]``  ``tag``      Issue tag of the job, or of the completion for a completion error
 ``[27:19]``  ``source``   For a release error, the slot whose list named ``slot``; else 0
-``[51:28]``  ``time``     Core timebase when the record was written
+``[51:28]``  ``time``     Core timebase between the event and the record's offer
 ``[63:52]``  ``sequence`` Record number since the end of the last core reset, modulo 4096
 ============ ============ ==================================================================
 
