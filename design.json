@@ -30,12 +30,14 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "narthex_seq_tb",
-    "files": ["model/narthex_model.sv", "tb/narthex_seq_tb.sv"],
+    "files": ["model/narthex_model.sv", "tb/narthex_stimulus.sv", "tb/narthex_seq_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=llr", "+test=core_reset", "+test=ring_reset",
+                 "+test=full_window", "+test=deep_graph", "+test=aborts", "+test=errors", "+test=registers",
+                 "+test=hazards", "+test=random +seed=7"]
   },
   "spec": "doc/plan.rst",
   "model": "model/narthex_model.sv",

@@ -14,7 +14,7 @@ Parameters
 =============== ======= ==========================================================
 Parameter       Default Meaning
 =============== ======= ==========================================================
-``READY_DEPTH`` 16      Entries in each class's ready window (8 to 24)
+``READY_DEPTH`` 8       Entries in each class's ready window (8 to 24)
 ``NODE_ID``     1       Node number of this block on the register ring (0 to 15)
 =============== ======= ==========================================================
 
@@ -347,7 +347,7 @@ Address Name                  Access Reset     Contents
 ======= ===================== ====== ========= ======================================================
 0x00    ``ID``                RO     0x4E53    Block identifier
 0x01    ``CONTROL``           RW     0x001F    [3:0] issue enable by class, [4] abort enable, others 0
-0x02    ``DEPTH``             RO     16        ``READY_DEPTH``
+0x02    ``DEPTH``             RO     8         ``READY_DEPTH``
 0x03    ``SCRATCH``           RW     0x0000    Free for software
 0x04    ``RELEASE_ERRORS``    RC     0         Release error and count error records written
 0x05    ``COMPLETION_ERRORS`` RC     0         Completion error records written

@@ -5,7 +5,7 @@
 // next cycle and acknowledge stays high with the response until the request
 // falls again.
 module cfg_regs #(
-  parameter int READY_DEPTH = 16
+  parameter int READY_DEPTH = 8
 ) (
   input  logic            clk,
   input  logic            reset,

@@ -1,11 +1,13 @@
 // Completion record queue
 //
 // Records of one cycle (the two event records first, then release and count
-// errors) enter a 24-entry staging buffer in that order. Up to two records
-// per cycle leave it, take their sequence numbers and time, and go straight
-// to the output when nothing older is stored, or else into the two memory
-// banks, which alternate by entry. Memory reads go first when a write meets a
-// read on one bank.
+// errors) enter a 24-entry staging buffer in that order. From there they move
+// two per cycle into a six-entry head buffer while the banks are empty, and
+// otherwise go to the banks three to a word, so that a stored record costs a
+// third of a write and a third of a read. The head buffer feeds the port, and
+// the sequence number and time are added as a record reaches the port.
+// Every record is promised before the work that makes it starts, and the
+// promises limit what the block takes on to 513 records.
 module completion_queue (
   input  logic              clk,
   input  logic              reset,
@@ -23,6 +25,16 @@ module completion_queue (
   input  logic              count_error_valid,
   input  logic [8:0]        count_error_slot,
   output logic              record_room,
+
+  // work that can bring records
+  input  logic [3:0]        cpl_valid,
+  input  logic [3:0]        cpl_ready,
+  input  logic              abort_start,
+  input  logic [1:0]        release_start,
+  input  logic [1:0]        release_valid,
+  input  logic              alloc_start,
+  output logic [3:0]        cpl_room,
+  output logic              error_room,
 
   // memory banks
   output logic [1:0]        bank_enable,
@@ -51,11 +63,12 @@ module completion_queue (
   // so the flag needs twelve entries or fewer in use.
   localparam int STAGE_LIMIT = STAGE_DEPTH - 12;
 
-  // While the banks are empty, records stay in staging and leave one per
-  // cycle through the cut-through path, because a record in the banks costs
-  // a write and a read on the two single-ported banks. Above this level they
-  // spill into the banks.
-  localparam int SPILL_LEVEL = 4;
+  localparam int HEAD_DEPTH = 6;
+  localparam int CAPACITY = 513;
+
+  // Aborts, releases and allocations go on only while this many records are
+  // free, which covers one cycle of every source.
+  localparam int ERROR_MARGIN = 8;
 
   localparam logic [2:0] KIND_DONE          = 3'd0;
   localparam logic [2:0] KIND_DROP          = 3'd1;
@@ -65,7 +78,7 @@ module completion_queue (
   localparam logic [2:0] KIND_COUNT_ERROR   = 3'd5;
 
   // Incoming records in order. A record has a tag or a source but never both,
-  // so staging keeps one 9-bit field for either.
+  // so a stored record keeps one 9-bit field for either.
   logic [4:0]        incoming_valid;
   logic [4:0][20:0]  incoming_record;
 
@@ -103,11 +116,23 @@ module completion_queue (
     return index >= 5'(STAGE_DEPTH) ? index - 5'(STAGE_DEPTH) : index;
   endfunction
 
+  function automatic logic [20:0] stage_entry(input logic [STAGE_DEPTH-1:0][20:0] entries,
+                                               input logic [4:0] index);
+    logic [20:0] entry;
+    entry = '0;
+    for (int e = 0; e < STAGE_DEPTH; e++) begin
+      if (index == 5'(e)) begin
+        entry = entries[e];
+      end
+    end
+    return entry;
+  endfunction
+
   logic [STAGE_DEPTH-1:0][20:0] stage;
   logic [4:0]                   stage_write;
   logic [4:0]                   stage_read;
   logic [4:0]                   stage_count;
-  logic [1:0]                   pop_count;
+  logic [2:0][20:0]             stage_oldest;
 
   logic stage_clk;
 
@@ -126,147 +151,208 @@ module completion_queue (
     end
   end
 
-  // memory region and output queue
-  logic [9:0]        memory_count;
-  logic [8:0]        memory_write_entry;
-  logic [8:0]        memory_read_entry;
-  logic              read_in_flight;
-  logic              read_bank;
-  logic [1:0]        output_count;
-  logic [2:0][63:0]  output_data;
-  logic              transfer;
-  logic              output_space;
-  logic              memory_read;
-  logic              cut_through;
-  logic              write_first;
-  logic              write_second;
-  logic [1:0]        bank_read;
-
-  assign cq_valid = output_count != 2'd0 && !reset;
-  assign cq_data = output_data[0];
-  assign transfer = cq_valid && cq_ready;
-
-  // An arrival lands one edge after a cut-through and two after a read.
-  assign output_space = {1'b0, output_count} + {2'd0, read_in_flight} <= 3'd2;
-
-  assign memory_read = memory_count != 10'd0 && output_space;
-  assign cut_through = stage_count != 5'd0 && memory_count == 10'd0 && !read_in_flight && output_space;
-
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      bank_read[b] = memory_read && memory_read_entry[0] == b[0];
+    for (int k = 0; k < 3; k++) begin
+      stage_oldest[k] = stage_entry(stage, wrap(stage_read + 5'(k)));
     end
   end
 
-  logic spill;
+  // head buffer and banks
+  logic [HEAD_DEPTH-1:0][20:0] head;
+  logic [2:0]                  head_count;
+  logic [2:0]                  head_space;
+  logic [8:0]                  memory_words;
+  logic [8:0]                  write_word;
+  logic [8:0]                  read_word;
+  logic                        read_in_flight;
+  logic                        read_bank;
+  logic                        memory_mode;
+  logic                        memory_read;
+  logic                        memory_write;
+  logic [1:0]                  bank_read;
+  logic [1:0]                  move_count;
+  logic [2:0]                  pop_count;
+  logic                        transfer;
 
-  assign spill = memory_count != 10'd0 || read_in_flight || stage_count > 5'(SPILL_LEVEL);
+  assign transfer = cq_valid && cq_ready;
+  assign head_space = 3'(HEAD_DEPTH) - head_count;
+  assign memory_mode = memory_words != 9'd0 || read_in_flight;
 
-  // After a cut-through one more record may go to memory, else two.
-  assign write_first = spill
-                    && stage_count > {4'd0, cut_through}
-                    && memory_count != 10'd512
-                    && !bank_read[memory_write_entry[0]];
-  assign write_second = write_first
-                     && !cut_through
-                     && stage_count >= 5'd2
-                     && memory_count <= 10'd510
-                     && !bank_read[!memory_write_entry[0]];
-  assign pop_count = {1'b0, cut_through} + {1'b0, write_first} + {1'b0, write_second};
+  // A word read lands in the head one edge later, so a read needs three free
+  // entries beyond the one in flight.
+  assign memory_read = memory_words != 9'd0 && !read_in_flight && head_count <= 3'(HEAD_DEPTH - 3);
 
-  // finished records
-  logic [11:0]      sequence_number;
-  logic [63:0]      finished_first;
-  logic [63:0]      finished_second;
-  logic [63:0]      memory_first;
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_read[b] = memory_read && read_word[0] == b[0];
+    end
+  end
 
-  function automatic logic [20:0] stage_entry(input logic [STAGE_DEPTH-1:0][20:0] entries,
-                                               input logic [4:0] index);
-    logic [20:0] entry;
-    entry = '0;
-    for (int e = 0; e < STAGE_DEPTH; e++) begin
-      if (index == 5'(e)) begin
-        entry = entries[e];
+  // Staged records spill into the banks only when the head cannot take two
+  // of them, so a short burst never pays the bank round trip.
+  assign memory_write = stage_count >= 5'd3
+                     && (memory_mode || head_space < 3'd2)
+                     && !bank_read[write_word[0]];
+
+  always_comb begin
+    move_count = 2'd0;
+    if (!memory_mode && !memory_write) begin
+      if (stage_count >= 5'd2 && head_space >= 3'd2) begin
+        move_count = 2'd2;
+      end else if (stage_count != 5'd0 && head_space != 3'd0) begin
+        move_count = 2'd1;
       end
     end
-    return entry;
+    pop_count = memory_write ? 3'd3 : {1'b0, move_count};
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      logic write_here;
+      write_here = memory_write && write_word[0] == b[0];
+      bank_enable[b] = bank_read[b] || write_here;
+      bank_write[b] = write_here;
+      bank_address[b] = write_here ? write_word[8:1] : read_word[8:1];
+      bank_write_data[b] = {1'b0, stage_oldest[2], stage_oldest[1], stage_oldest[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank <= read_word[0];
+  end
+
+  // head buffer, oldest first
+  logic [2:0]      arrival_count;
+  logic [2:0][20:0] arrival;
+  logic [63:0]     read_word_data;
+
+  assign read_word_data = bank_read_data[read_bank];
+
+  always_comb begin
+    if (read_in_flight) begin
+      arrival_count = 3'd3;
+      arrival[0] = read_word_data[20:0];
+      arrival[1] = read_word_data[41:21];
+      arrival[2] = read_word_data[62:42];
+    end else begin
+      arrival_count = {1'b0, move_count};
+      arrival = stage_oldest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < HEAD_DEPTH; e++) begin
+      logic [2:0] position;
+      position = head_count - {2'd0, transfer};
+      if (transfer && e < HEAD_DEPTH - 1) begin
+        head[e] <= head[e+1];
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (3'(k) < arrival_count && position + 3'(k) == 3'(e)) begin
+          head[e] <= arrival[k];
+        end
+      end
+    end
+  end
+
+  // output port
+  logic [11:0] sequence_number;
+  logic [23:0] offer_time;
+
+  assign cq_valid = head_count != 3'd0 && !reset;
+  assign cq_data = {sequence_number, offer_time, expand(head[0])};
+
+  // The time is taken as a record reaches the head, which lies between its
+  // event and its offer.
+  always_ff @(posedge clk) begin
+    if (transfer || head_count == 3'd0) begin
+      offer_time <= timebase;
+    end
+  end
+
+  // promised records
+  logic [9:0] promised;
+  logic [1:0] release_pending;
+  logic       alloc_pending;
+
+  function automatic logic [2:0] ones(input logic [3:0] bits);
+    return {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]};
   endfunction
 
-  assign finished_first = {sequence_number, timebase, expand(stage_entry(stage, stage_read))};
-  assign finished_second = {sequence_number + 12'd1, timebase, expand(stage_entry(stage, wrap(stage_read + 5'd1)))};
-  assign memory_first = cut_through ? finished_second : finished_first;
+  // Each accepted completion, abort, release and allocation promises one
+  // record. A release gives its promise back two cycles later if the
+  // scoreboard finds no error, and an allocation one cycle later.
+  logic [9:0] promised_next;
+  logic [9:0] free_next;
 
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      logic first_here;
-      logic second_here;
-      first_here = write_first && memory_write_entry[0] == b[0];
-      second_here = write_second && memory_write_entry[0] != b[0];
-      bank_enable[b] = bank_read[b] || first_here || second_here;
-      bank_write[b] = first_here || second_here;
-      if (first_here) begin
-        bank_address[b] = memory_write_entry[8:1];
-      end else if (second_here) begin
-        bank_address[b] = memory_write_entry[8:1] + {7'd0, memory_write_entry[0]};
-      end else begin
-        bank_address[b] = memory_read_entry[8:1];
+    promised_next = promised
+                  + 10'(ones(cpl_valid & cpl_ready))
+                  + {9'd0, abort_start}
+                  + 10'(ones({2'd0, release_start}))
+                  + {9'd0, alloc_start}
+                  - 10'(ones({2'd0, release_pending}))
+                  + 10'(ones({2'd0, release_error_valid}))
+                  - {9'd0, alloc_pending}
+                  + {9'd0, count_error_valid}
+                  - {9'd0, transfer};
+    free_next = 10'(CAPACITY) - promised_next;
+  end
+
+  // Near the limit only completions go on, one port per free record, given to
+  // ports that are waiting.
+  logic [3:0] cpl_room_next;
+
+  always_comb begin
+    logic [9:0] given;
+    given = 10'd0;
+    cpl_room_next = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (free_next >= 10'd4 || (cpl_valid[c] && !cpl_ready[c] && given < free_next)) begin
+        cpl_room_next[c] = 1'b1;
+        given = given + 10'd1;
       end
-      bank_write_data[b] = first_here ? memory_first : finished_second;
     end
   end
 
+  // counters
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_write <= 5'd0;
       stage_read <= 5'd0;
       stage_count <= 5'd0;
       record_room <= 1'b1;
-      sequence_number <= 12'd0;
-      memory_count <= 10'd0;
-      memory_write_entry <= 9'd0;
-      memory_read_entry <= 9'd0;
+      head_count <= 3'd0;
+      memory_words <= 9'd0;
+      write_word <= 9'd0;
+      read_word <= 9'd0;
       read_in_flight <= 1'b0;
-      output_count <= 2'd0;
+      sequence_number <= 12'd0;
       level <= 10'd0;
+      promised <= 10'd0;
+      release_pending <= 2'd0;
+      alloc_pending <= 1'b0;
+      cpl_room <= '1;
+      error_room <= 1'b1;
     end else begin
       logic [4:0] stage_next;
-      stage_next = stage_count + {2'd0, push_count} - {3'd0, pop_count};
+      stage_next = stage_count + {2'd0, push_count} - {2'd0, pop_count};
       stage_write <= wrap(stage_write + {2'd0, push_count});
-      stage_read <= wrap(stage_read + {3'd0, pop_count});
+      stage_read <= wrap(stage_read + {2'd0, pop_count});
       stage_count <= stage_next;
       record_room <= stage_next <= 5'(STAGE_LIMIT);
-      sequence_number <= sequence_number + {10'd0, pop_count};
-      memory_count <= memory_count + {9'd0, write_first} + {9'd0, write_second} - {9'd0, memory_read};
-      memory_write_entry <= memory_write_entry + {8'd0, write_first} + {8'd0, write_second};
-      if (memory_read) begin
-        memory_read_entry <= memory_read_entry + 9'd1;
-      end
+      head_count <= head_count + arrival_count - {2'd0, transfer};
+      memory_words <= memory_words + {8'd0, memory_write} - {8'd0, memory_read};
+      write_word <= write_word + {8'd0, memory_write};
+      read_word <= read_word + {8'd0, memory_read};
       read_in_flight <= memory_read;
-      output_count <= output_count + {1'b0, read_in_flight || cut_through} - {1'b0, transfer};
+      sequence_number <= sequence_number + {11'd0, transfer};
       level <= level + {7'd0, push_count} - {9'd0, transfer};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    read_bank <= memory_read_entry[0];
-  end
-
-  // output queue
-  logic        arrival;
-  logic [63:0] arrival_data;
-
-  assign arrival = read_in_flight || cut_through;
-  assign arrival_data = read_in_flight ? bank_read_data[read_bank] : finished_first;
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 3; e++) begin
-      logic [1:0] position;
-      position = output_count - {1'b0, transfer};
-      if (arrival && position == 2'(e)) begin
-        output_data[e] <= arrival_data;
-      end else if (transfer && e < 2) begin
-        output_data[e] <= output_data[e+1];
-      end
+      promised <= promised_next;
+      release_pending <= release_valid;
+      alloc_pending <= alloc_start;
+      cpl_room <= cpl_room_next;
+      error_room <= free_next >= 10'(ERROR_MARGIN);
     end
   end
 
@@ -286,12 +372,20 @@ module completion_queue (
   end
 
   // invariants
+  // The flag holds the checks off until the first reset has acted, because
+  // flops start at random values. It has no load in the netlist.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert ({1'b0, stage_count} + {3'd0, push_count} - {4'd0, pop_count} <= 6'(STAGE_DEPTH))
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (checking && !reset) begin
+      assert ({1'b0, stage_count} + {3'd0, push_count} - {3'd0, pop_count} <= 6'(STAGE_DEPTH))
         else $error("completion staging overflow");
-      assert (!(arrival && output_count == 2'd3 && !transfer))
-        else $error("completion output overflow");
+      assert (head_count + arrival_count - {2'd0, transfer} <= 3'(HEAD_DEPTH))
+        else $error("completion head overflow");
+      assert (promised <= 10'(CAPACITY)) else $error("%0d records promised", promised);
     end
   end
 

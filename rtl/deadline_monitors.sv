@@ -257,8 +257,15 @@ module deadline_monitors (
   end
 
   // invariants
+  // The flag holds the checks off until the first reset has acted, because
+  // flops start at random values. It has no load in the netlist.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (checking && !reset) begin
       for (int c = 0; c < 4; c++) begin
         if (take[c]) begin
           assert (offer_valid[c] && !held[offer_index[c]])

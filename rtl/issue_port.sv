@@ -5,7 +5,7 @@
 // timebase of the pick. The port register and two skid entries hold three
 // contexts, so a pick is allowed from flops alone and the engine can still
 // take one job per cycle. Allocation writes of the high half wait in a
-// two-entry buffer behind the issue reads.
+// two-entry buffer behind the issue reads, and a full buffer holds picks back.
 module issue_port #(
   parameter logic [1:0] CLASS = 2'd0
 ) (
@@ -60,7 +60,7 @@ module issue_port #(
   assign sram_write = !fire;
   assign sram_address = fire ? fire_slot : buffer_slot[0];
   assign sram_write_data = {20'd0, buffer_data[0]};
-  assign context_write_room = buffer_count != 2'd2;
+  assign context_write_room = buffer_count != 2'd2 || !fire;
 
   always_comb begin
     buffer_hit = 1'b0;
@@ -108,8 +108,10 @@ module issue_port #(
   assign eng_context = {20'd0, queue_data[0]};
   assign transfer = eng_valid && eng_ready;
 
-  // A pick lands two edges later, so the room counts the one in flight.
-  assign room = {1'b0, queue_count} + {2'd0, read_valid} <= 3'd2;
+  // A pick lands two edges later, so the room counts the one in flight. Picks
+  // also wait while the write buffer is full, so that the buffer drains in
+  // that cycle and allocation never waits for this port.
+  assign room = {1'b0, queue_count} + {2'd0, read_valid} <= 3'd2 && buffer_count != 2'd2;
 
   // read stage
   logic [6:0]   read_slot;
@@ -179,8 +181,15 @@ module issue_port #(
   end
 
   // invariants
+  // The flag holds the checks off until the first reset has acted, because
+  // flops start at random values. It has no load in the netlist.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (checking && !reset) begin
       assert (!(read_valid && queue_count == 2'd3 && !transfer))
         else $error("engine port %0d overflow", CLASS);
     end

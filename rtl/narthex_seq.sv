@@ -5,7 +5,7 @@
 // deadline first to four engine ports. Completions and deadline aborts release
 // successors and are reported through the completion queue.
 module narthex_seq #(
-  parameter int READY_DEPTH = 16,
+  parameter int READY_DEPTH = 8,
   parameter int NODE_ID     = 1
 ) (
   // clocks and resets
@@ -119,6 +119,7 @@ module narthex_seq #(
   logic [3:0][127:0] eng_context;
   logic [3:0]        cpl_valid;
   logic [3:0]        cpl_ready;
+  logic [3:0]        cpl_room;
   logic [3:0][15:0]  cpl_data;
 
   assign eng_fft_valid = eng_valid[0];
@@ -247,6 +248,7 @@ module narthex_seq #(
   // allocation
   logic [511:0] slot_free;
   logic         record_room;
+  logic         error_room;
   logic [3:0]   low_room;
   logic [3:0]   high_room;
   logic [1:0]   list_room;
@@ -274,6 +276,7 @@ module narthex_seq #(
     .ring_read_data     (ring_read_data),
     .slot_free          (slot_free),
     .record_room        (record_room),
+    .error_room         (error_room),
     .low_room           (low_room),
     .high_room          (high_room),
     .list_room          (list_room),
@@ -287,6 +290,7 @@ module narthex_seq #(
   );
 
   // scoreboard
+  logic [1:0]      release_start;
   logic [1:0]      release_valid;
   logic [1:0][8:0] release_slot;
   logic [1:0][8:0] release_source;
@@ -394,6 +398,7 @@ module narthex_seq #(
     .cpl_valid             (cpl_valid),
     .cpl_data              (cpl_data),
     .cpl_ready             (cpl_ready),
+    .cpl_room              (cpl_room),
     .monitor_held          (monitor_held),
     .monitor_aborted       (monitor_aborted),
     .monitor_expired       (monitor_expired),
@@ -416,12 +421,14 @@ module narthex_seq #(
     .list_write_data       (list_write_data),
     .list_read_data        (list_read_data),
     .record_room           (record_room),
+    .error_room            (error_room),
     .event_valid           (event_valid),
     .event_kind            (event_kind),
     .event_slot            (event_slot),
     .event_tag             (event_tag),
     .free_valid            (free_valid),
     .free_slot             (free_slot),
+    .release_start         (release_start),
     .release_valid         (release_valid),
     .release_slot          (release_slot),
     .release_source        (release_source)
@@ -568,6 +575,14 @@ module narthex_seq #(
     .count_error_valid       (count_error_valid),
     .count_error_slot        (count_error_slot),
     .record_room             (record_room),
+    .cpl_valid               (cpl_valid),
+    .cpl_ready               (cpl_ready),
+    .abort_start             (|monitor_abort_valid),
+    .release_start           (release_start),
+    .release_valid           (release_valid),
+    .alloc_start             (alloc_valid),
+    .cpl_room                (cpl_room),
+    .error_room              (error_room),
     .bank_enable             (queue_enable),
     .bank_write              (queue_write),
     .bank_address            (queue_address),

@@ -8,7 +8,7 @@
 // in a 128-bit ready mask, from which the window refills by a rotating search
 // and a deadline read from the low context half, which this unit owns.
 module ready_window #(
-  parameter int         READY_DEPTH = 16,
+  parameter int         READY_DEPTH = 8,
   parameter logic [1:0] CLASS       = 2'd0
 ) (
   input  logic             clk,
@@ -177,7 +177,7 @@ module ready_window #(
   assign sram_write = !read_now;
   assign sram_address = read_now ? read_address : buffer_slot[0];
   assign sram_write_data = {40'd0, buffer_deadline[0]};
-  assign context_write_room = buffer_count != 2'd2;
+  assign context_write_room = buffer_count != 2'd2 || !read_now;
 
   // forwarding from the write buffer, newest first
   logic        buffer_hit;
@@ -380,11 +380,18 @@ module ready_window #(
   end
 
   // invariants
+  // The flag holds the checks off until the first reset has acted, because
+  // flops start at random values. It has no load in the netlist.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && insert_pending) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (checking && !reset && insert_pending) begin
       assert (!(&valid)) else $error("insert into a full window of class %0d", CLASS);
     end
-    if (!reset) begin
+    if (checking && !reset) begin
       assert ((mark & mask) == '0) else $error("job of class %0d marked twice", CLASS);
     end
   end

@@ -14,6 +14,7 @@ module release_engine (
   input  logic [3:0]        cpl_valid,
   input  logic [3:0][15:0]  cpl_data,
   output logic [3:0]        cpl_ready,
+  input  logic [3:0]        cpl_room,
 
   // monitors
   input  logic [15:0]       monitor_held,
@@ -44,6 +45,7 @@ module release_engine (
 
   // completion queue
   input  logic              record_room,
+  input  logic              error_room,
   output logic [1:0]        event_valid,
   output logic [1:0][2:0]   event_kind,
   output logic [1:0][8:0]   event_slot,
@@ -52,6 +54,7 @@ module release_engine (
   // scoreboard
   output logic [1:0]        free_valid,
   output logic [1:0][8:0]   free_slot,
+  output logic [1:0]        release_start,
   output logic [1:0]        release_valid,
   output logic [1:0][8:0]   release_slot,
   output logic [1:0][8:0]   release_source
@@ -72,7 +75,7 @@ module release_engine (
   logic [3:0]             accept;
   logic [3:0]             pop;
 
-  assign cpl_ready = ready_flag & {4{!reset}};
+  assign cpl_ready = ready_flag & cpl_room & {4{!reset}};
   assign accept = cpl_valid & cpl_ready;
 
   // requests: four class heads and the abort candidate
@@ -91,6 +94,7 @@ module release_engine (
   // completion that reached the port first is always processed first.
   assign abort_ok = abort_candidate_valid
                  && abort_enable
+                 && error_room
                  && monitor_held[abort_candidate]
                  && !monitor_aborted[abort_candidate]
                  && monitor_expired[abort_candidate]
@@ -422,7 +426,7 @@ module release_engine (
   end
 
   assign head_left = head_total - cursor;
-  assign take = record_room && head_valid;
+  assign take = record_room && error_room && head_valid;
 
   function automatic logic [8:0] successor(input logic [53:0] slots, input logic [2:0] index);
     logic [8:0] slot;
@@ -452,12 +456,14 @@ module release_engine (
     end
   end
 
+  assign release_start[0] = take;
+  assign release_start[1] = head_taken == 2'd2 || second_taken;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       release_valid <= '0;
     end else begin
-      release_valid[0] <= take;
-      release_valid[1] <= head_taken == 2'd2 || second_taken;
+      release_valid <= release_start;
     end
   end
 
@@ -534,8 +540,15 @@ module release_engine (
   end
 
   // invariants
+  // The flag holds the checks off until the first reset has acted, because
+  // flops start at random values. It has no load in the netlist.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (checking && !reset) begin
       assert (!(stage_list && word_count == 3'(WORD_DEPTH)))
         else $error("successor word queue overflow");
       assert (!(list_write_valid && !list_write_room[list_write_slot[0]]))

@@ -1,7 +1,8 @@
 // Ring reads and slot allocation
 //
 // Each cycle we pick, in rotating order, one ring whose head descriptor has a
-// free slot and read it. The descriptor lands in a two-entry buffer, and from
+// free slot and read it. The order visits the classes in turn (rings 0, 2, 4,
+// 6, 1, 3, 5, 7), so that allocations of one class rarely come back to back. The descriptor lands in a two-entry buffer, and from
 // there one allocation per cycle loads the scoreboard and hands the context
 // halves and the successor list to their write buffers. The ingress write
 // has the ring port first, so a ring written in this cycle is not picked.
@@ -28,6 +29,7 @@ module ring_manager (
 
   // room downstream
   input  logic               record_room,
+  input  logic               error_room,
   input  logic [3:0]         low_room,
   input  logic [3:0]         high_room,
   input  logic [1:0]         list_room,
@@ -71,17 +73,23 @@ module ring_manager (
     end
   end
 
+  logic [2:0] pick_position;
+
   always_comb begin
     logic done;
     pick = '0;
     pick_ring = 3'd0;
+    pick_position = 3'd0;
     done = 1'b0;
     for (int k = 0; k < 8; k++) begin
+      logic [2:0] position;
       logic [2:0] r;
-      r = ring_pointer + 3'(k);
+      position = ring_pointer + 3'(k);
+      r = {position[1:0], position[2]};
       if (!done && eligible[r]) begin
         pick[r] = 1'b1;
         pick_ring = r;
+        pick_position = position;
         done = 1'b1;
       end
     end
@@ -114,7 +122,7 @@ module ring_manager (
         end
       end
       if (pick_valid) begin
-        ring_pointer <= pick_ring + 3'd1;
+        ring_pointer <= pick_position + 3'd1;
       end
       data_valid <= pick_valid;
     end
@@ -169,6 +177,7 @@ module ring_manager (
 
   assign allocate = buffer_count != 2'd0
                  && record_room
+                 && error_room
                  && low_room[head_class]
                  && high_room[head_class]
                  && (successor_count == 3'd0 || list_room[buffer_slot[0][0]]);
@@ -182,8 +191,15 @@ module ring_manager (
   assign list_write_word = {successor_count, head[62:9]};
 
   // invariants
+  // The flag holds the checks off until the first reset has acted, because
+  // flops start at random values. It has no load in the netlist.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && data_valid) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (checking && !reset && data_valid) begin
       assert (read_descriptor[2:0] == data_slot[8:6])
         else $error("descriptor of ring %0d read from ring %0d", read_descriptor[2:0], data_slot[8:6]);
     end

@@ -214,13 +214,20 @@ module scoreboard (
   end
 
   // invariants
+  // The flag holds the checks off until the first reset has acted, because
+  // flops start at random values. It has no load in the netlist.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && alloc_valid) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+    if (checking && !reset && alloc_valid) begin
       assert (!before_alloc[3])
         else $error("allocation of slot %0d that is not free", alloc_slot);
     end
     for (int g = 0; g < 2; g++) begin
-      if (!reset && free_valid[g]) begin
+      if (checking && !reset && free_valid[g]) begin
         assert (slot_word[free_slot[g]] == BUSY)
           else $error("free of slot %0d that is not busy", free_slot[g]);
       end
