@@ -35,6 +35,7 @@ module completion_queue (
   input  logic              alloc_start,
   output logic [3:0]        cpl_room,
   output logic              error_room,
+  output logic              record_margin,
 
   // memory banks
   output logic [1:0]        bank_enable,
@@ -69,6 +70,10 @@ module completion_queue (
   // Aborts, releases and allocations go on only while this many records are
   // free, which covers one cycle of every source.
   localparam int ERROR_MARGIN = 8;
+
+  // Completions free their monitors at acceptance only while this many records
+  // are free, so that the queue cannot fill before they are processed.
+  localparam int RECORD_MARGIN = 64;
 
   localparam logic [2:0] KIND_DONE          = 3'd0;
   localparam logic [2:0] KIND_DROP          = 3'd1;
@@ -334,6 +339,7 @@ module completion_queue (
       alloc_pending <= 1'b0;
       cpl_room <= '1;
       error_room <= 1'b1;
+      record_margin <= 1'b1;
     end else begin
       logic [4:0] stage_next;
       stage_next = stage_count + {2'd0, push_count} - {2'd0, pop_count};
@@ -353,6 +359,7 @@ module completion_queue (
       alloc_pending <= alloc_start;
       cpl_room <= cpl_room_next;
       error_room <= free_next >= 10'(ERROR_MARGIN);
+      record_margin <= free_next >= 10'(RECORD_MARGIN);
     end
   end
 

@@ -27,7 +27,7 @@ module deadline_monitors (
   input  logic [3:0]        successor_flag,
 
   // updates from the release engine
-  input  logic [1:0]        free_valid,
+  input  logic [15:0]       free,
   input  logic [1:0]        abort_valid,
   input  logic [1:0][3:0]   update_index,
 
@@ -148,13 +148,11 @@ module deadline_monitors (
   logic [15:0] freed;
   logic [15:0] aborting;
 
+  assign freed = free;
+
   always_comb begin
-    freed = '0;
     aborting = '0;
     for (int g = 0; g < 2; g++) begin
-      if (free_valid[g]) begin
-        freed[update_index[g]] = 1'b1;
-      end
       if (abort_valid[g]) begin
         aborting[update_index[g]] = 1'b1;
       end
@@ -273,11 +271,11 @@ module deadline_monitors (
         end
       end
       for (int g = 0; g < 2; g++) begin
-        if (free_valid[g] || abort_valid[g]) begin
-          assert (held[update_index[g]]) else $error("update of idle monitor %0d", update_index[g]);
+        if (abort_valid[g]) begin
+          assert (held[update_index[g]]) else $error("abort of idle monitor %0d", update_index[g]);
         end
       end
-      assert ((freed & aborting) == '0) else $error("monitor freed and aborted in one cycle");
+      assert ((freed & ~held) == '0) else $error("free of idle monitors %h", freed & ~held);
     end
   end
 

@@ -342,7 +342,8 @@ module narthex_seq #(
   logic [3:0]       successor_valid;
   logic [3:0][3:0]  successor_monitor;
   logic [3:0]       successor_flag;
-  logic [1:0]       monitor_free_valid;
+  logic [15:0]      monitor_free;
+  logic             record_margin;
   logic [1:0]       monitor_abort_valid;
   logic [1:0][3:0]  monitor_index;
   logic [15:0]      monitor_aborted;
@@ -368,7 +369,7 @@ module narthex_seq #(
     .successor_valid       (successor_valid),
     .successor_monitor     (successor_monitor),
     .successor_flag        (successor_flag),
-    .free_valid            (monitor_free_valid),
+    .free                  (monitor_free),
     .abort_valid           (monitor_abort_valid),
     .update_index          (monitor_index),
     .held                  (monitor_held),
@@ -408,7 +409,7 @@ module narthex_seq #(
     .abort_candidate_valid (abort_candidate_valid),
     .abort_candidate       (abort_candidate),
     .abort_enable          (abort_enable),
-    .monitor_free_valid    (monitor_free_valid),
+    .monitor_free          (monitor_free),
     .monitor_abort_valid   (monitor_abort_valid),
     .monitor_index         (monitor_index),
     .list_write_valid      (list_write_valid),
@@ -421,6 +422,7 @@ module narthex_seq #(
     .list_write_data       (list_write_data),
     .list_read_data        (list_read_data),
     .record_room           (record_room),
+    .record_margin         (record_margin),
     .error_room            (error_room),
     .event_valid           (event_valid),
     .event_kind            (event_kind),
@@ -583,6 +585,7 @@ module narthex_seq #(
     .alloc_start             (alloc_valid),
     .cpl_room                (cpl_room),
     .error_room              (error_room),
+    .record_margin           (record_margin),
     .bank_enable             (queue_enable),
     .bank_write              (queue_write),
     .bank_address            (queue_address),

@@ -1,8 +1,10 @@
 // Completion and abort processing, successor lists and release ports
 //
-// Each cycle up to two events (completions or one deadline abort) are checked
-// against the monitors that their tags name, and at most one of them reads a
-// successor list. The list words queue up and the two release ports take two
+// Completions are checked against the monitors that their tags name as they
+// are accepted. Each cycle up to two events (checked completions or one
+// deadline abort) are processed, and at most one of them reads a successor
+// list. A matching completion that will be processed at once frees its monitor
+// at acceptance, and any other frees it when processed. The list words queue up and the two release ports take two
 // successors per cycle from them, packed across jobs. List writes from
 // allocation wait in one queue per bank for a cycle without a read there, and
 // a read of a slot whose write still waits is served from that queue.
@@ -26,7 +28,7 @@ module release_engine (
   input  logic              abort_candidate_valid,
   input  logic [3:0]        abort_candidate,
   input  logic              abort_enable,
-  output logic [1:0]        monitor_free_valid,
+  output logic [15:0]       monitor_free,
   output logic [1:0]        monitor_abort_valid,
   output logic [1:0][3:0]   monitor_index,
 
@@ -45,6 +47,7 @@ module release_engine (
 
   // completion queue
   input  logic              record_room,
+  input  logic              record_margin,
   input  logic              error_room,
   output logic [1:0]        event_valid,
   output logic [1:0][2:0]   event_kind,
@@ -65,18 +68,84 @@ module release_engine (
   localparam logic [2:0] KIND_LATE  = 3'd2;
   localparam logic [2:0] KIND_ERROR = 3'd4;
 
-  localparam int LIST_DEPTH = 4;
+  localparam int LIST_DEPTH = 6;
   localparam int WORD_DEPTH = 4;
 
   // completion input buffers, two entries per class
   logic [3:0][1:0]        input_count;
   logic [3:0][1:0][15:0]  input_data;
+  logic [3:0][1:0][2:0]   input_kind;
+  logic [3:0][1:0]        input_list;
+  logic [3:0][1:0]        input_freed;
+  logic [15:0]            pending;
   logic [3:0]             ready_flag;
   logic [3:0]             accept;
   logic [3:0]             pop;
 
   assign cpl_ready = ready_flag & cpl_room & {4{!reset}};
   assign accept = cpl_valid & cpl_ready;
+
+  // abort processed in this cycle
+  logic [15:0] abort_now;
+  logic [4:0]  grant0;
+  logic [4:0]  grant1;
+
+  always_comb begin
+    abort_now = '0;
+    if (grant0[4] || grant1[4]) begin
+      abort_now[abort_candidate] = 1'b1;
+    end
+  end
+
+  // A completion that finds its class buffer empty and the record queue far
+  // from full is processed within a few cycles, so it frees its monitor at
+  // the next edge and the monitor can be offered one cycle sooner. Under
+  // back-pressure the monitor stays held until the completion is processed,
+  // which keeps jobs from issuing ahead of releases that are held up. An abort
+  // processed in the same cycle makes the completion late.
+  logic [3:0][2:0] port_kind;
+  logic [3:0]      port_list;
+  logic [3:0]      port_match;
+  logic [3:0]      port_early;
+  logic [15:0]     early_free;
+  logic [15:0]     processed_free;
+  logic [15:0]     pending_set;
+
+  always_comb begin
+    early_free = '0;
+    pending_set = '0;
+    for (int c = 0; c < 4; c++) begin
+      logic [3:0] monitor;
+      logic       match;
+      logic       late;
+      monitor = cpl_data[c][15:12];
+      match = monitor_held[monitor]
+           && !pending[monitor]
+           && monitor_generation[monitor] == cpl_data[c][11:9]
+           && monitor_slot[monitor] == cpl_data[c][8:0]
+           && cpl_data[c][8:7] == 2'(c);
+      late = monitor_aborted[monitor] || abort_now[monitor];
+      if (!match) begin
+        port_kind[c] = KIND_ERROR;
+      end else if (late) begin
+        port_kind[c] = KIND_LATE;
+      end else begin
+        port_kind[c] = KIND_DONE;
+      end
+      port_list[c] = match && !late && monitor_successors[monitor];
+      port_match[c] = match;
+      port_early[c] = input_count[c] == 2'd0 && record_margin;
+      if (accept[c] && match) begin
+        if (port_early[c]) begin
+          early_free[monitor] = 1'b1;
+        end else begin
+          pending_set[monitor] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign monitor_free = early_free | processed_free;
 
   // requests: four class heads and the abort candidate
   logic [4:0]       request;
@@ -102,16 +171,12 @@ module release_engine (
 
   assign go = record_room && word_room;
 
-  // The list flag is a guess from the tagged monitor, taken before the tag
-  // check settles, so a bad completion can cost one read.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic [3:0] monitor;
       request[c] = input_count[c] != 2'd0;
       request_slot[c] = input_data[c][0][8:0];
       request_tag[c] = input_data[c][0][15:9];
-      monitor = input_data[c][0][15:12];
-      request_list[c] = monitor_successors[monitor] && monitor_held[monitor] && !monitor_aborted[monitor];
+      request_list[c] = input_list[c][0];
     end
     request[4] = abort_ok;
     request_slot[4] = monitor_slot[abort_candidate];
@@ -121,8 +186,6 @@ module release_engine (
 
   // Two grants in rotating order, of which at most one reads a list.
   logic [2:0]  grant_pointer;
-  logic [4:0]  grant0;
-  logic [4:0]  grant1;
 
   always_comb begin
     logic [14:0] request_twice;
@@ -159,7 +222,7 @@ module release_engine (
 
   assign pop = grant0[3:0] | grant1[3:0];
 
-  // checks of the two granted events
+  // the two granted events
   logic [1:0]       select_valid;
   logic [1:0][8:0]  select_slot;
   logic [1:0][6:0]  select_tag;
@@ -169,14 +232,11 @@ module release_engine (
   always_comb begin
     for (int g = 0; g < 2; g++) begin
       logic [4:0] grant;
-      logic [1:0] select_class;
-      logic [3:0] monitor;
-      logic       match;
       grant = (g == 0) ? grant0 : grant1;
       select_valid[g] = |grant;
       select_slot[g] = '0;
       select_tag[g] = '0;
-      select_class = '0;
+      select_kind[g] = '0;
       select_list[g] = 1'b0;
       for (int k = 0; k < 5; k++) begin
         if (grant[k]) begin
@@ -184,27 +244,24 @@ module release_engine (
           select_tag[g] = select_tag[g] | request_tag[k];
           select_list[g] = select_list[g] | request_list[k];
           if (k < 4) begin
-            select_class = select_class | 2'(k);
+            select_kind[g] = select_kind[g] | input_kind[k][0];
+          end else begin
+            select_kind[g] = select_kind[g] | KIND_DROP;
           end
         end
       end
-      monitor = select_tag[g][6:3];
-      match = monitor_held[monitor]
-           && monitor_generation[monitor] == select_tag[g][2:0]
-           && monitor_slot[monitor] == select_slot[g]
-           && select_slot[g][8:7] == select_class;
-      if (grant[4]) begin
-        select_kind[g] = KIND_DROP;
-      end else if (!match) begin
-        select_kind[g] = KIND_ERROR;
-      end else if (monitor_aborted[monitor]) begin
-        select_kind[g] = KIND_LATE;
-      end else begin
-        select_kind[g] = KIND_DONE;
-      end
-      monitor_free_valid[g] = select_valid[g] && (select_kind[g] == KIND_DONE || select_kind[g] == KIND_LATE);
       monitor_abort_valid[g] = grant[4];
-      monitor_index[g] = monitor;
+      monitor_index[g] = select_tag[g][6:3];
+    end
+  end
+
+  // frees held back to processing
+  always_comb begin
+    processed_free = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (pop[c] && (input_kind[c][0] == KIND_DONE || input_kind[c][0] == KIND_LATE) && !input_freed[c][0]) begin
+        processed_free[input_data[c][0][15:12]] = 1'b1;
+      end
     end
   end
 
@@ -228,7 +285,9 @@ module release_engine (
     if (reset) begin
       input_count <= '0;
       ready_flag <= '1;
+      pending <= '0;
     end else begin
+      pending <= (pending | pending_set) & ~processed_free;
       for (int c = 0; c < 4; c++) begin
         logic [1:0] count_next;
         count_next = input_count[c] + {1'b0, accept[c]} - {1'b0, pop[c]};
@@ -242,12 +301,21 @@ module release_engine (
     for (int c = 0; c < 4; c++) begin
       if (pop[c]) begin
         input_data[c][0] <= input_data[c][1];
+        input_kind[c][0] <= input_kind[c][1];
+        input_list[c][0] <= input_list[c][1];
+        input_freed[c][0] <= input_freed[c][1];
       end
       if (accept[c]) begin
         if (input_count[c] == 2'd0 || (input_count[c] == 2'd1 && pop[c])) begin
           input_data[c][0] <= cpl_data[c];
+          input_kind[c][0] <= port_kind[c];
+          input_list[c][0] <= port_list[c];
+          input_freed[c][0] <= port_match[c] && port_early[c];
         end else begin
           input_data[c][1] <= cpl_data[c];
+          input_kind[c][1] <= port_kind[c];
+          input_list[c][1] <= port_list[c];
+          input_freed[c][1] <= port_match[c] && port_early[c];
         end
       end
     end
