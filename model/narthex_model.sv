@@ -5,7 +5,8 @@ package narthex_model_pkg;
   localparam int RINGS = 8;
   localparam int CLASSES = 4;
   localparam int MONITORS = 16;
-  localparam int READY_DEPTH = 16;
+  localparam int READY_DEPTH_MIN = 8;
+  localparam int READY_DEPTH_MAX = 24;
   localparam int NODE_ID = 1;
   localparam int QUEUE_CAPACITY = 513;
 
@@ -134,6 +135,7 @@ package narthex_model_pkg;
     longint complete_cycle;
     longint record_cycle;
     longint offered_cycle;
+    bit [23:0] offered_time;
     longint allocated_cycle;
     bit [6:0] offered_tag;
     bit dropped_at_port;
@@ -170,6 +172,7 @@ package narthex_model_pkg;
       complete_cycle = 0;
       record_cycle = 0;
       offered_cycle = -1;
+      offered_time = 0;
       allocated_cycle = -1;
       issue_order = -1;
     endfunction
@@ -191,6 +194,7 @@ package narthex_model_pkg;
     int source;
     job owner;
     bit [23:0] earliest_time;
+    bit event_seen_late;
     longint created_cycle;
   endclass
 
@@ -204,7 +208,6 @@ package narthex_model_pkg;
     int monitor_takes[MONITORS];
     longint monitor_free_cycle[MONITORS];
     job monitor_last_job[MONITORS];
-    int generation_offset;
     expected_record expected[SLOTS][$];
     job ready_jobs[CLASSES][$];
     longint overflow_cycle[CLASSES];
@@ -216,8 +219,6 @@ package narthex_model_pkg;
     bit [15:0] scratch;
 
     int next_sequence;
-    bit have_time;
-    bit [23:0] last_time;
 
     int count_issued;
     int count_done;
@@ -225,6 +226,7 @@ package narthex_model_pkg;
     int count_lates;
     int count_release_errors;
     int count_completion_errors;
+    longint event_total[REG_RELEASE_ERRORS:REG_DONE];
     int release_errors_seen;
     int completion_errors_seen;
     int count_errors_seen;
@@ -233,6 +235,7 @@ package narthex_model_pkg;
     int expected_total;
     int open_jobs;
 
+    int ready_depth;                    // 0 until DEPTH has been read
     longint cycle;
     bit [23:0] now;
     bit releases_seen_late;
@@ -242,6 +245,7 @@ package narthex_model_pkg;
       cycle = 0;
       now = 0;
       releases_seen_late = 0;
+      ready_depth = 0;
       reset();
     endfunction
 
@@ -263,7 +267,6 @@ package narthex_model_pkg;
         monitor_takes[m] = 0;
         monitor_free_cycle[m] = cycle;
       end
-      generation_offset = -1;
       for (int c = 0; c < CLASSES; c++) begin
         ready_jobs[c].delete();
         overflow_cycle[c] = -1000;
@@ -273,13 +276,13 @@ package narthex_model_pkg;
       control_pending = 0;
       scratch = 0;
       next_sequence = 0;
-      have_time = 0;
       count_issued = 0;
       count_done = 0;
       count_drops = 0;
       count_lates = 0;
       count_release_errors = 0;
       count_completion_errors = 0;
+      foreach (event_total[address]) event_total[address] = 0;
       release_errors_seen = 0;
       completion_errors_seen = 0;
       count_errors_seen = 0;
@@ -326,6 +329,7 @@ package narthex_model_pkg;
       entry.source = source;
       entry.owner = owner;
       entry.earliest_time = now - 24'd3;
+      entry.event_seen_late = releases_seen_late;
       entry.created_cycle = cycle;
       expected[slot].push_back(entry);
       expected_total++;
@@ -378,7 +382,7 @@ package narthex_model_pkg;
       entry.ready_time = now;
       entry.ready_seen_late = releases_seen_late;
       ready_jobs[entry.cls].push_back(entry);
-      if (ready_jobs[entry.cls].size() > READY_DEPTH) overflow_cycle[entry.cls] = cycle;
+      if (ready_jobs[entry.cls].size() > ready_depth) overflow_cycle[entry.cls] = cycle;
     endfunction
 
     function void release_slot(int target, int source);
@@ -431,20 +435,42 @@ package narthex_model_pkg;
 
     // A job seen at an engine port proves that every earlier descriptor of
     // its ring has been allocated.
-    function void offered(bit [127:0] job_context);
+    function void offered(bit [127:0] job_context, bit port_was_empty);
       job entry;
       entry = current(job_context[8:0]);
       if (entry == null) return;
-      if (entry.offered_cycle < 0) entry.offered_cycle = cycle;
+      if (entry.offered_cycle < 0) begin
+        entry.offered_cycle = cycle;
+        entry.offered_time = now;
+        if (port_was_empty) check_pick_order(entry);
+      end
       entry.offered_tag = job_context[15:9];
       for (int i = ring_offered[entry.ring] + 1; i <= entry.ring_index; i++)
         if (ring_jobs[entry.ring][i].allocated_cycle < 0) ring_jobs[entry.ring][i].allocated_cycle = cycle;
       if (entry.ring_index > ring_offered[entry.ring]) ring_offered[entry.ring] = entry.ring_index;
     endfunction
 
-    // Job handed to engine cls. Steady is set when the port has been ready
-    // long enough for the earliest-deadline rule to apply.
-    function void issue(int cls, bit [127:0] job_context, bit steady);
+    // Earliest deadline at the pick, seen at a first offer into an empty
+    // port. The model makes a job ready when its last release or its
+    // descriptor is accepted, ahead of the block, so we allow 16 cycles
+    // on top of the 12 that the rule gives.
+    function void check_pick_order(job entry);
+      foreach (ready_jobs[entry.cls][i]) begin
+        job other;
+        other = ready_jobs[entry.cls][i];
+        if (other == entry || other.offered_cycle >= 0) continue;
+        if (other.allocated_cycle < 0 || other.allocated_cycle > cycle - 28) continue;
+        if (other.ready_cycle > cycle - 28 || other.ready_cycle <= overflow_cycle[entry.cls]) continue;
+        deadline_comparisons++;
+        if (is_earlier(other.deadline, entry.deadline))
+          error($sformatf("class %0d offered slot %0d (deadline %h) before slot %0d (deadline %h, ready since cycle %0d, %0d jobs ready)",
+                          entry.cls, entry.slot, entry.deadline, other.slot, other.deadline, other.ready_cycle,
+                          ready_jobs[entry.cls].size()));
+      end
+    endfunction
+
+    // job handed to engine cls
+    function void issue(int cls, bit [127:0] job_context);
       int slot;
       int monitor;
       bit [6:0] tag;
@@ -474,18 +500,16 @@ package narthex_model_pkg;
       if (job_context[127:108] != 0)
         error($sformatf("slot %0d issued with reserved bits %h", slot, job_context[127:108]));
       if ((!entry.ready_seen_late && entry.ready_cycle != cycle && !not_after(entry.ready_time - 24'd3, job_context[63:40])) ||
-          !not_after(job_context[63:40], now))
-        error($sformatf("slot %0d issue time %h outside %h to %h", slot, job_context[63:40], entry.ready_time - 24'd3, now));
+          !not_after(job_context[63:40], entry.offered_cycle >= 0 ? entry.offered_time : now))
+        error($sformatf("slot %0d issue time %h outside %h to %h", slot, job_context[63:40], entry.ready_time - 24'd3,
+                        entry.offered_cycle >= 0 ? entry.offered_time : now));
 
       // monitor and tag
       if (!(monitor / 2 == cls || monitor >= 8))
         error($sformatf("class %0d took monitor %0d", cls, monitor));
       if (monitor_job[monitor] != null)
         error($sformatf("slot %0d took monitor %0d, still held by slot %0d", slot, monitor, monitor_job[monitor].slot));
-      // The count may include the take itself or not, but must be the same for every take.
-      if (generation_offset < 0 && (tag[2:0] == 3'(monitor_takes[monitor]) || tag[2:0] == 3'(monitor_takes[monitor] + 1)))
-        generation_offset = tag[2:0] == 3'(monitor_takes[monitor]) ? 0 : 1;
-      if (tag[2:0] != 3'(monitor_takes[monitor] + generation_offset))
+      if (tag[2:0] != 3'(monitor_takes[monitor] + 1))
         error($sformatf("slot %0d tag generation %0d, monitor %0d taken %0d times before", slot, tag[2:0], monitor, monitor_takes[monitor]));
       // the monitor was taken when the job was picked, before it showed at the port
       if (monitor >= 8) begin
@@ -495,21 +519,6 @@ package narthex_model_pkg;
       end
       if (!control[cls] && !control_pending && cycle - control_cycle > 8)
         error($sformatf("class %0d issued slot %0d with its issue enable clear", cls, slot));
-
-      // earliest deadline first within the window
-      if (steady) begin
-        foreach (ready_jobs[cls][i]) begin
-          job other;
-          other = ready_jobs[cls][i];
-          if (other == entry) continue;
-          if (other.allocated_cycle < 0 || other.allocated_cycle > cycle - 28) continue;
-          if (other.ready_cycle > cycle - 28 || other.ready_cycle <= overflow_cycle[cls]) continue;
-          deadline_comparisons++;
-          if (is_earlier(other.deadline, entry.deadline))
-            error($sformatf("class %0d issued slot %0d (deadline %h) before slot %0d (deadline %h, ready since cycle %0d, %0d jobs ready)",
-                            cls, slot, entry.deadline, other.slot, other.deadline, other.ready_cycle, ready_jobs[cls].size()));
-        end
-      end
 
       if (entry.dropped_at_port && entry.offered_tag != tag)
         error($sformatf("slot %0d issued with tag %h after its drop record with tag %h", slot, tag, entry.offered_tag));
@@ -523,6 +532,7 @@ package narthex_model_pkg;
       monitor_free_cycle[monitor] = 64'h7FFF_FFFF_FFFF_FFFF;
       monitor_takes[monitor] = (monitor_takes[monitor] + 1) % 8;
       count_issued = (count_issued + 1) % 65536;
+      event_total[REG_ISSUED]++;
       check_abort(entry);
     endfunction
 
@@ -546,8 +556,12 @@ package narthex_model_pkg;
         expect_record(slot, KIND_COMPLETION_ERROR, tag, 0, null);
         return;
       end
+      // An abort that the queue has not shown yet may have released the
+      // successors long before this completion.
       if (entry.state == RUNNING) begin
+        releases_seen_late = entry.abort_possible;
         apply_releases(entry);
+        releases_seen_late = 0;
         expect_record(slot, entry.abort_possible ? KIND_DONE_OR_DROP : KIND_DONE, tag, 0, entry);
       end else begin
         expect_record(slot, KIND_LATE, tag, 0, entry);
@@ -561,19 +575,31 @@ package narthex_model_pkg;
 
     function void count_record(int kind);
       case (kind)
-        KIND_DONE: count_done = (count_done + 1) % 65536;
-        KIND_DROP: count_drops = (count_drops + 1) % 65536;
-        KIND_LATE: count_lates = (count_lates + 1) % 65536;
+        KIND_DONE: begin
+          count_done = (count_done + 1) % 65536;
+          event_total[REG_DONE]++;
+        end
+        KIND_DROP: begin
+          count_drops = (count_drops + 1) % 65536;
+          event_total[REG_DROPS]++;
+        end
+        KIND_LATE: begin
+          count_lates = (count_lates + 1) % 65536;
+          event_total[REG_LATES]++;
+        end
         KIND_RELEASE_ERROR: begin
           count_release_errors = (count_release_errors + 1) % 65536;
+          event_total[REG_RELEASE_ERRORS]++;
           release_errors_seen++;
         end
         KIND_COUNT_ERROR: begin
           count_release_errors = (count_release_errors + 1) % 65536;
+          event_total[REG_RELEASE_ERRORS]++;
           count_errors_seen++;
         end
         KIND_COMPLETION_ERROR: begin
           count_completion_errors = (count_completion_errors + 1) % 65536;
+          event_total[REG_COMPLETION_ERRORS]++;
           completion_errors_seen++;
         end
         default: ;
@@ -592,8 +618,9 @@ package narthex_model_pkg;
         monitor_free_cycle[owner.monitor] = cycle;
     endfunction
 
-    // record taken from the completion queue
-    function void record(bit [63:0] word);
+    // Record taken from the completion queue. Its time must not pass the
+    // timebase of the cycle in which it was first offered.
+    function void record(bit [63:0] word, bit [23:0] offer_time);
       int kind;
       int slot;
       bit [6:0] tag;
@@ -611,12 +638,8 @@ package narthex_model_pkg;
       if (sequence_number != next_sequence)
         error($sformatf("record sequence_number %0d, expected %0d", sequence_number, next_sequence));
       next_sequence = (sequence_number + 1) % 4096;
-      if (have_time && !not_after(last_time, stamp))
-        error($sformatf("record time %h earlier than the previous record's %h", stamp, last_time));
-      if (!not_after(stamp, now))
-        error($sformatf("record time %h ahead of the timebase %h", stamp, now));
-      have_time = 1;
-      last_time = stamp;
+      if (!not_after(stamp, offer_time))
+        error($sformatf("record time %h ahead of the timebase %h at its offer", stamp, offer_time));
       if (kind > KIND_COUNT_ERROR) begin
         error($sformatf("record of unknown kind %0d for slot %0d", kind, slot));
         return;
@@ -636,7 +659,7 @@ package narthex_model_pkg;
         end
         head = expected[slot][position];
         if (fits(head, kind, tag, source)) begin
-          if (kind != KIND_DROP && kind != KIND_RELEASE_ERROR && !not_after(head.earliest_time, stamp))
+          if (kind != KIND_DROP && !head.event_seen_late && !not_after(head.earliest_time, stamp))
             error($sformatf("record for slot %0d has time %h, before its event at %h", slot, stamp, head.earliest_time + 24'd3));
           if (kind == KIND_DROP) check_drop_time(head.owner, stamp);
           finish_owner(head.owner, kind);
@@ -706,7 +729,7 @@ package narthex_model_pkg;
       int monitor;
       monitor = tag[6:3];
       if (!(monitor / 2 == cls || monitor >= 8) || monitor_job[monitor] != null) return 0;
-      return generation_offset < 0 || tag[2:0] == 3'(monitor_takes[monitor] + generation_offset);
+      return tag[2:0] == 3'(monitor_takes[monitor] + 1);
     endfunction
 
     function bit fits(expected_record entry, int kind, bit [6:0] tag, int source);
@@ -725,7 +748,7 @@ package narthex_model_pkg;
       for (int m = 0; m < MONITORS; m++)
         if (monitor_job[m] != null) check_abort(monitor_job[m]);
       for (int c = 0; c < CLASSES; c++)
-        if (ready_jobs[c].size() > READY_DEPTH) overflow_cycle[c] = cycle;
+        if (ready_jobs[c].size() > ready_depth) overflow_cycle[c] = cycle;
     endfunction
 
     function int outstanding_records();
@@ -745,7 +768,7 @@ package narthex_model_pkg;
       case (address)
         REG_ID: value = 16'h4E53;
         REG_CONTROL: value = control;
-        REG_DEPTH: value = READY_DEPTH;
+        REG_DEPTH: value = 16'(ready_depth);
         REG_SCRATCH: value = scratch;
         REG_RELEASE_ERRORS: value = 16'(count_release_errors);
         REG_COMPLETION_ERRORS: value = 16'(count_completion_errors);
@@ -759,8 +782,8 @@ package narthex_model_pkg;
           if (address >= REG_RING_LEVEL && address < REG_RING_LEVEL + RINGS)
             value = 16'(ring_wait[address - REG_RING_LEVEL].size());
           else if (address >= REG_WINDOW_LEVEL && address < REG_WINDOW_LEVEL + CLASSES)
-            value = 16'(ready_jobs[address - REG_WINDOW_LEVEL].size() > READY_DEPTH ?
-                        READY_DEPTH : ready_jobs[address - REG_WINDOW_LEVEL].size());
+            value = 16'(ready_jobs[address - REG_WINDOW_LEVEL].size() > ready_depth ?
+                        ready_depth : ready_jobs[address - REG_WINDOW_LEVEL].size());
           else
             return STATUS_BAD_ADDRESS;
         end
@@ -787,6 +810,7 @@ package narthex_model_pkg;
     endfunction
 
     function bit dynamic_register(int address);
+      if (address == REG_DEPTH) return ready_depth == 0;
       return address >= REG_RELEASE_ERRORS && address != REG_SCRATCH;
     endfunction
 

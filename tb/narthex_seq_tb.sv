@@ -164,13 +164,14 @@ module narthex_seq_tb;
   int long_latency_percent = 0;
   int long_latency = 200;
   int hold_next[4] = '{default: 0};
-  int ready_run[4] = '{default: 0};
   bit reserved_only = 1'b0;
   int cq_ready_percent = 100;
 
   bit last_eng_stall[4] = '{default: 0};
+  bit last_eng_valid[4] = '{default: 0};
   logic [127:0] last_eng_context[4];
   bit last_cq_stall = 1'b0;
+  bit [23:0] cq_offer_time = '0;
   logic [63:0] last_cq_data = '0;
 
   // statistics
@@ -251,10 +252,15 @@ module narthex_seq_tb;
       presenting_injected[c] = 1'b0;
       hold_next[c] = 0;
       last_eng_stall[c] = 1'b0;
+      last_eng_valid[c] = 1'b0;
     end
     last_cq_stall = 1'b0;
     for (int r = 0; r < RINGS; r++) ring_pushed[r] = 0;
     foreach (desc_fifo[i]) ring_pushed[desc_fifo[i][2:0]]++;
+    foreach (clear_low[address]) begin
+      clear_low[address] = 0;
+      clear_high[address] = 0;
+    end
     core_resets++;
     armed = 1'b1;
   endfunction
@@ -294,13 +300,13 @@ module narthex_seq_tb;
     for (int c = 0; c < 4; c++) begin
       if (last_eng_stall[c] && (!eng_valid[c] || eng_context[c] !== last_eng_context[c]))
         fail($sformatf("engine port %0d withdrew or changed its job_context before the transfer", c));
-      if (eng_valid[c]) model.offered(eng_context[c]);
+      if (eng_valid[c]) model.offered(eng_context[c], !last_eng_valid[c]);
       if (eng_valid[c] && eng_ready[c]) begin
         if (reserved_only && c != 0 && eng_context[c][15:12] / 2 != c)
           fail($sformatf("class %0d took monitor %0d while the shared ones were all held", c, eng_context[c][15:12]));
         if (trace)
           $display("TRACE %0d issue class %0d slot %0d tag %h", cycle, c, eng_context[c][8:0], eng_context[c][15:9]);
-        model.issue(c, eng_context[c], ready_run[c] >= 16);
+        model.issue(c, eng_context[c]);
         entry = model.current(eng_context[c][8:0]);
         if (entry != null) entry.issue_order = issued_class[c];
         latency = random.range(latency_min[c], latency_max[c]);
@@ -317,7 +323,7 @@ module narthex_seq_tb;
       end
       last_eng_stall[c] = eng_valid[c] && !eng_ready[c];
       last_eng_context[c] = eng_context[c];
-      ready_run[c] = eng_ready[c] ? ready_run[c] + 1 : 0;
+      last_eng_valid[c] = eng_valid[c];
     end
     if (issues == 4) four_issue_cycles++;
   endfunction
@@ -353,11 +359,12 @@ module narthex_seq_tb;
       fail("completion queue withdrew or changed its record before the transfer");
     if (model.expected_total > record_backlog_max) record_backlog_max = model.expected_total;
     if (!cq_valid && cq_ready && model.expected_total > 2) cq_idle_cycles++;
+    if (cq_valid && !last_cq_stall) cq_offer_time = timebase;
     if (cq_valid && cq_ready) begin
       if (trace)
         $display("TRACE %0d record kind %0d slot %0d tag %h source %0d sequence %0d", cycle, cq_data[2:0],
                  cq_data[11:3], cq_data[18:12], cq_data[27:19], cq_data[63:52]);
-      model.record(cq_data);
+      model.record(cq_data, cq_offer_time);
       records_total++;
       last_activity = cycle;
     end
@@ -512,7 +519,7 @@ module narthex_seq_tb;
   int words_passed = 0;
   int answers_seen = 0;
 
-  always @(core_rst_n) core_reset_change = $realtime;
+  always @(posedge core_rst_n or negedge core_rst_n) core_reset_change = $realtime;
 
   // A reset pin alone must not move an output: they change only after clock edges.
   logic [11:0] outputs_at_reset_edge;
@@ -542,7 +549,7 @@ module narthex_seq_tb;
       return;
     end
     if (cfg_out_data[31:28] != 4'(NODE_ID) || !cfg_out_data[27] || cfg_out_data[26] != request[26] ||
-        cfg_out_data[23:16] != request[23:16] ||
+        cfg_out_data[23:16] != request[23:16] || cfg_out_data[15:0] != request[15:0] ||
         !(cfg_out_data[25:24] == 2'(status_a) || cfg_out_data[25:24] == 2'(status_b)))
       fail($sformatf("request %h answered in place with %h, expected status %0d", request, cfg_out_data, status_a));
     ring_in_place.push_back(cfg_out_data);
@@ -561,9 +568,13 @@ module narthex_seq_tb;
       return;
     end
     ring_answers.push_back(answer);
+    if ((answer[25:24] != STATUS_OK || node_request[26]) && answer[15:0] != node_request[15:0])
+      fail($sformatf("answer %h does not carry the data field of request %h", answer, node_request));
     if (node_pending_fuzzy) begin
       if (answer[25:24] != STATUS_OK && answer[25:24] != STATUS_RESET)
         fail($sformatf("answer %h to a request met by a core reset", answer));
+      else if (answer[25:24] == STATUS_OK && !node_request[26] && address == REG_ID && answer[15:0] != 16'h4E53)
+        fail($sformatf("answer %h to a read of ID met by a core reset", answer));
       return;
     end
     if (node_request[26]) expected_status = model.write_register(address, node_request[15:0]);
@@ -724,6 +735,50 @@ module narthex_seq_tb;
     end
   endtask
 
+  // The window depth is a parameter of the block, so runs take it from DEPTH.
+  task automatic read_depth();
+    bit [15:0] value;
+    register_read(REG_DEPTH, value);
+    if (value < READY_DEPTH_MIN || value > READY_DEPTH_MAX) fail($sformatf("DEPTH reads %0d", value));
+    else model.ready_depth = value;
+  endtask
+
+  // Counters in traffic. Records count when they are written and jobs maybe
+  // when they are picked, so the upper bound adds what may be on its way.
+  longint clear_low[REG_RELEASE_ERRORS:REG_DONE] = '{default: 0};
+  longint clear_high[REG_RELEASE_ERRORS:REG_DONE] = '{default: 0};
+  int live_reads = 0;
+
+  function automatic longint counter_bound(int address, bit upper);
+    if (!upper) return model.event_total[address];
+    if (address == REG_ISSUED) return model.event_total[address] + 12;
+    return model.event_total[address] + model.expected_total;
+  endfunction
+
+  task automatic counter_live(int address);
+    bit [15:0] value;
+    longint low;
+    longint high;
+    longint fit;
+    low = counter_bound(address, 0) - clear_high[address];
+    register_read(address, value);
+    high = counter_bound(address, 1) - clear_low[address];
+    if (low < 0) low = 0;
+    fit = low + ((longint'(value) - low) % 65536 + 65536) % 65536;
+    live_reads++;
+    if (fit > high)
+      fail($sformatf("register %02h reads %0d in traffic, expected %0d to %0d modulo 2^16", address, value, low, high));
+  endtask
+
+  // After a clear in traffic the model's own count is unknown until the
+  // counter is cleared again on a quiet block.
+  task automatic counter_clear_live(int address);
+    clear_low[address] = counter_bound(address, 0);
+    register_write(address, 16'(random.next()));
+    clear_high[address] = counter_bound(address, 1);
+    counter_live(address);
+  endtask
+
   task automatic start_generator();
     generator.start(ring_pushed);
     generator_on = 1'b1;
@@ -851,8 +906,9 @@ module narthex_seq_tb;
     int desc_stall_start;
     int cpl_stall_start;
     int rate;
+    longint window_end;
     window = 50000;
-    watchdog_cycles = 70000;
+    watchdog_cycles = 90000;
     configure_engines(6, 14, 100);
     generator.rings = 8'hFF;
     generator.leaf_percent = 50;
@@ -867,7 +923,12 @@ module narthex_seq_tb;
     four_start = four_issue_cycles;
     desc_stall_start = desc_stall_cycles;
     cpl_stall_start = cpl_stall_cycles;
-    core_cycles(window);
+    window_end = cycle + window;
+    while (cycle < window_end - 300) begin
+      counter_live(live_reads % 2 == 0 ? REG_ISSUED : REG_DONE);
+      core_cycles(400);
+    end
+    while (cycle < window_end) core_cycles(1);
     rate = int'(((issued_total - issued_start) * 1000 + window / 2) / window);
     $display("workload: %0d jobs issued in a window of %0d cycles, %0d cycles with four issues",
              issued_total - issued_start, window, four_issue_cycles - four_start);
@@ -879,8 +940,15 @@ module narthex_seq_tb;
     $display("FIGURE jobs_per_kcycle %0d", rate);
     if (four_issue_cycles == 0) fail("no cycle issued four jobs");
 
+    // on past the wrap of ISSUED and DONE
+    while (issued_total < 66000 && cycle < 75000) begin
+      counter_live(live_reads % 2 == 0 ? REG_ISSUED : REG_DONE);
+      core_cycles(400);
+    end
     stop_generator();
     wait_idle();
+    $display("workload: %0d counter reads in traffic, %0d jobs issued in all", live_reads, issued_total);
+    if (issued_total < 65536) fail("ISSUED did not wrap");
     report_hold_times();
     check_registers_quiet();
   endtask
@@ -1033,10 +1101,11 @@ module narthex_seq_tb;
       wait_idle();
     end
 
-    for (int c = 0; c < 4; c++) deadline_order(c, 12);
+    for (int trial = 0; trial < 3; trial++)
+      for (int c = 0; c < 4; c++) deadline_order(c, trial == 1 ? model.ready_depth - 3 : model.ready_depth);
 
     $display("FIGURE release_latency_max %0d", worst);
-    if (worst > 30) fail($sformatf("completion to issue took %0d cycles", worst));
+    if (worst > 10) fail($sformatf("completion to issue took %0d cycles", worst));
     check_registers_quiet();
   endtask
 
@@ -1066,6 +1135,7 @@ module narthex_seq_tb;
     int stale_class;
     bit [15:0] stale_word;
     int in_place;
+    int answered[3] = '{0, 0, 0};
     longint issued_before;
     watchdog_cycles = 40000;
     configure_engines(6, 14, 100);
@@ -1143,6 +1213,36 @@ module narthex_seq_tb;
     for (int i = 0; i < 20; i++) push(make_leaf(i % 8, 10000));
     wait_idle();
     check_registers_quiet();
+
+    // A register request in flight as the reset asserts gets exactly one
+    // answer, ok or reset, and a write may or may not land.
+    for (int delay = 0; delay < 30; delay += 2) begin
+      bit write;
+      bit [15:0] value;
+      write = delay % 4 == 0;
+      register_write(REG_SCRATCH, 16'h00A5);
+      ring_answers.delete();
+      ring_in_place.delete();
+      ring_tx.push_back(request_word(write, write ? REG_SCRATCH : REG_ID, 16'h1357));
+      core_cycles(delay);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      core_cycles(25);
+      core_rst_n = 1'b1;
+      ring_cycles(30);
+      if (ring_answers.size() + ring_in_place.size() != 1)
+        fail($sformatf("%0d answers to a request met by a core reset %0d cycles after it was sent",
+                       ring_answers.size() + ring_in_place.size(), delay));
+      else if (ring_in_place.size() == 1) answered[2]++;
+      else answered[ring_answers[0][25:24] == STATUS_OK ? 0 : 1]++;
+      register_read(REG_SCRATCH, value);
+      if (value != 16'h0000 && !(write && value == 16'h1357))
+        fail($sformatf("SCRATCH reads %h after a core reset that met a write of 1357", value));
+      model.scratch = value;
+      check_registers_quiet();
+    end
+    $display("core_reset: requests met by a reset answered %0d ok, %0d reset after being taken, %0d in place",
+             answered[0], answered[1], answered[2]);
     $display("core_reset: %0d core resets in all", core_resets);
   endtask
 
@@ -1223,7 +1323,9 @@ module narthex_seq_tb;
     end
     if (level != 6) fail($sformatf("ring 0 still holds %0d descriptors with 64 slots free for 70", level));
     register_read(REG_WINDOW_LEVEL + 0, level);
-    if (level < 14 || level > 16) fail($sformatf("window level %0d with the FFT engine stalled", level));
+    if (level != model.ready_depth) fail($sformatf("window level %0d with the FFT engine stalled", level));
+    register_read(REG_MONITORS, level);
+    if (level[1:0] != 2'b11) fail($sformatf("MONITORS %h, the FFT jobs waiting at the stalled port hold no reserved monitor", level));
 
     // FFT downlink jobs freed by channel estimation completions while the window is full
     for (int i = 0; i < 10; i++) begin
@@ -1302,6 +1404,7 @@ module narthex_seq_tb;
     int wrap_order[$];
     int deadline_step[$] = '{3, 0, 6, 1, 7, 4, 2, 5};
     int none[$];
+    bit [15:0] monitors;
     job entry;
     watchdog_cycles = 40000;
     configure_engines(6, 14, 100);
@@ -1326,9 +1429,15 @@ module narthex_seq_tb;
       if (entry == null || !entry.finished_by_done) fail("a successor of a dropped job did not complete");
     end
     for (int i = 0; i < 64; i++) push(make_leaf(2, 100000));
+    for (int i = 0; i < 56; i++) push(make_leaf(4, 100000));
     core_cycles(300);
     register_expect(REG_RING_LEVEL + 2, 16'd4);
     foreach (parent_index[i]) release_job(2, parent_index[i], cycle + 2 + i);
+    wait_idle();
+
+    // The late completions must not release the successors again, which
+    // would show as early releases when their slots are taken anew.
+    for (int i = 0; i < 8; i++) push(make_leaf(4, 100000));
     wait_idle();
 
     // every shared monitor held by a stalled FFT engine
@@ -1391,8 +1500,48 @@ module narthex_seq_tb;
     release_all(2, cycle + 2);
     wait_idle();
 
+    // Two reserved monitors expire together while every shared monitor
+    // holds a job far from its deadline, and only the two are dropped.
+    hold_next[0] = 10;
+    for (int i = 0; i < 10; i++) push(make_leaf(i % 2, 100000));
+    core_cycles(100);
+    hold_next[1] = 2;
+    held_index.delete();
+    for (int i = 0; i < 2; i++) begin
+      held_index.push_back(ring_pushed[2 + i]);
+      push(make_leaf(2 + i, 200));
+    end
+    core_cycles(60);
+    register_expect(REG_MONITORS, 16'hFF0F);
+    foreach (held_index[i]) wait_dropped(2 + i, held_index[i], 1500);
+    core_cycles(50);
+    release_all(0, cycle + 2);
+    release_all(1, cycle + 2);
+    wait_idle();
+
+    // Picked jobs wait at a stalled port with their monitors, three at
+    // most, and are dropped there but still offered.
+    ready_percent[2] = 0;
+    held_index.delete();
+    for (int i = 0; i < 4; i++) begin
+      held_index.push_back(ring_pushed[4 + i % 2]);
+      push(make_leaf(4 + i % 2, 60));
+    end
+    core_cycles(60);
+    register_read(REG_MONITORS, monitors);
+    if (monitors[5:4] != 2'b11 || $countones(monitors) != 3)
+      fail($sformatf("MONITORS %h with four MIMO jobs ready and the MIMO port stalled", monitors));
+    register_expect(REG_WINDOW_LEVEL + 2, 16'd1);
+    for (int i = 0; i < 3; i++) wait_dropped(4 + i % 2, held_index[i], 400);
+    core_cycles(100);
+    hold_next[2] = 4;
+    ready_percent[2] = 100;
+    wait_dropped(5, held_index[3], 400);
+    release_all(2, cycle + 2);
+    wait_idle();
+
     $display("aborts: %0d drop and %0d late records, timebase now %h", model.count_drops, model.count_lates, timebase);
-    register_expect(REG_DROPS, 16'(4 + 10 + 4));
+    register_expect(REG_DROPS, 16'(4 + 10 + 4 + 2 + 4));
     check_registers_quiet();
   endtask
 
@@ -1404,6 +1553,7 @@ module narthex_seq_tb;
     int successors[$];
     job entry;
     bit [15:0] level;
+    int completion_errors_early;
     watchdog_cycles = 60000;
     configure_engines(6, 14, 100);
 
@@ -1457,6 +1607,7 @@ module narthex_seq_tb;
     release_job(4, target_index, cycle + 1);
     wait_idle();
     if (model.completion_errors_seen != 4) fail($sformatf("%0d completion error records, expected 4", model.completion_errors_seen));
+    completion_errors_early = model.completion_errors_seen;
 
     // early releases above the count
     target = slot_ahead(5, 0);
@@ -1501,20 +1652,40 @@ module narthex_seq_tb;
     cq_ready_percent = 100;
     configure_engines(2, 6, 100);
 
-    // a full completion queue
+    // A full completion queue. An abort whose list names a ready slot and a
+    // wrong completion must wait behind it.
     stall_allowed = 1'b1;
     cq_ready_percent = 0;
-    for (int i = 0; i < 600; i++) push(make_leaf(i % 8, 100000));
-    core_cycles(2500);
+    register_write(REG_CONTROL, 16'h0017);
+    target = slot_ahead(6, 0);
+    push(make_leaf(6, 100000));
+    hold_next[1] = 1;
+    target_index = ring_pushed[2];
+    successors = '{target};
+    push(make_job(2, 0, successors, 1500));
+    wait_state(2, target_index, RUNNING);
+    for (int i = 0; i < 600; i++) push(make_leaf(i % 6, 100000));
+    inject[0].push_back({7'h2A, 9'd100});
+    while (!has_passed(job_at(2, target_index).deadline, timebase - 24'd20)) core_cycles(10);
+    core_cycles(100);
     register_read(REG_CQ_LEVEL, level);
     if (level != QUEUE_CAPACITY) fail($sformatf("CQ_LEVEL %0d with the queue full", level));
     if (model.expected_total != QUEUE_CAPACITY)
       fail($sformatf("%0d completions taken while the queue holds %0d records", model.expected_total, QUEUE_CAPACITY));
     if (cpl_ready != 0) fail("completions not held off with the queue full");
+    register_expect(REG_DROPS, 16'(model.count_drops));
+    register_expect(REG_RELEASE_ERRORS, 16'(model.count_release_errors));
     cq_ready_percent = 100;
     stall_allowed = 1'b0;
+    wait_dropped(2, target_index, 3000);
+    core_cycles(50);
+    release_job(2, target_index, cycle + 2);
+    register_write(REG_CONTROL, 16'h001F);
     wait_idle();
+    if (model.release_errors_seen != 4) fail("the release of the job dropped behind the full queue gave no release error");
 
+    if (model.completion_errors_seen != completion_errors_early + 1)
+      fail("the completion held off by the full queue gave no completion error record");
     $display("errors: %0d release, %0d completion and %0d count error records, %0d records in all",
              model.release_errors_seen, model.completion_errors_seen, model.count_errors_seen, records_total);
     check_registers_quiet();
@@ -1537,7 +1708,7 @@ module narthex_seq_tb;
     foreach (read_only[i]) register_write(read_only[i], 16'hFFFF, STATUS_BAD_ADDRESS);
     register_write(8'h40, 16'h1234, STATUS_BAD_ADDRESS);
     register_expect(REG_ID, 16'h4E53);
-    register_expect(REG_DEPTH, 16'd16);
+    register_expect(REG_DEPTH, 16'(model.ready_depth));
 
     // read-write registers
     register_write(REG_SCRATCH, 16'hA5C3);
@@ -1721,6 +1892,37 @@ module narthex_seq_tb;
     wait_idle();
     $display("hazards: list read against queued writes, %0d drops", model.count_drops);
 
+    // Completions of jobs with odd successor counts back to back, so that
+    // several successor words wait and releases pair across them.
+    for (int round = 0; round < 4; round++) begin
+      int counts[8] = '{3, 5, 3, 3, 5, 3, 1, 3};
+      int ahead[RINGS];
+      int burst_ring[$];
+      int burst_index[$];
+      int child_rings[$];
+      for (int r = 0; r < RINGS; r++) ahead[r] = 0;
+      for (int c = 0; c < 4; c++) hold_next[c] = 4;
+      for (int p = 0; p < 16; p++) begin
+        int successors[$];
+        for (int k = 0; k < counts[(p + round) % 8]; k++) begin
+          int child_ring;
+          child_ring = 2 * ((p + k + round) % 4) + 1;
+          successors.push_back(slot_ahead(child_ring, ahead[child_ring]));
+          ahead[child_ring]++;
+          child_rings.push_back(child_ring);
+        end
+        burst_ring.push_back(2 * (p % 4));
+        burst_index.push_back(ring_pushed[2 * (p % 4)]);
+        push(make_job(2 * (p % 4), 0, successors, 100000));
+      end
+      foreach (child_rings[i]) push(make_leaf(child_rings[i], 90000) | (128'd1 << 3));
+      foreach (burst_index[i]) wait_state(burst_ring[i], burst_index[i], RUNNING);
+      core_cycles(20);
+      at = cycle + 2;
+      foreach (burst_index[i]) release_job(burst_ring[i], burst_index[i], at);
+      wait_idle();
+    end
+
     // two predecessors completing in one cycle and in consecutive cycles
     for (int gap = 0; gap < 4; gap++) begin
       successors = '{slot_ahead(4, 0)};
@@ -1802,6 +2004,7 @@ module narthex_seq_tb;
   // random mix
 
   task automatic test_random();
+    int live_counters[4] = '{REG_ISSUED, REG_DONE, REG_COMPLETION_ERRORS, REG_LATES};
     watchdog_cycles = 60000;
     configure_engines(2, 30, 80);
     long_latency_percent = 4;
@@ -1823,14 +2026,22 @@ module narthex_seq_tb;
       cq_ready_percent = random.range(30, 100);
       desc_gap_percent = random.range(0, 60);
       inject[random.range(0, 3)].push_back({7'(random.next()), 9'(random.range(0, 511))});
-      core_cycles(1200);
+      core_cycles(300);
+      counter_clear_live(live_counters[phase % 4]);
+      core_cycles(300);
+      foreach (live_counters[i]) counter_live(live_counters[i]);
     end
     configure_engines(2, 30, 100);
     cq_ready_percent = 100;
     stop_generator();
     wait_idle(30000);
-    $display("random: %0d jobs, %0d done, %0d drop, %0d late, %0d completion error records",
-             model.jobs.size(), model.count_done, model.count_drops, model.count_lates, model.completion_errors_seen);
+    foreach (live_counters[i]) begin
+      counter_live(live_counters[i]);
+      register_write(live_counters[i], 16'h0);
+    end
+    $display("random: %0d jobs, %0d done, %0d drop, %0d late, %0d completion error records, %0d counter reads in traffic",
+             model.jobs.size(), model.event_total[REG_DONE], model.event_total[REG_DROPS], model.event_total[REG_LATES],
+             model.completion_errors_seen, live_reads);
     check_registers_quiet();
   endtask
 
@@ -1853,6 +2064,7 @@ module narthex_seq_tb;
     ring_rst_n = 1'b1;
     ring_cycles(4);
     core_cycles(4);
+    read_depth();
 
     case (test_name)
       "workload": test_workload();
@@ -1872,8 +2084,8 @@ module narthex_seq_tb;
 
     model.final_check();
     report_model_errors();
-    $display("%s: %0d cycles, %0d descriptors, %0d issues, %0d completions, %0d records, LLR checked %0d cycles",
-             test_name, cycle, accepted_total, issued_total, completions_total, records_total, llr_samples - 8);
+    $display("%s: window depth %0d, %0d cycles, %0d descriptors, %0d issues, %0d completions, %0d records, LLR checked %0d cycles",
+             test_name, model.ready_depth, cycle, accepted_total, issued_total, completions_total, records_total, llr_samples - 8);
     if (model.deadline_comparisons > 0)
       $display("%s: %0d issues compared with a longer-waiting job of their class", test_name, model.deadline_comparisons);
     if (failures == 0) $display("BENCH PASS");
