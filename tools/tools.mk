@@ -27,3 +27,6 @@ endef
 define prove_equivalence
 	tools/equiv.sh $(1) $(2) $(SYNTH_DIR)/stages $(THREADS) $(RTL_FILES)
 endef
+
+# Hooks that the layout stages source for the router's own commands and options
+export LAYOUT_HOOKS := tools/hooks
