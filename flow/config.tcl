@@ -81,3 +81,42 @@ set ring_clock_port ring_clk
 set reset_ports {core_rst_n ring_rst_n}
 set first_stage_pattern {*stage1*}
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Modes, timed together from the clock tree on
+set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}
+
+# Clock tree
+# The tree is built of SLVT buffers to keep the insertion near 250 ps, and it
+# holds under 1 % of the cells.
+set clock_estimate_layer M5
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_cluster_size 24
+set cts_cluster_diameter 20
+set cts_max_skew 40
+set insertion_max 350
+set skew_max 80
+
+# SRAM clock pins
+set sram_clock_pin clk
+set sram_clock_buffer BUFx8_ASAP7_75t_SL
+set sram_buffer_offset 1.5
+set sram_early_aim 10
+set sram_feed_choices 6
+
+# Repair
+set setup_margin 10
+set hold_margin 10
+set eco_hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_pattern {hold[0-9]*}
+set hold_area_share_max 0.10
+set slvt_share_max 0.25
+
+# Routing
+set routing_adjustment 0.25
+set llr_layers M5-M7
+set route_wns_floor -25
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
