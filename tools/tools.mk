@@ -30,3 +30,32 @@ endef
 
 # Hooks that the layout stages source for the router's own commands and options
 export LAYOUT_HOOKS := tools/hooks
+
+# Simulation models of the library cells, without delays, into the file $(1).
+# Clock gates and physical cells get none, so model/cells holds those.
+define cell_models
+mkdir -p $(dir $(1)); \
+$(SYNTH) models $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -o $(1) > $(basename $(1)).log 2>&1 \
+  || { cat $(basename $(1)).log; exit 1; }
+endef
+
+# Four-state reset simulation of the RTL in the folder $(1), with the plusargs $(2)
+define simulate_four_state
+mkdir -p $(1); \
+$(SIMULATOR) sim --top xcheck_tb --timescale 1ns/1ps --threads $(THREADS) model/macros/*.v model/cells/*.v \
+  $(RTL_FILES) tb/xcheck_tb.sv $(2) > $(1)/xcheck.log 2>&1 || { tail -n 24 $(1)/xcheck.log; exit 1; }; \
+tail -n 1 $(1)/xcheck.log; \
+tail -n 1 $(1)/xcheck.log | grep -q '^no unknown control output'
+endef
+
+# Scan shift simulation in the folder $(1) of the netlist $(2), with the cell
+# models $(3), the chain list $(4) and the plusargs $(5). A cell that the models
+# lack is looked up by name in model/cells.
+define simulate_scan_shift
+mkdir -p $(1); \
+$(SIMULATOR) sim --top scan_shift_tb --timescale 1ns/1ps --threads $(THREADS) $(3) -y model/cells +libext+.v \
+  model/macros/*.v $(2) tb/scan_shift_tb.sv +chains=$(4) $(5) > $(1)/scan_shift.log 2>&1 \
+  || { grep -E '^(chain|ERROR|SCAN SHIFT)' $(1)/scan_shift.log || tail -n 24 $(1)/scan_shift.log; exit 1; }; \
+grep -E '^(chain|SCAN SHIFT)' $(1)/scan_shift.log; \
+tail -n 1 $(1)/scan_shift.log | grep -q '^SCAN SHIFT PASS'
+endef
