@@ -5,7 +5,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 # Every step runs on this many threads, and a run at one count repeats exactly.
-THREADS := 4
+THREADS := 8
 export THREADS
 
 DESIGN := narthex_seq
@@ -31,7 +31,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth place equiv early ci-flow bench ci-bench clean FORCE
+.PHONY: all synth place equiv early ci-flow bench ci-bench xcheck scan-shift clean FORCE
 
 all: ci-flow
 
@@ -75,6 +75,35 @@ equiv: $(EQUIV_DIR)/passed
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/early -j $(THREADS)
+
+# four-state reset simulation of the RTL
+# XCHECK_ARGS and SCAN_ARGS pass plusargs to the testbenches, such as the ones
+# that break a run on purpose (+float_llr_valid, +flip_scan_in=N).
+
+CHECKS_DIR := build/checks
+
+define four_state_check
+$(call simulate_four_state,$(CHECKS_DIR)/xcheck,$(XCHECK_ARGS))
+endef
+
+xcheck:
+	$(four_state_check)
+
+# scan shift through every chain of the routed netlist
+
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_NETLIST := $(FINAL_DIR)/narthex_seq.v
+SCAN_CHAIN_LIST := $(BUILD)/scan/chains.txt
+
+define scan_shift_check
+$(call cell_models,$(SCAN_DIR)/cells.v); \
+python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_DIR)/chains.txt \
+  --models $(SCAN_DIR)/cells.v model/cells/*.v > $(SCAN_DIR)/chains.log || { cat $(SCAN_DIR)/chains.log; exit 1; }; \
+$(call simulate_scan_shift,$(SCAN_DIR),$(SCAN_NETLIST),$(SCAN_DIR)/cells.v,$(SCAN_DIR)/chains.txt,$(SCAN_ARGS))
+endef
+
+scan-shift: $(SCAN_NETLIST)
+	$(scan_shift_check)
 
 # checks of every landing
 

@@ -27,6 +27,10 @@ set site_name asap7sc7p5t
 set macro_grid_y 2.16
 set macro_halo 2.0
 set macro_channel_min 10.0
+
+# Gap between neighbouring macros: the M4 spacing rule (24 nm) must hold
+# between their obstructions and to a wire that enters a pin at a macro's edge.
+set macro_gap 0.1
 set edge_row_min 14.0
 set west_channel 18.0
 set east_channel 18.0
@@ -107,7 +111,8 @@ set sram_feed_choices 6
 # Repair
 set setup_margin 10
 set hold_margin 10
-set eco_hold_margin 5
+# The router's timer reads hold about 3 ps better than sign-off's extraction.
+set eco_hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_pattern {hold[0-9]*}
 set hold_area_share_max 0.10

@@ -53,7 +53,7 @@ require_count $high_contexts 4 "high context"
 # pins on the west side (R0), the right one is mirrored (MY), so both face a
 # logic channel. Side channels get a quarter of the free width each.
 lassign [macro_size [lindex $rings 0]] ring_width ring_height
-set pair_step [snap_up $ring_width $site_width]
+set pair_step [snap_up [expr {$ring_width + $macro_gap}] $site_width]
 set pair_width [expr {$pair_step + $ring_width}]
 set band_free [expr {$core_width - 2 * $pair_width}]
 set pair_x [list \
@@ -82,10 +82,10 @@ for {set index 0} {$index < 8} {incr index} {
 # and ports are, and the lists face east toward the scoreboard and release
 # logic in the centre.
 lassign [macro_size [lindex $queues 0]] list_width list_height
-set stack_step [snap_up $list_height $macro_grid_y]
+set stack_step [snap_up [expr {$list_height + $macro_gap}] $macro_grid_y]
 set stack_y [snap_down [expr {($core_height - $stack_step - $list_height) / 2}] $macro_grid_y]
 set queue_x [snap_up $west_channel $site_width]
-set list_x [expr {$queue_x + [snap_up $list_width $site_width]}]
+set list_x [expr {$queue_x + [snap_up [expr {$list_width + $macro_gap}] $site_width]}]
 foreach name $queues {
   put_macro $name $queue_x [expr {$stack_y + [lsearch -exact $queues $name] * $stack_step}] R0
 }
@@ -98,10 +98,11 @@ foreach name $lists {
 # ports on the east edge, the low halves face the ready windows.
 lassign [macro_size [lindex $high_contexts 0]] context_width context_height
 set high_x [snap_down [expr {$core_width - $east_channel - $context_width}] $site_width]
-set low_x [snap_down [expr {$high_x - $context_width}] $site_width]
-set column_y [snap_down [expr {($core_height - 4 * $context_height) / 2}] $macro_grid_y]
+set low_x [snap_down [expr {$high_x - $context_width - $macro_gap}] $site_width]
+set context_step [snap_up [expr {$context_height + $macro_gap}] $macro_grid_y]
+set column_y [snap_down [expr {($core_height - 3 * $context_step - $context_height) / 2}] $macro_grid_y]
 for {set class 0} {$class < 4} {incr class} {
-  set y [expr {$column_y + (3 - $class) * $context_height}]
+  set y [expr {$column_y + (3 - $class) * $context_step}]
   put_macro [lindex $low_contexts $class] $low_x $y R0
   put_macro [lindex $high_contexts $class] $high_x $y MY
 }

@@ -17,4 +17,8 @@ foreach net {VDD VSS} {
     odb::dbSWire_destroy $wire
   }
 }
-save_image -width 800 $::env(IMAGE)
+set width 800
+if {[info exists ::env(WIDTH)]} {
+  set width $::env(WIDTH)
+}
+save_image -width $width $::env(IMAGE)

@@ -185,4 +185,12 @@ signoff: final handoff
 	( $(clock_report) ) || status=1; \
 	( $(hold_area) ) || status=1; \
 	( $(vt_share) ) || status=1; \
+	( $(four_state_check) ) || status=1; \
+	( $(scan_shift_check) ) || status=1; \
 	exit $$status
+
+# Small picture of the final layout for the README, committed with this rule
+.PHONY: picture
+picture: $(FINAL_DIR)/narthex_seq.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DIR)/narthex_seq.def IMAGE=runs/layout.png WIDTH=240 $(OPENROAD) -exit -no_splash flow/picture.tcl \
+	  > $(FINAL_DIR)/picture_small.log 2>&1 || { tail -n 20 $(FINAL_DIR)/picture_small.log; exit 1; }

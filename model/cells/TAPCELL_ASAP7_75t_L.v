@@ -1,0 +1,3 @@
+// Tap cell of the ASAP7 library, which has no logic
+module TAPCELL_ASAP7_75t_L;
+endmodule
