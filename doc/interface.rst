@@ -205,6 +205,10 @@ and with it the tag, until the engine's completion arrives. That completion is
 then taken with a late record, and it frees the slot and the monitor. Aborts are
 disabled while ``CONTROL.abort_enable`` is clear.
 
+When nothing else waits for the release pipeline and the completion queue is
+empty with ``cq_ready`` high, the drop record is offered at most six core cycles
+after the first edge at which the core timebase has passed the deadline.
+
 Completions and aborts of all classes share one release pipeline. An abort
 request is only a request: the job stays running until the abort is processed.
 A completion of the job that is processed before the abort is an ordinary
@@ -240,6 +244,11 @@ Records are read at ``cq_valid``, ``cq_ready`` and ``cq_data``. The queue holds
 held off (``cpl_C_ready`` low) and aborts and errors wait. Records about one
 slot leave in the order of the events. The order between records about
 different slots that arise in one cycle is free.
+
+While ``cq_ready`` is high, the record of a completion that finds the release
+pipeline idle is offered at most four core cycles after the edge at which the
+completion was accepted, or else in the cycle after the record ahead of it is
+taken. Records that arise together therefore leave without gaps.
 
 ============ ============ ==================================================================
 Bits         Field        Meaning

@@ -172,7 +172,19 @@ module narthex_seq_tb;
   logic [127:0] last_eng_context[4];
   bit last_cq_stall = 1'b0;
   bit [23:0] cq_offer_time = '0;
+  longint cq_offer_cycle = 0;
   logic [63:0] last_cq_data = '0;
+
+  // records taken while a directed test watches the queue
+  typedef struct {
+    int kind;
+    int slot;
+    longint offered;
+    longint taken;
+  } record_seen_t;
+
+  record_seen_t records_seen[$];
+  bit logging_records = 1'b0;
 
   // statistics
   longint issued_total = 0;
@@ -359,12 +371,16 @@ module narthex_seq_tb;
       fail("completion queue withdrew or changed its record before the transfer");
     if (model.expected_total > record_backlog_max) record_backlog_max = model.expected_total;
     if (!cq_valid && cq_ready && model.expected_total > 2) cq_idle_cycles++;
-    if (cq_valid && !last_cq_stall) cq_offer_time = timebase;
+    if (cq_valid && !last_cq_stall) begin
+      cq_offer_time = timebase;
+      cq_offer_cycle = cycle;
+    end
     if (cq_valid && cq_ready) begin
       if (trace)
         $display("TRACE %0d record kind %0d slot %0d tag %h source %0d sequence %0d", cycle, cq_data[2:0],
                  cq_data[11:3], cq_data[18:12], cq_data[27:19], cq_data[63:52]);
       model.record(cq_data, cq_offer_time);
+      if (logging_records) records_seen.push_back('{int'(cq_data[2:0]), int'(cq_data[11:3]), cq_offer_cycle, cycle});
       records_total++;
       last_activity = cycle;
     end
@@ -938,6 +954,7 @@ module narthex_seq_tb;
     $display("workload: up to %0d records waiting, %0d cycles with records waiting and none offered",
              record_backlog_max, cq_idle_cycles);
     $display("FIGURE jobs_per_kcycle %0d", rate);
+    if (rate < 1000) fail($sformatf("%0d jobs issued per 1000 cycles, one per cycle is the sustained rate", rate));
     if (four_issue_cycles == 0) fail("no cycle issued four jobs");
 
     // on past the wrap of ISSUED and DONE
@@ -982,7 +999,9 @@ module narthex_seq_tb;
 
   // One job whose completion frees the given successor rings; returns the
   // worst latency over the first successor of each class and the last pair.
-  task automatic latency_trial(int parent_ring, int child_rings[$], output int worst);
+  task automatic latency_trial(int parent_ring, int child_rings[$], output int worst, input int rival_ring = -1);
+    int rival_index;
+    int rival_successor[$];
     int parent_index;
     int child_index[$];
     int slots[$];
@@ -1006,10 +1025,22 @@ module narthex_seq_tb;
     hold_next[parent_ring / 2] = 1;
     push(make_job(parent_ring, 0, slots, 200000));
     foreach (child_rings[i]) push(make_leaf(child_rings[i], 100000 + 100 * i) | (128'd1 << 3));
+
+    // A rival job of another class is dropped while its engine holds it, and
+    // its late completion arrives with the parent's. Its successor is a free
+    // slot of the other ring of its class, filled after the trial.
+    if (rival_ring >= 0) begin
+      rival_successor = '{slot_ahead(rival_ring ^ 1, 0)};
+      hold_next[rival_ring / 2] = 1;
+      rival_index = ring_pushed[rival_ring];
+      push(make_job(rival_ring, 0, rival_successor, 30));
+      wait_dropped(rival_ring, rival_index, 400);
+    end
     wait_state(parent_ring, parent_index, RUNNING);
     core_cycles(60);
 
     release_job(parent_ring, parent_index, cycle + 2);
+    if (rival_ring >= 0) release_job(rival_ring, rival_index, cycle + 2);
     waited = 0;
     all_issued = 0;
     while (!all_issued && waited < 400) begin
@@ -1037,6 +1068,10 @@ module narthex_seq_tb;
     for (int c = 0; c < 4; c++)
       if (first[c] > worst) worst = first[c];
     wait_idle();
+    if (rival_ring >= 0) begin
+      push(make_leaf(rival_ring ^ 1, 100000) | (128'd1 << 3));
+      wait_idle();
+    end
   endtask
 
   // Jobs made ready while their class is disabled must leave in deadline order.
@@ -1080,6 +1115,16 @@ module narthex_seq_tb;
       for (int i = 0; i < 6; i++) rings.push_back(((parent_class + 1 + i) % 4) * 2 + (trial + i) % 2);
       latency_trial(parent_class * 2 + trial / 4, rings, latency);
       $display("latency: parent class %0d, six successors, worst %0d cycles", parent_class, latency);
+      if (latency > worst) worst = latency;
+    end
+
+    // a late completion of the class before arriving with the parent's
+    for (parent_class = 0; parent_class < 4; parent_class++) begin
+      rings.delete();
+      for (int i = 0; i < 6; i++) rings.push_back(((parent_class + 1 + i) % 4) * 2 + i % 2);
+      latency_trial(parent_class * 2, rings, latency, ((parent_class + 3) % 4) * 2);
+      $display("latency: parent class %0d with a late completion in class %0d, worst %0d cycles", parent_class,
+               (parent_class + 3) % 4, latency);
       if (latency > worst) worst = latency;
     end
 
@@ -1396,6 +1441,40 @@ module narthex_seq_tb;
 
   // aborts
 
+  // The core timebase follows time_gray by up to three cycles, and the bench
+  // changes time_gray just after an edge, so it takes all three.
+  localparam int TIMEBASE_LAG = 3;
+  localparam int DROP_CYCLES = 6;
+
+  task automatic drop_latency(int ring);
+    int none[$];
+    int index;
+    int latency;
+    bit [23:0] deadline;
+    longint crossing;
+    hold_next[ring / 2] = 1;
+    index = ring_pushed[ring];
+    deadline = timebase + 24'd40;
+    push(pack_descriptor(ring, 0, none, deadline, random_params()));
+    wait_state(ring, index, RUNNING);
+    records_seen.delete();
+    logging_records = 1'b1;
+    while (!has_passed(deadline, timebase)) @(negedge core_clk);
+    crossing = cycle;
+    wait_dropped(ring, index, 200);
+    logging_records = 1'b0;
+    latency = -1;
+    foreach (records_seen[i])
+      if (records_seen[i].kind == KIND_DROP && records_seen[i].slot == job_at(ring, index).slot)
+        latency = int'(records_seen[i].offered - crossing);
+    $display("aborts: drop record of ring %0d offered %0d cycles after time_gray passed the deadline", ring, latency);
+    if (latency < 0 || latency > TIMEBASE_LAG + DROP_CYCLES)
+      fail($sformatf("drop record of ring %0d offered %0d cycles after time_gray passed the deadline, %0d allowed",
+                     ring, latency, TIMEBASE_LAG + DROP_CYCLES));
+    release_job(ring, index, cycle + 2);
+    wait_idle();
+  endtask
+
   task automatic test_aborts();
     int parent_index[$];
     int child_index[$];
@@ -1408,6 +1487,9 @@ module narthex_seq_tb;
     job entry;
     watchdog_cycles = 40000;
     configure_engines(6, 14, 100);
+
+    // drop latency, one job at a time
+    for (int c = 0; c < 4; c++) drop_latency(2 * c + c % 2);
 
     // drops with successors, late records, the slot held until the late one
     hold_next[1] = 4;
@@ -1541,11 +1623,76 @@ module narthex_seq_tb;
     wait_idle();
 
     $display("aborts: %0d drop and %0d late records, timebase now %h", model.count_drops, model.count_lates, timebase);
-    register_expect(REG_DROPS, 16'(4 + 10 + 4 + 2 + 4));
+    register_expect(REG_DROPS, 16'(4 + 4 + 10 + 4 + 2 + 4));
     check_registers_quiet();
   endtask
 
   // protocol errors
+
+  localparam int RECORD_CYCLES = 4;
+  int record_delay_max = 0;
+
+  // A parent whose two successors are ready gives two release errors in one
+  // cycle. Two leaves completing near it add their done records, and every
+  // done record must leave the queue without a gap.
+  task automatic record_burst(int shift);
+    int targets[$];
+    int parent_index;
+    int leaf_ring[2] = '{2, 6};
+    int leaf_index[2];
+    int done_records;
+    longint at;
+    longint previous_taken;
+    longint accepted;
+    longint delay;
+    job entry;
+    register_write(REG_CONTROL, 16'h001B);
+    targets = '{slot_ahead(4, 0), slot_ahead(5, 0)};
+    push(make_leaf(4, 100000));
+    push(make_leaf(5, 100000));
+    hold_next[0] = 1;
+    parent_index = ring_pushed[0];
+    push(make_job(0, 0, targets, 100000));
+    foreach (leaf_ring[i]) begin
+      hold_next[leaf_ring[i] / 2] = 1;
+      leaf_index[i] = ring_pushed[leaf_ring[i]];
+      push(make_leaf(leaf_ring[i], 100000));
+    end
+    wait_state(0, parent_index, RUNNING);
+    foreach (leaf_ring[i]) wait_state(leaf_ring[i], leaf_index[i], RUNNING);
+    core_cycles(20);
+
+    records_seen.delete();
+    logging_records = 1'b1;
+    at = cycle + 2;
+    release_job(0, parent_index, at);
+    foreach (leaf_ring[i]) release_job(leaf_ring[i], leaf_index[i], at + shift);
+    core_cycles(40);
+    logging_records = 1'b0;
+
+    previous_taken = -1;
+    done_records = 0;
+    foreach (records_seen[i]) begin
+      if (records_seen[i].kind == KIND_DONE) begin
+        entry = null;
+        foreach (model.jobs[j])
+          if (model.jobs[j].slot == records_seen[i].slot && model.jobs[j].record_cycle == records_seen[i].taken)
+            entry = model.jobs[j];
+        if (entry == null) continue;
+        accepted = entry.complete_cycle;
+        delay = records_seen[i].offered - accepted;
+        if (delay > RECORD_CYCLES && records_seen[i].offered > previous_taken + 1)
+          fail($sformatf("done record of slot %0d offered %0d cycles after its completion, the record ahead taken %0d cycles before",
+                         records_seen[i].slot, delay, records_seen[i].offered - previous_taken));
+        if (delay > record_delay_max) record_delay_max = int'(delay);
+        done_records++;
+      end
+      previous_taken = records_seen[i].taken;
+    end
+    if (done_records != 3) fail($sformatf("%0d done records from a burst of three completions", done_records));
+    register_write(REG_CONTROL, 16'h001F);
+    wait_idle();
+  endtask
 
   task automatic test_errors();
     int target;
@@ -1686,6 +1833,11 @@ module narthex_seq_tb;
 
     if (model.completion_errors_seen != completion_errors_early + 1)
       fail("the completion held off by the full queue gave no completion error record");
+
+    // records arising together at an empty queue
+    for (int shift = -2; shift <= 6; shift++) record_burst(shift);
+    $display("errors: done records of bursts at an empty queue offered at most %0d cycles after their completions",
+             record_delay_max);
     $display("errors: %0d release, %0d completion and %0d count error records, %0d records in all",
              model.release_errors_seen, model.completion_errors_seen, model.count_errors_seen, records_total);
     check_registers_quiet();
