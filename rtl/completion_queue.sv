@@ -305,17 +305,35 @@ module completion_queue (
   end
 
   // Near the limit only completions go on, one port per free record, given to
-  // ports that are waiting.
+  // ports that are waiting. The room flags split the free count into a part
+  // that the port inputs cannot change and a small remainder, because the
+  // whole sum behind the completion inputs missed setup.
+  logic [9:0] free_base;
+  logic       free_plenty;
+  logic [3:0] free_small;
   logic [3:0] cpl_room_next;
 
   always_comb begin
-    logic [9:0] given;
-    given = 10'd0;
+    free_base = 10'(CAPACITY) - (promised
+                                 + {9'd0, abort_start}
+                                 + 10'(ones({2'd0, release_start}))
+                                 + {9'd0, alloc_start}
+                                 - 10'(ones({2'd0, release_pending}))
+                                 + 10'(ones({2'd0, release_error_valid}))
+                                 - {9'd0, alloc_pending}
+                                 + {9'd0, count_error_valid});
+    free_plenty = free_base >= 10'd8;
+    free_small = {1'b0, free_base[2:0]} + {3'd0, transfer} - {1'b0, ones(cpl_valid & cpl_ready)};
+  end
+
+  always_comb begin
+    logic [3:0] given;
+    given = 4'd0;
     cpl_room_next = '0;
     for (int c = 0; c < 4; c++) begin
-      if (free_next >= 10'd4 || (cpl_valid[c] && !cpl_ready[c] && given < free_next)) begin
+      if (free_plenty || free_small >= 4'd4 || (cpl_valid[c] && !cpl_ready[c] && given < free_small)) begin
         cpl_room_next[c] = 1'b1;
-        given = given + 10'd1;
+        given = given + 4'd1;
       end
     end
   end
