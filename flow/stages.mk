@@ -179,9 +179,12 @@ project-checks: $(FINAL_DIR)/narthex_seq.def
 	( $(vt_share) ) || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff: final handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/narthex_seq -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/narthex_seq -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	( $(clock_report) ) || status=1; \
 	( $(hold_area) ) || status=1; \
 	( $(vt_share) ) || status=1; \

@@ -92,3 +92,57 @@ model = ["model/macros/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["model/macros/fakeram7_128x64.v"]
+
+# Reserved field of the engine context
+[[allow]]
+what = "constant_output"
+names = ["eng_*_context[108]", "eng_*_context[109]", "eng_*_context[110]", "eng_*_context[111]", "eng_*_context[112]", "eng_*_context[113]", "eng_*_context[114]", "eng_*_context[115]", "eng_*_context[116]", "eng_*_context[117]", "eng_*_context[118]", "eng_*_context[119]", "eng_*_context[120]", "eng_*_context[121]", "eng_*_context[122]", "eng_*_context[123]", "eng_*_context[124]", "eng_*_context[125]", "eng_*_context[126]", "eng_*_context[127]"]
+reason = "bits 127 to 108 of the engine context are reserved and driven low, as the interface specifies"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["time_gray"]
+to = ["u_timebase.g_bit[*].u_sync.stage1"]
+reason = "Gray-coded timebase from the modem timer; it advances at most once in two core cycles, so each bit has its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge", "u_ring_node.request"]
+reason = "the two levels of the four-phase handshake between the ring node and the configuration registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2"]
+reason = "the ring node reads the core's synchronized reset as a level, to answer requests in place while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+reason = "held stable from the rise of the request until the acknowledge is seen, and captured in the core only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_status", "u_regs.response_data"]
+reason = "held stable while the acknowledge is high, and captured in the ring node only under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func"]
+reason = "asynchronous core reset, synchronized for assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1"]
+modes = ["func"]
+reason = "asynchronous ring reset, synchronized for assertion and release"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the tester drives both resets straight from their pins, past the synchronizers, and holds them inactive while shifting"
+
