@@ -28,7 +28,7 @@ puts [format "before: setup %.1f ps, hold %.1f ps, %d slew, load or fanout viola
 
 # Repairs keep every buffer that they find, since the port buffers are among
 # them and sign-off asks for one at each port.
-if {$setup_before < 0 || $hold_before < $eco_hold_margin || $limits_before > 0} {
+if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $limits_before > 0} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -38,8 +38,8 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $limits_before > 0} 
   if {$limits_before > 0} {
     repair_design
   }
-  if {$setup_before < 0} {
-    repair_timing -setup -setup_margin 0 -skip_buffer_removal
+  if {$setup_before < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
   }
   if {$hold_before < $eco_hold_margin} {
     repair_hold $eco_hold_margin
