@@ -110,7 +110,7 @@ scan-shift: $(SCAN_NETLIST)
 ci-flow: synth place check-floorplan equiv early
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(DESIGN).bench -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).bench -j $(THREADS)
 
 ci-bench: bench
 
