@@ -38,11 +38,11 @@ $(FLOW_BUILD)/$(1)/inputs.sha256: $(4) layout-force
 	@{ sha256sum $(4); echo "$$(LAYOUT_VERSION) threads $$(THREADS)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(FLOW_BUILD)/$(1)/narthex_seq.odb: $(FLOW_BUILD)/$(1)/inputs.sha256
+# The stage writes its database, DEF and netlist together, so they form one
+# grouped target and make sees the new dates of all three.
+$(FLOW_BUILD)/$(1)/narthex_seq.odb $(FLOW_BUILD)/$(1)/narthex_seq.def $(FLOW_BUILD)/$(1)/narthex_seq.v &: $(FLOW_BUILD)/$(1)/inputs.sha256
 	$$(LAYOUT_ENV) $(3) $$(LAYOUT) flow/$(2).tcl > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/$(1)/$(1).log; exit 1; }
-
-$(FLOW_BUILD)/$(1)/narthex_seq.def $(FLOW_BUILD)/$(1)/narthex_seq.v: $(FLOW_BUILD)/$(1)/narthex_seq.odb
 endef
 
 $(eval $(call layout_stage,floorplan,floorplan,NETLIST=$(LAYOUT_NETLIST),$(FLOORPLAN_INPUTS)))
