@@ -155,9 +155,12 @@ and the master may retry.
 Hand-off
 --------
 
-The project's Makefile builds each view below from the routed database. None of
-them has been produced yet. The Liberty model and the clock report rest on the
-typical-only Liberty of the macros, so their macro timing is an estimate.
+``make handoff`` builds each view below from the routed database into
+``build/handoff/``, and ``make clock-report`` writes the clock report for the
+slow and fast corners into ``build/flow/final/``. The Liberty models are
+written one corner per session, from constraints without the driving cells.
+The Liberty models and the clock report rest on the typical-only Liberty of
+the macros, so their macro timing is an estimate.
 
 ===================== ===================================================================
 View                  Contents
@@ -167,8 +170,9 @@ LEF abstract          Outline, pins with their layers, routing obstructions, pow
 Netlist               Gate-level Verilog of the routed block
 SPEF                  Extracted parasitics of the routed block
 Constraints           SDC for each mode, ``func`` and ``shift``
-Liberty model         Timing model of the block at the sign-off corners
-Pin order             Order of the LLR pins for the MIMO detector and the LDPC cluster
+Liberty model         Timing models of the block at SS and FF
+Pin order             Pins of each side in order, the LLR pins for the MIMO detector and
+                      the LDPC cluster among them
 Clock report          Insertion delay at every port register and macro clock pin, and
                       skew with the macro pins counted
 ===================== ===================================================================

@@ -173,10 +173,13 @@ Issue
 ^^^^^
 
 Each class has a ready window of ``READY_DEPTH`` entries, each holding a slot
-and its deadline, and a two-stage comparator tree over the window. The tree
-keeps back-to-back issue in one class correct, and a job picked in one cycle is
-not picked again in the next. A job inserted into an empty window is passed to
-the tree in the same cycle. A class issues when its issue enable is set, its
+and its deadline. ``READY_DEPTH`` is 8, the depth that comes nearest the
+planned size (run 04). In place of the plan's two-stage comparator tree, the
+window keeps the order of its entries in flops: each insert compares the new
+deadline with every stored one, and the results sit in one triangle of an
+order matrix (28 flops at a depth of 8). The pick is then a check of each row,
+made from flops in one cycle, so back-to-back issue in one class is correct and
+a job picked in one cycle is never picked again in the next. A class issues when its issue enable is set, its
 engine port can take the job and a deadline monitor is free. The issue port
 reads the high context half and builds the context from it, the slot, the
 deadline, the issue time and the tag. Its skid buffer lets ``eng_C_ready`` go
@@ -196,10 +199,15 @@ orders them correctly.
 Completion queue
 ^^^^^^^^^^^^^^^^
 
-Done, drop, late and error records meet at the queue's arbiter and are written
-into the two banks, or cut through to the port when the queue is empty. The
-queue holds 512 records. When it is full, ``cpl_C_ready`` goes low and aborts
-and errors wait. No record is lost.
+Done, drop, late and error records meet at the queue's arbiter and collect in
+a staging buffer. While the banks are empty they go straight on to a small head
+buffer at the port. Beyond a few staged records they spill to the two banks,
+three records of 21 bits (kind, slot, and tag or source) to a memory word, so
+that one write and one read per job leave the banks room to spare. The time and
+sequence number are added as a record reaches the head. Every completion,
+abort, release and allocation reserves its record before it is taken, so the
+queue never holds more than 512 records plus the one offered. When it is full,
+``cpl_C_ready`` goes low and aborts and errors wait. No record is lost.
 
 Throughput
 ----------
@@ -208,8 +216,10 @@ Dispatch peaks at four jobs per cycle, one per class, and sustains one job per
 cycle, which is the rate at which descriptors arrive.
 
 The monitors set the other bound. A job holds its monitor from the cycle it is
-picked until its completion has been processed, which is about two cycles more
-than its time from issue to completion. At one job per cycle, sixteen monitors
+picked until its completion is accepted, when the completion is checked
+against the monitor that its tag names and frees it at the next edge (when its
+class has no older completion waiting and the queue has 64 records free). That is
+about three cycles more than its time from issue to completion. At one job per cycle, sixteen monitors
 allow a mean hold of 16 cycles (Little's law). The engines must therefore
 answer in a mean of at most 14 cycles from issue to completion. One class can
 hold at most ten monitors, its two reserved ones and the eight shared ones, so
