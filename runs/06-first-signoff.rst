@@ -38,22 +38,22 @@ figures it gives are unchanged. A first try that counted every ready port as
 taking a completion met timing but held completions off at 509 records, and
 the errors run caught it.
 
-============================== ========== ==========
-Figure                         Run 06     Limit
-============================== ========== ==========
-setup slack, SS func           -11.9 ps   0
-hold slack, FF                 +4.9 ps    0
-clock skew (registers)         63.4 ps    80 ps
-insertion, every sink (SS)     293.9 ps   350 ps
-skew with SRAM pins (SS)       58.0 ps    80 ps
-hold buffers                   4.23%      10%
-SLVT share                     8.61%      25%
-static IR drop                 0.67%      3%
-power, workload                114.4 mW
-synthesized cells              64,598     96,000
-placed cells                   79,071
-die                            156.6 x 313.2 um
-============================== ========== ==========
+========================== ================ ======
+Figure                     Run 06           Limit
+========================== ================ ======
+setup slack, SS func       -11.9 ps         0
+hold slack, FF             +4.9 ps          0
+clock skew (registers)     63.4 ps          80 ps
+insertion, every sink (SS) 293.9 ps         350 ps
+skew with SRAM pins (SS)   58.0 ps          80 ps
+hold buffers               4.23%            10%
+SLVT share                 8.61%            25%
+static IR drop             0.67%            3%
+power, workload            114.4 mW
+synthesized cells          64,598           96,000
+placed cells               79,071
+die                        156.6 x 313.2 um
+========================== ================ ======
 
 The IR figure feeds the grid at every block pin on the M6 straps, as the top
 level will. The hold-buffer report by group gave 165.1 um2 on the LLR inputs

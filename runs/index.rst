@@ -1,0 +1,25 @@
+Runs
+====
+
+Each run names the commit whose RTL and scripts it used. WNS, TNS and hold
+are in ps, WNS and TNS at the slow corner in ``func`` and hold at the fast
+corner; area is standard-cell area in um2. Figures from the router's own timer
+are marked (r), those from sign-off (s); the rest come from the stage's
+summary. DRC is the count of markers beyond a stock block's.
+
+=== ======= ============== ========= ===== ========= ======== === ====== ====== ==========================
+Run Commit  Stage reached  WNS       TNS   Hold      Overflow DRC Area   Cells  Record
+=== ======= ============== ========= ===== ========= ======== === ====== ====== ==========================
+01  4116ef0 synthesis      met       0                            8,858  68,817 ``01-first-synthesis.rst``
+02  4116ef0 detail place   +81.2     0                            11,179 79,432 ``02-first-placement.rst``
+03  efebf2b route, try     +32 (s)   0     +1.9 (s)  0        6   10,109 74,301 ``03-first-route.rst``
+04  efebf2b synthesis      met       0                                   62,263 ``04-ready-depth.rst``
+05  67763eb bench workload                                                      ``05-throughput.rst``
+06  9a2ba66 whole sign-off -11.9 (s) -11.9 +4.9 (s)  0        0   10,509 79,071 ``06-first-signoff.rst``
+07  80a513e whole sign-off pass (s)  0     pass (s)  0            10,531 79,111 ``07-stale-gds.rst``
+08  feaafee whole sign-off +33.7 (s) 0     +10.1 (s) 0        0   10,531 79,111 ``08-signoff-pass.rst``
+=== ======= ============== ========= ===== ========= ======== === ====== ====== ==========================
+
+``signoff.csv`` holds the main figures of the last whole sign-off, written by
+``make signoff SIGNOFF_FLAGS=--record``; the sign-off command compares later
+runs with it.
