@@ -20,6 +20,9 @@ Run Commit  Stage reached  WNS       TNS   Hold      Overflow DRC Area   Cells  
 08  feaafee whole sign-off +33.7 (s) 0     +10.1 (s) 0        0   10,531 79,111 ``08-signoff-pass.rst``
 === ======= ============== ========= ===== ========= ======== === ====== ====== ==========================
 
+Run 09 (``09-own-checks-failing.rst``) shows each of the project's own checks
+failing once on a bad input.
+
 ``signoff.csv`` holds the main figures of the last whole sign-off, written by
 ``make signoff SIGNOFF_FLAGS=--record``; the sign-off command compares later
 runs with it.
