@@ -53,3 +53,8 @@ with a 10% derate and is an estimate.
 
 RTL freeze is declared at commit 5137fd8. At freeze, 52% starting utilization
 gives a die of 156.546 x 313.2 um, 49,030 um2.
+
+``make signoff`` in a fresh clone of commit 986929a, with an empty build
+folder, rebuilt every stage from synthesis in about 5 minutes and ended
+``SIGNOFF PASS narthex_seq: 29 passed``; its record check found the 18 figures
+within 2% of ``runs/signoff.csv``, and the project's checks passed.
