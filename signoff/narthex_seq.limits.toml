@@ -96,3 +96,9 @@ max = 10
 figure = "bench_llr_latency"
 min = 3
 max = 3
+
+# outline at RTL freeze: 2:1, 52% starting utilization, 156.546 x 313.2 um
+[[goal]]
+figure = "die_area_um2"
+min = 49030
+max = 49031
