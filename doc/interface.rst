@@ -284,9 +284,12 @@ of each class and, for a job with six successors spread over the classes, for
 the last pair. Contention means a job of the same class that is issued first,
 a busy engine port, or no free monitor.
 
-Dispatch sustains one job per cycle with descriptors offered every cycle,
-spread over the eight rings, engines whose mean time from issue to completion
-is at most 14 cycles, and successor lists as the plan's workload describes.
+Dispatch sustains one job per cycle, the rate at which descriptors can arrive,
+for the workload that *Narthex-SEQ design plan*, Throughput, states: descriptors
+offered in every cycle and spread over the eight rings, engines that answer in
+6 to 14 cycles, and successor lists up to three jobs in four with successors and
+1.5 successors per job on average. Every offered descriptor is then accepted,
+and the number of jobs accepted and not yet issued does not grow.
 
 LLR feedthrough
 ---------------

@@ -25,9 +25,9 @@ A job takes this path through the block:
 1. The descriptor arrives on ``desc_data`` and is written into the ring of its
    class and direction. There are eight rings of 256 entries.
 2. The ring manager gives the descriptor the next slot of its ring. Once that
-   slot is free, it copies the job into the two context memories of its class
-   and into the successor list memory, and loads the slot's predecessor
-   counter.
+   slot is free, one of its two allocation lanes copies the job into the two
+   context memories of its class and into the successor list memory, and loads
+   the slot's predecessor counter.
 3. When the counter reaches zero the job is ready and enters the ready window
    of its class, together with its deadline.
 4. The window's comparator tree picks the job with the earliest deadline. The
@@ -58,10 +58,11 @@ Unit                            Job                                             
 =============================== ============================================================== ===============
 ``desc_ingress``                Input register, two-entry buffer, ring select and write                  2,000
                                 pointers, ``desc_ready``
-``ring_manager``                Picks a ring whose head slot is free, reads the head, writes             4,500
-                                the context and the successor list, loads the counter
+``ring_manager``                Two lanes, each picks a ring whose head slot is free, reads              4,500
+                                the head, writes the context and the successor list, loads
+                                the counter
 ``scoreboard``                  512 slots with state, 3-bit counter, has-successors flag and            14,500
-                                ready mask bit, two release ports and one allocation port
+                                ready mask bit, two release ports and two allocation ports
 ``release_engine``              Arbitrates completions and aborts, reads successor lists,                3,500
                                 queues successor words and packs two releases per cycle
 ``ready_window`` (x4)           ``READY_DEPTH`` entries, deadline fetch, refill from the ready          15,500
@@ -115,7 +116,8 @@ reads only the high half.
 
 A descriptor ring also sees a write and a read per job and sustains one job in
 two cycles. The eight rings together could take four jobs per cycle, against
-the one per cycle that the input link delivers. A write to a ring goes ahead of
+the one per cycle that the input link delivers, and the two allocation lanes
+read two heads per cycle. A write to a ring goes ahead of
 a head read of the same ring, because ``desc_ready`` may fall only when a ring
 is full.
 
@@ -150,11 +152,43 @@ Allocation
 Slots are allocated in a fixed order, ``r*64 + (n mod 64)`` for the n-th
 descriptor of ring r, and software therefore knows the slot of each job when it
 builds the graph (*Narthex-SEQ interface*, Slot allocation). Each class owns
-128 slots and each ring 64 of them. The ring manager looks at the heads of the
-eight rings and picks, in rotating order, a ring whose head slot is free. It
-reads the head descriptor, writes both context halves and queues the successor
-list write, and loads the counter through the scoreboard's allocation port with
-``pred_count`` minus the early releases already counted in the slot.
+128 slots and each ring 64 of them.
+
+The ring manager has two allocation lanes. Lane 0 serves rings 0 to 3 (FFT and
+channel estimation) and lane 1 serves rings 4 to 7 (MIMO detection and LDPC).
+Each lane looks at the heads of its four rings and picks, in rotating order, a
+ring whose head slot is free and whose class can take a context write. It
+reads the head descriptor into a two-entry buffer, and from there allocates one
+job per cycle: it writes both context halves of its class, queues the successor
+list write, and loads the counter through its own allocation port of the
+scoreboard with ``pred_count`` minus the early releases already counted in the
+slot. The block can therefore allocate two jobs per cycle, always of different
+classes, against descriptors that arrive at one per cycle. The spare capacity
+lets allocation catch up after a burst in which a lane waited for a slot, a
+context half or room in the completion queue. At exactly one allocation per
+cycle every lost cycle would be lost for good, and the backlog in the rings
+would grow over a long run.
+
+The two lanes share three resources, and in each case lane 0 is served first
+and lane 1 waits when the resource has room for only one:
+
+============================ ==============================================================
+Resource                     Rule
+============================ ==============================================================
+Successor list queue         Each bank's queue takes two writes in a cycle. When both jobs
+                             have successors in one bank, lane 1 waits unless the queue has
+                             room for two
+Record reservation           Each allocation reserves a record (for a possible count error).
+                             Lane 1 waits unless the queue has room for both
+Scoreboard                   Two allocation ports. The two slots always differ because they
+                             lie in different rings, so only the releases of the same cycle
+                             are forwarded to them
+============================ ==============================================================
+
+A lane's head therefore never waits for the other lane for more than one
+cycle while the shared resources have room. The two lanes write different
+classes, so their context writes never meet. A count error found at each of
+two allocations in one cycle gives two records, in lane order.
 
 Releases and the counters
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -225,19 +259,37 @@ answer in a mean of at most 14 cycles from issue to completion. One class can
 hold at most ten monitors, its two reserved ones and the eight shared ones, so
 the others always keep two each.
 
-The workload run measures the sustained rate under these assumptions:
+Sustained dispatch is specified for the following workload, which the workload
+run drives:
 
 ============================ ================================================================
-Item                         Assumption
+Item                         Workload
 ============================ ================================================================
-Descriptors                  Offered each cycle, spread over the eight rings
-Engines                      Mean time from issue to completion of at most 14 cycles
-Successors                   At most three jobs in four have any, 1.5 per job at most on average
-Measurement window           At least 50,000 cycles in steady state
+Descriptors                  Offered in every cycle. Each descriptor's ring is drawn at
+                             random from the eight, so each lane takes half the jobs on
+                             average
+Engines                      Always ready. Each completion arrives 6 to 14 cycles after its
+                             issue, drawn evenly, a mean of 10
+Successors, standard mix     Half of the jobs are leaves, the others name 1 to 4 successors
+Successors, heaviest mix     A quarter of the jobs are leaves, the others name 1 to 3
+                             successors, 1.5 per job on average. This leaves the release
+                             ports and the list banks a quarter free
+Successor reach              A successor is a job pushed 4 to 40 jobs after its predecessor,
+                             into a slot whose previous record has been read
 ============================ ================================================================
 
-It prints ``FIGURE jobs_per_kcycle N``, the jobs issued per 1,000 cycles over
-the window, rounded to the nearest integer. The goal is 1,000.
+The run measures the standard mix on five seeds and the heaviest mix on its
+own seed, each over a window of 50,000 cycles after 2,000 cycles of warm-up,
+and prints the successors named per job for each. The backlog is the number of
+jobs accepted at ``desc_ready`` and not yet issued. For each window the rate is
+the jobs issued in it plus the growth of the backlog from its first to its last
+cycle, times 1,000 over the window's length, rounded down. The jobs in flight
+at the window's ends therefore cannot move it, and a shortfall is never
+rounded up. The run prints ``FIGURE jobs_per_kcycle N``, the least rate over
+the six windows, and the goal is 1,000. Since descriptors arrive at one per
+cycle, the rate alone cannot show a backlog that grows. The run therefore also
+fails when, in any window, the mean backlog over the second half exceeds the
+mean over the first half by more than four jobs.
 
 Completion to issue
 -------------------
