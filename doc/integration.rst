@@ -84,7 +84,7 @@ feedthrough passes data through either reset.
 Software rules
 --------------
 
-The firmware that writes descriptors must keep the three rules of *Narthex-SEQ
+The firmware that writes descriptors must keep the four rules of *Narthex-SEQ
 interface*, Software rules. The block does not check the first two.
 
 1. A job is pushed only after all of its predecessors. Each ring holds its
@@ -97,6 +97,9 @@ interface*, Software rules. The block does not check the first two.
 3. Every live deadline lies within 2^22 ticks of the timebase. Deadlines are
    compared modulo 2^24. Further apart, two deadlines can be issued in the
    wrong order, and a distant deadline can look as if it had already passed.
+4. The completion queue is read while a push waits for ``desc_ready``. A full
+   queue holds off completions, and with them allocation, so firmware that
+   only pushes can wait forever.
 
 LLR feedthrough
 ---------------

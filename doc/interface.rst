@@ -85,15 +85,16 @@ Slot allocation
 The n-th descriptor accepted into ring r since the end of the last core reset
 gets slot ``r*64 + (n mod 64)``, counting n from 0. A class c therefore owns
 slots ``c*128`` to ``c*128+127``. The descriptor waits at the head of its ring
-until that slot is free. Rings are independent, so a blocked ring never blocks
-another ring once its descriptors have been accepted. The input link holds a
+until that slot is free, and while the completion queue has fewer than 8
+free places (*Completion queue*). Rings are independent, so a blocked ring
+never blocks another ring once its descriptors have been accepted. The input link holds a
 two-entry buffer ahead of the rings, and ``desc_ready`` falls when that buffer
 is full, which happens only when a ring is full.
 
 Software rules
 ^^^^^^^^^^^^^^
 
-Software must keep three rules. The block does not check the first two.
+Software must keep four rules. The block does not check the first two.
 
 1. A job is pushed only after all of its predecessors have been accepted.
    The oldest unfinished job then always has a free slot and finished
@@ -102,6 +103,9 @@ Software must keep three rules. The block does not check the first two.
    its previous occupant (a done or late record) has been read from the
    completion queue. A release therefore never reaches the wrong job.
 3. Every live deadline lies within 2^22 ticks of the timebase.
+4. Software keeps reading the completion queue while a push waits for
+   ``desc_ready``. When the queue is full, completions are held off and no job
+   is allocated, so a processor that only pushes would wait forever.
 
 Job states
 ----------
@@ -240,8 +244,11 @@ Completion queue
 ----------------
 
 Records are read at ``cq_valid``, ``cq_ready`` and ``cq_data``. The queue holds
-512 records plus the one offered at the port. When it is full, completions are
-held off (``cpl_C_ready`` low) and aborts and errors wait. Records about one
+512 records plus the one offered at the port. Every accepted completion, abort,
+release and allocation reserves a place before it starts. While fewer than 8
+places are free, only completions are accepted, one for each free place, and
+aborts, releases and allocations wait. When the queue is full, completions are
+held off (``cpl_C_ready`` low) as well. Records about one
 slot leave in the order of the events. The order between records about
 different slots that arise in one cycle is free.
 
@@ -289,7 +296,9 @@ for the workload that *Narthex-SEQ design plan*, Throughput, states: descriptors
 offered in every cycle and spread over the eight rings, engines that answer in
 6 to 14 cycles, and successor lists up to three jobs in four with successors and
 1.5 successors per job on average. Every offered descriptor is then accepted,
-and the number of jobs accepted and not yet issued does not grow.
+and the number of jobs accepted and not yet issued does not grow: over a
+window of 50,000 cycles, its mean over the second half exceeds that over the
+first half by at most four jobs.
 
 LLR feedthrough
 ---------------
@@ -369,7 +378,7 @@ Address Name                  Access Reset     Contents
 0x09    ``DONE``              RC     0         Done records written
 0x0A    ``CQ_LEVEL``          RO     0         Records in the queue, the one offered at the port included
 0x0B    ``MONITORS``          RO     0         Monitors held, one bit each
-0x10+r  ``RING_LEVEL``        RO     0         Descriptors held in ring r, for r 0 to 7
+0x10+r  ``RING_LEVEL``        RO     0         Descriptors in ring r not yet read for allocation, for r 0 to 7
 0x18+c  ``WINDOW_LEVEL``      RO     0         Window entries in use in class c, for c 0 to 3
 ======= ===================== ====== ========= ======================================================
 

@@ -100,7 +100,7 @@ Descriptor rings      ``fakeram_256x128``   8     16.72 x 84.0   ring position  
 Context, low half     ``fakeram7_128x64``   4     16.72 x 21.6   slot within class    one write, at most one deadline read
 Context, high half    ``fakeram7_128x64``   4     16.72 x 21.6   slot within class    one write, one issue read
 Successor lists       ``fakeram_256x64``    2     16.72 x 42.0   ``slot[8:1]``        one queued write, one read (with successors)
-Completion queue      ``fakeram_256x64``    2     16.72 x 42.0   ``entry[8:1]``       one write, one read (none on cut-through)
+Completion queue      ``fakeram_256x64``    2     16.72 x 42.0   word of three records a third of a write and a read (none on cut-through)
 ===================== ===================== ===== ============== ==================== ============================================
 
 The low context half holds only the deadline, and the high half holds the
@@ -113,6 +113,13 @@ sustains one job in two cycles. With the work spread over the four classes,
 each class averages a quarter of a job per cycle and each half is about 50%
 busy. A class can still issue one job per cycle in a burst, because the issue
 reads only the high half.
+
+Reads of a context half always go first. An allocation's context write goes
+into a two-entry write buffer in front of each half, which writes to the macro
+in a cycle without a read, and a read of a slot whose write is still buffered
+is answered from the buffer. A lane allocates a job only while both buffers of
+its class have room, so a deadline, refill or issue read never waits for an
+allocation.
 
 A descriptor ring also sees a write and a read per job and sustains one job in
 two cycles. The eight rings together could take four jobs per cycle, against
@@ -130,11 +137,10 @@ is needed only at completion, its write waits in a small queue for the bank
 that the cycle's read leaves free. The two release ports run at the same 75%,
 with 1.5 successors per job on average over two ports.
 
-The completion queue interleaves its banks by entry. A record costs one write
-and one read, and one record per cycle fills both banks. The queue must
-therefore put the write and the read of a cycle in different banks. A record
-that finds the queue empty cuts through to the port without touching a bank,
-which is the usual case while the processor keeps up.
+The completion queue keeps three records of 21 bits in each memory word and
+interleaves its banks by word, so a stored record costs a third of a write and
+a third of a read. A record that finds the queue empty cuts through to the port
+without touching a bank, which is the usual case while the processor keeps up.
 
 The macro Liberty is typical only. It gives 218 ps from clock to output and 50
 ps of setup and hold on each input. Sign-off derates instances that have only a
@@ -157,11 +163,16 @@ builds the graph (*Narthex-SEQ interface*, Slot allocation). Each class owns
 The ring manager has two allocation lanes. Lane 0 serves rings 0 to 3 (FFT and
 channel estimation) and lane 1 serves rings 4 to 7 (MIMO detection and LDPC).
 Each lane looks at the heads of its four rings and picks, in rotating order, a
-ring whose head slot is free and whose class can take a context write. It
-reads the head descriptor into a two-entry buffer, and from there allocates one
-job per cycle: it writes both context halves of its class, queues the successor
-list write, and loads the counter through its own allocation port of the
-scoreboard with ``pred_count`` minus the early releases already counted in the
+ring whose head slot is free and whose class's context buffers have room. That
+check only chooses a ring, since the room can be gone two cycles later. The
+lane reads the head descriptor into a two-entry buffer, and from there
+allocates one job per cycle, taking either entry that can go, the older one
+first, so that a job waiting for a list bank does not hold up the job behind
+it. Order within a ring does not matter, because the slots are fixed at
+acceptance. For each job allocated, the lane writes both context halves of
+its class, queues the successor list write, and loads the counter through its
+own allocation port of the scoreboard with ``pred_count`` minus the early
+releases already counted in the
 slot. The block can therefore allocate two jobs per cycle, always of different
 classes, against descriptors that arrive at one per cycle. The spare capacity
 lets allocation catch up after a burst in which a lane waited for a slot, a
@@ -169,20 +180,23 @@ context half or room in the completion queue. At exactly one allocation per
 cycle every lost cycle would be lost for good, and the backlog in the rings
 would grow over a long run.
 
-The two lanes share three resources, and in each case lane 0 is served first
-and lane 1 waits when the resource has room for only one:
+The two lanes share three resources. In each case lane 0 is served first, and
+lane 1 waits only when lane 0 also allocates and the resource has room for one
+more job alone:
 
 ============================ ==============================================================
 Resource                     Rule
 ============================ ==============================================================
-Successor list queue         Each bank's queue takes two writes in a cycle. When both jobs
-                             have successors in one bank, lane 1 waits unless the queue has
-                             room for two
-Record reservation           Each allocation reserves a record (for a possible count error).
-                             Lane 1 waits unless the queue has room for both
+Successor list queue         Each bank's queue of six words takes two writes in a cycle.
+                             When both jobs have successors in one bank, lane 1 waits unless
+                             the queue has room for two
+Record reservation           Each allocation reserves a record (for a possible count error)
+                             and gives it back a cycle later if none is found. Allocations
+                             go on only while 8 records are free
 Scoreboard                   Two allocation ports. The two slots always differ because they
-                             lie in different rings, so only the releases of the same cycle
-                             are forwarded to them
+                             lie in different rings. Each allocation's lookup sees the
+                             releases of the same cycle and every update still waiting to be
+                             written, from both release ports and both allocation ports
 ============================ ==============================================================
 
 A lane's head therefore never waits for the other lane for more than one
@@ -276,6 +290,8 @@ Successors, heaviest mix     A quarter of the jobs are leaves, the others name 1
                              ports and the list banks a quarter free
 Successor reach              A successor is a job pushed 4 to 40 jobs after its predecessor,
                              into a slot whose previous record has been read
+Processor                    ``cq_ready`` high in every cycle
+Deadlines                    Far enough ahead that no job is aborted
 ============================ ================================================================
 
 The run measures the standard mix on five seeds and the heaviest mix on its
@@ -288,8 +304,15 @@ at the window's ends therefore cannot move it, and a shortfall is never
 rounded up. The run prints ``FIGURE jobs_per_kcycle N``, the least rate over
 the six windows, and the goal is 1,000. Since descriptors arrive at one per
 cycle, the rate alone cannot show a backlog that grows. The run therefore also
-fails when, in any window, the mean backlog over the second half exceeds the
-mean over the first half by more than four jobs.
+fails when, in any window, the backlog grows by more than *Narthex-SEQ
+interface*, Latency, allows.
+
+The completion queue's port is the one stage without spare capacity. Every job
+writes exactly one record and the port moves one record per cycle, so at one
+job per cycle the port is fully loaded, and the number of records waiting
+behaves like a random walk without drift. It is absorbed by the queue's 513
+places, but a run long enough for the walk to reach them would hold off
+completions. The workload run prints the most records waiting in each window.
 
 Completion to issue
 -------------------
