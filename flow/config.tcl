@@ -19,8 +19,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set timing_corner ss
 
 # Floorplan
-set core_utilization 0.52
-set core_aspect 2.0
+# The outline is frozen at the 2:1 size that gave 52 % at RTL freeze. The die
+# stays put when the netlist changes, and the floorplan stops when the netlist
+# fills it outside the utilization window.
+set die_width 156.546
+set die_height 313.2
+set start_utilization_min 0.45
+set start_utilization_max 0.60
 set site_name asap7sc7p5t
 # Eight rows and the M4 pitch meet every 2.16 um. Macros sit on this grid so
 # that they stay on the row grid and their pins stay on the M4 tracks.

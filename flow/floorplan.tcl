@@ -9,7 +9,7 @@ link_design $design
 read_constraints
 require_constrained_endpoints
 
-# Core size from the netlist
+# Starting utilization in the frozen outline
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set netlist_cell_area 0.0
@@ -21,6 +21,16 @@ foreach inst [$block getInsts] {
     set netlist_cell_area [expr {$netlist_cell_area + [cell_area $inst]}]
   }
 }
+set start_utilization [expr {($netlist_cell_area + $netlist_macro_area) / ($die_width * $die_height)}]
+puts [format "cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, starting utilization %.1f %%" \
+  $netlist_cell_area $netlist_macro_area $die_width $die_height [expr {100 * $start_utilization}]]
+if {$start_utilization < $start_utilization_min || $start_utilization > $start_utilization_max} {
+  error [format "starting utilization %.1f %% is outside %.0f to %.0f %%" [expr {100 * $start_utilization}] \
+    [expr {100 * $start_utilization_min}] [expr {100 * $start_utilization_max}]]
+}
+
+# The die must fall on whole sites across and on the macro grid upward, or the
+# rows and the macro placement no longer line up with its edges.
 set site NULL
 foreach library [[ord::get_db] getLibs] {
   if {[set found [$library findSite $site_name]] ne "NULL"} {
@@ -30,11 +40,13 @@ foreach library [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($netlist_cell_area + $netlist_macro_area) / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_aspect * $core_width / $macro_grid_y) * $macro_grid_y}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $netlist_cell_area $netlist_macro_area $core_width $core_height]
+foreach {size step} [list $die_width $site_width $die_height $macro_grid_y] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "die side $size um is not a multiple of $step um"
+  }
+}
+set core_width $die_width
+set core_height $die_height
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $core_width $core_height] \
@@ -58,3 +70,6 @@ foreach net {VDD VSS} {
 }
 save_stage floorplan
 report_stage floorplan
+set summary [open [stage_dir floorplan]/summary.txt a]
+puts $summary [format "start_utilization %.1f %%" [expr {100 * $start_utilization}]]
+close $summary

@@ -5,8 +5,9 @@ source $flow_dir/config.tcl
 source $flow_dir/netlist.tcl
 
 # Targets
-set target_utilization 0.52
+set frozen_die {156.546 313.2}
 set target_aspect 2.0
+set start_window {0.45 0.60}
 set placed_utilization_max 0.65
 set channel_min 10.0
 set edge_channel_min 14.0
@@ -46,11 +47,13 @@ set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 
 # Settings
-if {$core_utilization != $target_utilization} {
-  fail "starting utilization is set to $core_utilization, not $target_utilization"
+lassign $frozen_die frozen_width frozen_height
+lassign $start_window start_low start_high
+if {$die_width != $frozen_width || $die_height != $frozen_height} {
+  fail "die is set to $die_width x $die_height um, not the frozen $frozen_width x $frozen_height um"
 }
-if {$core_aspect != $target_aspect} {
-  fail "core aspect is set to $core_aspect, not $target_aspect"
+if {$start_utilization_min < $start_low || $start_utilization_max > $start_high} {
+  fail "starting utilization window is set to $start_utilization_min to $start_utilization_max, wider than $start_window"
 }
 if {$macro_channel_min < $channel_min} {
   fail "macro channels are set to $macro_channel_min um, under $channel_min um"
@@ -62,11 +65,56 @@ foreach range [list $signal_layers $clock_layers] {
   }
 }
 
-# Outline and utilization
+# Outline
+set die [$block getDieArea]
+set die_x [microns [$die dx]]
+set die_y [microns [$die dy]]
+puts [format "die %.3f x %.3f um, %.1f um2" $die_x $die_y [expr {$die_x * $die_y}]]
+if {abs($die_x - $frozen_width) > 1.0 / $dbu || abs($die_y - $frozen_height) > 1.0 / $dbu} {
+  fail [format "die is %.3f x %.3f um, not the frozen %.3f x %.3f um" $die_x $die_y $frozen_width $frozen_height]
+}
 set aspect [expr {$core_height / $core_width}]
 if {abs($aspect - $target_aspect) > 0.02 * $target_aspect} {
   fail [format "core is %.1f x %.1f um, aspect %.3f" $core_width $core_height $aspect]
 }
+
+# Starting utilization
+# The synthesized netlist with its macros, before scan flops, taps and
+# repair buffers, as the floorplan measures it. Instance lines are read from
+# the flat netlist, since this session holds the placed design.
+if {![info exists ::env(NETLIST)] || ![file readable $::env(NETLIST)]} {
+  fail "no netlist to measure the starting utilization from"
+} else {
+  set netlist_area 0.0
+  set netlist_cells 0
+  set unknown {}
+  set netlist [open $::env(NETLIST)]
+  while {[gets $netlist line] >= 0} {
+    if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_]\S*)\s*\($} $line -> master_name]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      lappend unknown $master_name
+      continue
+    }
+    set netlist_area [expr {$netlist_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr netlist_cells
+  }
+  close $netlist
+  set start_utilization [expr {$netlist_area / ($core_width * $core_height)}]
+  puts [format "netlist %d instances, %.1f um2, starting utilization %.1f %%" \
+    $netlist_cells $netlist_area [expr {100 * $start_utilization}]]
+  if {[llength $unknown] > 0} {
+    fail "netlist instances of unknown cells, such as [lrange [lsort -unique $unknown] 0 4]"
+  }
+  if {$start_utilization < $start_low || $start_utilization > $start_high} {
+    fail [format "starting utilization %.1f %% is outside %.0f to %.0f %%" [expr {100 * $start_utilization}] \
+      [expr {100 * $start_low}] [expr {100 * $start_high}]]
+  }
+}
+
+# Placed utilization
 set used 0.0
 set macros {}
 set cells {}
@@ -83,10 +131,10 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$used / ($core_width * $core_height)}]
-puts [format "core %.3f x %.3f um, utilization %.1f %%" $core_width $core_height [expr {100 * $utilization}]]
-if {$utilization < $target_utilization - 0.01 || $utilization > $placed_utilization_max} {
-  fail [format "utilization %.1f %% is outside %.0f to %.0f %%" [expr {100 * $utilization}] \
-    [expr {100 * $target_utilization - 1}] [expr {100 * $placed_utilization_max}]]
+puts [format "placed utilization %.1f %%" [expr {100 * $utilization}]]
+if {$utilization > $placed_utilization_max} {
+  fail [format "placed utilization %.1f %% is over %.0f %%" [expr {100 * $utilization}] \
+    [expr {100 * $placed_utilization_max}]]
 }
 
 # Macros
