@@ -81,18 +81,6 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-[[macro]]
-name = "fakeram_256x128"
-model = ["model/macros/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["model/macros/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["model/macros/fakeram7_128x64.v"]
-
 # Reserved field of the engine context
 [[allow]]
 what = "constant_output"
