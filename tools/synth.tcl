@@ -28,6 +28,11 @@ set_dont_use {
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
 
+# The AOI and OAI gates are allowed back in their xp sizes, the only sizes that
+# most of them have. The flops have only QN, and without inverting gates of
+# these shapes the logic reads almost every register through an inverter.
+unset_dont_use {AOI*xp*_ASAP7_75t_* OAI*xp*_ASAP7_75t_*}
+
 read_rtl -top narthex_seq {*}$sources
 
 # Logic is optimised across the module borders and then grouped back into the
