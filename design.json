@@ -15,6 +15,7 @@
     "rtl/ring_manager.sv",
     "rtl/scoreboard.sv",
     "rtl/release_engine.sv",
+    "rtl/context_buffer.sv",
     "rtl/ready_window.sv",
     "rtl/issue_port.sv",
     "rtl/deadline_monitors.sv",

@@ -18,7 +18,7 @@ module cfg_regs #(
   output logic [15:0]     response_data,
   output logic [3:0]      issue_enable,
   output logic            abort_enable,
-  input  logic [1:0]      release_error_events,
+  input  logic [2:0]      release_error_events,
   input  logic [1:0]      completion_error_events,
   input  logic [1:0]      drop_events,
   input  logic [1:0]      late_events,
@@ -236,7 +236,7 @@ module cfg_regs #(
   // event counters
   logic [COUNTERS-1:0][2:0] counter_events;
 
-  assign counter_events[0] = {1'b0, release_error_events};
+  assign counter_events[0] = release_error_events;
   assign counter_events[1] = {1'b0, completion_error_events};
   assign counter_events[2] = {1'b0, drop_events};
   assign counter_events[3] = {1'b0, late_events};

@@ -1,13 +1,14 @@
 // Completion record queue
 //
-// Records of one cycle (the two event records first, then release and count
-// errors) enter a 24-entry staging buffer in that order. From there they move
-// two per cycle into a six-entry head buffer while the banks are empty, and
-// otherwise go to the banks three to a word, so that a stored record costs a
-// third of a write and a third of a read. The head buffer feeds the port, and
-// the sequence number and time are added as a record reaches the port.
-// Every record is promised before the work that makes it starts, and the
-// promises limit what the block takes on to 513 records.
+// Records of one cycle (the two event records first, then the release errors
+// and the count errors of the two allocation lanes) enter a 24-entry staging
+// buffer in that order. From there they move two per cycle into a six-entry
+// head buffer while the banks are empty, and otherwise go to the banks three to
+// a word, so that a stored record costs a third of a write and a third of a
+// read. The head buffer feeds the port, and the sequence number and time are
+// added as a record reaches the port. Every record is promised before the work
+// that makes it starts, and the promises limit what the block takes on to 513
+// records.
 module completion_queue (
   input  logic              clk,
   input  logic              reset,
@@ -22,9 +23,10 @@ module completion_queue (
   input  logic [1:0]        release_error_valid,
   input  logic [1:0][8:0]   release_error_slot,
   input  logic [1:0][8:0]   release_error_source,
-  input  logic              count_error_valid,
-  input  logic [8:0]        count_error_slot,
+  input  logic [1:0]        count_error_valid,
+  input  logic [1:0][8:0]   count_error_slot,
   output logic              record_room,
+  output logic              record_room_pair,
 
   // work that can bring records
   input  logic [3:0]        cpl_valid,
@@ -32,9 +34,10 @@ module completion_queue (
   input  logic              abort_start,
   input  logic [1:0]        release_start,
   input  logic [1:0]        release_valid,
-  input  logic              alloc_start,
+  input  logic [1:0]        alloc_start,
   output logic [3:0]        cpl_room,
   output logic              error_room,
+  output logic              error_room_pair,
   output logic              record_margin,
 
   // memory banks
@@ -51,7 +54,7 @@ module completion_queue (
 
   // status
   output logic [9:0]        level,
-  output logic [1:0]        release_error_events,
+  output logic [2:0]        release_error_events,
   output logic [1:0]        completion_error_events,
   output logic [1:0]        drop_events,
   output logic [1:0]        late_events,
@@ -60,16 +63,22 @@ module completion_queue (
 
   localparam int STAGE_DEPTH = 24;
 
-  // Work started while the room flag is set can still bring twelve records,
-  // so the flag needs twelve entries or fewer in use.
-  localparam int STAGE_LIMIT = STAGE_DEPTH - 12;
+  // A cycle can push six records: two events and two count errors from work
+  // started one cycle earlier, and two release errors from two cycles
+  // earlier. After the last cycle with room, the work already started brings
+  // at most 6 + 4 + 2 records, plus one count error per allocation of that
+  // cycle. One allocation therefore needs 13 entries free and two need 14.
+  localparam int STAGE_LIMIT = STAGE_DEPTH - 13;
+  localparam int STAGE_LIMIT_PAIR = STAGE_DEPTH - 14;
 
   localparam int HEAD_DEPTH = 6;
   localparam int CAPACITY = 513;
 
   // Aborts, releases and allocations go on only while this many records are
-  // free, which covers one cycle of every source.
+  // free, which covers one cycle of every source: four completions, an
+  // abort, two releases and one allocation, or two with the pair margin.
   localparam int ERROR_MARGIN = 8;
+  localparam int ERROR_MARGIN_PAIR = 9;
 
   // Completions free their monitors at acceptance only while this many records
   // are free, so that the queue cannot fill before they are processed.
@@ -84,15 +93,16 @@ module completion_queue (
 
   // Incoming records in order. A record has a tag or a source but never both,
   // so a stored record keeps one 9-bit field for either.
-  logic [4:0]        incoming_valid;
-  logic [4:0][20:0]  incoming_record;
+  logic [5:0]        incoming_valid;
+  logic [5:0][20:0]  incoming_record;
 
   assign incoming_valid = {count_error_valid, release_error_valid, event_valid};
   assign incoming_record[0] = {2'd0, event_tag[0], event_slot[0], event_kind[0]};
   assign incoming_record[1] = {2'd0, event_tag[1], event_slot[1], event_kind[1]};
   assign incoming_record[2] = {release_error_source[0], release_error_slot[0], KIND_RELEASE_ERROR};
   assign incoming_record[3] = {release_error_source[1], release_error_slot[1], KIND_RELEASE_ERROR};
-  assign incoming_record[4] = {9'd0, count_error_slot, KIND_COUNT_ERROR};
+  assign incoming_record[4] = {9'd0, count_error_slot[0], KIND_COUNT_ERROR};
+  assign incoming_record[5] = {9'd0, count_error_slot[1], KIND_COUNT_ERROR};
 
   // record fields: source, tag, slot, kind
   function automatic logic [27:0] expand(input logic [20:0] record);
@@ -103,13 +113,13 @@ module completion_queue (
     return {source, tag, record[11:0]};
   endfunction
 
-  logic [4:0][4:0] offset;
+  logic [5:0][4:0] offset;
   logic [2:0]      push_count;
 
   always_comb begin
     logic [4:0] running;
     running = 5'd0;
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 6; k++) begin
       offset[k] = running;
       running = running + {4'd0, incoming_valid[k]};
     end
@@ -149,7 +159,7 @@ module completion_queue (
   );
 
   always_ff @(posedge stage_clk) begin
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 6; k++) begin
       if (incoming_valid[k]) begin
         stage[wrap(stage_write + offset[k])] <= incoming_record[k];
       end
@@ -278,7 +288,7 @@ module completion_queue (
   // promised records
   logic [9:0] promised;
   logic [1:0] release_pending;
-  logic       alloc_pending;
+  logic [1:0] alloc_pending;
 
   function automatic logic [2:0] ones(input logic [3:0] bits);
     return {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]};
@@ -288,20 +298,18 @@ module completion_queue (
   // record. A release gives its promise back two cycles later if the
   // scoreboard finds no error, and an allocation one cycle later.
   logic [9:0] promised_next;
-  logic [9:0] free_next;
 
   always_comb begin
     promised_next = promised
                   + 10'(ones(cpl_valid & cpl_ready))
                   + {9'd0, abort_start}
                   + 10'(ones({2'd0, release_start}))
-                  + {9'd0, alloc_start}
+                  + 10'(ones({2'd0, alloc_start}))
                   - 10'(ones({2'd0, release_pending}))
                   + 10'(ones({2'd0, release_error_valid}))
-                  - {9'd0, alloc_pending}
-                  + {9'd0, count_error_valid}
+                  - 10'(ones({2'd0, alloc_pending}))
+                  + 10'(ones({2'd0, count_error_valid}))
                   - {9'd0, transfer};
-    free_next = 10'(CAPACITY) - promised_next;
   end
 
   // Near the limit only completions go on, one port per free record, given to
@@ -317,14 +325,35 @@ module completion_queue (
     free_base = 10'(CAPACITY) - (promised
                                  + {9'd0, abort_start}
                                  + 10'(ones({2'd0, release_start}))
-                                 + {9'd0, alloc_start}
+                                 + 10'(ones({2'd0, alloc_start}))
                                  - 10'(ones({2'd0, release_pending}))
                                  + 10'(ones({2'd0, release_error_valid}))
-                                 - {9'd0, alloc_pending}
-                                 + {9'd0, count_error_valid});
+                                 - 10'(ones({2'd0, alloc_pending}))
+                                 + 10'(ones({2'd0, count_error_valid})));
     free_plenty = free_base >= 10'd8;
     free_small = {1'b0, free_base[2:0]} + {3'd0, transfer} - {1'b0, ones(cpl_valid & cpl_ready)};
   end
+
+  // The margin flags follow the same split. Each margin is compared with the
+  // free count for every number of completions taken less the record
+  // transferred (-1 to 4), and that number only selects the result.
+  function automatic logic [5:0] fits(input logic [9:0] free, input int margin);
+    logic [5:0] result;
+    for (int d = 0; d < 6; d++) begin
+      result[d] = free >= 10'(margin + d - 1);
+    end
+    return result;
+  endfunction
+
+  logic [2:0] late_index;
+  logic [5:0] error_fits;
+  logic [5:0] error_pair_fits;
+  logic [5:0] margin_fits;
+
+  assign late_index = ones(cpl_valid & cpl_ready) + 3'd1 - {2'd0, transfer};
+  assign error_fits = fits(free_base, ERROR_MARGIN);
+  assign error_pair_fits = fits(free_base, ERROR_MARGIN_PAIR);
+  assign margin_fits = fits(free_base, RECORD_MARGIN);
 
   always_comb begin
     logic [3:0] given;
@@ -345,6 +374,7 @@ module completion_queue (
       stage_read <= 5'd0;
       stage_count <= 5'd0;
       record_room <= 1'b1;
+      record_room_pair <= 1'b1;
       head_count <= 3'd0;
       memory_words <= 9'd0;
       write_word <= 9'd0;
@@ -354,9 +384,10 @@ module completion_queue (
       level <= 10'd0;
       promised <= 10'd0;
       release_pending <= 2'd0;
-      alloc_pending <= 1'b0;
+      alloc_pending <= '0;
       cpl_room <= '1;
       error_room <= 1'b1;
+      error_room_pair <= 1'b1;
       record_margin <= 1'b1;
     end else begin
       logic [4:0] stage_next;
@@ -365,6 +396,7 @@ module completion_queue (
       stage_read <= wrap(stage_read + {2'd0, pop_count});
       stage_count <= stage_next;
       record_room <= stage_next <= 5'(STAGE_LIMIT);
+      record_room_pair <= stage_next <= 5'(STAGE_LIMIT_PAIR);
       head_count <= head_count + arrival_count - {2'd0, transfer};
       memory_words <= memory_words + {8'd0, memory_write} - {8'd0, memory_read};
       write_word <= write_word + {8'd0, memory_write};
@@ -376,8 +408,9 @@ module completion_queue (
       release_pending <= release_valid;
       alloc_pending <= alloc_start;
       cpl_room <= cpl_room_next;
-      error_room <= free_next >= 10'(ERROR_MARGIN);
-      record_margin <= free_next >= 10'(RECORD_MARGIN);
+      error_room <= error_fits[late_index];
+      error_room_pair <= error_pair_fits[late_index];
+      record_margin <= margin_fits[late_index];
     end
   end
 
@@ -389,7 +422,7 @@ module completion_queue (
   endfunction
 
   always_comb begin
-    release_error_events = {1'b0, incoming_valid[2]} + {1'b0, incoming_valid[3]} + {1'b0, incoming_valid[4]};
+    release_error_events = 3'(ones(incoming_valid[5:2]));
     done_events = count_kind(event_valid, event_kind, KIND_DONE);
     drop_events = count_kind(event_valid, event_kind, KIND_DROP);
     late_events = count_kind(event_valid, event_kind, KIND_LATE);
@@ -411,6 +444,7 @@ module completion_queue (
       assert (head_count + arrival_count - {2'd0, transfer} <= 3'(HEAD_DEPTH))
         else $error("completion head overflow");
       assert (promised <= 10'(CAPACITY)) else $error("%0d records promised", promised);
+      assert (level <= promised) else $error("%0d records held against %0d promised", level, promised);
     end
   end
 

@@ -47,56 +47,30 @@ module issue_port #(
   output logic [127:0]  eng_context
 );
 
-  // allocation write buffer
-  logic [1:0]        buffer_count;
-  logic [1:0][6:0]   buffer_slot;
-  logic [1:0][43:0]  buffer_data;
-  logic              drain;
-  logic              buffer_hit;
-  logic [43:0]       buffer_hit_data;
+  // high context half and its write buffer
+  logic        buffer_hit;
+  logic [43:0] buffer_hit_data;
+  logic        buffer_full;
 
-  assign drain = !fire && buffer_count != 2'd0;
-  assign sram_enable = fire || drain;
-  assign sram_write = !fire;
-  assign sram_address = fire ? fire_slot : buffer_slot[0];
-  assign sram_write_data = {20'd0, buffer_data[0]};
-  assign context_write_room = buffer_count != 2'd2 || !fire;
-
-  always_comb begin
-    buffer_hit = 1'b0;
-    buffer_hit_data = buffer_data[0];
-    if (buffer_count != 2'd0 && buffer_slot[0] == fire_slot) begin
-      buffer_hit = 1'b1;
-    end
-    if (buffer_count == 2'd2 && buffer_slot[1] == fire_slot) begin
-      buffer_hit = 1'b1;
-      buffer_hit_data = buffer_data[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      buffer_count <= 2'd0;
-    end else begin
-      buffer_count <= buffer_count + {1'b0, context_write_valid} - {1'b0, drain};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (drain) begin
-      buffer_slot[0] <= buffer_slot[1];
-      buffer_data[0] <= buffer_data[1];
-    end
-    if (context_write_valid) begin
-      if (buffer_count == 2'd0 || (buffer_count == 2'd1 && drain)) begin
-        buffer_slot[0] <= context_write_slot;
-        buffer_data[0] <= context_write_data;
-      end else begin
-        buffer_slot[1] <= context_write_slot;
-        buffer_data[1] <= context_write_data;
-      end
-    end
-  end
+  context_buffer #(
+    .WIDTH (44)
+  ) u_buffer (
+    .clk             (clk),
+    .reset           (reset),
+    .read_valid      (fire),
+    .read_slot       (fire_slot),
+    .hit             (buffer_hit),
+    .hit_data        (buffer_hit_data),
+    .write_valid     (context_write_valid),
+    .write_slot      (context_write_slot),
+    .write_data      (context_write_data),
+    .write_room      (context_write_room),
+    .full            (buffer_full),
+    .sram_enable     (sram_enable),
+    .sram_write      (sram_write),
+    .sram_address    (sram_address),
+    .sram_write_data (sram_write_data)
+  );
 
   // output queue: port register and two skid entries
   logic [1:0]         queue_count;
@@ -111,7 +85,7 @@ module issue_port #(
   // A pick lands two edges later, so the room counts the one in flight. Picks
   // also wait while the write buffer is full, so that the buffer drains in
   // that cycle and allocation never waits for this port.
-  assign room = {1'b0, queue_count} + {2'd0, read_valid} <= 3'd2 && buffer_count != 2'd2;
+  assign room = {1'b0, queue_count} + {2'd0, read_valid} <= 3'd2 && !buffer_full;
 
   // read stage
   logic [6:0]   read_slot;

@@ -149,7 +149,7 @@ module narthex_seq #(
   logic [3:0]  issue_enable;
   logic        abort_enable;
 
-  logic [1:0]      release_error_events;
+  logic [2:0]      release_error_events;
   logic [1:0]      completion_error_events;
   logic [1:0]      drop_events;
   logic [1:0]      late_events;
@@ -245,20 +245,23 @@ module narthex_seq #(
     );
   end
 
-  // allocation
-  logic [511:0] slot_free;
-  logic         record_room;
-  logic         error_room;
-  logic [3:0]   low_room;
-  logic [3:0]   high_room;
-  logic [1:0]   list_room;
-  logic         alloc_valid;
-  logic [8:0]   alloc_slot;
-  logic [2:0]   alloc_pred_count;
-  logic [23:0]  alloc_deadline;
-  logic [43:0]  alloc_high;
-  logic         list_write_valid;
-  logic [56:0]  list_write_word;
+  // allocation lanes
+  logic [511:0]     slot_free;
+  logic             record_room;
+  logic             record_room_pair;
+  logic             error_room;
+  logic             error_room_pair;
+  logic [3:0]       low_room;
+  logic [3:0]       high_room;
+  logic [1:0]       list_room;
+  logic [1:0]       list_room_pair;
+  logic [1:0]       alloc_valid;
+  logic [1:0][8:0]  alloc_slot;
+  logic [1:0][2:0]  alloc_pred_count;
+  logic [1:0][23:0] alloc_deadline;
+  logic [1:0][43:0] alloc_high;
+  logic [1:0]       list_write_valid;
+  logic [1:0][56:0] list_write_word;
 
   ring_manager u_ring_manager (
     .clk                (core_clk),
@@ -276,10 +279,13 @@ module narthex_seq #(
     .ring_read_data     (ring_read_data),
     .slot_free          (slot_free),
     .record_room        (record_room),
+    .record_room_pair   (record_room_pair),
     .error_room         (error_room),
+    .error_room_pair    (error_room_pair),
     .low_room           (low_room),
     .high_room          (high_room),
     .list_room          (list_room),
+    .list_room_pair     (list_room_pair),
     .alloc_valid        (alloc_valid),
     .alloc_slot         (alloc_slot),
     .alloc_pred_count   (alloc_pred_count),
@@ -298,14 +304,14 @@ module narthex_seq #(
   logic [1:0][8:0] free_slot;
   logic [1:0]      ready_valid;
   logic [1:0][8:0] ready_slot;
-  logic            alloc_ready_valid;
-  logic [8:0]      alloc_ready_slot;
-  logic [23:0]     alloc_ready_deadline;
-  logic [1:0]      release_error_valid;
-  logic [1:0][8:0] release_error_slot;
-  logic [1:0][8:0] release_error_source;
-  logic            count_error_valid;
-  logic [8:0]      count_error_slot;
+  logic [1:0]       alloc_ready_valid;
+  logic [1:0][8:0]  alloc_ready_slot;
+  logic [1:0][23:0] alloc_ready_deadline;
+  logic [1:0]       release_error_valid;
+  logic [1:0][8:0]  release_error_slot;
+  logic [1:0][8:0]  release_error_source;
+  logic [1:0]       count_error_valid;
+  logic [1:0][8:0]  count_error_slot;
 
   scoreboard u_scoreboard (
     .clk                  (core_clk),
@@ -416,6 +422,7 @@ module narthex_seq #(
     .list_write_slot       (alloc_slot),
     .list_write_word       (list_write_word),
     .list_write_room       (list_room),
+    .list_write_room_pair  (list_room_pair),
     .list_enable           (list_enable),
     .list_write            (list_write),
     .list_address          (list_address),
@@ -447,11 +454,14 @@ module narthex_seq #(
     );
   end
 
-  // ready windows, context halves and engine ports
+  // ready windows, context halves and engine ports, each class fed by the
+  // allocation lane of its rings
   logic [3:0] port_room;
   logic [3:0] window_nonempty;
 
   for (genvar c = 0; c < 4; c++) begin : g_class
+    localparam int LANE = c / 2;
+
     logic        low_enable;
     logic        low_write;
     logic [6:0]  low_address;
@@ -466,7 +476,7 @@ module narthex_seq #(
     logic        allowed;
     logic        context_write;
 
-    assign context_write = alloc_valid && alloc_slot[8:7] == 2'(c);
+    assign context_write = alloc_valid[LANE] && alloc_slot[LANE][8:7] == 2'(c);
     assign monitor_want[c] = issue_enable[c] && port_room[c] && window_nonempty[c];
     assign allowed = issue_enable[c] && port_room[c] && offer_valid[c];
     assign issue_slot[c] = {2'(c), pick_slot};
@@ -480,12 +490,12 @@ module narthex_seq #(
       .scan_en                (scan_en),
       .ready_valid            (ready_valid),
       .ready_slot             (ready_slot),
-      .alloc_ready_valid      (alloc_ready_valid),
-      .alloc_ready_slot       (alloc_ready_slot),
-      .alloc_ready_deadline   (alloc_ready_deadline),
+      .alloc_ready_valid      (alloc_ready_valid[LANE]),
+      .alloc_ready_slot       (alloc_ready_slot[LANE]),
+      .alloc_ready_deadline   (alloc_ready_deadline[LANE]),
       .context_write_valid    (context_write),
-      .context_write_slot     (alloc_slot[6:0]),
-      .context_write_deadline (alloc_deadline),
+      .context_write_slot     (alloc_slot[LANE][6:0]),
+      .context_write_deadline (alloc_deadline[LANE]),
       .context_write_room     (low_room[c]),
       .sram_enable            (low_enable),
       .sram_write             (low_write),
@@ -522,8 +532,8 @@ module narthex_seq #(
       .timebase            (timebase),
       .room                (port_room[c]),
       .context_write_valid (context_write),
-      .context_write_slot  (alloc_slot[6:0]),
-      .context_write_data  (alloc_high),
+      .context_write_slot  (alloc_slot[LANE][6:0]),
+      .context_write_data  (alloc_high[LANE]),
       .context_write_room  (high_room[c]),
       .sram_enable         (high_enable),
       .sram_write          (high_write),
@@ -577,6 +587,7 @@ module narthex_seq #(
     .count_error_valid       (count_error_valid),
     .count_error_slot        (count_error_slot),
     .record_room             (record_room),
+    .record_room_pair        (record_room_pair),
     .cpl_valid               (cpl_valid),
     .cpl_ready               (cpl_ready),
     .abort_start             (|monitor_abort_valid),
@@ -585,6 +596,7 @@ module narthex_seq #(
     .alloc_start             (alloc_valid),
     .cpl_room                (cpl_room),
     .error_room              (error_room),
+    .error_room_pair         (error_room_pair),
     .record_margin           (record_margin),
     .bank_enable             (queue_enable),
     .bank_write              (queue_write),

@@ -78,11 +78,6 @@ module ready_window #(
   logic                    forward_hit;
   logic [23:0]             forward_deadline;
 
-  // allocation write buffer
-  logic [1:0]              buffer_count;
-  logic [1:0][6:0]         buffer_slot;
-  logic [1:0][23:0]        buffer_deadline;
-
   // pick the earliest entry
   logic [DEPTH-1:0] winner;
   logic [DEPTH-1:0] pick;
@@ -169,55 +164,29 @@ module ready_window #(
     end
   end
 
-  // low context half port, reads first
-  logic drain;
-
-  assign drain = !read_now && buffer_count != 2'd0;
-  assign sram_enable = read_now || drain;
-  assign sram_write = !read_now;
-  assign sram_address = read_now ? read_address : buffer_slot[0];
-  assign sram_write_data = {40'd0, buffer_deadline[0]};
-  assign context_write_room = buffer_count != 2'd2 || !read_now;
-
-  // forwarding from the write buffer, newest first
+  // low context half and its write buffer
   logic        buffer_hit;
   logic [23:0] buffer_hit_deadline;
 
-  always_comb begin
-    buffer_hit = 1'b0;
-    buffer_hit_deadline = buffer_deadline[0];
-    if (buffer_count != 2'd0 && buffer_slot[0] == read_address) begin
-      buffer_hit = 1'b1;
-    end
-    if (buffer_count == 2'd2 && buffer_slot[1] == read_address) begin
-      buffer_hit = 1'b1;
-      buffer_hit_deadline = buffer_deadline[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      buffer_count <= 2'd0;
-    end else begin
-      buffer_count <= buffer_count + {1'b0, context_write_valid} - {1'b0, drain};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (drain) begin
-      buffer_slot[0] <= buffer_slot[1];
-      buffer_deadline[0] <= buffer_deadline[1];
-    end
-    if (context_write_valid) begin
-      if (buffer_count == 2'd0 || (buffer_count == 2'd1 && drain)) begin
-        buffer_slot[0] <= context_write_slot;
-        buffer_deadline[0] <= context_write_deadline;
-      end else begin
-        buffer_slot[1] <= context_write_slot;
-        buffer_deadline[1] <= context_write_deadline;
-      end
-    end
-  end
+  context_buffer #(
+    .WIDTH (24)
+  ) u_buffer (
+    .clk             (clk),
+    .reset           (reset),
+    .read_valid      (read_now),
+    .read_slot       (read_address),
+    .hit             (buffer_hit),
+    .hit_data        (buffer_hit_deadline),
+    .write_valid     (context_write_valid),
+    .write_slot      (context_write_slot),
+    .write_data      (context_write_deadline),
+    .write_room      (context_write_room),
+    .full            (),
+    .sram_enable     (sram_enable),
+    .sram_write      (sram_write),
+    .sram_address    (sram_address),
+    .sram_write_data (sram_write_data)
+  );
 
   // insert stage
   always_ff @(posedge clk) begin

@@ -1,13 +1,14 @@
 // Completion and abort processing, successor lists and release ports
 //
-// Completions are checked against the monitors that their tags name as they
-// are accepted. Each cycle up to two events (checked completions or one
-// deadline abort) are processed, and at most one of them reads a successor
-// list. A matching completion that will be processed at once frees its monitor
-// at acceptance, and any other frees it when processed. The list words queue up and the two release ports take two
-// successors per cycle from them, packed across jobs. List writes from
-// allocation wait in one queue per bank for a cycle without a read there, and
-// a read of a slot whose write still waits is served from that queue.
+// Completions are checked against the monitors that their tags name as they are
+// accepted. Each cycle up to two events (checked completions or one deadline
+// abort) are processed, and at most one of them reads a successor list. A
+// matching completion that will be processed at once frees its monitor at
+// acceptance, and any other frees it when processed. The list words queue up
+// and the two release ports take two successors per cycle from them, packed
+// across jobs. List writes from the two allocation lanes wait in one queue per
+// bank for a cycle without a read there, and a read of a slot whose write still
+// waits is served from that queue.
 module release_engine (
   input  logic              clk,
   input  logic              reset,
@@ -32,11 +33,12 @@ module release_engine (
   output logic [1:0]        monitor_abort_valid,
   output logic [1:0][3:0]   monitor_index,
 
-  // successor list writes from allocation
-  input  logic              list_write_valid,
-  input  logic [8:0]        list_write_slot,
-  input  logic [56:0]       list_write_word,
+  // successor list writes from the allocation lanes
+  input  logic [1:0]        list_write_valid,
+  input  logic [1:0][8:0]   list_write_slot,
+  input  logic [1:0][56:0]  list_write_word,
   output logic [1:0]        list_write_room,
+  output logic [1:0]        list_write_room_pair,
 
   // successor list banks
   output logic [1:0]        list_enable,
@@ -339,18 +341,22 @@ module release_engine (
   logic [1:0][LIST_DEPTH-1:0][56:0]   list_queue_word;
   logic [1:0]                         read_bank;
   logic [1:0]                         drain;
-  logic [1:0]                         push;
+  logic [1:0][1:0]                    push;
 
+  // The room flags count only the queue as it stands, not this cycle's drain.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       read_bank[b] = read_valid && read_slot[0] == b[0];
       drain[b] = !read_bank[b] && list_count[b] != 3'd0;
-      push[b] = list_write_valid && list_write_slot[0] == b[0];
+      for (int lane = 0; lane < 2; lane++) begin
+        push[b][lane] = list_write_valid[lane] && list_write_slot[lane][0] == b[0];
+      end
       list_enable[b] = read_bank[b] || drain[b];
       list_write[b] = !read_bank[b];
       list_address[b] = read_bank[b] ? read_slot[8:1] : list_queue_address[b][0];
       list_write_data[b] = {7'd0, list_queue_word[b][0]};
-      list_write_room[b] = list_count[b] != 3'(LIST_DEPTH);
+      list_write_room[b] = list_count[b] <= 3'(LIST_DEPTH - 1);
+      list_write_room_pair[b] = list_count[b] <= 3'(LIST_DEPTH - 2);
     end
   end
 
@@ -359,19 +365,23 @@ module release_engine (
       list_count <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        list_count[b] <= list_count[b] + {2'd0, push[b]} - {2'd0, drain[b]};
+        list_count[b] <= list_count[b] + {2'd0, push[b][0]} + {2'd0, push[b][1]} - {2'd0, drain[b]};
       end
     end
   end
 
+  // Lane 0's write goes in first when both lanes push to one bank.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       for (int e = 0; e < LIST_DEPTH; e++) begin
         logic [2:0] position;
         position = list_count[b] - {2'd0, drain[b]};
-        if (push[b] && position == 3'(e)) begin
-          list_queue_address[b][e] <= list_write_slot[8:1];
-          list_queue_word[b][e] <= list_write_word;
+        if (push[b][0] && position == 3'(e)) begin
+          list_queue_address[b][e] <= list_write_slot[0][8:1];
+          list_queue_word[b][e] <= list_write_word[0];
+        end else if (push[b][1] && position + {2'd0, push[b][0]} == 3'(e)) begin
+          list_queue_address[b][e] <= list_write_slot[1][8:1];
+          list_queue_word[b][e] <= list_write_word[1];
         end else if (drain[b] && e < LIST_DEPTH - 1) begin
           list_queue_address[b][e] <= list_queue_address[b][e+1];
           list_queue_word[b][e] <= list_queue_word[b][e+1];
@@ -619,8 +629,10 @@ module release_engine (
     if (checking && !reset) begin
       assert (!(stage_list && word_count == 3'(WORD_DEPTH)))
         else $error("successor word queue overflow");
-      assert (!(list_write_valid && !list_write_room[list_write_slot[0]]))
-        else $error("successor list write without room");
+      for (int b = 0; b < 2; b++) begin
+        assert ({1'b0, list_count[b]} + {3'd0, push[b][0]} + {3'd0, push[b][1]} - {3'd0, drain[b]} <= 4'(LIST_DEPTH))
+          else $error("successor list queue %0d overflow", b);
+      end
       if (stage_list) begin
         assert (incoming_count != 3'd0 && incoming_count <= 3'd6)
           else $error("successor word of slot %0d with count %0d", stage_list_slot, incoming_count);
