@@ -295,7 +295,8 @@ Dispatch sustains one job per cycle, the rate at which descriptors can arrive,
 for the workload that *Narthex-SEQ design plan*, Throughput, states: descriptors
 offered in every cycle and spread over the eight rings, engines that answer in
 6 to 14 cycles, and successor lists up to three jobs in four with successors and
-1.5 successors per job on average. Every offered descriptor is then accepted,
+1.5 successors per job on average, and chains of dependent jobs at most eight
+deep. Every offered descriptor is then accepted,
 and the number of jobs accepted and not yet issued does not grow: over a
 window of 50,000 cycles, its mean over the second half exceeds that over the
 first half by at most four jobs.

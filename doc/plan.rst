@@ -166,10 +166,10 @@ Each lane looks at the heads of its four rings and picks, in rotating order, a
 ring whose head slot is free and whose class's context buffers have room. That
 check only chooses a ring, since the room can be gone two cycles later. The
 lane reads the head descriptor into a two-entry buffer, and from there
-allocates one job per cycle, taking either entry that can go, the older one
-first, so that a job waiting for a list bank does not hold up the job behind
-it. Order within a ring does not matter, because the slots are fixed at
-acceptance. For each job allocated, the lane writes both context halves of
+allocates one job per cycle from the older entry. A job that waits there for a
+list bank holds up the one behind it, but under the stated ring mix each lane
+carries half the jobs at twice that rate, so it catches up afterwards. For
+each job allocated, the lane writes both context halves of
 its class, queues the successor list write, and loads the counter through its
 own allocation port of the scoreboard with ``pred_count`` minus the early
 releases already counted in the
@@ -199,8 +199,8 @@ Scoreboard                   Two allocation ports. The two slots always differ b
                              written, from both release ports and both allocation ports
 ============================ ==============================================================
 
-A lane's head therefore never waits for the other lane for more than one
-cycle while the shared resources have room. The two lanes write different
+Lane 1 therefore loses a cycle to lane 0 only in a cycle in which lane 0
+allocates and the shared room is down to one job. The two lanes write different
 classes, so their context writes never meet. A count error found at each of
 two allocations in one cycle gives two records, in lane order.
 
@@ -257,6 +257,16 @@ abort, release and allocation reserves its record before it is taken, so the
 queue never holds more than 512 records plus the one offered. When it is full,
 ``cpl_C_ready`` goes low and aborts and errors wait. No record is lost.
 
+The margins follow from the most records that one cycle can bring. A cycle can
+stage six records (two events, two release errors and a count error from each
+lane), and work already started when the staging buffer's room flag falls
+brings at most six, four and two more over the next cycles, plus one for each
+allocation of that cycle. The 24-entry staging buffer therefore takes new work
+while at most 11 entries are in use, or 10 when both lanes allocate. In the
+same way, aborts, releases and allocations go on while 8 places of the queue
+are free (four completions, an abort, two releases and an allocation), or 9
+when both lanes allocate.
+
 Throughput
 ----------
 
@@ -290,6 +300,7 @@ Successors, heaviest mix     A quarter of the jobs are leaves, the others name 1
                              ports and the list banks a quarter free
 Successor reach              A successor is a job pushed 4 to 40 jobs after its predecessor,
                              into a slot whose previous record has been read
+Chain depth                  No job has a chain of more than eight jobs ahead of it
 Processor                    ``cq_ready`` high in every cycle
 Deadlines                    Far enough ahead that no job is aborted
 ============================ ================================================================
@@ -306,6 +317,15 @@ the six windows, and the goal is 1,000. Since descriptors arrive at one per
 cycle, the rate alone cannot show a backlog that grows. The run therefore also
 fails when, in any window, the backlog grows by more than *Narthex-SEQ
 interface*, Latency, allows.
+
+The chain depth is part of the workload and not a limit of the block. A step
+along a chain of dependent jobs takes about 18 cycles (10 in the engine and 8
+from completion to issue), while successors are pushed 22 jobs apart on
+average and sometimes only 4. At 1.5 successors per job an unbounded chain
+therefore falls further behind its pushes with every step, its jobs hold their
+slots ever longer, and the backlog grows whatever the block does. An NR slot's
+jobs form short chains (FFT, channel estimate, detection, decode), well within
+eight.
 
 The completion queue's port is the one stage without spare capacity. Every job
 writes exactly one record and the port moves one record per cycle, so at one

@@ -433,8 +433,9 @@ package narthex_model_pkg;
       end
     endfunction
 
-    // A job seen at an engine port proves that every earlier descriptor of
-    // its ring has been allocated.
+    // A job seen at an engine port proves that it has been allocated, and so
+    // has every descriptor of its ring at least two ahead of it. The one just
+    // ahead may still wait in the lane's two-entry buffer.
     function void offered(bit [127:0] job_context, bit port_was_empty);
       job entry;
       entry = current(job_context[8:0]);
@@ -445,9 +446,10 @@ package narthex_model_pkg;
         if (port_was_empty) check_pick_order(entry);
       end
       entry.offered_tag = job_context[15:9];
-      for (int i = ring_offered[entry.ring] + 1; i <= entry.ring_index; i++)
+      if (entry.allocated_cycle < 0) entry.allocated_cycle = cycle;
+      for (int i = ring_offered[entry.ring] + 1; i <= entry.ring_index - 2; i++)
         if (ring_jobs[entry.ring][i].allocated_cycle < 0) ring_jobs[entry.ring][i].allocated_cycle = cycle;
-      if (entry.ring_index > ring_offered[entry.ring]) ring_offered[entry.ring] = entry.ring_index;
+      if (entry.ring_index - 2 > ring_offered[entry.ring]) ring_offered[entry.ring] = entry.ring_index - 2;
     endfunction
 
     // Earliest deadline at the pick, seen at a first offer into an empty

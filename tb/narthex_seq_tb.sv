@@ -164,8 +164,10 @@ module narthex_seq_tb;
   int long_latency_percent = 0;
   int long_latency = 200;
   int hold_next[4] = '{default: 0};
+  bit hold_slot[SLOTS] = '{default: 0};
   bit reserved_only = 1'b0;
   int cq_ready_percent = 100;
+  int cq_grants = -1;
 
   bit last_eng_stall[4] = '{default: 0};
   bit last_eng_valid[4] = '{default: 0};
@@ -267,6 +269,7 @@ module narthex_seq_tb;
       last_eng_valid[c] = 1'b0;
     end
     last_cq_stall = 1'b0;
+    foreach (hold_slot[s]) hold_slot[s] = 1'b0;
     for (int r = 0; r < RINGS; r++) ring_pushed[r] = 0;
     foreach (desc_fifo[i]) ring_pushed[desc_fifo[i][2:0]]++;
     foreach (clear_low[address]) begin
@@ -325,8 +328,13 @@ module narthex_seq_tb;
         if (random.chance(long_latency_percent)) latency = long_latency;
         taken.job_context = eng_context[c];
         taken.due = cycle + latency - 1;
-        taken.held = hold_next[c] > 0;
-        if (hold_next[c] > 0) hold_next[c]--;
+        if (hold_slot[eng_context[c][8:0]]) begin
+          taken.held = 1'b1;
+          hold_slot[eng_context[c][8:0]] = 1'b0;
+        end else begin
+          taken.held = hold_next[c] > 0;
+          if (hold_next[c] > 0) hold_next[c]--;
+        end
         engine_jobs[c].push_back(taken);
         issues++;
         issued_class[c]++;
@@ -380,6 +388,7 @@ module narthex_seq_tb;
         $display("TRACE %0d record kind %0d slot %0d tag %h source %0d sequence %0d", cycle, cq_data[2:0],
                  cq_data[11:3], cq_data[18:12], cq_data[27:19], cq_data[63:52]);
       model.record(cq_data, cq_offer_time);
+      if (cq_grants > 0) cq_grants--;
       if (logging_records) records_seen.push_back('{int'(cq_data[2:0]), int'(cq_data[11:3]), cq_offer_cycle, cycle});
       records_total++;
       last_activity = cycle;
@@ -489,6 +498,7 @@ module narthex_seq_tb;
       desc_presenting = desc_valid;
     end
     check_llr();
+    sample_backlog();
     report_model_errors();
 
     if (!work_pending()) last_activity = cycle;
@@ -505,7 +515,8 @@ module narthex_seq_tb;
 
     drive_descriptor();
     drive_engines();
-    cq_ready <= random.chance(cq_ready_percent);
+    if (cq_grants < 0) cq_ready <= random.chance(cq_ready_percent);
+    else cq_ready <= cq_grants > 0;
     drive_llr();
     time_phase = !time_phase;
     if (time_phase) timebase = timebase + 24'd1;
@@ -889,6 +900,28 @@ module narthex_seq_tb;
     end
   endfunction
 
+  // A held job takes the ring's next slot and 63 leaves follow it, so the
+  // next descriptor of the ring waits at its head for the held job's slot.
+  task automatic park_ring(int ring, output int held_index);
+    held_index = ring_pushed[ring];
+    hold_slot[slot_ahead(ring, 0)] = 1'b1;
+    for (int i = 0; i < 64; i++) push(make_leaf(ring, 100000));
+  endtask
+
+  // held job running and the leaves behind it read back
+  task automatic wait_parked(int ring, int held_index);
+    int waited;
+    job last;
+    wait_state(ring, held_index, RUNNING);
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+      last = job_at(ring, held_index + 63);
+    end while (waited < 2000 && (last == null || !last.accounted()));
+    if (waited >= 2000) fail($sformatf("the leaves parked in ring %0d did not finish", ring));
+  endtask
+
   task automatic core_reset_pulse(int length);
     @(negedge core_clk);
     core_rst_n = 1'b0;
@@ -915,55 +948,116 @@ module narthex_seq_tb;
 
   // workload
 
-  task automatic test_workload();
-    int window;
+  localparam int WORKLOAD_WINDOW = 50000;
+  localparam int WORKLOAD_WARMUP = 2000;
+  localparam int BACKLOG_DRIFT_LIMIT = 4;
+
+  longint window_start = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint backlog_sum[2] = '{0, 0};
+  longint backlog_peak = 0;
+
+  // Backlog of each cycle of a window, after that cycle's transfers
+  function automatic void sample_backlog();
+    longint backlog;
+    if (cycle < window_start || cycle >= window_start + WORKLOAD_WINDOW) return;
+    backlog = accepted_total - issued_total;
+    backlog_sum[cycle - window_start >= WORKLOAD_WINDOW / 2] += backlog;
+    if (backlog > backlog_peak) backlog_peak = backlog;
+  endfunction
+
+  // One window on its own seed, from an idle block back to an idle block.
+  // Counting the backlog's growth makes the rate the jobs accepted in the
+  // window, so a backlog that grows while desc_ready stays high is caught
+  // by comparing the two halves.
+  task automatic workload_window(int number, bit heaviest, output int rate);
     longint issued_start;
-    int four_start;
-    int desc_stall_start;
-    int cpl_stall_start;
-    int rate;
-    longint window_end;
-    window = 50000;
-    watchdog_cycles = 90000;
-    configure_engines(6, 14, 100);
-    generator.rings = 8'hFF;
-    generator.leaf_percent = 50;
+    longint backlog_first;
+    longint backlog_last;
+    int pushed_start;
+    int named_start;
+    real first_half;
+    real second_half;
+    real named_per_job;
+    real named_expected;
+    random = new(seed * 1000 + number);
+    generator.random = random;
+    generator.leaf_percent = heaviest ? 25 : 50;
     generator.successors_min = 1;
-    generator.successors_max = 4;
-    generator.reach_min = 4;
-    generator.reach_max = 40;
+    generator.successors_max = heaviest ? 3 : 4;
     start_generator();
-    core_cycles(2000);
+    core_cycles(WORKLOAD_WARMUP);
 
     issued_start = issued_total;
-    four_start = four_issue_cycles;
-    desc_stall_start = desc_stall_cycles;
-    cpl_stall_start = cpl_stall_cycles;
-    window_end = cycle + window;
-    while (cycle < window_end - 300) begin
+    backlog_first = accepted_total - issued_total;
+    pushed_start = generator.pushed;
+    named_start = generator.named;
+    backlog_sum = '{0, 0};
+    backlog_peak = 0;
+    record_backlog_max = 0;
+    window_start = cycle + 1;
+    while (cycle < window_start + WORKLOAD_WINDOW - 300) begin
       counter_live(live_reads % 2 == 0 ? REG_ISSUED : REG_DONE);
       core_cycles(400);
     end
-    while (cycle < window_end) core_cycles(1);
-    rate = int'(((issued_total - issued_start) * 1000 + window / 2) / window);
-    $display("workload: %0d jobs issued in a window of %0d cycles, %0d cycles with four issues",
-             issued_total - issued_start, window, four_issue_cycles - four_start);
-    $display("workload: desc_ready low for %0d cycles and completion ready low for %0d port-cycles in the window",
-             desc_stall_cycles - desc_stall_start, cpl_stall_cycles - cpl_stall_start);
-    $display("workload: %0d successors named over %0d jobs", generator.named, generator.pushed);
-    $display("workload: up to %0d records waiting, %0d cycles with records waiting and none offered",
-             record_backlog_max, cq_idle_cycles);
-    $display("FIGURE jobs_per_kcycle %0d", rate);
-    if (rate < 1000) fail($sformatf("%0d jobs issued per 1000 cycles, one per cycle is the sustained rate", rate));
-    if (four_issue_cycles == 0) fail("no cycle issued four jobs");
+    while (cycle < window_start + WORKLOAD_WINDOW - 1) core_cycles(1);
+    backlog_last = accepted_total - issued_total;
+    window_start = 64'h7FFF_FFFF_FFFF_FFFF;
 
-    // on past the wrap of ISSUED and DONE
-    while (issued_total < 66000 && cycle < 75000) begin
-      counter_live(live_reads % 2 == 0 ? REG_ISSUED : REG_DONE);
-      core_cycles(400);
-    end
+    rate = int'((issued_total - issued_start + backlog_last - backlog_first) * 1000 / WORKLOAD_WINDOW);
+    first_half = real'(backlog_sum[0]) / (WORKLOAD_WINDOW / 2);
+    second_half = real'(backlog_sum[1]) / (WORKLOAD_WINDOW / 2);
+    named_per_job = real'(generator.named - named_start) / (generator.pushed - pushed_start);
+    named_expected = (100 - generator.leaf_percent) * (generator.successors_min + generator.successors_max) / 200.0;
+    $display("workload: window %0d, %s mix, %0.2f successors named per job, %0d issued, backlog %0d to %0d",
+             number, heaviest ? "heaviest" : "standard", named_per_job, issued_total - issued_start, backlog_first,
+             backlog_last);
+    $display("workload: window %0d, mean backlog %0.1f then %0.1f jobs (drift %0.1f), peak %0d, rate %0d",
+             number, first_half, second_half, second_half - first_half, backlog_peak, rate);
+    $display("workload: window %0d, up to %0d records waiting", number, record_backlog_max);
+    if (second_half - first_half > BACKLOG_DRIFT_LIMIT)
+      fail($sformatf("window %0d: mean backlog grew from %0.1f to %0.1f jobs between the halves", number, first_half,
+                     second_half));
+    if (named_per_job < 0.97 * named_expected)
+      fail($sformatf("window %0d named %0.2f successors per job, its mix names %0.2f", number, named_per_job,
+                     named_expected));
     stop_generator();
     wait_idle();
+  endtask
+
+  task automatic test_workload();
+    int rate;
+    int least;
+    int desc_stall_start;
+    int cpl_stall_start;
+    watchdog_cycles = 6 * (WORKLOAD_WARMUP + WORKLOAD_WINDOW) + 20000;
+    configure_engines(6, 14, 100);
+    generator.rings = 8'hFF;
+    generator.reach_min = 4;
+    generator.reach_max = 40;
+    // No job gets a chain of more than eight jobs ahead of it. Uncut, a
+    // graph with 1.5 successors per job always holds chains whose hops
+    // (about 18 cycles each, 10 in the engine and 8 from completion to
+    // issue) outrun their reach (22 jobs on average), so their last jobs
+    // fall behind the pushes without bound and no block could hold the
+    // backlog flat. The jobs waiting on them also hold their slots, and the
+    // generator then finds few slots it may name.
+    generator.depth_limit = 8;
+    desc_stall_start = desc_stall_cycles;
+    cpl_stall_start = cpl_stall_cycles;
+    least = 1000;
+    for (int number = 1; number <= 6; number++) begin
+      workload_window(number, number == 6, rate);
+      if (rate < least) least = rate;
+    end
+
+    $display("workload: %0d cycles with four issues, desc_ready low for %0d cycles, completion ready low for %0d port-cycles",
+             four_issue_cycles, desc_stall_cycles - desc_stall_start, cpl_stall_cycles - cpl_stall_start);
+    $display("workload: %0d cycles with records waiting and none offered", cq_idle_cycles);
+    $display("FIGURE jobs_per_kcycle %0d", least);
+    if (least < 1000)
+      fail($sformatf("%0d jobs accepted per 1000 cycles in the slowest window, one per cycle is the sustained rate",
+                     least));
+    if (four_issue_cycles == 0) fail("no cycle issued four jobs");
     $display("workload: %0d counter reads in traffic, %0d jobs issued in all", live_reads, issued_total);
     if (issued_total < 65536) fail("ISSUED did not wrap");
     report_hold_times();
@@ -1176,6 +1270,44 @@ module narthex_seq_tb;
 
   // core reset
 
+  // A core reset while both lanes allocate a burst behind parked heads,
+  // with descriptors for both lanes offered through the reset.
+  task automatic lane_reset(int delay);
+    int lane_ring[2] = '{0, 4};
+    int held[2];
+    int successors[$];
+    longint accepted_before;
+    longint at;
+    foreach (lane_ring[l]) park_ring(lane_ring[l], held[l]);
+    for (int i = 0; i < 16; i++) begin
+      foreach (lane_ring[l]) begin
+        successors = '{slot_ahead(lane_ring[l] + 3, i)};
+        push(make_job(lane_ring[l], 0, successors, 90000));
+      end
+    end
+    for (int i = 0; i < 16; i++)
+      foreach (lane_ring[l]) push(make_leaf(lane_ring[l] + 3, 80000) | (128'd1 << 3));
+    foreach (held[l]) wait_state(lane_ring[l], held[l], RUNNING);
+    while (desc_fifo.size() > 0) @(negedge core_clk);
+    core_cycles(10);
+    at = cycle + 2;
+    foreach (held[l]) release_job(lane_ring[l], held[l], at);
+    core_cycles(2 + delay);
+    core_rst_n = 1'b0;
+    while (core_low_edges < 4) @(negedge core_clk);
+    desc_fifo.delete();
+    for (int r = 0; r < RINGS; r++) ring_pushed[r] = 0;
+    foreach (lane_ring[l]) push(make_leaf(lane_ring[l], 10000));
+    core_cycles(10);
+    accepted_before = accepted_total;
+    core_rst_n = 1'b1;
+    core_cycles(6);
+    if (!first_desc_after_reset) fail("no descriptor accepted in the first cycle after a reset that met both lanes");
+    if (accepted_total - accepted_before != 2) fail("descriptors for both lanes not accepted right after the reset");
+    wait_idle();
+    check_registers_quiet();
+  endtask
+
   task automatic test_core_reset();
     int stale_class;
     bit [15:0] stale_word;
@@ -1258,6 +1390,8 @@ module narthex_seq_tb;
     for (int i = 0; i < 20; i++) push(make_leaf(i % 8, 10000));
     wait_idle();
     check_registers_quiet();
+
+    for (int delay = 0; delay < 12; delay += 4) lane_reset(delay);
 
     // A register request in flight as the reset asserts gets exactly one
     // answer, ok or reset, and a write may or may not land.
@@ -1694,6 +1828,102 @@ module narthex_seq_tb;
     wait_idle();
   endtask
 
+  // A completion that matches nothing: its tag names a monitor reserved
+  // for another class.
+  function automatic bit [15:0] stray_completion(int cls, int number);
+    return {4'(2 * ((cls + 1) % 4)), 3'(number % 8), 9'(cls * 128 + number % 128)};
+  endfunction
+
+  // Both lanes allocate against the last record reservations. Completion
+  // errors fill the queue with cq_ready low, descriptors wait in rings of
+  // both lanes, two of them with count errors, and completions and aborts
+  // wait for the same room, which then opens one record at a time.
+  task automatic lane_reservation_limit(int pace);
+    int target_ring[2] = '{1, 5};
+    int late_ring[2] = '{2, 6};
+    int done_ring[2] = '{0, 4};
+    int late_index[2];
+    int done_index[2];
+    int successors[$];
+    int count_errors_before;
+    int completion_errors_before;
+    longint completions_before;
+    longint records_before;
+    int waited;
+    bit [15:0] level;
+
+    foreach (target_ring[l]) begin
+      successors = '{slot_ahead(target_ring[l], 0)};
+      push(make_job(late_ring[l], 0, successors, 100000));
+    end
+    wait_idle();
+    count_errors_before = model.count_errors_seen;
+    completion_errors_before = model.completion_errors_seen;
+
+    foreach (late_ring[l]) begin
+      late_index[l] = ring_pushed[late_ring[l]];
+      hold_slot[slot_ahead(late_ring[l], 0)] = 1'b1;
+      push(make_leaf(late_ring[l], 250));
+      done_index[l] = ring_pushed[done_ring[l]];
+      hold_slot[slot_ahead(done_ring[l], 0)] = 1'b1;
+      push(make_leaf(done_ring[l], 100000));
+    end
+    foreach (late_ring[l]) begin
+      wait_state(late_ring[l], late_index[l], RUNNING);
+      wait_state(done_ring[l], done_index[l], RUNNING);
+    end
+
+    // queue at its limit
+    stall_allowed = 1'b1;
+    cq_grants = 0;
+    completions_before = completions_total;
+    for (int i = 0; i < QUEUE_CAPACITY + 8; i++) inject[i % 4].push_back(stray_completion(i % 4, i));
+    waited = 0;
+    while (completions_total - completions_before < QUEUE_CAPACITY && waited < 2000) begin
+      core_cycles(10);
+      waited += 10;
+    end
+    core_cycles(20);
+    register_read(REG_CQ_LEVEL, level);
+    if (level != QUEUE_CAPACITY) fail($sformatf("CQ_LEVEL %0d with the queue full of completion errors", level));
+    if (completions_total - completions_before != QUEUE_CAPACITY)
+      fail($sformatf("%0d completions taken into a queue of %0d records", completions_total - completions_before,
+                     QUEUE_CAPACITY));
+
+    // waiting for room: allocations in both lanes, completions, aborts
+    foreach (target_ring[l]) push(make_leaf(target_ring[l], 100000));
+    for (int i = 0; i < 24; i++) push(make_leaf((i % 2) * 4 + (i / 2) % 4, 100000));
+    foreach (done_ring[l]) release_job(done_ring[l], done_index[l], cycle + 2);
+    while (!has_passed(job_at(late_ring[1], late_index[1]).deadline, timebase - 24'd4)) core_cycles(1);
+    core_cycles(20);
+    register_read(REG_CQ_LEVEL, level);
+    if (level != QUEUE_CAPACITY || completions_total - completions_before != QUEUE_CAPACITY || cpl_ready != 0)
+      fail($sformatf("queue level %0d, %0d completions taken and cpl ready %b at the limit", level,
+                     completions_total - completions_before, cpl_ready));
+
+    // Below 8 free places only completions go in, one for each place.
+    records_before = records_total;
+    for (int i = 0; i < 80 * pace; i++) begin
+      if (i % pace == 0) cq_grants++;
+      core_cycles(1);
+      if (completions_total - completions_before - QUEUE_CAPACITY > records_total - records_before)
+        fail($sformatf("%0d completions taken into %0d places freed at the limit",
+                       completions_total - completions_before - QUEUE_CAPACITY, records_total - records_before));
+    end
+    cq_grants = -1;
+    cq_ready_percent = 100;
+    stall_allowed = 1'b0;
+    foreach (late_ring[l]) wait_dropped(late_ring[l], late_index[l], 3000);
+    foreach (late_ring[l]) release_job(late_ring[l], late_index[l], cycle + 2);
+    wait_idle();
+    if (model.count_errors_seen - count_errors_before != 2)
+      fail($sformatf("%0d count error records from two allocations at the limit",
+                     model.count_errors_seen - count_errors_before));
+    if (model.completion_errors_seen - completion_errors_before != QUEUE_CAPACITY + 8)
+      fail($sformatf("%0d completion error records for %0d stray completions", model.completion_errors_seen -
+                     completion_errors_before, QUEUE_CAPACITY + 8));
+  endtask
+
   task automatic test_errors();
     int target;
     int target_index;
@@ -1833,6 +2063,10 @@ module narthex_seq_tb;
 
     if (model.completion_errors_seen != completion_errors_early + 1)
       fail("the completion held off by the full queue gave no completion error record");
+
+    // two lanes at the last record reservations
+    lane_reservation_limit(1);
+    lane_reservation_limit(3);
 
     // records arising together at an empty queue
     for (int shift = -2; shift <= 6; shift++) record_burst(shift);
@@ -2000,6 +2234,125 @@ module narthex_seq_tb;
     end
   endtask
 
+  // Both lanes allocate a burst whose lists all go to bank 0, while held
+  // jobs in other even slots complete and read that bank. The bank's write
+  // queue fills, and the burst's own lists are read while still queued.
+  task automatic lane_list_burst(int shift);
+    int lane_ring[2] = '{0, 4};
+    int reader_ring[2] = '{2, 6};
+    int held[2];
+    int readers[$];
+    int reader_rings[$];
+    int ahead[RINGS];
+    int successors[$];
+    int ring;
+    longint at;
+    for (int r = 0; r < RINGS; r++) ahead[r] = 0;
+    if (ring_pushed[0] % 2 != ring_pushed[4] % 2) push(make_leaf(4, 100000));
+    foreach (lane_ring[l]) park_ring(lane_ring[l], held[l]);
+
+    foreach (reader_ring[l]) begin
+      ring = reader_ring[l];
+      for (int i = 0; i < 3; i++) begin
+        if (ring_pushed[ring] % 2 == 1) push(make_leaf(ring, 100000));
+        successors = '{slot_ahead(ring - 1, ahead[ring - 1]++)};
+        hold_slot[slot_ahead(ring, 0)] = 1'b1;
+        reader_rings.push_back(ring);
+        readers.push_back(ring_pushed[ring]);
+        push(make_job(ring, 0, successors, 100000));
+      end
+    end
+
+    // even slots name a sink, odd slots are leaves
+    for (int i = 0; i < 32; i++) begin
+      foreach (lane_ring[l]) begin
+        ring = lane_ring[l];
+        if (ring_pushed[ring] % 2 == 0) begin
+          successors = '{slot_ahead(ring + 3, ahead[ring + 3]++)};
+          push(make_job(ring, 0, successors, 90000 + 10 * i));
+        end else begin
+          push(make_leaf(ring, 90000 + 10 * i));
+        end
+      end
+    end
+    for (int r = 0; r < RINGS; r++)
+      for (int i = 0; i < ahead[r]; i++) push(make_leaf(r, 80000) | (128'd1 << 3));
+
+    foreach (held[l]) wait_state(lane_ring[l], held[l], RUNNING);
+    foreach (readers[i]) wait_state(reader_rings[i], readers[i], RUNNING);
+    while (desc_fifo.size() > 0) @(negedge core_clk);
+    core_cycles(10);
+    at = cycle + 2;
+    foreach (held[l]) release_job(lane_ring[l], held[l], at);
+    foreach (readers[i]) release_job(reader_rings[i], readers[i], at + shift);
+    wait_idle();
+  endtask
+
+  // One job's two releases reach the slots that both lanes allocate in one
+  // cycle, before, at and after the allocation. The slots wait behind
+  // parked heads, so their earlier occupants have been read back.
+  task automatic lane_release_race(int shift);
+    int race_ring[2] = '{3, 7};
+    int held[2];
+    int successors[$];
+    int parent_ring;
+    int parent_index;
+    longint at;
+    foreach (race_ring[l]) park_ring(race_ring[l], held[l]);
+    foreach (race_ring[l]) wait_parked(race_ring[l], held[l]);
+    parent_ring = (shift & 1) ? 4 : 0;
+    successors = '{slot_ahead(3, 1), slot_ahead(7, 1)};
+    parent_index = ring_pushed[parent_ring];
+    hold_slot[slot_ahead(parent_ring, 0)] = 1'b1;
+    push(make_job(parent_ring, 0, successors, 100000));
+    foreach (race_ring[l]) push(make_leaf(race_ring[l], 60000 + 100 * l));
+    foreach (race_ring[l]) push(make_leaf(race_ring[l], 70000) | (128'd1 << 3));
+    wait_state(parent_ring, parent_index, RUNNING);
+    while (desc_fifo.size() > 0) @(negedge core_clk);
+    core_cycles(10);
+    at = cycle + 8;
+    foreach (race_ring[l]) release_job(race_ring[l], held[l], at);
+    release_job(parent_ring, parent_index, at + shift);
+    wait_idle();
+  endtask
+
+  // Jobs ready at allocation, two per cycle from both lanes, wait in
+  // disabled windows and must then leave in deadline order.
+  task automatic lane_ready_order();
+    int lane_ring[2] = '{1, 5};
+    int held[2];
+    int index[2][$];
+    int offset[2][$];
+    job first;
+    job second;
+    foreach (lane_ring[l]) park_ring(lane_ring[l], held[l]);
+    foreach (lane_ring[l]) wait_parked(lane_ring[l], held[l]);
+    register_write(REG_CONTROL, 16'h001A);
+    for (int i = 0; i < model.ready_depth; i++) begin
+      foreach (lane_ring[l]) begin
+        offset[l].push_back(5000 + 37 * random.range(0, 200));
+        index[l].push_back(ring_pushed[lane_ring[l]]);
+        push(make_leaf(lane_ring[l], offset[l][i]));
+      end
+    end
+    while (desc_fifo.size() > 0) @(negedge core_clk);
+    core_cycles(10);
+    foreach (lane_ring[l]) release_job(lane_ring[l], held[l], cycle + 2);
+    core_cycles(100);
+    register_write(REG_CONTROL, 16'h001F);
+    wait_idle();
+    foreach (lane_ring[l]) begin
+      foreach (index[l][i]) begin
+        foreach (index[l][j]) begin
+          first = job_at(lane_ring[l], index[l][i]);
+          second = job_at(lane_ring[l], index[l][j]);
+          if (is_earlier(first.deadline, second.deadline) && first.issue_order > second.issue_order)
+            fail($sformatf("ring %0d issued deadline %h after %h", lane_ring[l], first.deadline, second.deadline));
+        end
+      end
+    end
+  endtask
+
   task automatic test_hazards();
     int drops;
     int successors[$];
@@ -2150,6 +2503,14 @@ module narthex_seq_tb;
         $display("hazards: completion taken %0d cycles after the deadline passed, done record", entry.complete_cycle - crossing);
     end
     $display("hazards: abort and completion together, %0d of 8 ended as drop and late", drops);
+
+    // two allocation lanes
+    configure_engines(2, 5, 100);
+    for (int shift = -2; shift <= 10; shift += 4) lane_list_burst(shift);
+    configure_engines(6, 14, 100);
+    for (int shift = -6; shift <= 8; shift++) lane_release_race(shift);
+    for (int round = 0; round < 2; round++) lane_ready_order();
+    $display("hazards: %0d early releases in the model after the lane races", model.early_releases);
     check_registers_quiet();
   endtask
 

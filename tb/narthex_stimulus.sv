@@ -29,6 +29,8 @@ package narthex_stimulus_pkg;
     int successors_max;
     int reach_min;
     int reach_max;
+    int depth_limit;
+    int spare_leaves;
     int deadline_min;
     int deadline_max;
     int short_deadline_percent;
@@ -48,6 +50,8 @@ package narthex_stimulus_pkg;
       successors_max = 4;
       reach_min = 1;
       reach_max = 40;
+      depth_limit = SLOTS;
+      spare_leaves = 0;
       deadline_min = 300000;
       deadline_max = 300400;
       short_deadline_percent = 0;
@@ -69,6 +73,7 @@ package narthex_stimulus_pkg;
       pushed = 0;
       named = 0;
       max_depth = 0;
+      spare_leaves = 0;
     endfunction
 
     function bit idle();
@@ -113,6 +118,7 @@ package narthex_stimulus_pkg;
       planned_job candidate;
       int successors[$];
       int wanted;
+      bit leaf;
       int tries;
       bit [23:0] deadline;
       bit [40:0] params;
@@ -120,7 +126,20 @@ package narthex_stimulus_pkg;
       if (!draining) extend();
       head = plan.pop_front();
       wanted = 0;
-      if (!draining && !random.chance(leaf_percent)) wanted = random.range(successors_min, successors_max);
+      // A job with a chain of depth_limit jobs ahead of it is made a leaf, and
+      // the next job that draws a leaf names successors in its place, so
+      // the leaf share holds.
+      if (!draining) begin
+        leaf = random.chance(leaf_percent);
+        if (!leaf && head.depth >= depth_limit) begin
+          leaf = 1'b1;
+          spare_leaves++;
+        end else if (leaf && head.depth < depth_limit && spare_leaves > 0) begin
+          leaf = 1'b0;
+          spare_leaves--;
+        end
+        if (!leaf) wanted = random.range(successors_min, successors_max);
+      end
       tries = 0;
       while (successors.size() < wanted && tries < 24) begin
         int index;
