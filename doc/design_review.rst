@@ -6,8 +6,9 @@ area and pin counts, timing budgets across the boundary and the corners, the
 clock and power plans, and the block's own hazards. Each row below is a case
 that broke the plan as first written, with the fix that the plan now carries or
 the reason for leaving it. Rows R1 to R14 come from the first pass over the
-plan, and rows S1 to S6 from a second pass over the release pipeline, the
-resets and the window refill. The last column names the testbench run
+plan, rows S1 to S6 from a second pass over the release pipeline, the
+resets and the window refill, and rows L1 to L9 from a pass over the two
+allocation lanes that replaced the single allocation port. The last column names the testbench run
 (*Narthex-SEQ design plan*, Verification) or the script that covers the case.
 
 .. list-table::
@@ -190,3 +191,76 @@ resets and the window refill. The last column names the testbench run
        the monitor index and its generation count, and completions are checked
        against the monitor. No tag is stored per slot.
      - aborts
+   * - L1
+     - An allocation's context write and an issue read of the same class fall
+       in one cycle on the single-port high half. If the write goes first, a
+       freed successor is offered at cycle 11.
+     - serious
+     - Reads of a context half always go first. Allocation writes wait in a
+       two-entry buffer that drains in cycles without a read and answers reads
+       of its slots, and a lane allocates only while its class's buffers have
+       room.
+     - latency, workload, and an assertion on writes into a full buffer
+   * - L2
+     - A lane's older buffer entry waits four cycles for a full list bank
+       queue while the entry behind it, a leaf job of the other class, could
+       go. No job is allocated while descriptors keep arriving.
+     - moderate
+     - None. Under the stated ring mix each lane carries half the jobs and can
+       allocate one per cycle, so it catches up after such a stall. A class
+       whose context buffers are full is skipped at the pick.
+     - workload
+   * - L3
+     - The interface did not say that a full completion queue stops
+       allocation, nor what ``RING_LEVEL`` counts while descriptors sit in a
+       lane's buffer.
+     - moderate
+     - Allocation waits while fewer than 8 places are free, as aborts and
+       releases do, and ``RING_LEVEL`` counts descriptors not yet read for
+       allocation.
+     - errors
+   * - L4
+     - Near a full queue, the order between completions, aborts, releases and
+       the two lanes was not given.
+     - moderate
+     - While fewer than 8 places are free, only completions are accepted, one
+       for each free place. Lane 0 comes before lane 1.
+     - errors
+   * - L5
+     - Lane 1 waited for record room although lane 0 was idle.
+     - minor
+     - Lane 1 waits only when lane 0 also allocates and the resource has room
+       for one job alone.
+     - hazards, errors
+   * - L6
+     - A release looked up one cycle before an allocation of its slot updates
+       the counter in the allocation's cycle, and one of the two is lost.
+     - minor
+     - Each allocation's lookup sees the releases of its cycle and every update
+       still waiting to be written, from both release and both allocation
+       ports.
+     - hazards
+   * - L7
+     - Every job writes one record and the port moves one per cycle, so the
+       completion queue's port is fully loaded at one job per cycle, and a
+       processor that stalls now and then lets the queue fill.
+     - moderate
+     - No fix within the interface, which gives one record per job and one per
+       cycle. The workload states that ``cq_ready`` is high in every cycle and
+       no job aborts, and the run prints the most records waiting. Listed as a
+       known weakness.
+     - workload
+   * - L8
+     - Firmware that pushes 1,000 independent jobs and reads the queue only
+       afterwards fills the queue, which holds off completions and allocation,
+       and then waits forever on ``desc_ready``.
+     - moderate
+     - A fourth software rule: the queue is read while a push waits.
+     - none (a rule for software)
+   * - L9
+     - The backlog check resolves about 1.6e-4 jobs per cycle over a window,
+       so a smaller drift would pass.
+     - minor
+     - The tolerance is given in the interface, and the run prints the
+       backlog's growth per window.
+     - workload

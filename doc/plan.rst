@@ -30,7 +30,7 @@ A job takes this path through the block:
    the slot's predecessor counter.
 3. When the counter reaches zero the job is ready and enters the ready window
    of its class, together with its deadline.
-4. The window's comparator tree picks the job with the earliest deadline. The
+4. The window's order matrix picks the job with the earliest deadline. The
    issue port reads the rest of the context and offers it on ``eng_C_context``.
    From then on a deadline monitor watches the job.
 5. The engine's completion comes back on ``cpl_C_data``. The release engine
@@ -349,9 +349,9 @@ Cycle Step
 1     Release arbitration and successor list read
 2     Successor word registered, counters looked up
 3     Counter update, deadline read for a count that reaches zero
-4     Insert into the window, passed on to the tree when the window is empty
-5     Comparator tree, first stage
-6     Comparator tree, second stage, monitor taken
+4     Deadline at hand, entry and order matrix written
+5     Entry valid and picked from the order matrix, a monitor requested
+6     Monitor taken, the job leaves the window
 7     High context read
 8     Context in the output register, ``eng_C_valid`` high
 ===== ================================================================================
@@ -580,7 +580,7 @@ Centre west                 Descriptor ingress, completion queue macros and outp
                             timebase and reset synchronizers
 Centre                      Ring manager, scoreboard, release engine with the two successor
                             macros, deadline monitors, LLR station 2
-Centre east                 Ready windows and comparator trees
+Centre east                 Ready windows and their order matrices
 East edge                   Context macros in two back-to-back columns, classes from FFT in the
                             north to LDPC in the south, and the issue ports and completion
                             registers in the channel beside their pins
