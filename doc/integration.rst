@@ -158,24 +158,185 @@ and the master may retry.
 Hand-off
 --------
 
-``make handoff`` builds each view below from the routed database into
-``build/handoff/``, and ``make clock-report`` writes the clock report for the
-slow and fast corners into ``build/flow/final/``. The Liberty models are
-written one corner per session, from constraints without the driving cells.
-The Liberty models and the clock report rest on the typical-only Liberty of
-the macros, so their macro timing is an estimate.
+``make handoff`` writes every view of the routed block into ``build/handoff/``,
+``make clock-report`` adds the clock report, and ``make handoff-check`` reads
+each view back as the chip team will. The views describe one layout, so they
+are built again whenever the layout changes. Views marked as estimates rest on
+the typical-only Liberty of the SRAM macros, whose delays carry a 10% derate at
+both corners.
 
-===================== ===================================================================
-View                  Contents
-===================== ===================================================================
-GDS                   Merged layout of the block with its macros
-LEF abstract          Outline, pins with their layers, routing obstructions, power pins
-Netlist               Gate-level Verilog of the routed block
-SPEF                  Extracted parasitics of the routed block
-Constraints           SDC for each mode, ``func`` and ``shift``
-Liberty model         Timing models of the block at SS and FF
-Pin order             Pins of each side in order, the LLR pins for the MIMO detector and
-                      the LDPC cluster among them
-Clock report          Insertion delay at every port register and macro clock pin, and
-                      skew with the macro pins counted
-===================== ===================================================================
+====================== ========================================== ===================
+View                   Files in ``build/handoff/``                Make target
+====================== ========================================== ===================
+GDS                    ``narthex_seq.gds``                        ``handoff``
+LEF abstract           ``narthex_seq.lef``                        ``handoff``
+Netlist                ``narthex_seq.v``                          ``handoff``
+Parasitics             ``narthex_seq.spef``                       ``handoff``
+Constraints            ``func_ss.sdc``, ``func_ff.sdc``,          ``handoff``
+                       ``shift_ss.sdc``, ``shift_ff.sdc``
+Liberty models         ``narthex_seq_func_ss.lib``,               ``handoff``
+(estimate)             ``narthex_seq_func_ff.lib``,
+                       ``narthex_seq_shift_ss.lib``,
+                       ``narthex_seq_shift_ff.lib``
+Pin order              ``pins_north.csv``, ``pins_south.csv``,    ``handoff``
+                       ``pins_east.csv``, ``pins_west.csv``
+Clock report           ``clock_ss.rpt``, ``clock_ff.rpt``,        ``clock-report``
+(macro pins estimate)  ``clock_summary.txt``
+Read-back logs         ``work/check_*.log``                       ``handoff-check``
+====================== ========================================== ===================
+
+Parasitics and netlist
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SPEF is extracted afresh from the final DEF with the kit's extraction rules
+and the kit's via resistances. This is how sign-off extracts, and on run 08 the
+file equalled sign-off's own extraction apart from its date line. The netlist
+leaves out the fill and tap cells, which carry no logic and have no timing
+view, so it links in a timer without black boxes. The DEF and the GDS keep
+them.
+
+Constraints
+~~~~~~~~~~~
+
+The files in ``constraints/`` state each port budget as the specification gives
+it, counted from the mean clock arrival at our registers. They leave that mean
+to a procedure of the sign-off installation, which finds the register whose clock
+arrives nearest the mean at the corner and hands it to the timer as a
+``-reference_pin``. The chip team has no such procedure, so
+``flow/handoff_sdc.tcl`` writes one file per mode and corner in which every
+port delay is a plain number counted from our clock pin.
+
+The script reads the committed constraints on the routed layout and the
+hand-off SPEF at one corner in OpenROAD, as sign-off does, so the procedure
+picks the same reference register. The timer counts a ``-max`` delay from that
+register's late clock arrival and a ``-min`` delay from its early arrival. The
+script therefore adds these arrivals to the input budgets and subtracts them
+from the output budgets. The LLR budgets already count from our clock pin and
+are kept as they are, and so is every other line, with the clocks propagated.
+The reference registers of run 08 are below, in ps. Shift mode has the same
+ones as functional mode.
+
+====== ============ ====================================== ======= ======= =======
+Corner Clock        Reference register                     Mean    Early   Late
+====== ============ ====================================== ======= ======= =======
+SS     ``core_clk`` ``u_queue.offer_time[17]``             213.620 198.102 229.135
+SS     ``ring_clk`` ``u_ring_node.cfg_out_data[6]``        96.183  88.952  103.411
+FF     ``core_clk`` ``u_release.list_queue_word[265]``     140.855 131.170 150.538
+FF     ``ring_clk`` ``u_ring_node.cfg_out_data[27]``       58.998  54.855  63.124
+====== ============ ====================================== ======= ======= =======
+
+For example, ``func_ss.sdc`` gives ``desc_valid`` an input delay of 530 +
+229.135 = 759.135 ps for ``-max`` and 198.102 ps for ``-min``, and gives
+``desc_ready`` an output delay of 530 - 229.135 = 300.865 ps for ``-max`` and
+-198.102 ps for ``-min``. Each file names its reference register and arrivals
+in its comments.
+
+The kit's clock gate has a condition on its clock arc that OpenSTA reads as
+false while ``SE`` is held high. With the stock Liberty, every gated
+register therefore loses its clock in shift mode (4,360 endpoints went
+unconstrained). Sign-off reads the sequential cells without that condition, and
+so do the hand-off sessions, from copies that make writes into
+``build/handoff/work/liberty``. The chip team must do the same to time our
+shift mode in OpenSTA.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+``flow/handoff.tcl`` writes one model for each mode and corner, each in a
+session of its own, from the constraints above without ``set_driving_cell``.
+The driving cell would otherwise go into every arc, and a second corner in the
+session gives the fast model the slow clock-to-output times. The shift models
+carry the 100 MHz shift clocks with ``test_mode`` high, so the clock gates are
+open and the resets come straight from their pins. In them ``core_rst_n``
+reaches some outputs through logic alone. Note that the kit's scan flop times
+its scan input whatever ``SE`` is, so the functional models also have setup and
+hold arcs on ``scan_in``. Neither model has arcs on ``scan_en`` or
+``test_mode``, which both modes hold constant, so the top must time the scan
+enable from the netlist. The model writer leaves out path exceptions that name a
+``-to`` or ``-through`` point (here the bounds between the two clocks), so the
+models may be tighter than the block.
+
+Pin order
+~~~~~~~~~
+
+Each side has a CSV file with the columns ``order``, ``pin``, ``layer``,
+``x_um`` and ``y_um``, one row for each bit. The position is the centre of the
+pin shape, measured from the block's lower left corner. The north and south
+files run from west to east and the east and west files from north to south.
+The MIMO detector takes ``pins_north.csv`` (``llr_in_*``), the LDPC cluster
+``pins_south.csv`` (``llr_out_*``) and the engine cluster ``pins_east.csv``.
+Bit ``n`` of the LLR bus has the same x on both edges.
+
+Clock report
+~~~~~~~~~~~~
+
+``make clock-report`` reads the hand-off SPEF with the functional constraints
+and writes one report for each corner. Each report gives the insertion at every
+macro clock pin and every port register, sorted into sink groups. Port
+registers are the registers on the paths of each group of ports, found through
+the logic by the timer. The LLR stations are traced from the ``llr_in_*`` pins
+and form one group each, since both neighbors time the bus against them.
+``clock_summary.txt`` sets the groups of both corners side by side in a few
+dozen lines. The minimum is the earliest early arrival and the maximum the
+latest late arrival, with the 5% derate, while the mean and the spread are taken
+midway between early and late. Selected rows of run 08, in ps:
+
+================ ====== ====== ======= ====== ========= ====== ======= ====== =========
+Group            Sinks  SS min SS mean SS max SS spread FF min FF mean FF max FF spread
+================ ====== ====== ======= ====== ========= ====== ======= ====== =========
+All ``core_clk`` 11,076 187.1  213.7   260.5  40.6      119.8  140.9   178.9  38.1
+LLR station 1    257    196.6  216.9   240.2  12.7      131.0  145.4   163.5  12.6
+LLR station 2    257    189.7  214.3   239.5  18.4      124.7  142.5   160.9  16.5
+LLR station 3    257    195.2  214.0   232.4  6.1       130.7  143.7   156.7  6.3
+Ring memories    8      195.7  223.5   251.0  25.0      131.9  149.1   170.1  18.4
+Context memories 8      197.3  224.0   259.9  30.3      125.8  147.1   175.8  29.7
+================ ====== ====== ======= ====== ========= ====== ======= ====== =========
+
+At SS the router's own extraction, which gives the vias no resistance, reads
+257.9 ps of maximum insertion and 39.2 ps of skew, against 260.5 ps and 40.6 ps
+here.
+
+Read-back check
+~~~~~~~~~~~~~~~
+
+``make handoff-check`` runs a fresh session for each view and fails on any
+warning or error in it. The sessions are listed below, with one ``liberty_*``
+and one ``sdc_*`` session for each mode and corner.
+
+=================== =================================================================
+Session             What it reads and checks
+=================== =================================================================
+``pins``            The abstract and the four pin order files in OpenROAD.
+                    Every signal pin of the abstract stands once on its side, inside
+                    its shape, and every LLR bit has the same x on both edges.
+``gds``             The GDS in KLayout, with ``narthex_seq`` as its only top cell
+                    and its extent within 50 nm of the abstract's outline.
+``liberty_*``       One Liberty model with the abstract in OpenROAD. The model
+                    has exactly the pins of the abstract.
+``sdc_*``           The kit's cells, the netlist, the SPEF and one constraint file in
+                    OpenSTA, with ``check_setup``. The worst setup and hold
+                    slack at each of the 1,430 ports must equal that of the
+                    committed constraints within 0.01 ps.
+=================== =================================================================
+
+On run 08 every session passed. Every port matched except 11 in shift mode,
+which are ``core_rst_n`` and the outputs that it reaches through logic with
+``test_mode`` high. Their worst path is bounded by ``set_max_delay
+-ignore_clock_latency``, which leaves the reference register's arrival out of
+the committed constraints but cannot leave it out of a plain number, so their
+slack differs by up to that arrival. The check lists them and lets them pass.
+Such a path is also the worst of shift mode, so there the standalone files read
+90 ps (SS) and 150 ps (FF) more worst setup slack than sign-off. Below, the
+worst slacks of the standalone files are set against sign-off's, in ps.
+
+=========== ============ ================ =========== ===============
+Constraints Setup, file  Setup, sign-off  Hold, file  Hold, sign-off
+=========== ============ ================ =========== ===============
+func, SS    33.7         33.7             30.6        30.6
+func, FF    252.0        252.0            10.1        10.1
+shift, SS   4,017.9      3,928.4          30.6        30.6
+shift, FF   4,296.1      4,145.6          10.1        10.1
+=========== ============ ================ =========== ===============
+
+The GDS reaches 23 nm past the abstract's outline at the north and south edges,
+where the rails and wells of the edge rows end.

@@ -21,7 +21,9 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top_cell = layout.cell(top)
 if top_cell is None:
-    sys.exit(f"no cell {top} in the DEF")
+    # KLayout exits with status 0 on sys.exit with a message, so print it and exit with 1.
+    print(f"error: no cell {top} in the DEF")
+    sys.exit(1)
 
 # Cells drawn from LEF are emptied and take their shapes from the cell GDS.
 # Vias that the DEF reader made from the LEF stay as they are.

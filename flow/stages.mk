@@ -61,9 +61,11 @@ PLACED_DEF := $(FLOW_BUILD)/scan/narthex_seq.def
 PLACED_NETLIST := $(FLOW_BUILD)/scan/narthex_seq.v
 
 # Floorplan and scan targets
+# The starting utilization is measured on the netlist that the floorplan read.
 CHECK_DEF ?= $(PLACED_DEF)
-check-floorplan: $(CHECK_DEF)
-	DEF=$(CHECK_DEF) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+CHECK_NETLIST ?= $(LAYOUT_NETLIST)
+check-floorplan: $(CHECK_DEF) $(CHECK_NETLIST)
+	DEF=$(CHECK_DEF) NETLIST=$(CHECK_NETLIST) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 # Clock trees, routing, ECO and fill
 # The ECO stage runs on every build and changes nothing when the routed layout
@@ -122,32 +124,113 @@ $(eval $(call clock_reports,cts,estimate))
 $(eval $(call clock_reports,route,extract))
 
 # Hand-off views
+# The parasitics are extracted again as sign-off extracts them, and the
+# constraints, Liberty models and clock report all read that SPEF. Logs and
+# intermediate files go into the work folder.
 HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
 FINAL_DIR := $(FLOW_BUILD)/final
-.PHONY: handoff
+STA ?= sta
+HANDOFF_CASES := func_ss func_ff shift_ss shift_ff
+HANDOFF_PINS := $(foreach side,north south east west,$(HANDOFF)/pins_$(side).csv)
+HANDOFF_VIEWS := $(HANDOFF)/narthex_seq.gds $(HANDOFF)/narthex_seq.def $(HANDOFF)/narthex_seq.lef \
+  $(HANDOFF)/narthex_seq.v $(HANDOFF)/narthex_seq.spef $(HANDOFF_PINS) \
+  $(foreach case,$(HANDOFF_CASES),$(HANDOFF)/$(case).sdc $(HANDOFF)/narthex_seq_$(case).lib)
+.PHONY: handoff handoff-check
 
-$(HANDOFF)/narthex_seq_ss.lib: $(FINAL_DIR)/narthex_seq.odb flow/handoff.tcl $(MODE_SDC)
-	mkdir -p $(HANDOFF)
-	cp $(MODE_SDC) $(FINAL_DIR)/narthex_seq.v $(FINAL_DIR)/narthex_seq.def $(FINAL_DIR)/narthex_seq.spef $(HANDOFF)/
-	grep -v '^set_driving_cell' constraints/func.sdc > $(FINAL_DIR)/model.sdc
-	for corner in ss ff; do \
-	  CORNER=$$corner HANDOFF=$(HANDOFF) MODEL_SDC=$(FINAL_DIR)/model.sdc FLOW_BUILD=$(FLOW_BUILD) \
-	    $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
-	    || { tail -n 30 $(HANDOFF)/views_$$corner.log; exit 1; }; \
-	done
+# Run-time copies of the kit's sequential Liberty for the timing sessions. The
+# clock gate's arc condition goes, because the timer reads it as false while
+# SE is held high and would leave every gated register without a clock in
+# shift mode (see flow/handoff_liberty.tcl).
+export SEQUENTIAL_LIBERTY := $(HANDOFF_WORK)/liberty
+SEQUENTIAL_COPIES := $(foreach flavor,LVT SLVT,$(foreach tag,SS FF,\
+  $(patsubst $(LIB_DIR)/%,$(SEQUENTIAL_LIBERTY)/%,$(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_$(tag)_nldm_2*.lib))))
 
-handoff: $(HANDOFF)/narthex_seq_ss.lib $(FINAL_DIR)/narthex_seq.gds
-	cp $(FINAL_DIR)/narthex_seq.gds $(HANDOFF)/
+$(SEQUENTIAL_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+	@if cmp -s $< $@; then echo "$<: no clock gate condition to take out"; rm $@; exit 1; fi
+
+$(HANDOFF)/narthex_seq.spef $(HANDOFF)/narthex_seq.v &: $(FINAL_DIR)/narthex_seq.def flow/handoff_extract.tcl flow/config.tcl
+	mkdir -p $(HANDOFF_WORK)
+	DEF=$< SPEF=$(HANDOFF)/narthex_seq.spef NETLIST=$(HANDOFF)/narthex_seq.v \
+	  $(OPENROAD) -exit -no_splash flow/handoff_extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_WORK)/extract.log; exit 1; }
+
+# Constraints and Liberty model of one mode and corner, each in a session of
+# its own. OpenROAD resolves the constraints, so that the sign-off procedure picks
+# the same reference registers as in sign-off.
+define handoff_case
+$(HANDOFF)/$(1)_$(2).sdc $(HANDOFF_WORK)/ports_$(1)_$(2).txt &: $(HANDOFF)/narthex_seq.spef constraints/$(1).sdc \
+  flow/handoff_sdc.tcl flow/handoff_liberty.tcl flow/config.tcl $(SEQUENTIAL_COPIES)
+	CORNER=$(2) SDC=constraints/$(1).sdc DEF=$(FINAL_DIR)/narthex_seq.def SPEF=$(HANDOFF)/narthex_seq.spef \
+	  OUT=$(HANDOFF)/$(1)_$(2).sdc PORT_SLACK=$(HANDOFF_WORK)/ports_$(1)_$(2).txt \
+	  $(OPENROAD) -exit -no_splash flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }
+
+$(HANDOFF)/narthex_seq_$(1)_$(2).lib: $(HANDOFF)/$(1)_$(2).sdc $(FINAL_DIR)/narthex_seq.odb flow/handoff.tcl \
+  flow/handoff_liberty.tcl flow/config.tcl
+	grep -v '^set_driving_cell' $$< > $(HANDOFF_WORK)/model_$(1)_$(2).sdc
+	MODE=$(1) CORNER=$(2) HANDOFF=$(HANDOFF) MODEL_SDC=$(HANDOFF_WORK)/model_$(1)_$(2).sdc FLOW_BUILD=$(FLOW_BUILD) \
+	  $$(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/views_$(1)_$(2).log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_WORK)/views_$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach case,$(HANDOFF_CASES),$(eval $(call handoff_case,$(word 1,$(subst _, ,$(case))),$(word 2,$(subst _, ,$(case))))))
+
+# The functional model's session at SS also writes the abstract and pin order.
+$(HANDOFF)/narthex_seq.lef $(HANDOFF_PINS): $(HANDOFF)/narthex_seq_func_ss.lib ;
+
+$(HANDOFF)/narthex_seq.gds $(HANDOFF)/narthex_seq.def: $(HANDOFF)/%: $(FINAL_DIR)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_VIEWS)
+
+# Each view is read once into a fresh session of the open tools, as the chip
+# team will read it, and any warning or error fails the check. The constraints
+# must also give every port the slack that the committed constraints gave.
+# CHECK_VIEWS names another folder of views to check, and the logs go into its
+# work folder.
+CHECK_VIEWS ?= $(HANDOFF)
+
+handoff-check: handoff
+	mkdir -p $(CHECK_VIEWS)/work
+	status=0; \
+	check() { \
+	  local name=$$1; \
+	  local log=$(CHECK_VIEWS)/work/check_$$1.log; \
+	  shift; \
+	  if "$$@" > $$log 2>&1 && ! grep -Eiq '^\[?(warning|error)' $$log; then \
+	    echo "handoff-check $$name: pass"; \
+	  else \
+	    grep -Ei '^\[?(warning|error)|^FAIL' $$log | head -n 20 || tail -n 20 $$log; \
+	    echo "handoff-check $$name: FAIL"; \
+	    status=1; \
+	  fi; \
+	}; \
+	check pins env VIEWS=$(CHECK_VIEWS) $(OPENROAD) -exit -no_splash scripts/check_handoff_views.tcl; \
+	check gds $(KLAYOUT) -zz -r scripts/check_handoff_gds.py -rd gds=$(CHECK_VIEWS)/narthex_seq.gds -rd lef=$(CHECK_VIEWS)/narthex_seq.lef; \
+	for case in $(HANDOFF_CASES); do \
+	  check liberty_$$case env VIEWS=$(CHECK_VIEWS) CASE=$$case $(OPENROAD) -exit -no_splash scripts/check_handoff_views.tcl; \
+	  check sdc_$$case env CORNER=$${case#*_} HANDOFF=$(CHECK_VIEWS) SDC=$(CHECK_VIEWS)/$$case.sdc PORT_SLACK=$(HANDOFF_WORK)/ports_$$case.txt \
+	    $(STA) -no_init -no_splash -exit scripts/check_handoff_timing.tcl; \
+	done; \
+	exit $$status
 
 # Project checks on the final layout
 .PHONY: clock-report hold-area vt-share project-checks signoff
 
+# The clock report reads the hand-off parasitics, and its excerpt puts the sink
+# groups of both corners side by side.
 define clock_report
+mkdir -p $(HANDOFF_WORK); \
 for corner in ss ff; do \
-  DEF=$(FINAL_DIR)/narthex_seq.def CORNER=$$corner SDC=$(LAYOUT_SDC) PARASITICS=extract REPORT=$(FINAL_DIR)/clock_$$corner.rpt \
-    $(LAYOUT) scripts/clock_report.tcl > $(FINAL_DIR)/clock_$$corner.log 2>&1 \
-    || { tail -n 30 $(FINAL_DIR)/clock_$$corner.log; exit 1; }; \
-done
+  DEF=$(FINAL_DIR)/narthex_seq.def CORNER=$$corner SDC=$(LAYOUT_SDC) PARASITICS=$(HANDOFF)/narthex_seq.spef \
+    REPORT=$(HANDOFF)/clock_$$corner.rpt $(LAYOUT) scripts/clock_report.tcl > $(HANDOFF_WORK)/clock_$$corner.log 2>&1 \
+    || { tail -n 30 $(HANDOFF_WORK)/clock_$$corner.log; exit 1; }; \
+done; \
+tclsh scripts/clock_summary.tcl $(HANDOFF)/clock_ss_groups.txt $(HANDOFF)/clock_ff_groups.txt $(HANDOFF)/clock_summary.txt
 endef
 
 define hold_area
@@ -162,8 +245,10 @@ DEF=$(FINAL_DIR)/narthex_seq.def REPORT=$(FINAL_DIR)/vt_share.rpt $(LAYOUT) scri
 cat $(FINAL_DIR)/vt_share.rpt
 endef
 
-clock-report: $(FINAL_DIR)/narthex_seq.def
+clock-report: $(FINAL_DIR)/narthex_seq.def $(HANDOFF)/narthex_seq.spef
 	$(clock_report)
+
+project-checks: $(HANDOFF)/narthex_seq.spef
 
 hold-area: $(FINAL_DIR)/narthex_seq.def
 	$(hold_area)
@@ -192,8 +277,15 @@ signoff: final handoff
 	( $(scan_shift_check) ) || status=1; \
 	exit $$status
 
-# Small picture of the final layout for the README, committed with this rule
+# Pictures of the final layout: cells by unit at 240 and 800 px, and the
+# routing density by layer. The README and runs/ take copies of them.
+PICTURE_DEF ?= $(FINAL_DIR)/narthex_seq.def
+PICTURE_DIR ?= $(FINAL_DIR)/pictures
+PICTURES := $(PICTURE_DIR)/layout_small.png $(PICTURE_DIR)/layout.png $(PICTURE_DIR)/routing.png
 .PHONY: picture
-picture: $(FINAL_DIR)/narthex_seq.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DIR)/narthex_seq.def IMAGE=runs/layout.png WIDTH=240 $(OPENROAD) -exit -no_splash flow/picture.tcl \
-	  > $(FINAL_DIR)/picture_small.log 2>&1 || { tail -n 20 $(FINAL_DIR)/picture_small.log; exit 1; }
+picture: $(PICTURES)
+
+$(PICTURES) &: $(PICTURE_DEF) flow/layout_picture.py
+	mkdir -p $(PICTURE_DIR)
+	$(KLAYOUT) -zz -r flow/layout_picture.py -rd def_file=$(PICTURE_DEF) -rd lefs="$(STREAM_LEFS)" -rd out_dir=$(PICTURE_DIR) \
+	  > $(PICTURE_DIR)/picture.log 2>&1 || { tail -n 20 $(PICTURE_DIR)/picture.log; exit 1; }

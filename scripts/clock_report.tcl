@@ -1,4 +1,4 @@
-# Clock insertion at the port registers and macros, and core skew, at one corner
+# Clock insertion at the port registers and macros by sink group, and core skew, at one corner
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/config.tcl
@@ -33,15 +33,18 @@ read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_estimate_layer
 
-# Parasitics from the routed wires, written beside the report
+# Parasitics extracted and written beside the report, read from a given SPEF
+# file, or estimated from the placement
 set report_file $::env(REPORT)
 if {$parasitics eq "extract"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set spef [file rootname $report_file].spef
   write_spef $spef
   read_spef $spef
-} else {
+} elseif {$parasitics eq "estimate"} {
   estimate_parasitics -placement
+} else {
+  read_spef $parasitics
 }
 
 set block [ord::get_db_block]
@@ -77,24 +80,6 @@ proc clock_port_of {iterm} {
   return ""
 }
 
-# Register driving the net through buffers and inverters alone
-proc register_behind {net} {
-  while {$net ne "NULL"} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    if {[is_register $driver]} {
-      return $driver
-    }
-    if {![is_repeater $driver]} {
-      return NULL
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return NULL
-}
-
 # Sinks of each clock: register clock pins and macro clock pins
 set sinks [dict create]
 set kinds [dict create]
@@ -115,34 +100,75 @@ foreach inst [$block getInsts] {
   dict lappend sinks $port $inst
 }
 
-# Port registers
-# Inputs reach their registers through buffers, and the LLR bus through its
-# three stations, which all count as port registers.
-set port_registers [dict create]
+# Sink groups
+# Port registers are the registers and macros on the paths of each group of
+# ports, found through the logic by the timer. The LLR bus has no logic, and its
+# three stations are traced from the input pins through buffers alone.
+set port_groups {
+  descriptors          {desc_*}
+  {completion queue}   {cq_*}
+  {engine ports}       {eng_*}
+  {engine completions} {cpl_*}
+  {register ring}      {cfg_*}
+  timebase             {time_gray*}
+  resets               {core_rst_n ring_rst_n}
+  scan                 {scan_in* scan_out*}
+}
+set groups [dict create]
+dict for {group patterns} $port_groups {
+  set pins {}
+  set inputs [get_ports -quiet $patterns -filter "direction == input"]
+  if {[llength $inputs] > 0} {
+    lappend pins {*}[get_fanout -from $inputs -endpoints_only -flat]
+  }
+  set outputs [get_ports -quiet $patterns -filter "direction == output"]
+  if {[llength $outputs] > 0} {
+    lappend pins {*}[get_fanin -to $outputs -startpoints_only -flat]
+  }
+  # Clock gates and ports end some of these paths too, and are no sinks.
+  set members {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[is_register $inst] || [[$inst getMaster] isBlock]} {
+      lappend members [$inst getName]
+    }
+  }
+  if {[llength $members] == 0} {
+    error "no register on the paths of $group ($patterns)"
+  }
+  dict set groups $group [lsort -unique $members]
+}
+
+set station {}
 foreach bterm [$block getBTerms] {
-  set port [$bterm getName]
-  set net [$bterm getNet]
-  if {$net eq "NULL" || $port in [list $core_clock_port $ring_clock_port]} {
-    continue
+  if {[string match llr_in_* [$bterm getName]]} {
+    lappend station {*}[registers_fed_by [$bterm getNet]]
   }
-  if {[$bterm getIoType] eq "INPUT"} {
-    set found [registers_fed_by $net]
-    if {[string match llr_in_* $port]} {
-      set station $found
-      for {set number 2} {$number <= 3} {incr number} {
-        set station [registers_behind $station]
-        lappend found {*}$station
-      }
-    }
+}
+for {set number 1} {$number <= 3} {incr number} {
+  if {[llength $station] == 0} {
+    error "LLR station $number has no register"
+  }
+  dict set groups "LLR station $number" [lsort -unique [lmap inst $station {$inst getName}]]
+  set station [registers_behind $station]
+}
+
+# Macros by role
+foreach name [lsort -dictionary [dict keys $kinds]] {
+  set master [[[$block findInst $name] getMaster] getName]
+  if {$master eq "fakeram_256x128"} {
+    set group "ring memories"
+  } elseif {$master eq "fakeram7_128x64"} {
+    set group "context memories"
+  } elseif {[string match $cq_macro_pattern $name]} {
+    set group "completion queue memories"
   } else {
-    set found [register_behind $net]
-    if {$found eq "NULL"} {
-      set found {}
-    }
+    set group "successor lists"
   }
-  foreach inst $found {
-    dict lappend port_registers [$inst getName] $port
-  }
+  dict lappend groups $group $name
 }
 
 # Arrivals
@@ -174,6 +200,7 @@ dict for {port members} $sinks {
     lassign [arrival $inst] early late
     set mid [expr {($early + $late) / 2}]
     dict set arrivals [$inst getName] [list $early $late]
+    dict set clock_of [$inst getName] $port
     if {$late > $late_max} {
       set late_max $late
       set late_sink [$inst getName]
@@ -219,23 +246,55 @@ dict for {port members} $sinks {
   puts $report ""
 }
 
-# Every macro and port register
-puts $report [format "%-56s %-8s %8s %8s  %s" sink clock early late port]
-foreach name [lsort -dictionary [dict keys $kinds]] {
-  lassign [dict get $arrivals $name] early late
-  puts $report [format "%-56s %-8s %8.1f %8.1f  %s" $name $core_clock_port $early $late macro]
-}
-dict for {name ports} $port_registers {
-  lassign [dict get $arrivals $name] early late
-  set inst [$block findInst $name]
-  set port [clock_port_of [$inst findITerm CLK]]
-  set shown [lindex $ports 0]
-  if {[llength $ports] > 1} {
-    append shown " and [expr {[llength $ports] - 1}] more"
+# Each group on each clock, and every sink of the groups
+# A group's minimum is its earliest early arrival and its maximum the latest
+# late arrival. Its mean and spread are taken midway between early and late.
+set groups_file [open [file rootname $report_file]_groups.txt w]
+puts $report [format "%-28s %-8s %6s %8s %8s %8s %8s" group clock sinks min mean max spread]
+set listing {}
+foreach {group members} [list "all sinks" [dict keys $arrivals] {*}$groups] {
+  set by_clock [dict create]
+  foreach name $members {
+    if {![dict exists $arrivals $name]} {
+      error "$name of $group is no clock sink"
+    }
+    dict lappend by_clock [dict get $clock_of $name] $name
   }
-  puts $report [format "%-56s %-8s %8.1f %8.1f  %s" $name $port $early $late $shown]
+  dict for {clock names} $by_clock {
+    set early_min inf
+    set late_max -inf
+    set mid_min inf
+    set mid_max -inf
+    set mid_sum 0.0
+    foreach name $names {
+      lassign [dict get $arrivals $name] early late
+      set mid [expr {($early + $late) / 2}]
+      set early_min [expr {min($early_min, $early)}]
+      set late_max [expr {max($late_max, $late)}]
+      set mid_min [expr {min($mid_min, $mid)}]
+      set mid_max [expr {max($mid_max, $mid)}]
+      set mid_sum [expr {$mid_sum + $mid}]
+      if {$group ne "all sinks"} {
+        lappend listing [list $group $name $clock $early $late]
+      }
+    }
+    set row [list $group $clock [llength $names] $early_min [expr {$mid_sum / [llength $names]}] \
+      $late_max [expr {$mid_max - $mid_min}]]
+    puts $report [format "%-28s %-8s %6d %8.1f %8.1f %8.1f %8.1f" {*}$row]
+    puts $groups_file [join [lmap value $row {
+      expr {[string is double -strict $value] && ![string is integer $value] ? [format %.1f $value] : $value}
+    }] "\t"]
+  }
 }
-puts $report [format "\n%d macros, %d port registers" [dict size $kinds] [dict size $port_registers]]
+close $groups_file
+
+puts $report ""
+puts $report [format "%-28s %-56s %-8s %8s %8s" group sink clock early late]
+foreach entry $listing {
+  lassign $entry group name clock early late
+  puts $report [format "%-28s %-56s %-8s %8.1f %8.1f" $group $name $clock $early $late]
+}
+puts $report [format "\n%d macros, %d sinks in the groups" [dict size $kinds] [llength $listing]]
 puts $report [expr {$failures == 0 ? "PASS" : "FAIL"}]
 close $report
 

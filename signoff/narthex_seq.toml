@@ -1,10 +1,14 @@
 include = "signoff/narthex_seq.limits.toml"
 design = "design.json"
 
+# the layout build folder; -D flow=FOLDER judges another one
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/narthex_seq.v"
-def = "build/flow/final/narthex_seq.def"
-gds = "build/flow/final/narthex_seq.gds"
+synth = "$flow/synth/narthex_seq.v"
+def = "$flow/final/narthex_seq.def"
+gds = "$flow/final/narthex_seq.gds"
 
 [[mode]]
 name = "func"
