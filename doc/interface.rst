@@ -166,7 +166,9 @@ the order is free. The verifiable form of this rule is that a job offered at
 its engine port for the first time in cycle t, with the port empty before it,
 has a deadline no later than that of any other job of its class that was ready
 at cycle t-12 or earlier, as long as the class had at most ``READY_DEPTH``
-ready jobs since then.
+ready jobs since then. A job that waits for a release becomes ready
+only when that release is applied, and releases wait while the completion
+queue has fewer than 8 free places.
 
 Up to four jobs issue in one cycle, one per class.
 

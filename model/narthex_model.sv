@@ -131,6 +131,7 @@ package narthex_model_pkg;
     bit [23:0] ready_time;
     longint accept_cycle;
     longint ready_cycle;
+    longint ready_open;
     longint issue_cycle;
     longint complete_cycle;
     longint record_cycle;
@@ -168,6 +169,7 @@ package narthex_model_pkg;
       ready_time = 0;
       accept_cycle = 0;
       ready_cycle = 0;
+      ready_open = 0;
       issue_cycle = 0;
       complete_cycle = 0;
       record_cycle = 0;
@@ -237,12 +239,14 @@ package narthex_model_pkg;
 
     int ready_depth;                    // 0 until DEPTH has been read
     longint cycle;
+    longint open_cycles;
     bit [23:0] now;
     bit releases_seen_late;
     string errors[$];
 
     function new();
       cycle = 0;
+      open_cycles = 0;
       now = 0;
       releases_seen_late = 0;
       ready_depth = 0;
@@ -379,6 +383,7 @@ package narthex_model_pkg;
     function void make_ready(job entry);
       entry.state = READY;
       entry.ready_cycle = cycle;
+      entry.ready_open = open_cycles;
       entry.ready_time = now;
       entry.ready_seen_late = releases_seen_late;
       ready_jobs[entry.cls].push_back(entry);
@@ -455,14 +460,15 @@ package narthex_model_pkg;
     // Earliest deadline at the pick, seen at a first offer into an empty
     // port. The model makes a job ready when its last release or its
     // descriptor is accepted, ahead of the block, so we allow 16 cycles
-    // on top of the 12 that the rule gives.
+    // on top of the 12 that the rule gives. Releases wait for as long as
+    // the queue is near its limit, so only cycles clear of it count.
     function void check_pick_order(job entry);
       foreach (ready_jobs[entry.cls][i]) begin
         job other;
         other = ready_jobs[entry.cls][i];
         if (other == entry || other.offered_cycle >= 0) continue;
         if (other.allocated_cycle < 0 || other.allocated_cycle > cycle - 28) continue;
-        if (other.ready_cycle > cycle - 28 || other.ready_cycle <= overflow_cycle[entry.cls]) continue;
+        if (open_cycles - other.ready_open < 28 || other.ready_cycle <= overflow_cycle[entry.cls]) continue;
         deadline_comparisons++;
         if (is_earlier(other.deadline, entry.deadline))
           error($sformatf("class %0d offered slot %0d (deadline %h) before slot %0d (deadline %h, ready since cycle %0d, %0d jobs ready)",
@@ -745,8 +751,21 @@ package narthex_model_pkg;
         error($sformatf("drop record for slot %0d at time %h, deadline %h not passed", owner.slot, stamp, owner.deadline));
     endfunction
 
+    // Releases and allocations wait while fewer than 8 places are free. The
+    // block also holds places that the model does not count, for possible
+    // drops, for releases and allocations in flight and for aborts of jobs
+    // still at a stalled port, so we add the possible drops and 16 more.
+    function bit queue_near_limit();
+      int held;
+      held = expected_total + 16;
+      for (int m = 0; m < MONITORS; m++)
+        if (monitor_job[m] != null && monitor_job[m].state == RUNNING && monitor_job[m].abort_possible) held++;
+      return held > QUEUE_CAPACITY - 8;
+    endfunction
+
     // once a cycle, after the port events
     function void tick();
+      if (!queue_near_limit()) open_cycles++;
       for (int m = 0; m < MONITORS; m++)
         if (monitor_job[m] != null) check_abort(monitor_job[m]);
       for (int c = 0; c < CLASSES; c++)

@@ -2029,8 +2029,8 @@ module narthex_seq_tb;
     cq_ready_percent = 100;
     configure_engines(2, 6, 100);
 
-    // A full completion queue. An abort whose list names a ready slot and a
-    // wrong completion must wait behind it.
+    // A full completion queue. An abort whose list names a ready slot and
+    // wrong completions must wait behind it.
     stall_allowed = 1'b1;
     cq_ready_percent = 0;
     register_write(REG_CONTROL, 16'h0017);
@@ -2045,6 +2045,11 @@ module narthex_seq_tb;
     inject[0].push_back({7'h2A, 9'd100});
     while (!has_passed(job_at(2, target_index).deadline, timebase - 24'd20)) core_cycles(10);
     core_cycles(100);
+
+    // Allocation stops with up to 7 places free, and the jobs still in flight
+    // then need not fill them. Eight stray completions always do.
+    for (int i = 0; i < 8; i++) inject[i % 4].push_back(stray_completion(i % 4, i));
+    core_cycles(50);
     register_read(REG_CQ_LEVEL, level);
     if (level != QUEUE_CAPACITY) fail($sformatf("CQ_LEVEL %0d with the queue full", level));
     if (model.expected_total != QUEUE_CAPACITY)
@@ -2061,8 +2066,9 @@ module narthex_seq_tb;
     wait_idle();
     if (model.release_errors_seen != 4) fail("the release of the job dropped behind the full queue gave no release error");
 
-    if (model.completion_errors_seen != completion_errors_early + 1)
-      fail("the completion held off by the full queue gave no completion error record");
+    if (model.completion_errors_seen != completion_errors_early + 9)
+      fail($sformatf("%0d completion error records from nine wrong completions at the full queue",
+                     model.completion_errors_seen - completion_errors_early));
 
     // two lanes at the last record reservations
     lane_reservation_limit(1);
