@@ -87,7 +87,11 @@ gets slot ``r*64 + (n mod 64)``, counting n from 0. A class c therefore owns
 slots ``c*128`` to ``c*128+127``. The descriptor waits at the head of its ring
 until that slot is free, and while the completion queue has fewer than 8
 free places (*Completion queue*). Rings are independent, so a blocked ring
-never blocks another ring once its descriptors have been accepted. The input link holds a
+never blocks another ring once its descriptors have been accepted. Rings 0 to 3
+and rings 4 to 7 form two allocation lanes, each of which reads one head per
+cycle, and within a lane the rings take turns: while a ring's head slot is free
+and no issue or deadline read of its class is waiting, no other ring of its lane
+is read twice before it. The input link holds a
 two-entry buffer ahead of the rings, and ``desc_ready`` falls when that buffer
 is full, which happens only when a ring is full.
 
