@@ -53,40 +53,144 @@ allocation.
 Units
 -----
 
-=============================== ============================================================== ===============
-Unit                            Job                                                            Estimated cells
-=============================== ============================================================== ===============
-``desc_ingress``                Input register, two-entry buffer, ring select and write                  2,000
-                                pointers, ``desc_ready``
-``ring_manager``                Two lanes, each picks a ring whose head slot is free, reads              4,500
-                                the head, writes the context and the successor list, loads
-                                the counter
-``scoreboard``                  512 slots with state, 3-bit counter, has-successors flag and            14,500
-                                ready mask bit, two release ports and two allocation ports
-``release_engine``              Arbitrates completions and aborts, reads successor lists,                3,500
-                                queues successor words and packs two releases per cycle
-``ready_window`` (x4)           ``READY_DEPTH`` entries, deadline fetch, refill from the ready          15,500
-                                mask, two-stage earliest-deadline tree
-``issue_port`` (x4)             High context read, output register and skid buffer                       3,600
-``deadline_monitors``           16 monitors and abort selection                                          3,000
-``completion_queue``            Record arbitration, two-bank queue, cut-through when empty               1,800
-``cfg_ring_node``, ``cfg_regs`` Ring node on ``ring_clk``, handshake crossing, configuration             2,500
-                                and status registers in the core
-``timebase_sync``               Gray synchronizers and conversion to binary                                150
-``llr_feedthrough``             Three stations of 257 flops and nothing else                               800
-Total                                                                                             about 51,900
-=============================== ============================================================== ===============
+The first estimate came to about 51,900 cells by unit, against the
+requirements' figure of about 48,000. The table puts it beside the count of
+the synthesized netlist of run 11 (two allocation lanes, ``READY_DEPTH`` 8).
+Synthesis optimizes across unit borders and gives 7,475 of its cells no
+unit's name. By their connections they belong mostly to the windows (1,446),
+the issue ports (707), the completion queue (697), the monitors (697) and the
+release engine (669), and 1,790 connect only among themselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 9 9 30
+
+   * - Unit
+     - Job
+     - Estimate
+     - Run 11
+     - Cause of the difference
+   * - ``desc_ingress``
+     - Two-entry input buffer, ring select and write pointers, ``desc_ready``
+     - 2,000
+     - 932
+     - No input register ahead of the buffer
+   * - ``ring_manager``
+     - Two lanes, each picks a ring whose head slot is free, reads the head
+       into a two-entry buffer and allocates one job per cycle
+     - 4,500
+     - 2,297
+     - The context and list writes go straight on to their write buffers,
+       which the estimate had counted here
+   * - ``scoreboard``
+     - 512 slots with state and 3-bit counter, two release ports and two
+       allocation ports
+     - 14,500
+     - 18,674
+     - Four lookups of the 512 slot words, each forwarding four pending
+       writes (the hazards of the release pipeline), where the estimate had
+       three lookups and no forwarding
+   * - ``release_engine``
+     - Arbitrates completions and aborts, reads successor lists, queues
+       successor words and packs two releases per cycle
+     - 3,500
+     - 5,602
+     - List write queues of six 57-bit words per bank, searched by every list
+       read
+   * - ``ready_window`` (x4)
+     - ``READY_DEPTH`` entries with an order matrix, deadline fetch, refill
+       from the 128-bit ready mask by a rotating search
+     - 15,500
+     - 12,276
+     - Depth 8 in place of 16, partly spent on the rotating mask search
+   * - ``issue_port`` (x4)
+     - High context read, output register and skid buffer of the 128-bit
+       context
+     - 3,600
+     - 6,203
+     - Two 128-bit context registers per class, and the context write
+       buffer
+   * - ``deadline_monitors``
+     - 16 monitors and abort selection
+     - 3,000
+     - 3,879
+     - Slot, generation and successor flag kept per monitor
+   * - ``completion_queue``
+     - Record arbitration, staging and head buffers, two banks of three
+       records a word
+     - 1,800
+     - 3,801
+     - A 24-entry staging buffer and a six-entry head buffer, and record
+       reservations for six sources
+   * - ``cfg_ring_node``, ``cfg_regs``
+     - Ring node on ``ring_clk``, handshake crossing, configuration and
+       status registers
+     - 2,500
+     - 1,110
+     - Fewer registers than estimated
+   * - ``timebase_sync``
+     - Gray synchronizers and conversion to binary
+     - 150
+     - 146
+     -
+   * - ``llr_feedthrough``
+     - Three stations of 257 flops
+     - 800
+     - 1,285
+     - The scan flops have only QN, so stations carry inverters
+   * - Wrappers
+     - SRAM wrappers, clock gates, synchronizers
+     - 0
+     - 323
+     - Not estimated
+   * - No unit
+     - Logic that synthesis optimized across unit borders
+     - 0
+     - 7,475
+     - See above
+   * - Total
+     -
+     - 51,900
+     - 64,015
+     - 23% over the estimate
 
 Clock gates, synchronizers, reset synchronizers and the three memory types sit
 behind wrappers (``clock_gate``, ``sync_cell``, ``reset_sync``, ``sram_ring``,
 ``sram_context``, ``sram_list``), and a change of cell or macro touches only
 its wrapper.
 
-The ready windows move the size most. Their estimate comes to about 240 cells
-per entry in each class, and one step of ``READY_DEPTH`` therefore moves the
-block by about 1,000 cells. The first synthesis gives the real count, and
-``READY_DEPTH`` is then set within 8 to 24 to come nearest 48,000 cells as
-placed.
+The ready windows were expected to move the size most, at about 1,000 cells
+per step of ``READY_DEPTH``. The first synthesis came to 68,817 cells at depth
+16 (run 01), and depth 8, the smallest that the requirements accept, came to
+62,263 (run 04). The block therefore stays above the estimate of about 48,000
+at any accepted depth. The ceiling in the specification's limits is 96,000
+placed cells.
+
+Cells after layout
+^^^^^^^^^^^^^^^^^^
+
+The layout adds cells to the netlist. Counted by ``scripts/cell_census.py`` on
+the final layout of run 11:
+
+================================== =========
+Cells                              Count
+================================== =========
+Synthesized                        64,015
+Removed or merged by repair        -1,505
+Timing repair (resizing, buffers)  7,614
+Hold buffers                       4,833
+Port buffers                       1,346
+Clock tree                         729
+Scan enable tree                   272
+Slew and load repair               192
+Logic cells in the final layout    77,496
+Tie cells                          273
+Tap and end cap cells              7,024
+Fill and decap cells               662,991
+================================== =========
+
+The sign-off placement count (77,769) is the logic cells and the tie cells.
+Taps, end caps and fill are physical-only cells and are not counted.
 
 Memories
 --------

@@ -18,10 +18,13 @@ Run Commit  Stage reached  WNS       TNS   Hold      Overflow DRC Area   Cells  
 06  9a2ba66 whole sign-off -11.9 (s) -11.9 +4.9 (s)  0        0   10,509 79,071 ``06-first-signoff.rst``
 07  80a513e whole sign-off pass (s)  0     pass (s)  0            10,531 79,111 ``07-stale-gds.rst``
 08  feaafee whole sign-off +33.7 (s) 0     +10.1 (s) 0        0   10,531 79,111 ``08-signoff-pass.rst``
+10  ea22452 route          +41.7 (r) 0     0.0 (r)   0        0   9,596  62,056 ``10-register-inverters.rst``
+11  491ab54 whole sign-off +36.6 (s) 0     +9.7 (s)  0        0   9,852  77,769 ``11-two-lanes.rst``
 === ======= ============== ========= ===== ========= ======== === ====== ====== ==========================
 
 Run 09 (``09-own-checks-failing.rst``) shows each of the project's own checks
-failing once on a bad input.
+failing once on a bad input. Run 10 ran at 4 threads on the RTL of commit
+5137fd8, and its cell count is the synthesized one.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off, written by
 ``make signoff SIGNOFF_FLAGS=--record``; the sign-off command compares later
