@@ -116,9 +116,10 @@ set sram_feed_choices 6
 # Repair
 set setup_margin 10
 set hold_margin 10
-# The router's timer reads hold about 3 ps and setup about 15 ps better than
-# sign-off's extraction, so the ECO repairs to these margins.
-set eco_hold_margin 10
+# Sign-off reads setup about 15 ps better and hold up to 1 ps worse than the
+# router's timer (run 11), so the ECO repairs hold to 12 ps to keep 10 ps at
+# sign-off.
+set eco_hold_margin 12
 set eco_setup_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_pattern {hold[0-9]*}

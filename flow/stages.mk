@@ -269,13 +269,20 @@ SIGNOFF_FLAGS ?=
 
 signoff: final handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/narthex_seq -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --out build/signoff/narthex_seq -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(MAKE) --no-print-directory cell-census || status=1; \
 	( $(clock_report) ) || status=1; \
 	( $(hold_area) ) || status=1; \
 	( $(vt_share) ) || status=1; \
 	( $(four_state_check) ) || status=1; \
 	( $(scan_shift_check) ) || status=1; \
 	exit $$status
+
+# Cells of the final layout by kind, against the synthesized netlist
+.PHONY: cell-census
+cell-census: $(FINAL_DIR)/narthex_seq.def $(LAYOUT_NETLIST)
+	python3 scripts/cell_census.py $(FINAL_DIR)/narthex_seq.def $(LAYOUT_NETLIST) $(FINAL_DIR)/cell_census.rpt
 
 # Pictures of the final layout: cells by unit at 240 and 800 px, and the
 # routing density by layer. The README and runs/ take copies of them.
