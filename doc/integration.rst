@@ -4,8 +4,9 @@ Narthex-SEQ integration notes
 Narthex-SEQ is placed between the L1 control processor, to its west, and the
 engine cluster, to its east. The MIMO detector lies to the north and the LDPC
 cluster to the south, and the detector's LLR bus passes through the block
-between them. The block is flat, about 150 by 300 um (the first synthesis fixes
-the outline), and holds 20 SRAM macros. Its ports, formats and registers are
+between them. The block is flat and holds 20 SRAM macros. Its outline of
+156.546 by 313.2 um (49,030 um2) was frozen at RTL freeze, and a later netlist
+changes only the utilization inside it. Its ports, formats and registers are
 specified in *Narthex-SEQ interface*, and its design in *Narthex-SEQ design
 plan*.
 
@@ -28,6 +29,10 @@ pins alike so that the 592 wires run straight across. The LLR pins have the
 same x for each bit on the north and south edges, and the two neighbors take
 their pin order from the one we hand over. The west and east pins are on M4 and
 the LLR pins on M7.
+
+The GDS reaches up to 33 nm beyond the outline at the north and south edges,
+where shapes of the edge rows' cells and the power vias at the edge end. A
+neighbor must keep that clearance.
 
 The block routes on M1 to M7, with power straps on M5 and M6, and leaves M8 and
 above to the chip. Its static IR-drop target of 3% covers only the block's
@@ -108,10 +113,11 @@ The bus takes exactly three core cycles from ``llr_in`` to ``llr_out``. It has
 no reset, no enable and no logic other than the three stations of 257 flops,
 and it moves data in every cycle. Both neighbors time the bus against our
 ``core_clk`` pin, assuming that our insertion delay stays within 350 ps. We aim
-at 250 ps, and the clock report gives the insertion at each station flop. The
-budget is 470 ps outside the block in each direction. The chip clock tree must
-therefore reach our ``core_clk`` pin at the same time as the neighbors' clock
-pins, because any skew between them comes out of that budget.
+at 250 ps, and the clock report gives the insertion at each station flop
+(Hand-off, Clock report). The budget is 470 ps outside the block in each
+direction. The chip clock tree must therefore reach our ``core_clk`` pin at the
+same time as the neighbors' clock pins, because any skew between them comes out
+of that budget.
 
 Port budgets
 ------------
@@ -279,22 +285,26 @@ and form one group each, since both neighbors time the bus against them.
 ``clock_summary.txt`` sets the groups of both corners side by side in a few
 dozen lines. The minimum is the earliest early arrival and the maximum the
 latest late arrival, with the 5% derate, while the mean and the spread are taken
-midway between early and late. Selected rows of run 08, in ps:
+midway between early and late. The whole tree's figures are in *Narthex-SEQ
+design plan*, Clock plan. Selected groups of run 11, in ps, with the macro pins
+as estimates:
 
-================ ====== ====== ======= ====== ========= ====== ======= ====== =========
-Group            Sinks  SS min SS mean SS max SS spread FF min FF mean FF max FF spread
-================ ====== ====== ======= ====== ========= ====== ======= ====== =========
-All ``core_clk`` 11,076 187.1  213.7   260.5  40.6      119.8  140.9   178.9  38.1
-LLR station 1    257    196.6  216.9   240.2  12.7      131.0  145.4   163.5  12.6
-LLR station 2    257    189.7  214.3   239.5  18.4      124.7  142.5   160.9  16.5
-LLR station 3    257    195.2  214.0   232.4  6.1       130.7  143.7   156.7  6.3
-Ring memories    8      195.7  223.5   251.0  25.0      131.9  149.1   170.1  18.4
-Context memories 8      197.3  224.0   259.9  30.3      125.8  147.1   175.8  29.7
-================ ====== ====== ======= ====== ========= ====== ======= ====== =========
+========================= ===== ====== ======= ====== ========= ====== ======= ====== =========
+Group                     Sinks SS min SS mean SS max SS spread FF min FF mean FF max FF spread
+========================= ===== ====== ======= ====== ========= ====== ======= ====== =========
+LLR station 1             257   201.5  221.3   242.0  10.0      132.5  145.3   158.2  6.3
+LLR station 2             257   210.9  236.6   261.7  16.4      142.1  162.0   182.5  18.0
+LLR station 3             257   203.3  225.8   246.8  11.0      138.4  153.8   167.9  8.6
+Engine ports              1,305 200.3  230.7   259.7  26.0      129.7  151.3   175.0  24.4
+Ring memories             8     211.2  232.5   254.2  12.4      140.7  155.1   168.6  8.2
+Context memories          8     212.0  234.5   258.2  15.1      135.2  155.2   172.8  17.6
+Successor lists           2     210.0  234.8   260.8  20.0      132.5  151.4   171.3  19.6
+Completion queue memories 2     223.4  239.9   256.4  0.0       143.2  156.2   169.1  5.7
+========================= ===== ====== ======= ====== ========= ====== ======= ====== =========
 
-At SS the router's own extraction, which gives the vias no resistance, reads
-257.9 ps of maximum insertion and 39.2 ps of skew, against 260.5 ps and 40.6 ps
-here.
+On run 08 the router's own extraction, which gives the vias no resistance, read
+257.9 ps of maximum insertion and 39.2 ps of skew at SS, against 260.5 ps and
+40.6 ps from the hand-off parasitics.
 
 Read-back check
 ~~~~~~~~~~~~~~~
@@ -337,6 +347,3 @@ func, FF    252.0        252.0            10.1        10.1
 shift, SS   4,017.9      3,928.4          30.6        30.6
 shift, FF   4,296.1      4,145.6          10.1        10.1
 =========== ============ ================ =========== ===============
-
-The GDS reaches 23 nm past the abstract's outline at the north and south edges,
-where the rails and wells of the edge rows end.

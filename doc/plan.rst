@@ -197,15 +197,15 @@ Memories
 
 All macros are single ported, and the accesses per job form a bandwidth budget.
 
-===================== ===================== ===== ============== ==================== ============================================
-Use                   Macro                 Count Size (um)      Address              Accesses per job
-===================== ===================== ===== ============== ==================== ============================================
-Descriptor rings      ``fakeram_256x128``   8     16.72 x 84.0   ring position        one write, one read
-Context, low half     ``fakeram7_128x64``   4     16.72 x 21.6   slot within class    one write, at most one deadline read
-Context, high half    ``fakeram7_128x64``   4     16.72 x 21.6   slot within class    one write, one issue read
-Successor lists       ``fakeram_256x64``    2     16.72 x 42.0   ``slot[8:1]``        one queued write, one read (with successors)
-Completion queue      ``fakeram_256x64``    2     16.72 x 42.0   word of three records a third of a write and a read (none on cut-through)
-===================== ===================== ===== ============== ==================== ============================================
+===================== ===================== ===== ============== ====================== ============================================
+Use                   Macro                 Count Size (um)      Address                Accesses per job
+===================== ===================== ===== ============== ====================== ============================================
+Descriptor rings      ``fakeram_256x128``   8     16.72 x 84.0   ring position          one write, one read
+Context, low half     ``fakeram7_128x64``   4     16.72 x 21.6   slot within class      one write, at most one deadline read
+Context, high half    ``fakeram7_128x64``   4     16.72 x 21.6   slot within class      one write, one issue read
+Successor lists       ``fakeram_256x64``    2     16.72 x 42.0   ``slot[8:1]``          one queued write, one read (with successors)
+Completion queue      ``fakeram_256x64``    2     16.72 x 42.0   word of three records  a third of a write and a read (none on cut-through)
+===================== ===================== ===== ============== ====================== ============================================
 
 The low context half holds only the deadline, and the high half holds the
 descriptor's ``params`` and the successor count. A job that is ready at
@@ -244,7 +244,30 @@ with 1.5 successors per job on average over two ports.
 The completion queue keeps three records of 21 bits in each memory word and
 interleaves its banks by word, so a stored record costs a third of a write and
 a third of a read. A record that finds the queue empty cuts through to the port
-without touching a bank, which is the usual case while the processor keeps up.
+without touching a bank.
+
+The workload run of run 11 measured the load on each macro. The table gives the share of
+cycles in which each macro's chip enable was high, taken from sign-off's
+activity of that run over all of its 313,000 cycles, with the gaps between its
+windows. The plan's figures are for one job per cycle.
+
+=========================== ============================ ============ =============
+Macro                       Plan                         Enabled      Writing
+=========================== ============================ ============ =============
+Each descriptor ring        25%                          24.9%        12.4%
+Each high context half      about 50%                    49.8%
+Each low context half       about 50%                    about 41%
+Successor list banks        50% (standard mix), 75%      53.7%, 54.0%
+                            (heaviest mix)
+Each completion queue bank  33% less the cut-through     32.2%        16.1%
+=========================== ============================ ============ =============
+
+The low halves stay under 50% because a job that is ready at allocation takes
+no deadline read. The list banks lie between the two mixes, since one window in
+six runs the heaviest mix. The queue banks came within a point of 33%, so
+nearly every record went through a bank. At one job per cycle the port is
+fully loaded and the queue is seldom empty, and cut-through is rare under this
+workload.
 
 The macro Liberty is typical only. It gives 218 ps from clock to output and 50
 ps of setup and hold on each input. Sign-off derates instances that have only a
@@ -559,7 +582,10 @@ ring_clk 5,000 ps          10 ns             the ring node, asynchronous to core
 ======== ================= ================= =====================================
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks in both
-modes. Timing is signed off at SS (0.63 V, 100 C) and FF with OCV.
+modes. Timing is signed off at SS (0.63 V, 100 C) and FF with OCV. On run 11
+sign-off found a worst setup slack of +36.6 ps (SS, ``func``) and a worst hold
+slack of +9.7 ps (FF, ``func``). Neither worst path touches a macro, but the
+slack of every path through a macro is an estimate.
 
 Each reset pin goes through ``reset_sync`` in its own domain, for assertion as
 well as release. The reset that the logic sees therefore changes only after an
@@ -650,29 +676,50 @@ Floorplan
 Size
 ^^^^
 
-============================================== ==============
-Item                                           Area (um2)
-============================================== ==============
-Standard cells, about 48,000 at 0.135 um2      about 6,500
-8 x ``fakeram_256x128`` (16.72 x 84.0)         11,236
-4 x ``fakeram_256x64`` (16.72 x 42.0)          2,809
-8 x ``fakeram7_128x64`` (16.72 x 21.6)         2,889
-Cells and macros                               about 23,400
-Core at 52% utilization                        about 45,000
-============================================== ==============
+The plan column sizes the outline from the cell estimate. The run 11 column
+puts the synthesized netlist of run 11 in the outline as built.
+
+============================================== ============== ==============
+Item                                           Plan (um2)     Run 11 (um2)
+============================================== ============== ==============
+Standard cells                                 about 6,500    7,866
+                                               (about 48,000
+                                               at 0.135 um2)
+8 x ``fakeram_256x128`` (16.72 x 84.0)         11,236         11,236
+4 x ``fakeram_256x64`` (16.72 x 42.0)          2,809          2,809
+8 x ``fakeram7_128x64`` (16.72 x 21.6)         2,889          2,889
+Cells and macros                               about 23,400   24,800
+Core                                           about 45,000   49,030
+                                               at 52%
+============================================== ============== ==============
 
 An outline twice as tall as it is wide then gives about 150 by 300 um. The
 cells fill about a quarter of the area outside the macros, which leaves room
-for the macro channels, the hold buffers and the LLR stations. The cell area is
-an estimate, and the first synthesis fixes the outline.
+for the macro channels, the hold buffers and the LLR stations.
+
+The outline was fixed at RTL freeze (run 08), from that netlist's 8,549 um2
+of cells at 52% and rounded up to whole sites across and to the 2.16 um macro
+grid upward. It is 156.546 by 313.2 um and stays fixed when the netlist
+changes. The floorplan stage stops when the starting utilization leaves 45 to
+60%. Utilization of run 11 by stage:
+
+=================== =========== ==================================================
+Stage               Utilization Cells added
+=================== =========== ==================================================
+Synthesis           50.6%       Synthesized cells and macros (the starting
+                                utilization)
+Floorplan           52.7%       Scan flops in place of plain ones, tap cells
+Final (sign-off)    55.0%       Repair, hold, port and clock buffers (9,852 um2 of
+                                cells in all)
+=================== =========== ==================================================
 
 Regions
 ^^^^^^^
 
 The data flows from west to east, and the LLR bus runs north to south over the
 whole block on M5 and M7, which the macros (obstructions up to M4) leave free.
-The ring macros are 84 um tall. Each band therefore takes about 90 um and the
-centre keeps about 120 um.
+The ring macros are 84 um tall. Each band therefore takes about 90 um, and the
+centre keeps about 133 um.
 
 =========================== ====================================================================
 Region                      Contents
@@ -711,7 +758,7 @@ South  257   ``llr_out_valid``, ``llr_out_data``
 ====== ===== =====================================================================
 
 The east pins are grouped by class in the order ``fft``, ``chest``, ``mimo``,
-``ldpc`` from north to south, about 75 um per class, in the same order as the
+``ldpc`` from north to south, about 77 um per class, in the same order as the
 rings and the context macros. ``core_clk`` sits near the middle of the west
 edge, which halves the longest run of the tree. Pins are spread evenly along
 their edges, on M4 at the west and east and on M7 at the north and south. Each
@@ -722,11 +769,12 @@ Routing
 ^^^^^^^
 
 Signals route on M1 to M7. Even on one layer the LLR bus would take only 8% of
-the M5 tracks (3,125 across the 150 um width at 48 nm pitch) or 11% of the M7
-tracks (2,343 at 64 nm). The M5 power straps are spread wider than the M6 ones
-to leave it room. The bus's three stations sit in rows across the bands and the
-centre, and each leg between them is about 100 um long with a whole cycle to
-cross it.
+the M5 tracks (3,261 across the 156.5 um width at 48 nm pitch) or 11% of the M7
+tracks (2,446 at 64 nm). To leave the bus room, the M5 power straps are kept
+narrower than the M6 ones (0.12 um against 0.288 um, both at a 5.4 um pitch),
+and M7 carries no supply. The bus's three stations sit in rows across the bands
+and the centre, and each leg between them is about 100 um long with a whole
+cycle to cross it.
 
 Clock plan
 ----------
@@ -760,6 +808,30 @@ staging and the ring node, and never the LLR stations. The gated branches are
 balanced with the rest of the tree. The ring tree is small and separate, and is
 balanced by itself.
 
+The clock report of run 11 measures the trees on the routed layout with the
+hand-off parasitics and the 5% derate. Insertion runs from the earliest early
+arrival to the latest late one, and the other arrivals are taken midway between
+early and late (ps):
+
+================================= ================ ================ =======
+Figure                            SS               FF               Limit
+================================= ================ ================ =======
+Core insertion, all 11,410 sinks  198.2 to 273.5   128.3 to 192.5   350
+Core skew, macro pins counted     41.8             42.6             80
+Mean register arrival             228.2            151.4
+Macro clock pins (estimate)       224.8 to 244.8   141.5 to 162.1
+Ring insertion, all 97 sinks      90.8 to 110.1    55.6 to 67.5
+================================= ================ ================ =======
+
+Sign-off reads the same core skew, and it finds every port register within
+15.9 ps of the mean arrival. Insertion and skew by sink group are listed in
+*Narthex-SEQ integration notes*, Clock report.
+
+The tree aims each macro clock pin 10 ps ahead of the mean register arrival,
+well inside the 30 ps allowed. On run 11 the pins landed between 3 ps ahead of
+the mean and 17 ps behind it at SS (estimates), so the early clock takes almost
+nothing off the macros' hold need, and their hold buffers cover it.
+
 Power plan
 ----------
 
@@ -770,8 +842,14 @@ drop within 3% on each rail, with the macros at 3 mW per ``fakeram_256x128``,
 and the cells at the power that the workload run's activity gives. The sign-off
 IR analysis measures it.
 
+On run 11 sign-off found a static drop of 0.70% (4.9 mV) on VDD and 0.66% on
+VSS. Its power analysis, at the typical corner with the activity of the
+workload run, gives 114.0 mW. Of this, 86.8 mW is the macros (the 38 mW above
+and 48.8 mW from their Liberty), 5.3 mW the clock and 2.7 mW leakage. The
+macro power is an estimate, and so are the total and the drop.
+
 LVT is the main flavor. SLVT goes only where a path needs it and is kept to 25%
-of the cells.
+of the cells. On run 11, 2,866 placed cells are SLVT (3.69%).
 
 Hold-buffer budget
 ------------------
@@ -782,17 +860,20 @@ about 720 um2, and we budget 700 um2 of some 7,200 um2 in all. HB1xp67 to
 HB4xp67 are kept for hold repair only, which lets the script read the figure
 from the netlist by cell type.
 
-=============== =============================================================== ==========
-Group           Need                                                            Budget
-=============== =============================================================== ==========
-LLR inputs      257 inputs, near 250 ps each against the clock pin, about six    160 um2
+=============== =============================================================== ========== ==========
+Group           Need                                                            Budget     Run 11
+=============== =============================================================== ========== ==========
+LLR inputs      257 inputs, near 250 ps each against the clock pin, about six    160 um2    142.3 um2
                 HB4xp67 per input
-Macro inputs    1,984 data, address and enable pins with 50 ps of hold at       200 um2
-                every corner (an estimate), less the early macro clock
-Shift paths     Scan links between flops, where skew exceeds clock-to-output     200 um2
-Ordinary paths  The rest                                                        140 um2
-Total                                                                           700 um2
-=============== =============================================================== ==========
+Macro inputs    1,984 data, address and enable pins with 50 ps of hold at       200 um2    62.9 um2
+                every corner (an estimate), less the early macro clock                     (estimate)
+Shift paths     Scan links between flops, where skew exceeds clock-to-output     200 um2    118.6 um2
+Ordinary paths  The rest                                                        140 um2    42.5 um2
+Total                                                                           700 um2    366.3 um2
+=============== =============================================================== ========== ==========
+
+The run 11 column is from the final layout of run 11. There the limit is
+985.1 um2, a tenth of the cell area, and the hold buffers take 3.72%.
 
 Scan
 ----
@@ -804,6 +885,10 @@ in length. Only the reset synchronizer flops stay off the chains. No chain ends
 on the first stage of a synchronizer, because the ``scan_out`` wire would load
 the node that has to resolve metastability. The LLR station flops are on the
 chains, and in functional mode their scan multiplexer adds no logic to the bus.
+
+Every register except the four flops of the two reset synchronizers becomes a
+scan flop at the floorplan. On run 11 that gives 11,483 scan flops. Chains 0
+to 14 hold 759 or 760 core flops each, and chain 15 holds the ring node's 95.
 
 Verification
 ------------
@@ -853,7 +938,8 @@ Clock report                    Insertion at every sink, port registers and macr
                                 (at most 350 ps), and skew with macro pins (at most 80 ps)
 Hold-buffer area                HB1xp67 to HB4xp67 area by group, against 10% of cell area
 SLVT share                      SLVT cells as a share of all cells (at most 25%)
-Utilization                     Starting utilization with macros counted (52%)
+Utilization                     Starting utilization with macros counted, in the frozen
+                                outline (Floorplan, Size)
 Reset simulation                Four-state simulation in which no control output is unknown
                                 after reset
 Scan shift simulation           A pattern shifted through each of the 16 chains in ``shift``
@@ -861,6 +947,11 @@ Floorplan check                 Outline, utilization, macro orientation and chan
                                 sides and east class order, chains, routing layers
 =============================== ==============================================================
 
-None of these figures has been measured yet. The clock, hold and SLVT figures
-come from the routed database, and the utilization and floorplan figures from
-the placed one.
+The clock, hold and SLVT figures come from the routed database, and the
+utilization and floorplan figures from the placed one. On run 11 the clock
+report, the hold-buffer area and the SLVT share passed on the routed layout,
+and the floorplan stage measured the utilization. Their figures are given
+beside the plan in Floorplan, Clock plan, Power plan and Hold-buffer budget.
+The reset simulation, the scan shift simulation and the floorplan check were
+not run on run 11. The scan shift simulation last passed on run 08, with
+11,149 flops on the chains.
