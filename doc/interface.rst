@@ -206,6 +206,12 @@ class c, and monitors 8 to 15 are shared. A class takes a reserved monitor
 first. Which class gets a shared monitor when several ask in one cycle is free.
 Every class can therefore always run at least two jobs.
 
+A completion frees its job's monitor as it is accepted, when no older
+completion of its class is still waiting and at least 64 places of the
+completion queue are free. With all sixteen monitors held, a ready job of that
+class whose port has room is then offered at most three core cycles after the
+edge at which the completion was accepted.
+
 A running job's monitor compares the job's deadline with the core timebase T in
 every cycle. When ``(T - deadline) mod 2^24`` lies in ``[1, 2^23)`` the deadline
 has passed, and the monitor requests an abort. When the abort is processed, a

@@ -920,12 +920,14 @@ full_window   One engine stalled with more than ``READY_DEPTH`` ready jobs in it
 deep_graph    A deep graph pushed in topological order with rings wrapping past 64 slots,
               mixed successor counts, early releases, with a watchdog
 aborts        Aborts, drop and late records, monitors held through late completions,
-              all sixteen monitors held, aborts disabled, deadlines across the 2^24 wrap
+              all sixteen monitors held and one handed over within three cycles, aborts
+              disabled, deadlines across the 2^24 wrap
 errors        Release, completion and count errors with their records and counters
 registers     All registers over the ring, reset values, busy and bad-address answers,
               a clear meeting an event
 hazards       Abort against completion, list read against a queued write, counter lookup
-              against close releases and an allocation of the same slot
+              against close releases and an allocation of the same slot, both lanes at
+              one list bank and one slot, rings of a lane taking turns
 random        Random traffic of all kinds with seed 7, checked against the model
 ============= ================================================================================
 

@@ -1609,6 +1609,52 @@ module narthex_seq_tb;
     wait_idle();
   endtask
 
+  // All sixteen monitors are held and one more FFT job waits for one. A
+  // completion frees its monitor as it is accepted when its class has no
+  // older completion waiting and the queue has 64 records free, and the job
+  // is then offered three cycles later (monitor taken, high context read,
+  // context registered). Completions of the other classes, on their own
+  // reserved monitors, arrive shift cycles before the FFT one.
+  localparam int HANDOVER_CYCLES = 3;
+
+  task automatic monitor_handover(int shift, output int latency);
+    int other_index[3];
+    int fft_index;
+    int waiting_index;
+    longint at;
+    job freed;
+    job waiting;
+    for (int c = 1; c < 4; c++) begin
+      hold_next[c] = 2;
+      other_index[c - 1] = ring_pushed[2 * c];
+      for (int i = 0; i < 2; i++) push(make_leaf(2 * c + i, 100000));
+    end
+    foreach (other_index[i]) wait_state(2 * (i + 1), other_index[i], RUNNING);
+    hold_next[0] = 10;
+    fft_index = ring_pushed[0];
+    for (int i = 0; i < 10; i++) push(make_leaf(i % 2, 100000));
+    waiting_index = ring_pushed[0];
+    push(make_leaf(0, 100000));
+    core_cycles(100);
+    register_expect(REG_MONITORS, 16'hFFFF);
+    if (!job_in_state(0, waiting_index, READY)) fail("the FFT job waiting for a monitor is not ready");
+
+    at = cycle + 4;
+    foreach (other_index[i]) release_job(2 * (i + 1), other_index[i], at);
+    release_job(0, fft_index, at + shift);
+    core_cycles(40);
+    freed = job_at(0, fft_index);
+    waiting = job_at(0, waiting_index);
+    latency = int'(waiting.offered_cycle - freed.complete_cycle);
+    if (waiting.offered_cycle < 0)
+      fail("FFT job not offered within 40 cycles of a completion that freed a monitor for it");
+    else if (latency > HANDOVER_CYCLES)
+      fail($sformatf("FFT job offered %0d cycles after a completion freed a monitor for it, %0d allowed", latency,
+                     HANDOVER_CYCLES));
+    for (int c = 0; c < 4; c++) release_all(c, cycle + 2);
+    wait_idle();
+  endtask
+
   task automatic test_aborts();
     int parent_index[$];
     int child_index[$];
@@ -1755,6 +1801,14 @@ module narthex_seq_tb;
     wait_dropped(5, held_index[3], 400);
     release_all(2, cycle + 2);
     wait_idle();
+
+    // monitor handed over at the next edge
+    for (int shift = -1; shift <= 2; shift++) begin
+      int latency;
+      monitor_handover(shift, latency);
+      $display("aborts: FFT job offered %0d cycles after the completion that freed its monitor, others %0d cycles before",
+               latency, shift);
+    end
 
     $display("aborts: %0d drop and %0d late records, timebase now %h", model.count_drops, model.count_lates, timebase);
     register_expect(REG_DROPS, 16'(4 + 4 + 10 + 4 + 2 + 4));
@@ -2359,6 +2413,88 @@ module narthex_seq_tb;
     end
   endtask
 
+  // Two rings of each lane, next to each other in its rotation, wait behind
+  // parked heads with one early release counted in each slot after the
+  // head. Issue is off, so no context read holds a ring back, and once both
+  // heads are free the rings must take turns. Every allocation after the
+  // heads gives a count error record, and the records leave in allocation
+  // order.
+  localparam int TURN_JOBS = 8;
+
+  task automatic lane_turns();
+    int turn_ring[4] = '{1, 2, 5, 6};
+    int parent_ring[4] = '{0, 3, 4, 7};
+    int held[4];
+    int targets[$];
+    int parents[$];
+    int parent_rings[$];
+    int order[2][$];
+    int waited;
+    bit finished;
+    job entry;
+    foreach (turn_ring[i]) park_ring(turn_ring[i], held[i]);
+    foreach (turn_ring[i]) wait_parked(turn_ring[i], held[i]);
+
+    // early releases into the slots behind the parked heads
+    foreach (turn_ring[i])
+      for (int k = 1; k < TURN_JOBS; k++) targets.push_back(slot_ahead(turn_ring[i], k));
+    while (targets.size() > 0) begin
+      int successors[$];
+      while (successors.size() < 6 && targets.size() > 0) successors.push_back(targets.pop_front());
+      parent_rings.push_back(parent_ring[parents.size() % 4]);
+      parents.push_back(ring_pushed[parent_rings[$]]);
+      push(make_job(parent_rings[$], 0, successors, 100000));
+    end
+    waited = 0;
+    do begin
+      core_cycles(10);
+      waited += 10;
+      finished = 1;
+      foreach (parents[i]) begin
+        entry = job_at(parent_rings[i], parents[i]);
+        if (entry == null || !entry.accounted()) finished = 0;
+      end
+    end while (!finished && waited < 2000);
+    if (!finished) fail("the jobs giving early releases did not finish");
+
+    register_write(REG_CONTROL, 16'h0010);
+    foreach (turn_ring[i])
+      for (int k = 0; k < TURN_JOBS; k++) push(make_leaf(turn_ring[i], 100000));
+    while (desc_fifo.size() > 0) @(negedge core_clk);
+    core_cycles(10);
+    records_seen.delete();
+    logging_records = 1'b1;
+    foreach (held[i]) release_job(turn_ring[i], held[i], cycle + 2);
+    core_cycles(100);
+    logging_records = 1'b0;
+
+    foreach (records_seen[i])
+      if (records_seen[i].kind == KIND_COUNT_ERROR) order[records_seen[i].slot / 256].push_back(records_seen[i].slot / 64);
+    foreach (order[lane]) begin
+      string rings_read;
+      rings_read = "";
+      foreach (order[lane][i]) rings_read = {rings_read, $sformatf(" %0d", order[lane][i])};
+      $display("hazards: lane %0d allocated from rings%s", lane, rings_read);
+      if (order[lane].size() != 2 * (TURN_JOBS - 1))
+        fail($sformatf("%0d count error records from lane %0d, expected %0d", order[lane].size(), lane,
+                       2 * (TURN_JOBS - 1)));
+      for (int i = 1; i < order[lane].size(); i++) begin
+        int other;
+        bit other_waits;
+        other = order[lane][i] == turn_ring[2 * lane] ? turn_ring[2 * lane + 1] : turn_ring[2 * lane];
+        other_waits = 0;
+        for (int j = i + 1; j < order[lane].size(); j++) other_waits |= order[lane][j] == other;
+        if (order[lane][i] == order[lane][i - 1] && other_waits) begin
+          fail($sformatf("lane %0d read ring %0d twice while ring %0d waited with its head slot free", lane,
+                         order[lane][i], other));
+          break;
+        end
+      end
+    end
+    register_write(REG_CONTROL, 16'h001F);
+    wait_idle();
+  endtask
+
   task automatic test_hazards();
     int drops;
     int successors[$];
@@ -2516,6 +2652,7 @@ module narthex_seq_tb;
     configure_engines(6, 14, 100);
     for (int shift = -6; shift <= 8; shift++) lane_release_race(shift);
     for (int round = 0; round < 2; round++) lane_ready_order();
+    lane_turns();
     $display("hazards: %0d early releases in the model after the lane races", model.early_releases);
     check_registers_quiet();
   endtask
