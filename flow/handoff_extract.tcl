@@ -1,15 +1,8 @@
 # Parasitics and gate-level netlist of the routed block for the hand-off
 
-source [file join [file dirname [info script]] config.tcl]
-set_thread_count $::env(THREADS)
+source [file join [file dirname [info script]] common.tcl]
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach master $macro_masters {
-  read_lef $lef_dir/$master.lef
-}
+read_physical_libraries
 read_def $::env(DEF)
 
 # The extractor takes via resistance from the technology LEF, which has none.

@@ -1,20 +1,13 @@
 # Constraints of one mode and corner for the hand-off, with the port budgets
 # resolved to numbers on the routed layout
 
-source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/handoff_liberty.tcl
-set_thread_count $::env(THREADS)
 set corner $::env(CORNER)
 set source_sdc $::env(SDC)
 
 # Routed layout at one corner, as sign-off times it
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach master $macro_masters {
-  read_lef $lef_dir/$master.lef
-}
+read_physical_libraries
 read_def $::env(DEF)
 foreach file [corner_libraries $corner] {
   read_liberty $file

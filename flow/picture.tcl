@@ -1,14 +1,8 @@
 # Layout picture of one stage, drawn from its DEF
 
-source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach master $macro_masters {
-  read_lef $lef_dir/$master.lef
-}
+read_physical_libraries
 read_def $::env(DEF)
 
 # The supply straps would hide the cells, and this session writes nothing back.

@@ -1,8 +1,7 @@
 # Holds a placed layout and the layout settings to the floorplan and scan targets
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
-source $flow_dir/config.tcl
-source $flow_dir/netlist.tcl
+source $flow_dir/common.tcl
 
 # Targets
 set frozen_die {156.546 313.2}
@@ -23,13 +22,7 @@ proc fail {message} {
   puts "FAIL $message"
 }
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach master $macro_masters {
-  read_lef $lef_dir/$master.lef
-}
+read_physical_libraries
 read_def $::env(DEF)
 
 set block [ord::get_db_block]

@@ -1,8 +1,7 @@
 # Clock insertion at the port registers and macros by sink group, and core skew, at one corner
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
-source $flow_dir/config.tcl
-source $flow_dir/netlist.tcl
+source $flow_dir/common.tcl
 
 set corner $::env(CORNER)
 set insertion_limit [expr {[info exists ::env(INSERTION_MAX)] ? $::env(INSERTION_MAX) : $insertion_max}]
@@ -11,13 +10,7 @@ set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "ex
 set enforced [expr {![info exists ::env(LIMITS)] || $::env(LIMITS) ne "note"}]
 
 # Design and one corner alone, as sign-off times it
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach master $macro_masters {
-  read_lef $lef_dir/$master.lef
-}
+read_physical_libraries
 read_def $::env(DEF)
 set tag [dict get $corner_tags $corner]
 foreach flavor $vt_flavors {

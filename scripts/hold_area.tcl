@@ -1,18 +1,11 @@
 # Hold-buffer area by group, against a tenth of the standard-cell area
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
-source $flow_dir/config.tcl
-source $flow_dir/netlist.tcl
+source $flow_dir/common.tcl
 
 set share_limit [expr {[info exists ::env(SHARE_MAX)] ? $::env(SHARE_MAX) : $hold_area_share_max}]
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach master $macro_masters {
-  read_lef $lef_dir/$master.lef
-}
+read_physical_libraries
 read_def $::env(DEF)
 
 set block [ord::get_db_block]

@@ -1,17 +1,11 @@
 # Share of SLVT cells, against the limit
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
-source $flow_dir/config.tcl
+source $flow_dir/common.tcl
 
 set share_limit [expr {[info exists ::env(SHARE_MAX)] ? $::env(SHARE_MAX) : $slvt_share_max}]
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach master $macro_masters {
-  read_lef $lef_dir/$master.lef
-}
+read_physical_libraries
 read_def $::env(DEF)
 
 # Fill and taps carry no logic and are left out.
