@@ -196,7 +196,8 @@ Parasitics and netlist
 
 The SPEF is extracted afresh from the final DEF with the kit's extraction rules
 and the kit's via resistances. This is how sign-off extracts, and on run 08 the
-file equalled sign-off's own extraction apart from its date line. The netlist
+file equalled sign-off's own extraction apart from its date line (not compared
+again since). The netlist
 leaves out the fill and tap cells, which carry no logic and have no timing
 view, so it links in a timer without black boxes. The DEF and the GDS keep
 them.
@@ -219,22 +220,22 @@ register's late clock arrival and a ``-min`` delay from its early arrival. The
 script therefore adds these arrivals to the input budgets and subtracts them
 from the output budgets. The LLR budgets already count from our clock pin and
 are kept as they are, and so is every other line, with the clocks propagated.
-The reference registers of run 08 are below, in ps. Shift mode has the same
+The reference registers of run 12 are below, in ps. Shift mode has the same
 ones as functional mode.
 
-====== ============ ====================================== ======= ======= =======
-Corner Clock        Reference register                     Mean    Early   Late
-====== ============ ====================================== ======= ======= =======
-SS     ``core_clk`` ``u_queue.offer_time[17]``             213.620 198.102 229.135
-SS     ``ring_clk`` ``u_ring_node.cfg_out_data[6]``        96.183  88.952  103.411
-FF     ``core_clk`` ``u_release.list_queue_word[265]``     140.855 131.170 150.538
-FF     ``ring_clk`` ``u_ring_node.cfg_out_data[27]``       58.998  54.855  63.124
-====== ============ ====================================== ======= ======= =======
+====== ============ ================================================== ======= ======= =======
+Corner Clock        Reference register                                 Mean    Early   Late
+====== ============ ================================================== ======= ======= =======
+SS     ``core_clk`` ``u_release.list_queue_word[136]``                 228.160 211.360 244.961
+SS     ``ring_clk`` ``u_ring_node.request_data[10]``                   100.047 90.956  109.138
+FF     ``core_clk`` ``g_class[2].u_window.u_buffer.data[22]``          151.369 140.857 161.872
+FF     ``ring_clk`` ``u_ring_node.request_address[0]``                 61.152  56.072  66.110
+====== ============ ================================================== ======= ======= =======
 
 For example, ``func_ss.sdc`` gives ``desc_valid`` an input delay of 530 +
-229.135 = 759.135 ps for ``-max`` and 198.102 ps for ``-min``, and gives
-``desc_ready`` an output delay of 530 - 229.135 = 300.865 ps for ``-max`` and
--198.102 ps for ``-min``. Each file names its reference register and arrivals
+244.961 = 774.961 ps for ``-max`` and 211.360 ps for ``-min``, and gives
+``desc_ready`` an output delay of 530 - 244.961 = 285.039 ps for ``-max`` and
+-211.360 ps for ``-min``. Each file names its reference register and arrivals
 in its comments.
 
 The kit's clock gate has a condition on its clock arc that OpenSTA reads as
@@ -286,20 +287,20 @@ and form one group each, since both neighbors time the bus against them.
 dozen lines. The minimum is the earliest early arrival and the maximum the
 latest late arrival, with the 5% derate, while the mean and the spread are taken
 midway between early and late. The whole tree's figures are in *Narthex-SEQ
-design plan*, Clock plan. Selected groups of run 11, in ps, with the macro pins
+design plan*, Clock plan. Selected groups of run 12, in ps, with the macro pins
 as estimates:
 
 ========================= ===== ====== ======= ====== ========= ====== ======= ====== =========
 Group                     Sinks SS min SS mean SS max SS spread FF min FF mean FF max FF spread
 ========================= ===== ====== ======= ====== ========= ====== ======= ====== =========
 LLR station 1             257   201.5  221.3   242.0  10.0      132.5  145.3   158.2  6.3
-LLR station 2             257   210.9  236.6   261.7  16.4      142.1  162.0   182.5  18.0
+LLR station 2             257   210.9  236.6   261.8  16.5      142.1  162.0   182.6  18.0
 LLR station 3             257   203.3  225.8   246.8  11.0      138.4  153.8   167.9  8.6
-Engine ports              1,305 200.3  230.7   259.7  26.0      129.7  151.3   175.0  24.4
+Engine ports              1,305 200.3  230.7   259.7  25.9      129.7  151.3   175.0  24.4
 Ring memories             8     211.2  232.5   254.2  12.4      140.7  155.1   168.6  8.2
 Context memories          8     212.0  234.5   258.2  15.1      135.2  155.2   172.8  17.6
 Successor lists           2     210.0  234.8   260.8  20.0      132.5  151.4   171.3  19.6
-Completion queue memories 2     223.4  239.9   256.4  0.0       143.2  156.2   169.1  5.7
+Completion queue memories 2     223.4  239.9   256.4  0.0       143.3  156.2   169.1  5.7
 ========================= ===== ====== ======= ====== ========= ====== ======= ====== =========
 
 On run 08 the router's own extraction, which gives the vias no resistance, read
@@ -329,21 +330,21 @@ Session             What it reads and checks
                     committed constraints within 0.01 ps.
 =================== =================================================================
 
-On run 08 every session passed. Every port matched except 11 in shift mode,
+On run 12 every session passed. Every port matched except 11 in shift mode,
 which are ``core_rst_n`` and the outputs that it reaches through logic with
 ``test_mode`` high. Their worst path is bounded by ``set_max_delay
 -ignore_clock_latency``, which leaves the reference register's arrival out of
 the committed constraints but cannot leave it out of a plain number, so their
 slack differs by up to that arrival. The check lists them and lets them pass.
 Such a path is also the worst of shift mode, so there the standalone files read
-90 ps (SS) and 150 ps (FF) more worst setup slack than sign-off. Below, the
+80 ps (SS) and 162 ps (FF) more worst setup slack than sign-off. Below, the
 worst slacks of the standalone files are set against sign-off's, in ps.
 
 =========== ============ ================ =========== ===============
 Constraints Setup, file  Setup, sign-off  Hold, file  Hold, sign-off
 =========== ============ ================ =========== ===============
-func, SS    33.7         33.7             30.6        30.6
-func, FF    252.0        252.0            10.1        10.1
-shift, SS   4,017.9      3,928.4          30.6        30.6
-shift, FF   4,296.1      4,145.6          10.1        10.1
+func, SS    36.8         36.8             28.9        28.9
+func, FF    258.6        258.6            11.0        11.0
+shift, SS   3,929.5      3,849.9          28.9        28.9
+shift, FF   4,264.3      4,102.5          11.0        11.0
 =========== ============ ================ =========== ===============

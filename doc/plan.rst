@@ -170,7 +170,7 @@ Cells after layout
 ^^^^^^^^^^^^^^^^^^
 
 The layout adds cells to the netlist. Counted by ``scripts/cell_census.py`` on
-the final layout of run 11:
+the final layout of run 12, which has the same netlist as run 11:
 
 ================================== =========
 Cells                              Count
@@ -178,18 +178,18 @@ Cells                              Count
 Synthesized                        64,015
 Removed or merged by repair        -1,505
 Timing repair (resizing, buffers)  7,614
-Hold buffers                       4,833
+Hold buffers                       5,054
 Port buffers                       1,346
 Clock tree                         729
 Scan enable tree                   272
 Slew and load repair               192
-Logic cells in the final layout    77,496
+Logic cells in the final layout    77,717
 Tie cells                          273
 Tap and end cap cells              7,024
-Fill and decap cells               662,991
+Fill and decap cells               662,602
 ================================== =========
 
-The sign-off placement count (77,769) is the logic cells and the tie cells.
+The sign-off placement count (77,990) is the logic cells and the tie cells.
 Taps, end caps and fill are physical-only cells and are not counted.
 
 Memories
@@ -582,9 +582,9 @@ ring_clk 5,000 ps          10 ns             the ring node, asynchronous to core
 ======== ================= ================= =====================================
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks in both
-modes. Timing is signed off at SS (0.63 V, 100 C) and FF with OCV. On run 11
-sign-off found a worst setup slack of +36.6 ps (SS, ``func``) and a worst hold
-slack of +9.7 ps (FF, ``func``). Neither worst path touches a macro, but the
+modes. Timing is signed off at SS (0.63 V, 100 C) and FF with OCV. On run 12
+sign-off found a worst setup slack of +36.8 ps (SS, ``func``) and a worst hold
+slack of +11.0 ps (FF, ``func``). Neither worst path touches a macro, but the
 slack of every path through a macro is an estimate.
 
 Each reset pin goes through ``reset_sync`` in its own domain, for assertion as
@@ -709,8 +709,8 @@ Stage               Utilization Cells added
 Synthesis           50.6%       Synthesized cells and macros (the starting
                                 utilization)
 Floorplan           52.7%       Scan flops in place of plain ones, tap cells
-Final (sign-off)    55.0%       Repair, hold, port and clock buffers (9,852 um2 of
-                                cells in all)
+Final (sign-off)    55.1%       Repair, hold, port and clock buffers (9,864 um2 of
+                                cells in all, run 12)
 =================== =========== ==================================================
 
 Regions
@@ -808,7 +808,7 @@ staging and the ring node, and never the LLR stations. The gated branches are
 balanced with the rest of the tree. The ring tree is small and separate, and is
 balanced by itself.
 
-The clock report of run 11 measures the trees on the routed layout with the
+The clock report of run 12 measures the trees on the routed layout with the
 hand-off parasitics and the 5% derate. Insertion runs from the earliest early
 arrival to the latest late one, and the other arrivals are taken midway between
 early and late (ps):
@@ -816,8 +816,8 @@ early and late (ps):
 ================================= ================ ================ =======
 Figure                            SS               FF               Limit
 ================================= ================ ================ =======
-Core insertion, all 11,410 sinks  198.2 to 273.5   128.3 to 192.5   350
-Core skew, macro pins counted     41.8             42.6             80
+Core insertion, all 11,410 sinks  198.2 to 273.6   128.3 to 192.5   350
+Core skew, macro pins counted     41.8             42.7             80
 Mean register arrival             228.2            151.4
 Macro clock pins (estimate)       224.8 to 244.8   141.5 to 162.1
 Ring insertion, all 97 sinks      90.8 to 110.1    55.6 to 67.5
@@ -849,7 +849,7 @@ and 48.8 mW from their Liberty), 5.3 mW the clock and 2.7 mW leakage. The
 macro power is an estimate, and so are the total and the drop.
 
 LVT is the main flavor. SLVT goes only where a path needs it and is kept to 25%
-of the cells. On run 11, 2,866 placed cells are SLVT (3.69%).
+of the cells. On run 12, 2,866 placed cells are SLVT (3.67%).
 
 Hold-buffer budget
 ------------------
@@ -861,19 +861,19 @@ HB4xp67 are kept for hold repair only, which lets the script read the figure
 from the netlist by cell type.
 
 =============== =============================================================== ========== ==========
-Group           Need                                                            Budget     Run 11
+Group           Need                                                            Budget     Run 12
 =============== =============================================================== ========== ==========
 LLR inputs      257 inputs, near 250 ps each against the clock pin, about six    160 um2    142.3 um2
                 HB4xp67 per input
 Macro inputs    1,984 data, address and enable pins with 50 ps of hold at       200 um2    62.9 um2
                 every corner (an estimate), less the early macro clock                     (estimate)
-Shift paths     Scan links between flops, where skew exceeds clock-to-output     200 um2    118.6 um2
-Ordinary paths  The rest                                                        140 um2    42.5 um2
-Total                                                                           700 um2    366.3 um2
+Shift paths     Scan links between flops, where skew exceeds clock-to-output     200 um2    139.5 um2
+Ordinary paths  The rest                                                        140 um2    34.6 um2
+Total                                                                           700 um2    379.2 um2
 =============== =============================================================== ========== ==========
 
-The run 11 column is from the final layout of run 11. There the limit is
-985.1 um2, a tenth of the cell area, and the hold buffers take 3.72%.
+The run 12 column is from the final layout of run 12. There the limit is
+986.4 um2, a tenth of the cell area, and the hold buffers take 3.84%.
 
 Scan
 ----
@@ -887,8 +887,10 @@ the node that has to resolve metastability. The LLR station flops are on the
 chains, and in functional mode their scan multiplexer adds no logic to the bus.
 
 Every register except the four flops of the two reset synchronizers becomes a
-scan flop at the floorplan. On run 11 that gives 11,483 scan flops. Chains 0
+scan flop at the floorplan. On run 12 that gives 11,483 scan flops. Chains 0
 to 14 hold 759 or 760 core flops each, and chain 15 holds the ring node's 95.
+The scan shift simulation of run 12 shifted a pattern through all 16 chains
+in 1,600 shift cycles without a mismatch.
 
 Verification
 ------------
@@ -950,10 +952,10 @@ Floorplan check                 Outline, utilization, macro orientation and chan
 =============================== ==============================================================
 
 The clock, hold and SLVT figures come from the routed database, and the
-utilization and floorplan figures from the placed one. On run 11 the clock
-report, the hold-buffer area and the SLVT share passed on the routed layout,
-and the floorplan stage measured the utilization. Their figures are given
-beside the plan in Floorplan, Clock plan, Power plan and Hold-buffer budget.
-The reset simulation, the scan shift simulation and the floorplan check were
-not run on run 11. The scan shift simulation last passed on run 08, with
-11,149 flops on the chains.
+utilization and floorplan figures from the placed one. On run 12 every
+script passed: the clock report, the hold-buffer area and the SLVT share on
+the routed layout, the reset simulation (no unknown control output in 628 core
+cycles), the scan shift simulation (16 chains, 11,483 flops), the hand-off
+read-back and the cell census. The floorplan check passed in continuous
+integration on the same netlist. Their figures are given beside the plan in
+Floorplan, Clock plan, Power plan, Hold-buffer budget and Scan.
