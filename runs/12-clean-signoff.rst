@@ -92,6 +92,7 @@ The clock report's excerpt (ps, SS then FF, 5% derate, macro pins estimates):
 Against run 11 the ECO added 221 hold buffers (13 um2). Hold at FF rose from
 +9.7 to +11.0 ps and setup at SS from +36.6 to +36.8 ps. Against run 08, the
 last sign-off of the one-lane RTL, setup is 3.1 ps and hold 0.9 ps better.
-``signoff run --release`` then ran on the same build (see the run table).
+``signoff run --release`` then ran on the same build and ended ``SIGNOFF PASS
+narthex_seq: 29 passed``, with the record check within its bounds.
 Continuous integration passed in a second fresh clone with an empty HOME in
 7 min 55 s: 7 steps, 0 failed.

@@ -22,19 +22,20 @@ block. `runs/layout_large.png` is the same view at 800 px, with a legend, and
 
 ## Status
 
-**Signed off.** `make signoff` in a fresh clone of commit 136f34f, with an
-empty build folder, rebuilt everything from synthesis and ended `SIGNOFF PASS
-narthex_seq: 28 passed` (run 12), and every project script passed on the same
-layout. The block is flat, so its sign-off timing is also its flat timing. The
-RTL changed after the freeze of run 08 to allocate two jobs per cycle (run 11),
-inside the frozen outline of 156.546 x 313.2 um (49,030 um2). The release run
-of the sign-off command is recorded in `runs/12-clean-signoff.rst`.
-`signoff/pending` is gone, since nothing is open.
+**Signed off, release 1.0.** `make signoff` in a fresh clone of commit
+314f96e, with an empty build folder, rebuilt everything from synthesis and
+ended `SIGNOFF PASS narthex_seq: 29 passed` (run 13), every project script
+passed on the same layout, and `signoff run signoff/narthex_seq.toml
+--release` passed on that build. Run 12 had given the same layout from commit
+136f34f and wrote `runs/signoff.csv`. The block is flat, so its sign-off
+timing is also its flat timing. The RTL changed after the freeze of run 08 to
+allocate two jobs per cycle (run 11), inside the frozen outline of 156.546 x
+313.2 um (49,030 um2). Nothing is open, so there is no `signoff/pending`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup, `func` and `shift`, SS to FF, 5% OCV | 0 ps or more | +36.8 ps (SS, `func`) | sign-off slack, run 12 | met |
-| Hold, both modes, every corner | 0 ps or more | +11.0 ps (FF) | sign-off slack, run 12 | met |
+| Setup, `func` and `shift`, SS to FF, 5% OCV | 0 ps or more | +36.8 ps (SS, `func`) | sign-off slack, runs 12 and 13 | met |
+| Hold, both modes, every corner | 0 ps or more | +11.0 ps (FF) | sign-off slack, runs 12 and 13 | met |
 | Core skew, SRAM clock pins counted | 80 ps | 41.8 ps (SS), 42.7 ps (FF) | `make clock-report`, run 12 | met |
 | Core insertion at every sink | 350 ps | 273.6 ps (SS, late derate) | `make clock-report`, run 12 | met |
 | Hold buffers | 10% of cell area | 3.84% (379.2 um2) | `make hold-area`, run 12 | met |
