@@ -82,6 +82,17 @@ proc require_supplies {} {
   }
 }
 
+# Each LLR station takes a strip across the core, at a sixth, a half and five
+# sixths of the height from the top, so each hop spans a third of the block.
+proc llr_station_band {number} {
+  global llr_station_band
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set centre [expr {([$core yMin] + [$core dy] * (1 - (2 * $number - 1) / 6.0)) / $dbu}]
+  return [list [expr {$centre - $llr_station_band / 2}] [expr {$centre + $llr_station_band / 2}]]
+}
+
 proc cell_area {inst} {
   set master [$inst getMaster]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -96,6 +107,8 @@ proc report_stage {stage} {
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set cells 0
   set cell_area 0.0
+  set spares 0
+  set spare_area 0.0
   set macro_area 0.0
   set tap_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -104,12 +117,15 @@ proc report_stage {stage} {
       set macro_area [expr {$macro_area + [cell_area $inst]}]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
       set tap_area [expr {$tap_area + [cell_area $inst]}]
+    } elseif {[is_spare $inst]} {
+      incr spares
+      set spare_area [expr {$spare_area + [cell_area $inst]}]
     } else {
       incr cells
       set cell_area [expr {$cell_area + [cell_area $inst]}]
     }
   }
-  set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+  set utilization [expr {100.0 * ($cell_area + $spare_area + $tap_area + $macro_area) / $core_area}]
 
   estimate_parasitics -placement
   set worst [sta::worst_slack -max -corner $timing_corner]
@@ -120,6 +136,8 @@ proc report_stage {stage} {
     [format "core_um2       %.1f" $core_area] \
     [format "cells          %d" $cells] \
     [format "cell_um2       %.1f" $cell_area] \
+    [format "spare_cells    %d" $spares] \
+    [format "spare_um2      %.1f" $spare_area] \
     [format "tap_um2        %.1f" $tap_area] \
     [format "macro_um2      %.1f" $macro_area] \
     [format "utilization    %.1f %%" $utilization] \

@@ -27,6 +27,9 @@ set die_height 313.2
 set start_utilization_min 0.45
 set start_utilization_max 0.60
 set site_name asap7sc7p5t
+# Cells of the edge rows and their rails reach up to 33 nm past the row's
+# outer edge, so the core stands two rows inside the die at north and south.
+set core_inset_y 0.54
 # Eight rows and the M4 pitch meet every 2.16 um. Macros sit on this grid so
 # that they stay on the row grid and their pins stay on the M4 tracks.
 set macro_grid_y 2.16
@@ -64,6 +67,36 @@ set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set macro_strap_pitch 5.4
+
+# Spare cells
+# Clusters of spare gates for metal-only changes, each in a few adjacent rows,
+# with inputs on tie cells of their own and outputs open. The 5 x 8 grid over
+# the 156.5 x 312.1 um core has a pitch of 31.3 x 39.0 um, so every point lies
+# within 25 um of a grid point. Clusters that fall on a macro or a station
+# band move to the nearest free rows, and the floorplan stops if a row site is
+# then farther than spare_reach from every cluster centre.
+set spare_prefix spare_
+set spare_cells {
+  sdfh  SDFHx1_ASAP7_75t_L  2
+  nand2 NAND2x1_ASAP7_75t_L 3
+  nor2  NOR2x1_ASAP7_75t_L  3
+  aoi21 AOI21x1_ASAP7_75t_L 2
+  oai21 OAI21x1_ASAP7_75t_L 2
+  aoi22 AOI22x1_ASAP7_75t_L 2
+  xor2  XOR2x1_ASAP7_75t_L  1
+  xnor2 XNOR2x1_ASAP7_75t_L 1
+  invx2 INVx2_ASAP7_75t_L   2
+  invx4 INVx4_ASAP7_75t_L   1
+  bufx4 BUFx4_ASAP7_75t_L   1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+# The kit gives the tie no load limit. Two ties a cluster keep each under
+# 24 inputs, about 30 fF.
+set spare_tie_fanout 24
+set spare_columns 5
+set spare_rows 8
+set spare_cluster_rows 3
+set spare_reach 27.0
 
 # Routing
 set signal_layers M2-M7

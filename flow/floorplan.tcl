@@ -45,12 +45,19 @@ foreach {size step} [list $die_width $site_width $die_height $macro_grid_y] {
     error "die side $size um is not a multiple of $step um"
   }
 }
+# The core stands back from the north and south edges by an even number of
+# rows, so that the rows keep their orientation at the macro grid.
+if {abs($core_inset_y / (2 * $row_height) - round($core_inset_y / (2 * $row_height))) > 1e-6} {
+  error "core inset $core_inset_y um is not a whole number of row pairs"
+}
+set core_x 0.0
+set core_y $core_inset_y
 set core_width $die_width
-set core_height $die_height
+set core_height [expr {$die_height - 2 * $core_inset_y}]
 
 initialize_floorplan -site $site_name \
-  -die_area [list 0 0 $core_width $core_height] \
-  -core_area [list 0 0 $core_width $core_height]
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -63,6 +70,7 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 
 source $flow_dir/pdn.tcl
 source $flow_dir/scan_swap.tcl
+source $flow_dir/spares.tcl
 
 require_supplies
 foreach net {VDD VSS} {

@@ -5,12 +5,15 @@ open_stage floorplan
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core_width [expr {double([[$block getCoreArea] dx]) / $dbu}]
-set core_height [expr {double([[$block getCoreArea] dy]) / $dbu}]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
 
 # Parts of a horizontal strip that no macro or other region covers
 proc free_boxes {low high obstacles} {
-  global block dbu macro_halo core_width
+  global block dbu macro_halo core_x core_width
   set covered $obstacles
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -28,7 +31,7 @@ proc free_boxes {low high obstacles} {
     }
   }
   set boxes {}
-  set x 0.0
+  set x $core_x
   foreach span [lsort -real -index 0 $spans] {
     lassign $span x1 x2
     if {$x1 - $x > 2 * $macro_halo} {
@@ -36,8 +39,8 @@ proc free_boxes {low high obstacles} {
     }
     set x [expr {max($x, $x2)}]
   }
-  if {$core_width - $x > 2 * $macro_halo} {
-    lappend boxes [list $x $low $core_width $high]
+  if {$core_x + $core_width - $x > 2 * $macro_halo} {
+    lappend boxes [list $x $low [expr {$core_x + $core_width}] $high]
   }
   return $boxes
 }
@@ -119,8 +122,8 @@ set scoreboard_area 0.0
 foreach inst $scoreboard_cells {
   set scoreboard_area [expr {$scoreboard_area + [cell_area $inst]}]
 }
-set channel_left 0.0
-set channel_right $core_width
+set channel_left $core_x
+set channel_right [expr {$core_x + $core_width}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -132,13 +135,11 @@ foreach inst [$block getInsts] {
   }
 }
 set scoreboard_height [expr {$scoreboard_area / $scoreboard_density / ($channel_right - $channel_left)}]
-set scoreboard_box [list $channel_left [expr {($core_height - $scoreboard_height) / 2}] \
-  $channel_right [expr {($core_height + $scoreboard_height) / 2}]]
+set scoreboard_box [list $channel_left [expr {$core_y + ($core_height - $scoreboard_height) / 2}] \
+  $channel_right [expr {$core_y + ($core_height + $scoreboard_height) / 2}]]
 make_region scoreboard [list $scoreboard_box] $scoreboard_cells
 
 # LLR stations
-# Each station takes a strip across the core, at a sixth, a half and five
-# sixths of the height from the top, so each hop spans a third of the block.
 set station [registers_fed_by [port_net llr_in_valid]]
 foreach bit [get_ports llr_in_data*] {
   lappend station {*}[registers_fed_by [port_net [get_full_name $bit]]]
@@ -150,10 +151,8 @@ for {set number 1} {$number <= 3} {incr number} {
   if {[llength $station] != 257} {
     error "LLR station $number has [llength $station] registers"
   }
-  set centre [expr {$core_height * (1 - (2 * $number - 1) / 6.0)}]
-  make_region llr_station$number \
-    [free_boxes [expr {$centre - $llr_station_band / 2}] [expr {$centre + $llr_station_band / 2}] [list $scoreboard_box]] \
-    $station
+  lassign [llr_station_band $number] low high
+  make_region llr_station$number [free_boxes $low $high [list $scoreboard_box]] $station
 }
 
 global_placement -timing_driven -routability_driven -density $place_density

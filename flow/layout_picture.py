@@ -67,6 +67,7 @@ dbu = 1000
 tracks = {}
 regions = []
 cells = []
+spare_clusters = {}
 macros = []
 wires = []
 section = None
@@ -109,6 +110,9 @@ with open(def_file) as def_text:
             box = pya.Box(x, y, x + width, y + height)
             if master["class"].startswith("BLOCK"):
                 macros.append((name.replace("\\", ""), box))
+            elif name.startswith("spare_"):
+                cluster = name.split("_")[1]
+                spare_clusters[cluster] = spare_clusters.get(cluster, pya.Box()) + box
             else:
                 prefix = re.split(r"[./\\]", name.lstrip("\\"))[0]
                 cells.append((unit_of_prefix.get(prefix, other_unit), box))
@@ -124,7 +128,8 @@ if die is None or not cells or not macros:
     fail(f"error: {def_file} lacks an outline, cells or macros")
 die_box = pya.Box(*die)
 print(f"die {die_box.width() / dbu:.3f} x {die_box.height() / dbu:.3f} um, "
-      f"{len(cells)} cells, {len(macros)} macros, {len(regions)} region boxes, {len(wires)} wire segments")
+      f"{len(cells)} cells, {len(spare_clusters)} spare clusters, {len(macros)} macros, "
+      f"{len(regions)} region boxes, {len(wires)} wire segments")
 
 layout = pya.Layout()
 layout.dbu = 1.0 / dbu
@@ -181,6 +186,10 @@ for _, box in regions:
 macro_layer = new_layer("#505050", "#000000", 0, 1)
 for _, box in macros:
     top.shapes(macro_layer).insert(box)
+# A cluster is a few microns across, so it is drawn larger to show at 240 px.
+spare_layer = new_layer("#00e5ff", "#000000", 0, 1)
+for box in spare_clusters.values():
+    top.shapes(spare_layer).insert(box.enlarged(round(1.5 * dbu)))
 outline_layer = new_layer("#000000", "#000000", 1, 1)
 top.shapes(outline_layer).insert(die_box)
 
@@ -214,6 +223,9 @@ label(legend_layer, "SRAM macro", legend_x + swatch + round(3 * dbu), y, 3.6)
 y -= row
 top.shapes(region_layer).insert(pya.Box(legend_x, y, legend_x + swatch, y + swatch))
 label(legend_layer, "placement region", legend_x + swatch + round(3 * dbu), y, 3.6)
+y -= row
+top.shapes(spare_layer).insert(pya.Box(legend_x, y, legend_x + swatch, y + swatch))
+label(legend_layer, "spare cell cluster", legend_x + swatch + round(3 * dbu), y, 3.6)
 y -= row
 label(legend_layer, "routing not shown", legend_x, y, 3.6)
 y -= row

@@ -63,9 +63,11 @@ if {$band_free / 4 < $edge_row_min} {
   error "ring band side channel [expr {$band_free / 4}] um is under $edge_row_min um"
 }
 
-# Top-flush macros keep a gap of less than one row under the core edge.
-set north_y [snap_down [expr {$core_height - $ring_height}] $macro_grid_y]
-set south_y 0.0
+# The edge macros sit on the macro grid as near the core edge as it allows.
+# What is left between them and the edge lies within their halo, so it holds
+# no row.
+set north_y [snap_down [expr {$core_y + $core_height - $ring_height}] $macro_grid_y]
+set south_y [snap_up $core_y $macro_grid_y]
 for {set index 0} {$index < 8} {incr index} {
   set name [lindex $rings $index]
   set y [expr {$index < 4 ? $north_y : $south_y}]
@@ -83,7 +85,7 @@ for {set index 0} {$index < 8} {incr index} {
 # logic in the centre.
 lassign [macro_size [lindex $queues 0]] list_width list_height
 set stack_step [snap_up [expr {$list_height + $macro_gap}] $macro_grid_y]
-set stack_y [snap_down [expr {($core_height - $stack_step - $list_height) / 2}] $macro_grid_y]
+set stack_y [snap_down [expr {$core_y + ($core_height - $stack_step - $list_height) / 2}] $macro_grid_y]
 set queue_x [snap_up $west_channel $site_width]
 set list_x [expr {$queue_x + [snap_up [expr {$list_width + $macro_gap}] $site_width]}]
 foreach name $queues {
@@ -100,7 +102,7 @@ lassign [macro_size [lindex $high_contexts 0]] context_width context_height
 set high_x [snap_down [expr {$core_width - $east_channel - $context_width}] $site_width]
 set low_x [snap_down [expr {$high_x - $context_width - $macro_gap}] $site_width]
 set context_step [snap_up [expr {$context_height + $macro_gap}] $macro_grid_y]
-set column_y [snap_down [expr {($core_height - 3 * $context_step - $context_height) / 2}] $macro_grid_y]
+set column_y [snap_down [expr {$core_y + ($core_height - 3 * $context_step - $context_height) / 2}] $macro_grid_y]
 for {set class 0} {$class < 4} {incr class} {
   set y [expr {$column_y + (3 - $class) * $context_step}]
   put_macro [lindex $low_contexts $class] $low_x $y R0

@@ -72,6 +72,8 @@ proc summarize_stage {stage} {
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set cells 0
   set cell_area 0.0
+  set spares 0
+  set spare_area 0.0
   set fixed_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -79,6 +81,9 @@ proc summarize_stage {stage} {
       continue
     } elseif {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
       set fixed_area [expr {$fixed_area + [cell_area $inst]}]
+    } elseif {[is_spare $inst]} {
+      incr spares
+      set spare_area [expr {$spare_area + [cell_area $inst]}]
     } else {
       incr cells
       set cell_area [expr {$cell_area + [cell_area $inst]}]
@@ -88,7 +93,9 @@ proc summarize_stage {stage} {
     [format "%-20s %s" stage $stage] \
     [format "%-20s %d" cells $cells] \
     [format "%-20s %.1f" cell_um2 $cell_area] \
-    [format "%-20s %.1f %%" utilization [expr {100.0 * ($cell_area + $fixed_area) / $core_area}]] \
+    [format "%-20s %d" spare_cells $spares] \
+    [format "%-20s %.1f" spare_um2 $spare_area] \
+    [format "%-20s %.1f %%" utilization [expr {100.0 * ($cell_area + $spare_area + $fixed_area) / $core_area}]] \
     [format "%-20s %.1f" wns_ss_ps [sta::worst_slack -max -corner ss]] \
     [format "%-20s %.1f" tns_ss_ps [sta::total_negative_slack -max -corner ss]]]
   foreach scene {ss ff shift_ss shift_ff} {

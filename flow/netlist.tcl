@@ -1,7 +1,12 @@
 # Netlist tracing through buffers, inverters and clock gates
 
+proc is_spare {inst} {
+  return [string match "$::spare_prefix*" [$inst getName]]
+}
+
+# Spare flops are no registers of the design.
 proc is_register {inst} {
-  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+  return [expr {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] && ![is_spare $inst]}]
 }
 
 proc is_repeater {inst} {

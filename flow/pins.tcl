@@ -25,28 +25,28 @@ proc track_position {layer axis value} {
 # Spread the pins evenly along one edge, in list order: north to south on the
 # side edges, west to east on the top and bottom.
 proc spread_pins {edge layer names} {
-  global core_width core_height pin_corner_margin pin_length
+  global die_width die_height pin_corner_margin pin_length
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set width [expr {double([[[[ord::get_db] getTech] findLayer $layer] getWidth]) / $dbu}]
   set inset [expr {$pin_length / 2}]
   set count [llength $names]
-  set length [expr {$edge in {west east} ? $core_height : $core_width}]
+  set length [expr {$edge in {west east} ? $die_height : $die_width}]
   set step [expr {($length - 2 * $pin_corner_margin) / $count}]
   set index 0
   foreach name $names {
     set offset [expr {$pin_corner_margin + ($index + 0.5) * $step}]
     switch $edge {
       north {
-        set location [list [track_position $layer x $offset] [expr {$core_height - $inset}]]
+        set location [list [track_position $layer x $offset] [expr {$die_height - $inset}]]
       }
       south {
         set location [list [track_position $layer x $offset] $inset]
       }
       west {
-        set location [list $inset [track_position $layer y [expr {$core_height - $offset}]]]
+        set location [list $inset [track_position $layer y [expr {$die_height - $offset}]]]
       }
       east {
-        set location [list [expr {$core_width - $inset}] [track_position $layer y [expr {$core_height - $offset}]]]
+        set location [list [expr {$die_width - $inset}] [track_position $layer y [expr {$die_height - $offset}]]]
       }
     }
     set size [expr {$edge in {west east} ? [list $pin_length $width] : [list $width $pin_length]}]

@@ -96,11 +96,11 @@ proc remove_unloaded {net} {
   remove_unloaded $upstream
 }
 
-# Scan flops by clock domain
+# Scan flops by clock domain, spares left off the chains
 set core_flops {}
 set ring_flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [is_spare $inst]} {
     continue
   }
   switch [clock_source $inst] \

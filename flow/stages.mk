@@ -9,7 +9,7 @@ LAYOUT_COMMON := flow/config.tcl flow/common.tcl flow/netlist.tcl
 LAYOUT_ENV = FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) SDC=$(LAYOUT_SDC)
 
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_COMMON) \
-  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/spares.tcl
 PLACE_INPUTS := $(FLOW_BUILD)/floorplan/narthex_seq.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) \
   flow/global_place.tcl
 SCAN_INPUTS := $(FLOW_BUILD)/place/narthex_seq.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) \
@@ -272,6 +272,7 @@ signoff: final handoff
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --out build/signoff/narthex_seq -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory cell-census || status=1; \
+	$(MAKE) --no-print-directory gds-outline-check || status=1; \
 	( $(clock_report) ) || status=1; \
 	( $(hold_area) ) || status=1; \
 	( $(vt_share) ) || status=1; \
@@ -279,10 +280,21 @@ signoff: final handoff
 	( $(scan_shift_check) ) || status=1; \
 	exit $$status
 
-# Cells of the final layout by kind, against the synthesized netlist
+# Cells of the final layout by kind, against the synthesized netlist, and the
+# spare cells against the floorplan that placed them
+SPARE_PLAN := $(FLOW_BUILD)/floorplan/narthex_seq.def
+SPARE_REACH := $(shell sed -n 's/^set spare_reach //p' flow/config.tcl)
 .PHONY: cell-census
-cell-census: $(FINAL_DIR)/narthex_seq.def $(LAYOUT_NETLIST)
-	python3 scripts/cell_census.py $(FINAL_DIR)/narthex_seq.def $(LAYOUT_NETLIST) $(FINAL_DIR)/cell_census.rpt
+cell-census: $(FINAL_DIR)/narthex_seq.def $(LAYOUT_NETLIST) $(SPARE_PLAN)
+	python3 scripts/cell_census.py $(FINAL_DIR)/narthex_seq.def $(LAYOUT_NETLIST) $(FINAL_DIR)/cell_census.rpt \
+	  --plan $(SPARE_PLAN) --lef $(STREAM_LEFS) --reach $(SPARE_REACH)
+
+# Every shape of the final GDS inside the die of the final DEF
+OUTLINE_GDS ?= $(FINAL_DIR)/narthex_seq.gds
+OUTLINE_DEF ?= $(FINAL_DIR)/narthex_seq.def
+.PHONY: gds-outline-check
+gds-outline-check: $(OUTLINE_GDS) $(OUTLINE_DEF)
+	$(KLAYOUT) -zz -r scripts/check_gds_outline.py -rd gds=$(OUTLINE_GDS) -rd def_file=$(OUTLINE_DEF)
 
 # Pictures of the final layout: cells by unit at 240 and 800 px, and the
 # routing density by layer. The README and runs/ take copies of them.

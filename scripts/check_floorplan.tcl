@@ -111,6 +111,7 @@ if {![info exists ::env(NETLIST)] || ![file readable $::env(NETLIST)]} {
 set used 0.0
 set macros {}
 set cells {}
+set counts [dict create logic 0 spare 0 physical 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -118,12 +119,21 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } else {
     lappend cells $inst
+    if {[is_spare $inst]} {
+      dict incr counts spare
+    } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [string match TIE* [$master getName]]} {
+      dict incr counts physical
+    } else {
+      dict incr counts logic
+    }
   }
   if {![$inst isPlaced]} {
     fail "[$inst getName] is not placed"
   }
 }
 set utilization [expr {$used / ($core_width * $core_height)}]
+puts [format "placed: %d logic cells, %d spare cells, %d physical-only cells, %d macros" \
+  [dict get $counts logic] [dict get $counts spare] [dict get $counts physical] [llength $macros]]
 puts [format "placed utilization %.1f %%" [expr {100 * $utilization}]]
 if {$utilization > $placed_utilization_max} {
   fail [format "placed utilization %.1f %% is over %.0f %%" [expr {100 * $utilization}] \
@@ -162,13 +172,15 @@ foreach inst $macros {
     fail "$name lies outside the core"
   }
 
-  # Distance to each core edge: flush, or a channel wide enough for tapped rows
+  # Distance to each core edge: flush, so that the halo leaves no row between,
+  # or a channel wide enough for tapped rows
   foreach {edge gap} [list west [expr {$x1 - $core_x}] east [expr {$core_x + $core_width - $x2}] \
       south [expr {$y1 - $core_y}] north [expr {$core_y + $core_height - $y2}]] {
-    if {$gap >= $row_height && $gap < $edge_channel_min} {
+    set flush [expr {$gap < $macro_halo + $row_height}]
+    if {!$flush && $gap < $edge_channel_min} {
       fail [format "%s leaves %.2f um to the %s edge" $name $gap $edge]
     }
-    if {$gap < $row_height && $edge eq [pin_side $inst]} {
+    if {$flush && $edge eq [pin_side $inst]} {
       fail "$name has its pins against the $edge edge"
     }
   }
@@ -236,10 +248,10 @@ foreach name $ring_macros {
   lassign [box_of [$block findInst $name]] x1 y1 x2 y2
   if {[lsearch -exact $ring_macros $name] < 4} {
     set band_top [expr {min($band_top, $y1)}]
-    if {$y2 < $core_y + $core_height - $row_height} {
+    if {$y2 < $core_y + $core_height - $macro_halo - $row_height} {
       fail "ring macro $name is not in the north band"
     }
-  } elseif {$y1 > $core_y + $row_height} {
+  } elseif {$y1 > $core_y + $macro_halo + $row_height} {
     fail "ring macro $name is not in the south band"
   } else {
     set band_bottom [expr {max($band_bottom, $y2)}]
@@ -392,7 +404,9 @@ proc reaches_port {net port} {
 set scan_flops {}
 set plain_flops {}
 foreach inst $cells {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[is_spare $inst]} {
+    continue
+  } elseif {[string match SDF* [[$inst getMaster] getName]]} {
     lappend scan_flops $inst
   } elseif {[is_register $inst]} {
     lappend plain_flops $inst
