@@ -188,6 +188,8 @@ Pin order              ``pins_north.csv``, ``pins_south.csv``,    ``handoff``
                        ``pins_east.csv``, ``pins_west.csv``
 Clock report           ``clock_ss.rpt``, ``clock_ff.rpt``,        ``clock-report``
 (macro pins estimate)  ``clock_summary.txt``
+Port slacks under the  ``work/ports_*.txt``                       ``handoff``
+committed constraints
 Read-back logs         ``work/check_*.log``                       ``handoff-check``
 ====================== ========================================== ===================
 
@@ -195,9 +197,9 @@ Parasitics and netlist
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The SPEF is extracted afresh from the final DEF with the kit's extraction rules
-and the kit's via resistances. This is how sign-off extracts, and on run 08 the
-file equalled sign-off's own extraction apart from its date line (not compared
-again since). The netlist
+and the kit's via resistances. This is how sign-off extracts, and on release 1.0
+the file equalled sign-off's own SS and FF extractions apart from the date
+line. The netlist
 leaves out the fill and tap cells, which carry no logic and have no timing
 view, so it links in a timer without black boxes. The DEF and the GDS keep
 them.
@@ -237,6 +239,19 @@ For example, ``func_ss.sdc`` gives ``desc_valid`` an input delay of 530 +
 ``desc_ready`` an output delay of 530 - 244.961 = 285.039 ps for ``-max`` and
 -211.360 ps for ``-min``. Each file names its reference register and arrivals
 in its comments.
+
+A bound under ``set_max_delay -ignore_clock_latency`` needs one more step. The
+timer leaves the reference register's arrival out of a committed output delay
+on such a path, so in shift mode the path from ``core_rst_n`` to ``desc_ready``
+must arrive within 5,000 - 530 = 4,470 ps. The resolved delay of 285.039 ps has
+already lost the arrival, and the same bound would allow 244.961 ps more. The
+script therefore adds a copy of each such bound for the outputs of each clock,
+cut by that clock's late arrival (4,755.039 ps for ``core_clk`` at SS), which
+gives these paths exactly the committed limit. The copies name their ports, so
+they take precedence over the bound they come from. A resolved input delay
+under such a bound only grows, which can make the file tighter but never
+looser. The script stops on a ``set_min_delay -ignore_clock_latency``, where
+the resolved input delays would loosen the hold check.
 
 The kit's clock gate has a condition on its clock arc that OpenSTA reads as
 false while ``SE`` is held high. With the stock Liberty, every gated
@@ -325,26 +340,34 @@ Session             What it reads and checks
 ``liberty_*``       One Liberty model with the abstract in OpenROAD. The model
                     has exactly the pins of the abstract.
 ``sdc_*``           The kit's cells, the netlist, the SPEF and one constraint file in
-                    OpenSTA, with ``check_setup``. The worst setup and hold
-                    slack at each of the 1,430 ports must equal that of the
-                    committed constraints within 0.01 ps.
+                    OpenSTA, with ``check_setup``. No worst setup or hold slack
+                    at any of the 1,430 ports may exceed that of the committed
+                    constraints by more than 0.005 ps. A tighter port is
+                    listed and passes.
 =================== =================================================================
 
-On run 12 every session passed. Every port matched except 11 in shift mode,
-which are ``core_rst_n`` and the outputs that it reaches through logic with
-``test_mode`` high. Their worst path is bounded by ``set_max_delay
--ignore_clock_latency``, which leaves the reference register's arrival out of
-the committed constraints but cannot leave it out of a plain number, so their
-slack differs by up to that arrival. The check lists them and lets them pass.
-Such a path is also the worst of shift mode, so there the standalone files read
-80 ps (SS) and 162 ps (FF) more worst setup slack than sign-off. Below, the
-worst slacks of the standalone files are set against sign-off's, in ps.
+The committed constraints give the reference (``work/ports_*.txt``), written by
+the same session that resolves the file. On release 1.0 it equalled sign-off's
+own slack at every output port within 0.001 ps, the rounding of sign-off's
+report. The limit of 0.005 ps covers the rounding of the resolved numbers to
+0.001 ps, of which a path carries at most three (an input delay, an output
+delay and a bound), and the timer's single-precision slacks, whose step is
+under 0.002 ps at these magnitudes.
+
+The shift files of release 1.0 lack the bound copies above and fail this check
+at 11 ports, which are ``core_rst_n`` and the ten outputs that it reaches
+through logic with ``test_mode`` high. They read 245.0 ps (SS) and 161.9 ps
+(FF) more setup slack than sign-off at those outputs, and 79.6 ps and 161.9 ps
+more at ``core_rst_n``. Those files must be replaced. With the copies every
+port of the four files reads the committed slack within 0.002 ps, and none
+reads tighter. Below, the worst slacks of the standalone files are set against
+sign-off's, in ps.
 
 =========== ============ ================ =========== ===============
 Constraints Setup, file  Setup, sign-off  Hold, file  Hold, sign-off
 =========== ============ ================ =========== ===============
 func, SS    36.8         36.8             28.9        28.9
 func, FF    258.6        258.6            11.0        11.0
-shift, SS   3,929.5      3,849.9          28.9        28.9
-shift, FF   4,264.3      4,102.5          11.0        11.0
+shift, SS   3,849.9      3,849.9          28.9        28.9
+shift, FF   4,102.5      4,102.5          11.0        11.0
 =========== ============ ================ =========== ===============

@@ -151,6 +151,7 @@ $(SEQUENTIAL_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 	@if cmp -s $< $@; then echo "$<: no clock gate condition to take out"; rm $@; exit 1; fi
 
+# Sign-off extracts with OpenROAD, so the hand-off SPEF comes from it too.
 $(HANDOFF)/narthex_seq.spef $(HANDOFF)/narthex_seq.v &: $(FINAL_DIR)/narthex_seq.def flow/handoff_extract.tcl flow/config.tcl
 	mkdir -p $(HANDOFF_WORK)
 	DEF=$< SPEF=$(HANDOFF)/narthex_seq.spef NETLIST=$(HANDOFF)/narthex_seq.v \
@@ -188,8 +189,8 @@ $(HANDOFF)/narthex_seq.gds $(HANDOFF)/narthex_seq.def: $(HANDOFF)/%: $(FINAL_DIR
 handoff: $(HANDOFF_VIEWS)
 
 # Each view is read once into a fresh session of the open tools, as the chip
-# team will read it, and any warning or error fails the check. The constraints
-# must also give every port the slack that the committed constraints gave.
+# team will read it, and any warning or error fails the check. No port may read
+# more slack under the hand-off constraints than under the committed ones.
 # CHECK_VIEWS names another folder of views to check, and the logs go into its
 # work folder.
 CHECK_VIEWS ?= $(HANDOFF)

@@ -22,16 +22,21 @@ check_setup -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Every port must have the worst slacks that the committed constraints gave.
-# The one exception is a worst path under set_max_delay -ignore_clock_latency
-# that ends at a port delay. The committed constraints count such a delay from
-# the reference register's clock, which the exception leaves out, while here
-# that arrival is part of the number. Such ports are listed, and they pass.
+# No port may read more slack than under the committed constraints. The
+# resolved numbers are rounded to 0.001 ps, and a path carries at most three of
+# them (an input delay, an output delay and a bound), so 0.005 ps covers that
+# rounding and the timer's own. A tighter port is allowed and noted.
+set tolerance 0.005
 set failures 0
+set tighter 0
 set compared 0
-set excepted 0
 set handle [open $::env(PORT_SLACK)]
 foreach line [split [string trim [read $handle]] "\n"] {
+  if {[llength $line] != 3} {
+    puts "FAIL unreadable line in $::env(PORT_SLACK): $line"
+    incr failures
+    continue
+  }
   lassign $line name setup hold
   set port [get_ports -quiet $name]
   if {$port eq ""} {
@@ -45,23 +50,31 @@ foreach line [split [string trim [read $handle]] "\n"] {
     if {$measured eq $expected} {
       continue
     }
-    if {[string is double -strict $expected] && [string is double -strict $measured]
-        && abs($expected) < 1e6 && abs($measured) < 1e6 && abs($measured - $expected) <= 0.01} {
+    if {![string is double -strict $measured] || ![string is double -strict $expected]} {
+      puts "FAIL $name slack_$side reads $measured ps, $expected ps under the committed constraints"
+      incr failures
       continue
     }
-    set through [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    set worst [lindex [find_timing_paths $through $port -path_delay $side] 0]
-    if {$worst ne "" && [$worst is_path_delay]} {
-      puts "note: $name slack_$side $measured ps, $expected ps under the committed constraints, on a path under set_max_delay"
-      incr excepted
+
+    # An unconstrained port reads INF or a huge number, which counts as endless.
+    lassign [lmap value [list $measured $expected] {
+      expr {abs($value) < 1e6 ? $value : ($value > 0 ? "Inf" : "-Inf")}
+    }] measured expected
+    if {$measured == $expected} {
       continue
     }
-    puts "FAIL $name slack_$side $measured ps, $expected ps under the committed constraints"
-    incr failures
+    set difference [expr {$measured - $expected}]
+    if {$difference > $tolerance} {
+      puts "FAIL $name slack_$side $measured ps, looser than $expected ps under the committed constraints"
+      incr failures
+    } elseif {$difference < -$tolerance} {
+      puts "note: $name slack_$side $measured ps, tighter than $expected ps under the committed constraints"
+      incr tighter
+    }
   }
 }
 close $handle
-puts "$compared port slacks compared, $excepted under set_max_delay, $failures apart"
-if {$failures > 0} {
+puts "$compared port slacks compared, $tighter tighter than the committed constraints, $failures failures"
+if {$compared == 0 || $failures > 0} {
   exit 1
 }
