@@ -28,6 +28,12 @@ define prove_equivalence
 	tools/equiv.sh $(1) $(2) $(SYNTH_DIR)/stages $(THREADS) $(RTL_FILES)
 endef
 
+# The same for an ECO's netlist $(2), with its synthesis stages $(3) and its
+# sources $(4)
+define prove_eco_equivalence
+	tools/equiv.sh $(1) $(2) $(3) $(THREADS) $(4)
+endef
+
 # Hooks that the layout stages source for the router's own commands and options
 export LAYOUT_HOOKS := tools/hooks
 
@@ -58,4 +64,10 @@ $(SIMULATOR) sim --top scan_shift_tb --timescale 1ns/1ps --threads $(THREADS) $(
   || { grep -E '^(chain|ERROR|SCAN SHIFT)' $(1)/scan_shift.log || tail -n 24 $(1)/scan_shift.log; exit 1; }; \
 grep -E '^(chain|SCAN SHIFT)' $(1)/scan_shift.log; \
 tail -n 1 $(1)/scan_shift.log | grep -q '^SCAN SHIFT PASS'
+endef
+
+# ECO patch $(1) mapped by synthesis onto the spare cell kinds $(3), into the
+# netlist $(2)
+define map_eco_patch
+$(SYNTH) tools/eco_map.tcl $(1) $(2) "$(3)" > $(basename $(2)).log 2>&1 || { tail -20 $(basename $(2)).log; exit 1; }
 endef
