@@ -56,6 +56,7 @@ synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/timing.rpt
 # layout stages, which set PLACED_DEF and PLACED_NETLIST to the last result of the CI flow
 
 include flow/stages.mk
+include flow/eco.mk
 
 # equivalence of the placed netlist with the RTL
 

@@ -1,0 +1,642 @@
+# Metal-only ECO on the released layout, with spare cells
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/modes.tcl
+source $flow_dir/eco_config.tcl
+set eco $::env(ECO)
+set eco_dir $::env(ECO_DIR)
+set release $::env(ECO_RELEASE)
+set work [file join $eco_dir layout]
+file mkdir $work
+
+read_db $release/narthex_seq.odb
+read_libraries
+read_modes
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Layout helpers
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc sinks_of {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend sinks $bterm
+    }
+  }
+  return $sinks
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc find_iterm {name pin} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name in the layout"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "no pin $pin on $name"
+  }
+  return $iterm
+}
+
+proc centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc term_place {term} {
+  global dbu
+  if {[string match *dbBTerm* $term]} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  return [centre [$term getInst]]
+}
+
+proc term_name {term} {
+  if {[string match *dbBTerm* $term]} {
+    return [$term getName]
+  }
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+# The net that carries a kept signal. A port is read behind its input buffer
+# or ahead of its output buffer, so that the port keeps a single load.
+proc kept_net {words} {
+  set block [ord::get_db_block]
+  lassign $words kind name pin
+  if {$kind eq "port"} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "no port $name in the layout"
+    }
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set sinks [sinks_of $net]
+      if {[llength $sinks] == 1 && ![string match *dbBTerm* [lindex $sinks 0]] && [is_buffer [[lindex $sinks 0] getInst]]} {
+        return [list [output_net [[lindex $sinks 0] getInst]] $bterm]
+      }
+      return [list $net $bterm]
+    }
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+      set input [input_iterm [$driver getInst]]
+      return [list [$input getNet] [driver_of [$input getNet]]]
+    }
+    return [list $net $driver]
+  }
+  set iterm [find_iterm $name $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "$name/$pin has no net in the layout"
+  }
+
+  # A hold delay cell drives weakly and late, so an input is read ahead of it.
+  set driver [driver_of $net]
+  while {$kind eq "input" && $driver ne "NULL" && [string match HB* [[[$driver getInst] getMaster] getName]]} {
+    set net [[input_iterm [$driver getInst]] getNet]
+    set driver [driver_of $net]
+  }
+  return [list $net $iterm]
+}
+
+# The pin that a changed endpoint moves to its new driver: the input of the
+# farthest buffer that feeds the endpoint alone, so that port and hold buffers
+# stay in front of it, or the endpoint itself.
+proc moved_term {words} {
+  set block [ord::get_db_block]
+  lassign $words kind name pin
+  if {$kind eq "port"} {
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} {
+      error "no port $name in the layout"
+    }
+  } else {
+    set term [find_iterm $name $pin]
+  }
+  set endpoint $term
+  while {1} {
+    set net [$term getNet]
+    if {$net eq "NULL" || [llength [sinks_of $net]] != 1} {
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set term [input_iterm [$driver getInst]]
+  }
+  return [list $term $endpoint]
+}
+
+# Clock of a register: the port or clock gate output behind the tree's buffers
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        return [list port [$bterm getName]]
+      }
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![is_repeater $inst]} {
+      return [list output [$inst getName] [[$driver getMTerm] getName]]
+    }
+    set net [[input_iterm $inst] getNet]
+  }
+  return {}
+}
+
+proc leaf_clock_net {root x y} {
+  global register_places
+  foreach entry $register_places {
+    lassign $entry inst rx ry
+    lappend distances [list [expr {hypot($rx - $x, $ry - $y)}] $inst]
+  }
+  foreach entry [lsort -real -index 0 $distances] {
+    set inst [lindex $entry 1]
+    set net [[$inst findITerm CLK] getNet]
+    if {[clock_root $net] eq $root} {
+      return [list $net $inst]
+    }
+  }
+  error "no register of the clock $root in the layout"
+}
+
+proc pin_slack {term kind} {
+  if {[string match *dbBTerm* $term]} {
+    set object [get_ports [$term getName]]
+  } else {
+    set object [get_pins [term_name $term]]
+  }
+  set slack [get_property $object slack_$kind]
+  if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
+    return "untimed"
+  }
+  return [format %.1f $slack]
+}
+
+proc split_pin {name} {
+  set cut [string last / $name]
+  return [list [string range $name 0 [expr {$cut - 1}]] [string range $name [expr {$cut + 1}] end]]
+}
+
+# A spare is free while its inputs sit on tie nets and its output is open.
+proc spare_is_free {inst} {
+  global spare_prefix
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      return 0
+    }
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match "$spare_prefix*" [$net getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc nearest_free_spare {pattern x y} {
+  global eco_spare_reach
+  set best ""
+  set best_distance $eco_spare_reach
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_spare $inst] || ![string match $pattern [[$inst getMaster] getName]] || ![spare_is_free $inst]} {
+      continue
+    }
+    lassign [centre $inst] spare_x spare_y
+    set distance [expr {hypot($spare_x - $x, $spare_y - $y)}]
+    if {$distance <= $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc scene_slacks {} {
+  set figures {}
+  foreach scene {ss ff shift_ss shift_ff} {
+    lappend figures setup_$scene [format %.1f [sta::worst_slack -max -corner $scene]]
+    lappend figures hold_$scene [format %.1f [sta::worst_slack -min -corner $scene]]
+  }
+  return $figures
+}
+
+proc extract_and_read {file} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $file
+  read_spef $file
+}
+
+# Points of the change in the layout
+
+set anchors [dict create]
+set clocks [dict create]
+set endpoints [dict create]
+set points [open $eco_dir/points.tsv]
+while {[gets $points line] >= 0} {
+  set words [split $line]
+  set role [lindex $words 0]
+  set port [lindex $words 1]
+  set reference [lrange $words 2 end]
+  switch $role {
+    anchor {
+      dict set anchors $port [kept_net $reference]
+    }
+    clock {
+      dict set clocks $port $reference
+    }
+    endpoint {
+      dict set endpoints $port [moved_term $reference]
+    }
+    default {
+      error "points.tsv: line not understood: $line"
+    }
+  }
+}
+close $points
+
+# Slack before, on the release's own parasitics
+read_spef $release/narthex_seq.spef
+set slack_before [scene_slacks]
+set endpoint_before [dict create]
+set endpoint_ports [dict create]
+dict for {port terms} $endpoints {
+  set endpoint [lindex $terms 1]
+  dict set endpoint_before $port [list [pin_slack $endpoint max] [pin_slack $endpoint min]]
+  dict set endpoint_ports [term_name $endpoint] $port
+}
+
+# Spares and places for the assignment
+set context [open $work/context.tsv w]
+foreach inst [$block getInsts] {
+  if {![is_spare $inst] || [[$inst getMaster] getName] eq $spare_tie_cell} {
+    continue
+  }
+  puts $context [format "spare %s %s %.3f %.3f %d" [$inst getName] [[$inst getMaster] getName] {*}[centre $inst] \
+    [spare_is_free $inst]]
+}
+dict for {port value} $anchors {
+  lassign $value net term
+  puts $context [format "point %s %.3f %.3f" $port {*}[term_place $term]]
+}
+dict for {port terms} $endpoints {
+  puts $context [format "point %s %.3f %.3f" $port {*}[term_place [lindex $terms 1]]]
+}
+foreach port [dict keys $clocks] {
+  puts $context "clock $port"
+}
+close $context
+
+set libraries {}
+foreach library $::env(SLOW_LIBS) {
+  lappend libraries --lib $library
+}
+set scripts_dir [file join [file dirname $flow_dir] scripts]
+if {[catch {exec python3 $scripts_dir/eco_assign.py $eco_dir/mapped.v $work/context.tsv {*}$libraries \
+    --reach $eco_spare_reach --plan $work/plan.tsv 2>@1} message]} {
+  puts $message
+  if {[string match "*ECO STOP*" $message]} {
+    error "no database written: the spares cannot take the patch"
+  }
+  error "no database written: the assignment of spares failed"
+}
+puts $message
+
+# Registers by place, for the clock of new registers
+set register_places {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} {
+    lappend register_places [list $inst {*}[centre $inst]]
+  }
+}
+
+# Edits
+# The router keeps its guides for every net that the edits leave alone.
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -start_incremental
+
+set touched [dict create]
+set new_nets [dict create]
+set used {}
+set moved {}
+set clock_sources {}
+
+proc patch_net {name} {
+  global new_nets block eco touched
+  if {![dict exists $new_nets $name]} {
+    set net [odb::dbNet_create $block "eco_${eco}_[string trim $name _]"]
+    if {$net eq "NULL"} {
+      error "net eco_${eco}_$name exists already"
+    }
+    dict set new_nets $name $net
+    dict set touched $net 1
+  }
+  return [dict get $new_nets $name]
+}
+
+# Spares and their tie nets are dont_touch, which bars the edit, so the mark is
+# lifted for it and put back afterwards.
+set held {}
+proc reconnect {term net} {
+  global touched held
+  set old [$term getNet]
+  set objects [list $net]
+  if {$old ne "NULL"} {
+    lappend objects $old
+  }
+  if {![string match *dbBTerm* $term]} {
+    lappend objects [$term getInst]
+  }
+  foreach object $objects {
+    if {[$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {$old ne "NULL"} {
+    dict set touched $old 1
+    $term disconnect
+  }
+  $term connect $net
+  dict set touched $net 1
+}
+
+set plan [open $work/plan.tsv]
+while {[gets $plan line] >= 0} {
+  set words [split $line]
+  switch [lindex $words 0] {
+    use {
+      lassign $words - spare master gate gate_master x y distance
+      lappend used [list $spare $master $gate $gate_master $x $y $distance]
+    }
+    pin {
+      lassign $words - spare pin direction kind name
+      set iterm [find_iterm $spare $pin]
+      switch $kind {
+        tie {
+          continue
+        }
+        anchor {
+          if {[dict exists $clocks $name]} {
+            lassign [leaf_clock_net [dict get $clocks $name] {*}[centre [$iterm getInst]]] net source
+            lappend clock_sources [list $spare [$net getName] [$source getName]]
+          } else {
+            set net [lindex [dict get $anchors $name] 0]
+          }
+        }
+        net {
+          set net [patch_net $name]
+        }
+      }
+      reconnect $iterm $net
+    }
+    endpoint {
+      lassign $words - port kind name
+      if {$kind eq "anchor"} {
+        set net [lindex [dict get $anchors $name] 0]
+      } else {
+        set net [patch_net $name]
+      }
+      set term [lindex [dict get $endpoints $port] 0]
+      lappend moved [list [term_name $term] [[$term getNet] getName] [$net getName]]
+      reconnect $term $net
+    }
+    default {
+      error "plan.tsv: line not understood: $line"
+    }
+  }
+}
+close $plan
+foreach object [lsort -unique $held] {
+  $object setDoNotTouch 1
+}
+
+# Route again
+# The wires of every net that gained or lost a pin are taken up, and the router
+# lays them again around the wires that stay. A stop on a pin without access
+# (DRT-1231) names nets that the edit did not touch: their wires go too, and
+# the router runs again.
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+set rerouted {}
+proc route_touched {} {
+  global touched rerouted work block eco_route_rounds
+  destroy_wires [dict keys $touched]
+  puts "[dict size $touched] nets routed again"
+  lappend rerouted {*}[lmap net [dict keys $touched] {$net getName}]
+  global_route -end_incremental
+  for {set round 1} {1} {incr round} {
+    set route_log ""
+    if {![catch {tee -variable route_log [list detailed_route -output_drc $work/drc.rpt -verbose 1]} message]} {
+      break
+    }
+    set stopped [regexp -all -inline {DRT-1231[^\n]*} "$route_log\n$message"]
+    if {$round >= $eco_route_rounds || [llength $stopped] == 0} {
+      error "detailed route failed: $message"
+    }
+    set nets {}
+    foreach line $stopped {
+      foreach word [split $line " ,:'"] {
+        set net [$block findNet $word]
+        if {$net ne "NULL"} {
+          lappend nets $net
+          lappend rerouted $word
+        }
+      }
+    }
+    puts "detailed route stopped on [llength $nets] nets without pin access, round $round"
+    destroy_wires $nets
+  }
+  set violations 0
+  if {[file exists $work/drc.rpt]} {
+    set report [open $work/drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+  }
+  puts "router violations $violations"
+  require_supplies
+  extract_and_read $work/narthex_seq.spef
+  return $violations
+}
+
+set violations [route_touched]
+
+proc patch_slacks {} {
+  global endpoints used
+  set rows {}
+  dict for {port terms} $endpoints {
+    set endpoint [lindex $terms 1]
+    lappend rows [list [term_name $endpoint] [pin_slack $endpoint max] [pin_slack $endpoint min]]
+  }
+  foreach entry $used {
+    set spare [lindex $entry 0]
+    set master [lindex $entry 1]
+    if {[string match SDF* $master]} {
+      set d [find_iterm $spare D]
+      lappend rows [list [term_name $d] [pin_slack $d max] [pin_slack $d min]]
+    }
+  }
+  return $rows
+}
+set patch_first [patch_slacks]
+set patch_after $patch_first
+
+# Repair in metal
+# A patch endpoint that misses its margin gets the nearest free spare buffer in
+# front of it: the buffer adds delay to a hold path, and it drives the wire
+# near the pin for a setup path that a small spare drives from afar.
+set repairs {}
+for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+  set failing {}
+  foreach row $patch_after {
+    lassign $row name setup hold
+    if {($setup ne "untimed" && $setup < $eco_patch_setup_margin) || ($hold ne "untimed" && $hold < $eco_patch_hold_margin)} {
+      lappend failing $row
+    }
+  }
+  if {[llength $failing] == 0} {
+    break
+  }
+  global_route -start_incremental
+  set touched [dict create]
+  foreach row $failing {
+    lassign $row name setup hold
+    if {[string first / $name] < 0} {
+      set term [lindex [dict get $endpoints [dict get $endpoint_ports $name]] 0]
+    } else {
+      set term [find_iterm {*}[split_pin $name]]
+    }
+    set buffer [nearest_free_spare $repair_buffer_function {*}[term_place $term]]
+    if {$buffer eq ""} {
+      error "no free spare buffer within $eco_spare_reach um of $name, which misses its margin (setup $setup, hold $hold ps)"
+    }
+    set net [patch_net "repair${round}_[llength $repairs]"]
+    reconnect [$buffer findITerm A] [$term getNet]
+    reconnect [$buffer findITerm Y] $net
+    reconnect $term $net
+    lappend used [list [$buffer getName] [[$buffer getMaster] getName] repair$round [[$buffer getMaster] getName] \
+      {*}[centre $buffer] 0.0]
+    lappend repairs [list $name $setup $hold [$buffer getName]]
+    puts "repair round $round: [$buffer getName] in front of $name (setup $setup, hold $hold ps)"
+  }
+  foreach object [lsort -unique $held] {
+    $object setDoNotTouch 1
+  }
+  set violations [route_touched]
+  set patch_after [patch_slacks]
+}
+set slack_after [scene_slacks]
+
+# Paths through the anchors carry the patch's load too, so every scene must
+# still meet timing wherever the release met it.
+set broken {}
+foreach {key value} $slack_before {
+  set after [dict get $slack_after $key]
+  if {$after < 0 && $after < $value} {
+    lappend broken "$key $value -> $after ps"
+  }
+}
+if {[llength $broken] > 0} {
+  error "no database written: the edit breaks timing ([join $broken {, }])"
+}
+
+# Outputs
+set final_dir [file join $eco_dir final]
+file mkdir $final_dir
+write_db $final_dir/narthex_seq.odb
+write_def $final_dir/narthex_seq.def
+write_verilog $final_dir/narthex_seq.v
+
+set report [open $final_dir/eco_report.txt w]
+puts $report "ECO $eco on the released layout"
+puts $report ""
+puts $report "Spare cells used"
+puts $report [format "  %-24s %-22s %-22s %8s %8s %6s" spare kind "patch cell" x_um y_um aim_um]
+foreach entry $used {
+  lassign $entry spare master gate gate_master x y distance
+  puts $report [format "  %-24s %-22s %-22s %8.2f %8.2f %6.1f" $spare $master $gate $x $y $distance]
+}
+puts $report ""
+puts $report "Clock of new registers (leaf net of the nearest register of the same clock)"
+foreach entry $clock_sources {
+  puts $report "  [lindex $entry 0]: [lindex $entry 1], as [lindex $entry 2]"
+}
+puts $report ""
+puts $report "Endpoint pins moved (pin, old net, new net)"
+foreach entry $moved {
+  puts $report "  moved [join $entry {  }]"
+}
+puts $report ""
+puts $report "Nets routed again ([llength [lsort -unique $rerouted]])"
+foreach name [lsort -unique $rerouted] {
+  puts $report "  $name"
+}
+puts $report ""
+puts $report "Router violations $violations"
+puts $report ""
+puts $report "Worst slack by scene, ps (release, after)"
+foreach {key value} $slack_before {
+  puts $report [format "  %-16s %8s %8s" $key $value [dict get $slack_after $key]]
+}
+puts $report ""
+puts $report "Slack at the patch's endpoints, ps, worst of the scenes (release, first route, final)"
+puts $report [format "  %-40s %9s %9s %9s %9s %9s %9s" endpoint setup hold setup hold setup hold]
+foreach row $patch_after first $patch_first {
+  lassign $row name setup hold
+  set before {- -}
+  if {[dict exists $endpoint_ports $name]} {
+    set before [dict get $endpoint_before [dict get $endpoint_ports $name]]
+  }
+  puts $report [format "  %-40s %9s %9s %9s %9s %9s %9s" $name {*}$before {*}[lrange $first 1 2] $setup $hold]
+}
+puts $report ""
+puts $report "Repairs in metal ([llength $repairs]; margins setup $eco_patch_setup_margin ps, hold $eco_patch_hold_margin ps)"
+foreach entry $repairs {
+  lassign $entry name setup hold buffer
+  puts $report "  $buffer in front of $name, which read setup $setup, hold $hold ps"
+}
+close $report
+puts [exec cat $final_dir/eco_report.txt]
