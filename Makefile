@@ -31,7 +31,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth place equiv early ci-flow bench ci-bench xcheck scan-shift clean FORCE
+.PHONY: all synth place equiv early ci-flow bench ci-bench xcheck scan-shift formal clean FORCE
 
 all: ci-flow
 
@@ -105,6 +105,16 @@ endef
 
 scan-shift: $(SCAN_NETLIST)
 	$(scan_shift_check)
+
+# proof of the completion queue's staging bound
+
+FORMAL_DIR := build/formal
+
+formal:
+	rm -rf $(FORMAL_DIR)
+	mkdir -p $(FORMAL_DIR)
+	cd formal && sby -f completion_margin.sby -d ../$(FORMAL_DIR)/prove prove
+	cd formal && sby -f completion_margin.sby -d ../$(FORMAL_DIR)/reach reach
 
 # checks of every landing
 

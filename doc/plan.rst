@@ -394,6 +394,19 @@ same way, aborts, releases and allocations go on while 8 places of the queue
 are free (four completions, an abort, two releases and an allocation), or 9
 when both lanes allocate.
 
+The staging limits count no record leaving the buffer in those cycles. In
+fact the banks take three records in every cycle but one, in which a read of
+the same bank holds the write back, and reads cannot do that twice in a row.
+The most records ever staged is therefore 19, and the last five entries are
+spare. A proof of the unit (``make formal``) shows that 19 is reached and never
+exceeded, with the work before the queue allowed more than the block gives
+it. With either limit one higher the worst case is 20 and the proof fails. The
+queue's places have no such slack. The unit bench (``completion_margin_tb``)
+fills the queue to every level from 12 down to 5 free places and offers all
+of the work above in one cycle. At 9 free places both lanes fill the queue
+exactly, and at 8 one lane does. With either margin one looser the queue
+would hold 514 records, and the run fails.
+
 Throughput
 ----------
 

@@ -76,6 +76,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Unit bench of the completion queue at its margins for queue places
+[[extra_bench]]
+top = "completion_margin_tb"
+files = ["tb/completion_margin_tb.sv"]
+plusargs = ["+test=places", "+test=flood +seed=3"]
+timescale = "1ns/1ps"
+
 # Reserved field of the engine context
 [[allow]]
 what = "constant_output"
