@@ -18,7 +18,27 @@ read_verilog $handoff/narthex_seq.v
 link_design narthex_seq
 read_spef $handoff/narthex_seq.spef
 read_sdc $::env(SDC)
-check_setup -verbose
+check_setup -verbose -no_input_delay -no_output_delay -multiple_clock \
+  -unconstrained_endpoints -loops -generated_clocks
+
+# The spare registers have their clock tied low by design, so they are the
+# only unclocked register pins allowed.
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set unclocked [sta::redirect_string_end]
+set spare_clock_pins 0
+foreach line [split $unclocked "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string match "*unclocked register/latch pins*" $line]} {
+    continue
+  }
+  if {![string match "${spare_prefix}*/CLK" $line]} {
+    puts "FAIL unclocked register pin $line is not a spare register's clock"
+    exit 1
+  }
+  incr spare_clock_pins
+}
+puts "$spare_clock_pins unclocked register pins, all spare registers' clocks"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
