@@ -7,8 +7,10 @@ clock and power plans, and the block's own hazards. Each row below is a case
 that broke the plan as first written, with the fix that the plan now carries or
 the reason for leaving it. Rows R1 to R14 come from the first pass over the
 plan, rows S1 to S6 from a second pass over the release pipeline, the
-resets and the window refill, and rows L1 to L9 from a pass over the two
-allocation lanes that replaced the single allocation port. The last column names the testbench run
+resets and the window refill, rows L1 to L9 from a pass over the two
+allocation lanes that replaced the single allocation port, and rows H1 to H3
+from a pass over the hand-off views and the completion queue's margins for
+release 1.1. The last column names the testbench run
 (*Narthex-SEQ design plan*, Verification) or the script that covers the case.
 
 .. list-table::
@@ -264,3 +266,34 @@ allocation lanes that replaced the single allocation port. The last column names
      - The tolerance is given in the interface, and the run prints the
        backlog's growth per window.
      - workload
+   * - H1
+     - The GDS of release 1.0 reaches up to 33 nm past the outline at the
+       north and south edges (edge-row cells, rails and grid vias), so a
+       neighbor that abuts the outline breaks the spacing rules.
+     - moderate
+     - The core stands two rows (0.54 um) inside the die at north and south.
+       ``make signoff`` fails on any GDS shape outside the die, and fails on
+       the 1.0 GDS (16 of 43 layers, worst 33 nm).
+     - ``make gds-outline-check``, runs 14 and 15
+   * - H2
+     - In the stand-alone shift constraints of release 1.0, the 11 ports
+       behind ``set_max_delay -ignore_clock_latency`` read up to 245 ps (SS)
+       and 162 ps (FF) more setup slack than sign-off, so the chip team could
+       accept a path that fails at the block.
+     - moderate
+     - Each such bound gets a copy for the outputs of each clock, cut by that
+       clock's late arrival at the reference register. The hand-off check
+       fails any port that reads over 0.005 ps more slack than the committed
+       constraints, and fails on the 1.0 shift views.
+     - ``make handoff-check``, runs 14 and 15
+   * - H3
+     - The completion queue's margins for two allocations in one cycle (9
+       places free, 10 staging entries) rested on their derivation only, and
+       changing either by one was caught by nothing.
+     - moderate
+     - The unit bench fills the queue at every level from 12 to 5 free places
+       with all the work of one cycle, and fails with either place margin one
+       looser (514 records). The staging buffer's worst case is 19 of 24,
+       since the banks drain while work arrives; a proof of the unit shows 19
+       is reached and fails with either staging limit one higher.
+     - ``completion_margin_tb`` (``places``, ``flood``), ``make formal``

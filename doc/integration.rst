@@ -30,9 +30,10 @@ same x for each bit on the north and south edges, and the two neighbors take
 their pin order from the one we hand over. The west and east pins are on M4 and
 the LLR pins on M7.
 
-The GDS reaches up to 33 nm beyond the outline at the north and south edges,
-where shapes of the edge rows' cells and the power vias at the edge end. A
-neighbor must keep that clearance.
+Every shape of the GDS lies inside the outline, so a neighbor can abut it. The
+core stands two rows (0.54 um) inside the die at the north and south edges,
+where the edge rows' cells and rails would otherwise reach 33 nm past it, and
+``make signoff`` fails on any shape outside the die.
 
 The block routes on M1 to M7, with power straps on M5 and M6, and leaves M8 and
 above to the chip. Its static IR-drop target of 3% covers only the block's
@@ -222,31 +223,31 @@ register's late clock arrival and a ``-min`` delay from its early arrival. The
 script therefore adds these arrivals to the input budgets and subtracts them
 from the output budgets. The LLR budgets already count from our clock pin and
 are kept as they are, and so is every other line, with the clocks propagated.
-The reference registers of run 12 are below, in ps. Shift mode has the same
+The reference registers of run 14 are below, in ps. Shift mode has the same
 ones as functional mode.
 
 ====== ============ ================================================== ======= ======= =======
 Corner Clock        Reference register                                 Mean    Early   Late
 ====== ============ ================================================== ======= ======= =======
-SS     ``core_clk`` ``u_release.list_queue_word[136]``                 228.160 211.360 244.961
-SS     ``ring_clk`` ``u_ring_node.request_data[10]``                   100.047 90.956  109.138
-FF     ``core_clk`` ``g_class[2].u_window.u_buffer.data[22]``          151.369 140.857 161.872
-FF     ``ring_clk`` ``u_ring_node.request_address[0]``                 61.152  56.072  66.110
+SS     ``core_clk`` ``u_scoreboard.slot_word[78]``                     235.258 217.961 252.555
+SS     ``ring_clk`` ``u_ring_node.job_data[14]``                       99.381  90.380  108.428
+FF     ``core_clk`` ``g_class[1].u_port.u_buffer.slot[10]``            161.171 150.018 172.323
+FF     ``ring_clk`` ``u_ring_node.cfg_out_data[1]``                    61.349  57.259  65.471
 ====== ============ ================================================== ======= ======= =======
 
 For example, ``func_ss.sdc`` gives ``desc_valid`` an input delay of 530 +
-244.961 = 774.961 ps for ``-max`` and 211.360 ps for ``-min``, and gives
-``desc_ready`` an output delay of 530 - 244.961 = 285.039 ps for ``-max`` and
--211.360 ps for ``-min``. Each file names its reference register and arrivals
+252.555 = 782.555 ps for ``-max`` and 217.961 ps for ``-min``, and gives
+``desc_ready`` an output delay of 530 - 252.555 = 277.445 ps for ``-max`` and
+-217.961 ps for ``-min``. Each file names its reference register and arrivals
 in its comments.
 
 A bound under ``set_max_delay -ignore_clock_latency`` needs one more step. The
 timer leaves the reference register's arrival out of a committed output delay
 on such a path, so in shift mode the path from ``core_rst_n`` to ``desc_ready``
-must arrive within 5,000 - 530 = 4,470 ps. The resolved delay of 285.039 ps has
-already lost the arrival, and the same bound would allow 244.961 ps more. The
+must arrive within 5,000 - 530 = 4,470 ps. The resolved delay of 277.445 ps has
+already lost the arrival, and the same bound would allow 252.555 ps more. The
 script therefore adds a copy of each such bound for the outputs of each clock,
-cut by that clock's late arrival (4,755.039 ps for ``core_clk`` at SS), which
+cut by that clock's late arrival (4,747.445 ps for ``core_clk`` at SS, run 14), which
 gives these paths exactly the committed limit. The copies name their ports, so
 they take precedence over the bound they come from. A resolved input delay
 under such a bound only grows, which can make the file tighter but never
@@ -302,20 +303,20 @@ and form one group each, since both neighbors time the bus against them.
 dozen lines. The minimum is the earliest early arrival and the maximum the
 latest late arrival, with the 5% derate, while the mean and the spread are taken
 midway between early and late. The whole tree's figures are in *Narthex-SEQ
-design plan*, Clock plan. Selected groups of run 12, in ps, with the macro pins
+design plan*, Clock plan. Selected groups of run 14, in ps, with the macro pins
 as estimates:
 
 ========================= ===== ====== ======= ====== ========= ====== ======= ====== =========
 Group                     Sinks SS min SS mean SS max SS spread FF min FF mean FF max FF spread
 ========================= ===== ====== ======= ====== ========= ====== ======= ====== =========
-LLR station 1             257   201.5  221.3   242.0  10.0      132.5  145.3   158.2  6.3
-LLR station 2             257   210.9  236.6   261.8  16.5      142.1  162.0   182.6  18.0
-LLR station 3             257   203.3  225.8   246.8  11.0      138.4  153.8   167.9  8.6
-Engine ports              1,305 200.3  230.7   259.7  25.9      129.7  151.3   175.0  24.4
-Ring memories             8     211.2  232.5   254.2  12.4      140.7  155.1   168.6  8.2
-Context memories          8     212.0  234.5   258.2  15.1      135.2  155.2   172.8  17.6
-Successor lists           2     210.0  234.8   260.8  20.0      132.5  151.4   171.3  19.6
-Completion queue memories 2     223.4  239.9   256.4  0.0       143.3  156.2   169.1  5.7
+LLR station 1             257   223.5  249.6   273.0  14.0      152.6  171.3   188.0  12.3
+LLR station 2             257   219.3  243.4   269.3  14.8      149.5  167.7   186.3  13.8
+LLR station 3             257   205.9  232.9   261.2  21.6      133.5  158.3   186.6  31.3
+Engine ports              1,305 192.6  222.9   261.6  32.9      124.9  149.3   178.0  30.8
+Ring memories             8     209.8  244.6   277.5  34.7      133.8  164.4   190.9  36.0
+Context memories          8     219.2  243.5   264.6  12.4      149.2  167.9   183.1  11.8
+Successor lists           2     227.6  245.7   264.0  2.8       155.3  172.0   189.7  11.7
+Completion queue memories 2     229.8  248.3   266.6  3.3       157.3  171.8   186.7  7.0
 ========================= ===== ====== ======= ====== ========= ====== ======= ====== =========
 
 On run 08 the router's own extraction, which gives the vias no resistance, read
@@ -360,14 +361,27 @@ through logic with ``test_mode`` high. They read 245.0 ps (SS) and 161.9 ps
 (FF) more setup slack than sign-off at those outputs, and 79.6 ps and 161.9 ps
 more at ``core_rst_n``. Those files must be replaced. With the copies every
 port of the four files reads the committed slack within 0.002 ps, and none
-reads tighter. Below, the worst slacks of the standalone files are set against
-sign-off's, in ps.
+reads tighter. Below, the worst slacks of the standalone files of run 14 are
+set against sign-off's, in ps.
 
 =========== ============ ================ =========== ===============
 Constraints Setup, file  Setup, sign-off  Hold, file  Hold, sign-off
 =========== ============ ================ =========== ===============
-func, SS    36.8         36.8             28.9        28.9
-func, FF    258.6        258.6            11.0        11.0
-shift, SS   3,849.9      3,849.9          28.9        28.9
-shift, FF   4,102.5      4,102.5          11.0        11.0
+func, SS    54.0         54.0             31.3        31.3
+func, FF    259.0        259.0            10.0        10.0
+shift, SS   3,883.7      3,883.7          31.3        31.3
+shift, FF   4,134.2      4,134.2          10.0        10.0
 =========== ============ ================ =========== ===============
+
+Changes after hand-off
+----------------------
+
+The block carries 40 clusters of spare gates and registers, 880 cells in all,
+so that a fix after hand-off can be made in metal only (*Narthex-SEQ design
+plan*, Spare cells). Such a change keeps the released base layers, cell
+places, ports, pin shapes, pin order and outline, which the sign-off of the
+changed layout checks against the released DEF. The chip team then takes a new
+GDS, DEF, netlist and SPEF, and new constraints and Liberty models, since a
+changed path can move a port's timing. The abstract and the pin order do not
+change. A change that the spares cannot take needs a new release of every
+layer.

@@ -170,27 +170,30 @@ Cells after layout
 ^^^^^^^^^^^^^^^^^^
 
 The layout adds cells to the netlist. Counted by ``scripts/cell_census.py`` on
-the final layout of run 12, which has the same netlist as run 11:
+the final layout of run 14, which has the same netlist as run 11:
 
 ================================== =========
 Cells                              Count
 ================================== =========
 Synthesized                        64,015
-Removed or merged by repair        -1,505
-Timing repair (resizing, buffers)  7,614
-Hold buffers                       5,054
-Port buffers                       1,346
-Clock tree                         729
-Scan enable tree                   272
-Slew and load repair               192
-Logic cells in the final layout    77,717
+Removed or merged by repair        -1,719
+Timing repair (resizing, buffers)  7,977
+Hold buffers                       5,669
+Port buffers                       1,344
+Clock tree                         721
+Scan enable tree                   277
+Slew and load repair               105
+Logic cells in the final layout    78,389
+Spare cells (40 clusters)          800
+Tie cells of the spares            80
 Tie cells                          273
-Tap and end cap cells              7,024
-Fill and decap cells               662,602
+Tap and end cap cells              7,046
+Fill and decap cells               642,294
 ================================== =========
 
-The sign-off placement count (77,990) is the logic cells and the tie cells.
-Taps, end caps and fill are physical-only cells and are not counted.
+The sign-off placement count (79,542) is the logic cells, the spare cells and
+their ties, and the tie cells. Taps, end caps and fill are physical-only cells
+and are not counted.
 
 Memories
 --------
@@ -595,9 +598,9 @@ ring_clk 5,000 ps          10 ns             the ring node, asynchronous to core
 ======== ================= ================= =====================================
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks in both
-modes. Timing is signed off at SS (0.63 V, 100 C) and FF with OCV. On run 12
-sign-off found a worst setup slack of +36.8 ps (SS, ``func``) and a worst hold
-slack of +11.0 ps (FF, ``func``). Neither worst path touches a macro, but the
+modes. Timing is signed off at SS (0.63 V, 100 C) and FF with OCV. On run 14
+sign-off found a worst setup slack of +54.0 ps (SS, ``func``) and a worst hold
+slack of +9.95 ps (FF, ``func``, from ``cq_ready``). Neither worst path touches a macro, but the
 slack of every path through a macro is an estimate.
 
 Each reset pin goes through ``reset_sync`` in its own domain, for assertion as
@@ -721,10 +724,15 @@ Stage               Utilization Cells added
 =================== =========== ==================================================
 Synthesis           50.6%       Synthesized cells and macros (the starting
                                 utilization)
-Floorplan           52.7%       Scan flops in place of plain ones, tap cells
-Final (sign-off)    55.1%       Repair, hold, port and clock buffers (9,864 um2 of
-                                cells in all, run 12)
+Floorplan           53.1%       Scan flops in place of plain ones, tap cells,
+                                spare cells
+Final (sign-off)    55.6%       Repair, hold, port and clock buffers (10,031 um2
+                                of cells in all, run 14)
 =================== =========== ==================================================
+
+The core stands two rows (0.54 um) inside the die at the north and south
+edges, so that the edge rows' cells, rails and grid vias stay inside the
+outline. The core is 156.546 by 312.12 um (48,861 um2).
 
 Regions
 ^^^^^^^
@@ -821,7 +829,7 @@ staging and the ring node, and never the LLR stations. The gated branches are
 balanced with the rest of the tree. The ring tree is small and separate, and is
 balanced by itself.
 
-The clock report of run 12 measures the trees on the routed layout with the
+The clock report of run 14 measures the trees on the routed layout with the
 hand-off parasitics and the 5% derate. Insertion runs from the earliest early
 arrival to the latest late one, and the other arrivals are taken midway between
 early and late (ps):
@@ -829,15 +837,19 @@ early and late (ps):
 ================================= ================ ================ =======
 Figure                            SS               FF               Limit
 ================================= ================ ================ =======
-Core insertion, all 11,410 sinks  198.2 to 273.6   128.3 to 192.5   350
-Core skew, macro pins counted     41.8             42.7             80
-Mean register arrival             228.2            151.4
-Macro clock pins (estimate)       224.8 to 244.8   141.5 to 162.1
-Ring insertion, all 97 sinks      90.8 to 110.1    55.6 to 67.5
+Core insertion, all 11,410 sinks  192.6 to 290.5   124.7 to 206.9   350
+Core skew, macro pins counted     61.4             58.8             80
+Mean register arrival             235.3            161.2
+Macro clock pins (estimate)       225.1 to 259.8   143.0 to 179.1
+Ring insertion, all 97 sinks      90.2 to 109.2    55.5 to 67.3
 ================================= ================ ================ =======
 
-Sign-off reads the same core skew, and it finds every port register within
-15.9 ps of the mean arrival. Insertion and skew by sink group are listed in
+Sign-off reads a core skew of 61.2 ps, and it finds every port register
+within 26.4 ps of the mean arrival. The skew was 41.8 ps at SS in release 1.0
+(run 12). In release 1.1 the latest sinks, in the scoreboard, arrive 17 ps
+later and the ring memories spread over 35 ps instead of 12, after the core
+moved two rows in and the spare clusters were placed. We have not isolated the
+cause further, and both limits hold. Insertion and skew by sink group are listed in
 *Narthex-SEQ integration notes*, Clock report.
 
 The tree aims each macro clock pin 10 ps ahead of the mean register arrival,
@@ -855,14 +867,14 @@ drop within 3% on each rail, with the macros at 3 mW per ``fakeram_256x128``,
 and the cells at the power that the workload run's activity gives. The sign-off
 IR analysis measures it.
 
-On run 11 sign-off found a static drop of 0.70% (4.9 mV) on VDD and 0.66% on
-VSS. Its power analysis, at the typical corner with the activity of the
-workload run, gives 114.0 mW. Of this, 86.8 mW is the macros (the 38 mW above
-and 48.8 mW from their Liberty), 5.3 mW the clock and 2.7 mW leakage. The
+On run 14 sign-off found a static drop of 0.69% (4.8 mV). Its power analysis,
+at the typical corner with the activity of the workload run, gives 114.0 mW.
+Of this, 86.8 mW is the macros (the 38 mW above and 48.8 mW from their
+Liberty), 5.3 mW the clock and 2.7 mW leakage. The
 macro power is an estimate, and so are the total and the drop.
 
 LVT is the main flavor. SLVT goes only where a path needs it and is kept to 25%
-of the cells. On run 12, 2,866 placed cells are SLVT (3.67%).
+of the cells. On run 14, 2,417 placed cells are SLVT (3.04%).
 
 Hold-buffer budget
 ------------------
@@ -874,19 +886,122 @@ HB4xp67 are kept for hold repair only, which lets the script read the figure
 from the netlist by cell type.
 
 =============== =============================================================== ========== ==========
-Group           Need                                                            Budget     Run 12
+Group           Need                                                            Budget     Run 14
 =============== =============================================================== ========== ==========
-LLR inputs      257 inputs, near 250 ps each against the clock pin, about six    160 um2    142.3 um2
+LLR inputs      257 inputs, near 250 ps each against the clock pin, about six    160 um2    158.3 um2
                 HB4xp67 per input
-Macro inputs    1,984 data, address and enable pins with 50 ps of hold at       200 um2    62.9 um2
+Macro inputs    1,984 data, address and enable pins with 50 ps of hold at       200 um2    65.6 um2
                 every corner (an estimate), less the early macro clock                     (estimate)
-Shift paths     Scan links between flops, where skew exceeds clock-to-output     200 um2    139.5 um2
-Ordinary paths  The rest                                                        140 um2    34.6 um2
-Total                                                                           700 um2    379.2 um2
+Shift paths     Scan links between flops, where skew exceeds clock-to-output     200 um2    147.2 um2
+Ordinary paths  The rest                                                        140 um2    70.6 um2
+Total                                                                           700 um2    441.8 um2
 =============== =============================================================== ========== ==========
 
-The run 12 column is from the final layout of run 12. There the limit is
-986.4 um2, a tenth of the cell area, and the hold buffers take 3.84%.
+The run 14 column is from the final layout of run 14. There the limit is
+1,003.1 um2, a tenth of the cell area, and the hold buffers take 4.40%.
+
+Spare cells
+-----------
+
+Once the block is handed over, its base layers are fixed, and a fix must be
+made in metal only. The block therefore carries spare cells that a metal-only
+change can wire in. The fixes we expect change a next-state, enable or select
+term, or add a status register, so each cluster holds the cells below. The kit
+has no 2:1 multiplexer, so a select is an AOI22 with an inverter.
+
+=============== ===== =============================================================
+Cell (LVT)      Count Use
+=============== ===== =============================================================
+SDFHx1          2     A new register (scan flop with ``SE`` held low)
+NAND2x1         3     An enable or a term of a next-state function
+NOR2x1          3     As above, the other polarity
+AOI21x1         2     A term added to an existing function
+OAI21x1         2     As above, the other polarity
+AOI22x1         2     A 2:1 select with an inverter
+XOR2x1          1     A toggle or a comparison
+XNOR2x1         1     As above, the other polarity
+INVx2           2     Polarity, select
+INVx4           1     Drive
+BUFx4           1     A net across a region
+Cluster         20
+=============== ===== =============================================================
+
+There are 40 clusters on a grid of 5 columns and 8 rows over the core, at a
+pitch of 31.3 by 39.0 um, so 800 spare gates and registers with 80 tie cells,
+880 cells and 110 um2 in all. That is 1.0% of the 78,389 logic cells of the
+candidate build of release 1.1 (run 14). A grid point that falls on a macro or
+an LLR station band moves to the nearest free rows, by at most 13.3 um. The
+floorplan stage stops if any row site then lies more than 27 um from every
+cluster centre, and the cell census fails if any logic cell of the final
+layout does. On run 14 the farthest logic cell is 24.9 um from its nearest
+cluster. Each region of the floorplan holds clusters:
+
+=========================== ========
+Region                      Clusters
+=========================== ========
+North band                  10
+South band                  10
+Centre west                 4
+Centre                      8
+Centre east                 4
+East edge                   4
+=========================== ========
+
+The layout picture (``runs/layout.png``) outlines the clusters in cyan.
+
+Every input of a spare cell is tied low through a tie cell of its cluster, and
+every output is left open. A metal-only change lifts an input off the tie net
+and connects it to the new signal. The spare registers have their clock tied
+low as well and are on no scan chain. We compared the two choices:
+
+=================== =============================================== ==============================================
+Spare register      Clock tied low (chosen)                         Clock from the tree, on a chain
+=================== =============================================== ==============================================
+Skew                Nothing until used. A used register becomes     80 more sinks for the tree to balance at
+                    one more sink (0.49 fF) on the nearest leaf     every leaf near a cluster
+                    net, and the ECO's sign-off times it again
+Power               None                                            About 1 uW a register at 850 MHz (clock pin
+                                                                    and internal energy), about 80 uW in all,
+                                                                    every cycle, for no function
+Test                A used register is on no chain until the next   Tested on a chain, but a used register keeps
+                    base-layer release, so its faults are not       its chain place and its link wires
+                    tested
+=================== =============================================== ==============================================
+
+The spares are placed before the standard cells, on legal sites, and fixed.
+The cells and their tie nets are marked so that no step of the flow uses,
+resizes, moves or removes them: placement goes round them, repair and hold
+fixing leave them alone, and fill fills around them. Every placed count
+counts them apart (logic, spare and physical-only cells), and the cell census
+fails if one is missing, moved, resized or wired to anything but its tie net.
+
+Metal-only changes
+^^^^^^^^^^^^^^^^^^
+
+A change after release is made by the ECO stage (``make metal-eco ECO=NAME``,
+with its steps in ``eco/README.rst``). It starts from the released layout,
+rebuilt by make and refused unless its DEF has the checksum in
+``eco/release.sha256``, and takes the change as a patch of the RTL. It finds
+the endpoints whose logic changed, maps their new logic onto the spare kinds,
+wires the nearest free spares in metal, reroutes only the nets that it
+touched, and repairs timing with spare buffers alone. A patch cell must find a
+free spare of its function within 30 um of the mean place of what it
+connects, a little more than the 27 um reach of the grid, so a lone gate
+always finds one. A change that needs more spares than lie within reach, or a
+kind that no cluster holds (a clock gate, a latch, a constant 1, a macro),
+stops the stage with ``ECO STOP`` and needs a base-layer release.
+
+A variant signs off with the block's checks and two more. ``frozen`` keeps the
+base layers, placements, ports, pins, pin order and outline of the released
+DEF, and ``equiv`` compares the layout with the changed RTL, resynthesized
+(``signoff/narthex_seq_eco.toml``). The rehearsal (``eco/rehearsal``, run
+16) adds an FFT issue parity in reserved context bit 108, one register and
+five gates, and is kept out of the released RTL. The stage
+took it onto the layout of run 14 with six spares in three clusters (the
+register, an AOI21, an XOR2, a NOR2 and two inverters) and routed 16 nets
+again without a router violation. By the router's timer the worst setup slack
+at SS went from +45.8 to +38.9 ps, because one anchor lies on the block's
+worst path, and hold did not move. Its sign-off is recorded with run 16.
 
 Scan
 ----
@@ -900,9 +1015,10 @@ the node that has to resolve metastability. The LLR station flops are on the
 chains, and in functional mode their scan multiplexer adds no logic to the bus.
 
 Every register except the four flops of the two reset synchronizers becomes a
-scan flop at the floorplan. On run 12 that gives 11,483 scan flops. Chains 0
+scan flop at the floorplan. On run 14 that gives 11,483 scan flops. Chains 0
 to 14 hold 759 or 760 core flops each, and chain 15 holds the ring node's 95.
-The scan shift simulation of run 12 shifted a pattern through all 16 chains
+The 80 spare registers are on no chain. The scan shift simulation of run 14
+shifted a pattern through all 16 chains
 in 1,600 shift cycles without a mismatch.
 
 Verification
@@ -962,13 +1078,20 @@ Reset simulation                Four-state simulation in which no control output
 Scan shift simulation           A pattern shifted through each of the 16 chains in ``shift``
 Floorplan check                 Outline, utilization, macro orientation and channels, pin
                                 sides and east class order, chains, routing layers
+Cell census                     Cells by kind, spare cells against their plan and places,
+                                and the farthest logic cell from a spare cluster (27 um)
+GDS outline                     Every GDS shape inside the die
+Queue staging proof             The completion queue's staging buffer holds at most 19
+                                records, and 19 is reached (``make formal``)
 =============================== ==============================================================
 
 The clock, hold and SLVT figures come from the routed database, and the
-utilization and floorplan figures from the placed one. On run 12 every
-script passed: the clock report, the hold-buffer area and the SLVT share on
-the routed layout, the reset simulation (no unknown control output in 628 core
-cycles), the scan shift simulation (16 chains, 11,483 flops), the hand-off
-read-back and the cell census. The floorplan check passed in continuous
+utilization and floorplan figures from the placed one. On run 14 every
+script passed but the hand-off read-back: the clock report, the hold-buffer
+area and the SLVT share on the routed layout, the reset simulation (no unknown
+control output in 628 core cycles), the scan shift simulation (16 chains,
+11,483 flops), the cell census and the GDS outline. The read-back failed its
+four constraint sessions on the spare registers' unclocked pins, which the
+check now allows alone, and passed on run 15. The floorplan check passed in continuous
 integration on the same netlist. Their figures are given beside the plan in
 Floorplan, Clock plan, Power plan, Hold-buffer budget and Scan.

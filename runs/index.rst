@@ -22,6 +22,7 @@ Run Commit  Stage reached  WNS       TNS   Hold      Overflow DRC Area   Cells  
 11  491ab54 whole sign-off +36.6 (s) 0     +9.7 (s)  0        0   9,852  77,769 ``11-two-lanes.rst``
 12  136f34f whole sign-off +36.8 (s) 0     +11.0 (s) 0        0   9,864  77,990 ``12-clean-signoff.rst``
 13  314f96e release        +36.8 (s) 0     +11.0 (s) 0        0   9,864  77,990 ``13-release.rst``
+14  c48a99f whole sign-off +54.0 (s) 0     +9.95 (s) 0        0   10,031 79,542 ``14-spare-cells.rst``
 === ======= ============== ========= ===== ========= ======== === ====== ====== ==========================
 
 Run 09 (``09-own-checks-failing.rst``) shows each of the project's own checks

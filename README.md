@@ -10,56 +10,82 @@ reported through a completion queue. Configuration travels on a register ring,
 and the MIMO detector's 257-bit LLR bus passes through the block in exactly three
 core cycles. It is one flat ASAP7 block at 850 MHz with 20 SRAM macros.
 
-<img src="runs/layout.png" width="240" alt="Final layout of narthex_seq, cells coloured by unit">
+<img src="runs/layout.png" width="240" alt="Final layout of narthex_seq, cells coloured by unit, spare clusters outlined">
 
-The picture is the final layout of run 12 with the routing left out, drawn by
+The picture is the final layout of run 14 with the routing left out, drawn by
 `make picture`: ring memories in the north and south bands, the completion
 queue and successor lists west of the scoreboard (red) in the centre, the
 context memories in two columns by the east engine ports, the ready windows and
-issue ports (blue) around them, and the three LLR station rows across the
-block. `runs/layout_large.png` is the same view at 800 px, with a legend, and
-`runs/routing.png` the routing density by layer.
+issue ports (blue) around them, the three LLR station rows across the block,
+and the 40 spare-cell clusters outlined in cyan. `runs/layout_large.png` is the
+same view at 800 px, with a legend, and `runs/routing.png` the routing density
+by layer.
 
 ## Status
 
-**Signed off, release 1.0.** `make signoff` in a fresh clone of commit
-314f96e, with an empty build folder, rebuilt everything from synthesis and
-ended `SIGNOFF PASS narthex_seq: 29 passed` (run 13), every project script
-passed on the same layout, and `signoff run signoff/narthex_seq.toml
---release` passed on that build. Run 12 had given the same layout from commit
-136f34f and wrote `runs/signoff.csv`. The block is flat, so its sign-off
-timing is also its flat timing. The RTL changed after the freeze of run 08 to
-allocate two jobs per cycle (run 11), inside the frozen outline of 156.546 x
-313.2 um (49,030 um2). Nothing is open, so there is no `signoff/pending`.
+**Release 1.1.** The figures below are those of run 14, `make signoff` in a
+fresh clone of commit c48a99f with an empty build folder. Run 15 repeats it
+on the release commit and `signoff run signoff/narthex_seq.toml --release` on
+that build; its record is `runs/15-release-1.1.rst`. The final DEF of the
+release has the sha256 kept in `eco/release.sha256`. Nothing is open, so there
+is no `signoff/pending`.
+
+Since release 1.0 (tag `v1.0`):
+
+- 40 clusters of spare cells (800 gates and registers with 80 tie cells,
+  110 um2) are placed before the standard cells, fixed and left alone by every
+  later step, so that a fix after hand-off can be made in metal only
+  (*Narthex-SEQ design plan*, Spare cells).
+- `make metal-eco ECO=NAME` makes such a fix on the released layout, and
+  `signoff/narthex_seq_eco.toml` signs the result off against the release with
+  `[frozen]` and against the changed RTL with `equiv`. The rehearsal in
+  `eco/rehearsal` (one register and five gates) is recorded in
+  `runs/16-eco-rehearsal.rst`. `eco/no_spare` shows the stage stopping on a
+  change that the spares cannot take.
+- The core stands two rows inside the die at north and south, so that every
+  GDS shape lies inside the outline, and `make signoff` checks it.
+- The stand-alone hand-off constraints no longer read more slack than
+  sign-off at any port, and the hand-off check fails where they would.
+- The completion queue's margins for two allocations in one cycle are reached
+  by a unit bench and a proof (`make formal`), and loosening any of them by
+  one fails.
+- The RTL is that of release 1.0.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup, `func` and `shift`, SS to FF, 5% OCV | 0 ps or more | +36.8 ps (SS, `func`) | sign-off slack, runs 12 and 13 | met |
-| Hold, both modes, every corner | 0 ps or more | +11.0 ps (FF) | sign-off slack, runs 12 and 13 | met |
-| Core skew, SRAM clock pins counted | 80 ps | 41.8 ps (SS), 42.7 ps (FF) | `make clock-report`, run 12 | met |
-| Core insertion at every sink | 350 ps | 273.6 ps (SS, late derate) | `make clock-report`, run 12 | met |
-| Hold buffers | 10% of cell area | 3.84% (379.2 um2) | `make hold-area`, run 12 | met |
-| SLVT share | 25% of cells | 3.67% | `make vt-share`, run 12 | met |
-| Static IR drop per rail | 3% | 0.70% (estimate, typical-only SRAM power) | sign-off ir, run 12 | met |
-| LLR feedthrough | exactly 3 cycles | 3 | bench `llr`, run 12 | met |
-| Completion to issue of a freed successor | 10 cycles | 10 | bench `latency`, run 12 | met, no margin |
-| Sustained dispatch | 1,000 jobs per kcycle | 1,000, least of six windows (five seeds and the heaviest mix), rounded down, backlog drift -1.9 to +0.3 jobs | bench `workload`, run 12 | met |
-| Outline | 156.546 x 313.2 um, 49,030 um2 | 49,030.2 um2 | sign-off goals, run 12 | met |
-| Utilization | 52% at the start | 50.6% at the start in the frozen outline, 52.7% after the floorplan, 55.1% final | floorplan stage, sign-off placement | below 52%, see weaknesses |
-| DRC, LVS, routing | no marker | 0 | sign-off, run 12 | met |
-| Coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off coverage, run 12 | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off mutants, run 12 | met |
-| Cells | about 48,000 (estimate), 96,000 placed ceiling | 64,015 synthesized; 77,717 logic cells and 273 ties placed (77,990 as sign-off counts them), besides 7,024 taps and end caps and the fill | sign-off size and placement, `make cell-census`, run 12 | over the estimate, under the ceiling |
-| Scan | 16 chains, every chain shifts | 15 x 759 or 760 core, 95 ring | `make scan-shift`, run 12 | met |
-| Four-state reset | no unknown control output | none in 628 cycles | `make xcheck`, run 12 | met |
+| Setup, `func` and `shift`, SS to FF, 5% OCV | 0 ps or more | +54.0 ps (SS, `func`) | sign-off slack, run 14 | met |
+| Hold, both modes, every corner | 0 ps or more | +9.95 ps (FF, from `cq_ready`) | sign-off slack, run 14 | met, 1.05 ps less than 1.0 |
+| Core skew, SRAM clock pins counted | 80 ps | 61.4 ps (SS), 58.8 ps (FF) | `make clock-report`, run 14 | met, 20 ps more than 1.0 |
+| Core insertion at every sink | 350 ps | 290.5 ps (SS, late derate) | `make clock-report`, run 14 | met |
+| Hold buffers | 10% of cell area | 4.40% (441.8 um2) | `make hold-area`, run 14 | met |
+| SLVT share | 25% of cells | 3.04% | `make vt-share`, run 14 | met |
+| Static IR drop per rail | 3% | 0.69% (estimate, typical-only SRAM power) | sign-off ir, run 14 | met |
+| LLR feedthrough | exactly 3 cycles | 3 | bench `llr`, run 14 | met |
+| Completion to issue of a freed successor | 10 cycles | 10 | bench `latency`, run 14 | met, no margin |
+| Sustained dispatch | 1,000 jobs per kcycle | 1,000, least of six windows (five seeds and the heaviest mix), rounded down | bench `workload`, run 14 | met |
+| Outline | 156.546 x 313.2 um, 49,030 um2 | 49,030.2 um2, core 48,861.1 um2 | sign-off goals, run 14 | met |
+| GDS inside the outline | no shape outside the die | none (41 layers) | `make gds-outline-check`, run 14 | met |
+| Utilization | 52% at the start | 50.6% at the start in the frozen outline, 53.1% after the floorplan, 55.6% final | floorplan stage, sign-off placement | below 52%, see weaknesses |
+| Spare cells | about 1% of logic cells, a cluster within 27 um of every logic cell | 800 (1.0%) and 80 ties, 110.2 um2; farthest logic cell 24.9 um | `make cell-census`, run 14 | met |
+| DRC, LVS, routing | no marker | 0 | sign-off, run 14 | met |
+| Coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off coverage, run 14 | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off mutants, run 14 | met |
+| Cells | about 48,000 (estimate), 96,000 placed ceiling | 64,015 synthesized; 78,389 logic cells, 880 spare cells and 273 ties placed (79,542 as sign-off counts them), besides 7,046 taps and end caps and the fill | sign-off size and placement, `make cell-census`, run 14 | over the estimate, under the ceiling |
+| Scan | 16 chains, every chain shifts | 15 x 759 or 760 core, 95 ring | `make scan-shift`, run 14 | met |
+| Four-state reset | no unknown control output | none in 628 cycles | `make xcheck`, run 14 | met |
 
 The requirements estimate about 48,000 cells as placed. The synthesized count
-is a third over that and the placed count 62% over, even at the smallest
+is a third over that and the placed count 63% over, even at the smallest
 ready-window depth (8). The scoreboard's four forwarding
 lookups, the list and record queues and the 128-bit context registers are
 larger than estimated (*Narthex-SEQ design plan*, Units), and the layout adds
-about 13,500 repair, hold, port and clock buffers. The locked ceiling of
+about 16,000 repair, hold, port and clock buffers. The locked ceiling of
 96,000 placed cells is met.
+
+Release 1.0 is still built from its tag: `git checkout v1.0`, then `make
+signoff` in an empty build folder. Its shift-mode stand-alone constraints read
+up to 245 ps more slack than sign-off at 11 ports and its GDS reaches 33 nm
+past the outline, so its hand-off views are replaced by those of 1.1.
 
 ## Known weaknesses
 
@@ -74,9 +100,8 @@ about 13,500 repair, hold, port and clock buffers. The locked ceiling of
 - A lane's older buffer entry holds up the one behind it while it waits for a
   list bank, and lane 0 is always served first at the shared list queues and
   record places.
-- Two margins of the completion queue for two allocations in one cycle (9
-  places free and 10 staging entries in use) rest on their derivation only:
-  no test reaches them, and changing either by one is not caught.
+- The staging buffer of the completion queue has five entries more than its
+  worst case (19 of 24), which the plan's margins do not use.
 - Three of the 30 mutants survive, and none changes what the ports show: a
   ring's write enable stuck high (the macro returns the old word, and an entry
   is never read twice), a register response loaded under reset (it is
@@ -86,18 +111,33 @@ about 13,500 repair, hold, port and clock buffers. The locked ceiling of
   which the outline was sized, since the inverting gates of run 10 made the
   netlist smaller.
 - Completion to issue is exactly at its bound of 10 cycles.
+- Core skew rose from 41.8 to 61.4 ps at SS with the spare cells and the inset
+  core: the latest sinks (scoreboard) arrive 17 ps later and the ring memories
+  spread over 35 ps. The cause is not isolated, and the limit of 80 ps holds.
+  Hold at FF fell from +11.0 to +9.95 ps on an input path (`cq_ready`), which
+  the router's timer reads 2.4 ps kinder than sign-off.
 - The LLR stations are scan flops with inverters (the kit's scan flops have
   only QN). The plan keeps them on the chains, which the requirement that no
   logic be added to the bus may be read against.
 - The IR figure feeds the grid at every block pin on the M6 straps, as the
   top level will, so the top's own drop adds to it.
-- The GDS reaches up to 33 nm beyond the outline at the north and south edges
-  (shapes of the edge rows' cells and vias of the power grid), so a neighbour
-  must keep that clearance.
-- In the stand-alone shift constraints, 11 ports behind
-  `set_max_delay -ignore_clock_latency` read 90 ps (SS) and 150 ps (FF) more
-  setup slack than sign-off, because a plain number cannot drop the reference
-  arrival.
+- A spare register that an ECO uses is on no scan chain until the next
+  base-layer release.
+- The ECO stage finds the changed logic by simulating both netlists on random
+  patterns, so it can miss a change that shows only under rare conditions; the
+  equivalence check of the variant's sign-off is the proof. It chooses anchor
+  nets without regard to their timing, and its only timing repair is a spare
+  buffer in front of an endpoint.
+- The bench's model check that a class takes a reserved monitor before a
+  shared one assumes a job is picked at most 12 cycles before its first offer.
+  Behind a stalled port head that can be wrong, so the check can raise a false
+  alarm; no released run hit it, and the rehearsal's bench patch carries the
+  corrected check.
+- The bench moves `ring_rst_n` on a falling edge of the ring clock, which can
+  fall within 0.1 ns of a core clock edge and trip the bench's own check that
+  outputs change only after clock edges. The released runs pass because no
+  such edge meets one; the rehearsal's bench patch moves the pin on core clock
+  falling edges.
 
 Figures that rest on the SRAM macros' typical-only Liberty (their timing carries a
 10% derate) are estimates.
@@ -113,11 +153,14 @@ folder; everything in it is rebuilt from committed files.
 | Command | What it does |
 |---|---|
 | `signoff run signoff/narthex_seq.toml --only lock,design,bench,coverage,mutants` | the test command: sources, bench, coverage and mutants (`make bench`) |
-| `bash .ci/run` | continuous integration: the test command, the four-state reset check, the flow through global placement and scan stitch, the floorplan check, equivalence and the early sign-off |
+| `bash .ci/run` | continuous integration: the test command, the four-state reset check, the flow through global placement and scan stitch, the floorplan check, equivalence, the early sign-off and the staging proof |
 | `make synth`, `make detail`, `make final` | synthesis, placement with repairs, clock tree to GDS |
 | `make handoff`, `make handoff-check` | the hand-off views in `build/handoff/`, and each view read back in a fresh session (*Narthex-SEQ integration notes*, Hand-off) |
 | `make picture`, `make cell-census` | pictures of the final layout, and its cells by kind |
-| `make signoff` | the whole flow, `signoff run`, the hand-off check, the cell census, the clock report, hold-buffer area, SLVT share, the four-state check and the scan shift simulation |
+| `make signoff` | the whole flow, `signoff run`, the hand-off check, the cell census, the GDS outline check, the clock report, hold-buffer area, SLVT share, the four-state check and the scan shift simulation |
+| `make metal-eco ECO=NAME`, `make metal-eco-equiv ECO=NAME` | a metal-only change of the released layout into `build/eco/NAME` (`eco/README.rst`), and its equivalence with the changed RTL |
+| `signoff run signoff/narthex_seq_eco.toml -D eco=NAME` | sign-off of that variant, frozen against the release |
+| `make formal` | the proof of the completion queue's staging bound (also in CI) |
 
 Every stage runs on 8 threads (`THREADS` in the Makefile) and repeats exactly
 at that count. A stage reruns when the content of its inputs changes. The
