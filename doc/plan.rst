@@ -1001,7 +1001,9 @@ took it onto the layout of run 14 with six spares in three clusters (the
 register, an AOI21, an XOR2, a NOR2 and two inverters) and routed 16 nets
 again without a router violation. By the router's timer the worst setup slack
 at SS went from +45.8 to +38.9 ps, because one anchor lies on the block's
-worst path, and hold did not move. Its sign-off is recorded with run 16.
+worst path, and hold did not move. Its whole sign-off passed with no change
+to the base layers, placements, ports, pins, pin order or outline, and with
+setup at +34.3 ps and hold at +9.89 ps (run 16).
 
 Scan
 ----

@@ -39,7 +39,13 @@ Running an ECO
    released one (``guard.txt``).
 
 ``make metal-eco-equiv ECO=rehearsal`` then proves the ECO's netlist equal to
-the changed RTL.
+the changed RTL, and ``signoff run signoff/narthex_seq_eco.toml -D
+eco=rehearsal`` signs the variant off against the release.
+
+Run the stage in a checkout of the release with its own build folder, as make
+built it. The layout stages' stamps hold the paths of their inputs, so a build
+folder named by another path (an absolute ``FLOW_BUILD``, say) makes make
+rebuild the layout before the checksum is compared.
 
 Settings
 --------
@@ -68,6 +74,6 @@ Changes
 -------
 
 ``rehearsal`` adds the FFT issue parity in bit 108 of the FFT context, one new
-register and five gates. ``no_spare`` adds a 16-bit count of FFT transfers in
+register and five gates (run 16). ``no_spare`` adds a 16-bit count of FFT transfers in
 bits 127 to 112. Its 87 patch cells need more spares than the clusters near
-the FFT port hold, so the run stops. It shows the stop and is never applied.
+the FFT port hold, so the run stops (run 16). It shows the stop and is never applied.

@@ -23,6 +23,8 @@ Run Commit  Stage reached  WNS       TNS   Hold      Overflow DRC Area   Cells  
 12  136f34f whole sign-off +36.8 (s) 0     +11.0 (s) 0        0   9,864  77,990 ``12-clean-signoff.rst``
 13  314f96e release        +36.8 (s) 0     +11.0 (s) 0        0   9,864  77,990 ``13-release.rst``
 14  c48a99f whole sign-off +54.0 (s) 0     +9.95 (s) 0        0   10,031 79,542 ``14-spare-cells.rst``
+15  8810743 release        +54.0 (s) 0     +9.95 (s) 0        0   10,031 79,542 ``15-release-1.1.rst``
+16  84c0ed8 metal-only ECO +34.3 (s) 0     +9.89 (s) 0        0   10,031 79,542 ``16-eco-rehearsal.rst``
 === ======= ============== ========= ===== ========= ======== === ====== ====== ==========================
 
 Run 09 (``09-own-checks-failing.rst``) shows each of the project's own checks
@@ -30,5 +32,6 @@ failing once on a bad input. Run 10 ran at 4 threads on the RTL of commit
 5137fd8, and its cell count is the synthesized one.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off, written by
-``make signoff SIGNOFF_FLAGS=--record``; the sign-off command compares later
-runs with it.
+``make signoff SIGNOFF_FLAGS=--record`` (run 14), and those of the ECO
+rehearsal's variant (``narthex_seq-rehearsal``, run 16); the sign-off command
+compares later runs with it.

@@ -23,12 +23,15 @@ by layer.
 
 ## Status
 
-**Release 1.1.** The figures below are those of run 14, `make signoff` in a
-fresh clone of commit c48a99f with an empty build folder. Run 15 repeats it
-on the release commit and `signoff run signoff/narthex_seq.toml --release` on
-that build; its record is `runs/15-release-1.1.rst`. The final DEF of the
-release has the sha256 kept in `eco/release.sha256`. Nothing is open, so there
-is no `signoff/pending`.
+**Signed off, release 1.1.** `make signoff` in a fresh clone of commit
+8810743, with an empty build folder, rebuilt everything from synthesis and
+ended `SIGNOFF PASS narthex_seq: 29 passed` with the record compared (run 15),
+every project script passed on the same layout, and `signoff run
+signoff/narthex_seq.toml --release` passed on that build. The figures below
+are those of run 14, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
+commit c48a99f, whose final DEF is identical to run 15's; its sha256 is kept in
+`eco/release.sha256`. Later commits add only run records and documents.
+Nothing is open, so there is no `signoff/pending`.
 
 Since release 1.0 (tag `v1.0`):
 
@@ -39,8 +42,10 @@ Since release 1.0 (tag `v1.0`):
 - `make metal-eco ECO=NAME` makes such a fix on the released layout, and
   `signoff/narthex_seq_eco.toml` signs the result off against the release with
   `[frozen]` and against the changed RTL with `equiv`. The rehearsal in
-  `eco/rehearsal` (one register and five gates) is recorded in
-  `runs/16-eco-rehearsal.rst`. `eco/no_spare` shows the stage stopping on a
+  `eco/rehearsal` (one register and five gates on six spares, 16 nets routed
+  again) ended `SIGNOFF PASS narthex_seq-rehearsal: 29 passed` with no change
+  to the base layers, placement, ports, pins, pin order or outline, setup
+  +34.3 ps and hold +9.89 ps (run 16, `runs/16-eco-rehearsal.rst`). `eco/no_spare` shows the stage stopping on a
   change that the spares cannot take.
 - The core stands two rows inside the die at north and south, so that every
   GDS shape lies inside the outline, and `make signoff` checks it.
@@ -127,7 +132,9 @@ past the outline, so its hand-off views are replaced by those of 1.1.
   patterns, so it can miss a change that shows only under rare conditions; the
   equivalence check of the variant's sign-off is the proof. It chooses anchor
   nets without regard to their timing, and its only timing repair is a spare
-  buffer in front of an endpoint.
+  buffer in front of an endpoint. In the rehearsal an anchor on one of the
+  slowest paths took the patch's load, and setup fell from +54.0 to +34.3 ps at
+  sign-off, where the router's timer had read a loss of 6.9 ps.
 - The bench's model check that a class takes a reserved monitor before a
   shared one assumes a job is picked at most 12 cycles before its first offer.
   Behind a stalled port head that can be wrong, so the check can raise a false
