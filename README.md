@@ -30,7 +30,8 @@ every project script passed on the same layout, and `signoff run
 signoff/narthex_seq.toml --release` passed on that build. The figures below
 are those of run 14, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
 commit c48a99f, whose final DEF is identical to run 15's; its sha256 is kept in
-`eco/release.sha256`. Later commits add only run records and documents.
+`eco/release.sha256`. Commit 8810743 is tagged `v1.1`, and later commits add
+only run records and documents.
 Nothing is open, so there is no `signoff/pending`.
 
 Since release 1.0 (tag `v1.0`):
