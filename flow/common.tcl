@@ -93,6 +93,40 @@ proc llr_station_band {number} {
   return [list [expr {$centre - $llr_station_band / 2}] [expr {$centre + $llr_station_band / 2}]]
 }
 
+# Regions
+# Cells of a placement region must stay inside it and all others outside, and
+# the buffers that the tree builder and the repairs add belong to no region. The
+# placer would move one that lands inside a region out to the region's edge, up
+# to 40 um from the cells that it drives, so each joins the region that holds
+# its centre before the cells are legalized.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend regions [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [$inst getPlacementStatus] in {FIXED FIRM COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    foreach entry $regions {
+      lassign $entry region x1 y1 x2 y2
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+        $region addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "$joined new cells joined the placement regions"
+}
+
 proc cell_area {inst} {
   set master [$inst getMaster]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -142,18 +142,22 @@ set skew_max 80
 # SRAM clock pins
 set sram_clock_pin clk
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
-set sram_buffer_offset 1.5
+# The buffer stands clear of the macro's 2 um halo. At 1.5 um it lay inside it,
+# and the placer moved four of them 20 to 40 um, round the scoreboard.
+set sram_buffer_offset 2.8
 set sram_early_aim 10
 set sram_feed_choices 6
 
 # Repair
 set setup_margin 10
 set hold_margin 10
-# Sign-off reads setup about 15 ps better and hold up to 1 ps worse than the
-# router's timer (run 11), so the ECO repairs hold to 12 ps to keep 10 ps at
-# sign-off.
-set eco_hold_margin 12
-set eco_setup_margin 20
+# On sign-off's parasitics, with the constraints read after them, the router
+# read hold at most 0.8 ps kinder than sign-off over the 19,709 endpoints under
+# 40 ps of release 1.1 (run 17), so the ECO repairs hold to 11 ps to keep 10 ps
+# at sign-off. Setup it read within 0.3 ps, and the ECO holds the +54 ps of
+# release 1.1.
+set eco_hold_margin 11
+set eco_setup_margin 55
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_pattern {hold[0-9]*}
 set hold_area_share_max 0.10

@@ -30,12 +30,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Regions lifted for the tree
+# With the scoreboard's region in place, the tree builder legalized the trunk
+# buffer meant for the core's centre, and the leaf buffers of the scoreboard, to
+# the region's edges, 20 to 40 um from their aim. Without regions it places every
+# buffer where it balances the tree, and each buffer inside a region then joins
+# it.
+set regions {}
+foreach region [$block getRegions] {
+  set boxes {}
+  foreach box [$region getBoundaries] {
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lappend regions [list [$region getName] [$region getRegionType] $boxes [$region getRegionInsts]]
+  odb::dbRegion_destroy $region
+}
+
 # Trees
 set cts_options {}
 tool_hook cts_options
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   {*}$cts_options
+
+foreach entry $regions {
+  lassign $entry name type boxes members
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  foreach inst $members {
+    $region addInst $inst
+  }
+}
+join_regions
+detailed_placement
+check_placement
 
 # Leaf nets of the core tree that reach the port through buffers alone, so
 # never behind a clock gate
@@ -151,21 +182,23 @@ foreach iterm $sram_clocks {
     $buffer_input disconnect
     $buffer_input connect $feed
     estimate_parasitics -placement
-    set miss [expr {abs([get_property $clock_pin arrival_max_rise] - $sram_aim)}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
+    set miss [expr {[get_property $clock_pin arrival_max_rise] - $sram_aim}]
+    if {$best eq "" || abs($miss) < abs([lindex $best 0])} {
       set best [list $miss $feed]
     }
   }
   $buffer_input disconnect
   $buffer_input connect [lindex $best 1]
-  puts [format "%s/%s fed from %s, %.1f ps off its aim" [$inst getName] $sram_clock_pin \
+  puts [format "%s/%s fed from %s, %+.1f ps from its aim" [$inst getName] $sram_clock_pin \
     [[lindex $best 1] getName] [lindex $best 0]]
 }
+join_regions
 detailed_placement
 check_placement
 
 # Tree evened out with the SRAM buffers in place
 tool_hook cts_repair
+join_regions
 detailed_placement
 check_placement
 
@@ -181,6 +214,7 @@ report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_hold $hold_margin
+join_regions
 detailed_placement
 check_placement
 require_supplies

@@ -7,6 +7,7 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_timing -setup
+join_regions
 detailed_placement
 check_placement
 require_supplies

@@ -7,12 +7,6 @@ set dir [stage_dir eco]
 set block [ord::get_db_block]
 
 # Violations on extracted wires, as sign-off sees them
-proc extract_and_read {file} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $file
-  read_spef $file
-}
 
 proc violations {} {
   set setup [sta::worst_slack -max]
@@ -44,6 +38,7 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $lim
   if {$hold_before < $eco_hold_margin} {
     repair_hold $eco_hold_margin
   }
+  join_regions
   detailed_placement
   check_placement
 

@@ -13,7 +13,5 @@ require_supplies
 save_stage final
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $dir/narthex_seq.spef
-read_spef $dir/narthex_seq.spef
+extract_and_read $dir/narthex_seq.spef
 summarize_stage final

@@ -111,3 +111,25 @@ proc summarize_stage {stage} {
   tee -file $dir/paths.txt -quiet {report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1}
   tee -file $dir/hold_paths.txt -quiet {report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 1}
 }
+
+# Parasitics as sign-off extracts them
+# The router's own extractor reads signal nets about 14% and clock nets 18%
+# heavier than the extraction that sign-off and the hand-off use, which made
+# hold up to 10 ps kinder in the router (run 17). The layout therefore goes out
+# as DEF to that extraction. Port budgets count from a register near the mean
+# clock arrival, picked when the constraints are read, so both modes are read
+# again on the new wires.
+proc extract_and_read {file} {
+  global flow_dir mode_sdc
+  set work [file rootname $file]_extract
+  write_def $work.def
+  if {[catch {exec env DEF=$work.def SPEF=$file NETLIST=$work.v $::env(EXTRACTOR) -exit -no_splash \
+      $flow_dir/handoff_extract.tcl > $work.log 2>@1} message]} {
+    error "extraction failed, see $work.log: $message"
+  }
+  file delete $work.def $work.v
+  read_spef $file
+  dict for {mode sdc} $mode_sdc {
+    read_mode $mode $sdc
+  }
+}

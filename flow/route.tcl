@@ -67,6 +67,7 @@ report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_hold $hold_margin
+join_regions
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -74,8 +74,8 @@ MODE_SDC := constraints/func.sdc constraints/shift.sdc
 TIMED_COMMON := $(LAYOUT_COMMON) $(MODE_SDC) flow/modes.tcl flow/hooks.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 CTS_INPUTS := $(FLOW_BUILD)/detail/narthex_seq.odb $(TIMED_COMMON) flow/cts.tcl
 ROUTE_INPUTS := $(FLOW_BUILD)/cts/narthex_seq.odb $(TIMED_COMMON) flow/route.tcl
-ECO_INPUTS := $(FLOW_BUILD)/route/narthex_seq.odb $(TIMED_COMMON) flow/eco.tcl
-FINAL_INPUTS := $(FLOW_BUILD)/eco/narthex_seq.odb $(TIMED_COMMON) flow/finish.tcl
+ECO_INPUTS := $(FLOW_BUILD)/route/narthex_seq.odb $(TIMED_COMMON) flow/eco.tcl flow/handoff_extract.tcl
+FINAL_INPUTS := $(FLOW_BUILD)/eco/narthex_seq.odb $(TIMED_COMMON) flow/finish.tcl flow/handoff_extract.tcl
 
 LAYOUT_STAGES += cts route eco final
 .PHONY: cts route eco final gds
@@ -87,8 +87,8 @@ final: $(FLOW_BUILD)/final/narthex_seq.png $(FLOW_BUILD)/final/narthex_seq.gds
 
 $(eval $(call layout_stage,cts,cts,,$(CTS_INPUTS)))
 $(eval $(call layout_stage,route,route,,$(ROUTE_INPUTS)))
-$(eval $(call layout_stage,eco,eco,,$(ECO_INPUTS)))
-$(eval $(call layout_stage,final,finish,,$(FINAL_INPUTS)))
+$(eval $(call layout_stage,eco,eco,EXTRACTOR=$(OPENROAD),$(ECO_INPUTS)))
+$(eval $(call layout_stage,final,finish,EXTRACTOR=$(OPENROAD),$(FINAL_INPUTS)))
 
 # GDS
 KLAYOUT ?= klayout
