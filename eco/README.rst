@@ -24,16 +24,23 @@ Running an ECO
    gates and ports as shared inputs. Endpoints whose values differ are the
    change. Their new logic is cut at nets whose values equal those of nets that
    the layout keeps (register, macro and clock gate pins, and ports) and is
-   written as a small module, ``patch.v``.
+   written as a small module, ``patch.v``. Every kept net that carries the
+   value of a patch input is listed in ``points.tsv`` as a candidate for it.
 #. Synthesis maps that module onto the spare kinds alone (``mapped.v``), and a
    new register becomes a spare scan flop with its scan pins left tied.
-#. ``flow/eco_metal.tcl`` opens the released database, gives each patch cell
-   the nearest free spare of its function, lifts the spares' inputs off their
-   tie nets, wires the anchors and new nets, and moves each changed endpoint
-   to its new driver. A new register takes the leaf clock net of the nearest
-   register of the same clock. The touched nets are routed again
-   incrementally. If a patch endpoint misses its margin, a free spare buffer
-   goes in front of it and the nets are routed again.
+#. The hand-off extraction (``flow/handoff_extract.tcl``) gives the released
+   layout's parasitics as sign-off extracts them (``release/``).
+#. ``flow/eco_metal.tcl`` opens the released database on those parasitics and
+   chooses the net that each patch input taps (see Timing below). It gives
+   each patch cell the nearest free spare of its function, lifts the spares'
+   inputs off their tie nets, wires the taps and new nets, and moves each
+   changed endpoint to its new driver. A new register takes the leaf clock
+   net of the nearest register of the same clock. The touched nets are routed
+   again incrementally, and the layout is extracted again as sign-off will
+   extract it. A patch endpoint that misses its margin but still meets setup
+   gets a free spare buffer in front of it, and the nets are routed again.
+#. The worst slack of every scene is compared with its floor. A scene below
+   its floor stops the run.
 #. The final database, DEF, netlist and GDS are written into ``final/`` with
    ``eco_report.txt``, and ``scripts/eco_guard.py`` compares the DEF with the
    released one (``guard.txt``).
@@ -47,13 +54,100 @@ built it. The layout stages' stamps hold the paths of their inputs, so a build
 folder named by another path (an absolute ``FLOW_BUILD``, say) makes make
 rebuild the layout before the checksum is compared.
 
+A run stops with lines that begin with ``ECO STOP``, and writes no database,
+when a patch cell finds no free spare of its function within reach, when a
+patch endpoint that needs a repair buffer finds none, or when a scene's worst
+slack would fall below its floor.
+
 Settings
 --------
 
-``flow/eco_config.tcl`` holds the settings. A patch cell must find its spare
-within 30 um of its aim, the mean place of what it connects to. The run stops
-with a line that begins with ``ECO STOP``, and writes no database, when a cell
-finds no free spare of its function within that reach.
+``flow/eco_config.tcl`` holds the settings.
+
+========================== ======= ==========================================
+Setting                    Value   Use
+========================== ======= ==========================================
+``eco_spare_reach``        30 um   largest distance from a patch cell's aim,
+                                   the mean place of what it connects, to
+                                   its spare
+``eco_tap_slack``          100 ps  setup slack at which a kept net is tapped
+                                   as it is
+``eco_setup_floor``        10 ps   least worst setup slack after the ECO, in
+                                   every scene
+``eco_hold_floor``         5 ps    least worst hold slack after the ECO
+``eco_patch_setup_margin`` 10 ps   setup margin of the patch's own endpoints
+``eco_patch_hold_margin``  10 ps   hold margin of the patch's own endpoints
+``eco_repair_rounds``      3       rounds of buffer repair at those endpoints
+========================== ======= ==========================================
+
+A floor stops the run only where the release itself lay above it, so a
+release that already sits lower never stops an ECO that leaves it as it was.
+
+Timing
+------
+
+The stage times on the parasitics that sign-off extracts, with the same
+constraints, derates and libraries. Its earlier version timed on the router's
+own extraction and read the constraints before the parasitics. In the
+rehearsal of release 1.1 it then read the worst setup at SS as 45.8 ps before
+the change and 38.9 ps after it, where sign-off read 54.0 and 34.3 ps. The
+12.8 ps between the two losses came from two sources, which we measured by
+timing both layouts in the router with sign-off's own SPEF:
+
+===================================================== ======= =========
+Worst setup at SS, ``func`` (ps)                      Release After ECO
+===================================================== ======= =========
+router's extraction, constraints read first           45.8    38.9
+sign-off's parasitics, constraints read first         45.3    34.2
+sign-off's parasitics, read before and after          54.2    34.2
+sign-off                                              54.0    34.3
+===================================================== ======= =========
+
+The release's worst path starts at the port ``cpl_mimo_valid``, whose input
+delay counts from the mean clock arrival at the registers. The constraints
+measure that arrival when they are read, so with no parasitics loaded yet the
+router set the port budgets about 9 ps late. The stage now reads the
+parasitics before the constraints and again after them.
+
+After the ECO the worst path runs from ``g_class[0].u_port.queue_count[1]`` to
+``u_regs.counter[77]``, through the net that the patch tapped. The router's
+extractor read that path 4.7 ps faster than sign-off's (7.5 ps before the
+change). It guesses the layers' resistance from their sizes
+(``tools/README.rst``). The stage therefore writes a DEF after each routing round and
+extracts it with the hand-off extraction, whose SPEF equals sign-off's apart
+from the date line. The derate (5%), corner and libraries are the same in
+both, and add nothing. Note that the tap cost that path 35.0 ps in the router
+and 32.1 ps at sign-off, and the old figure of 6.9 ps compared two different
+paths.
+
+On sign-off's parasitics the stage's timer agrees with sign-off to within a
+fraction of a picosecond near the limit. Over every endpoint with less than
+100 ps of slack, in both layouts, it read setup at most 0.3 ps and hold at
+most 0.9 ps above sign-off, and up to 10 ps (setup) and 25 ps (hold) below it
+at some ports. The setup floor is therefore not a correlation margin. It is
+the margin to which the layout stages repair setup, so that an ECO leaves
+the next one what the release had. Hold changes only at the patch's own
+endpoints, which keep their own margin, and at the ports as the mean clock
+arrival moves, so its floor lies under the release's 10 ps.
+
+Taps
+----
+
+A patch input can often be read from several nets. ``eco_derive.py`` lists
+every kept net with the input's value, and the stage adds the copies of each
+behind buffers and inverters, up to three deep. It reads each candidate's
+setup slack at its driver and takes:
+
+#. the same-polarity net with the most slack, if it has ``eco_tap_slack``
+   or more, since a tap costs its paths far less than that;
+#. otherwise the candidate with the most slack of all. A complement is read
+   through a free spare inverter placed with the patch, so the patch's wire
+   hangs on an inverter's output rather than on the slow net.
+
+The limit comes from the rehearsal, where one spare input 20 um from the
+output of an x1 flop cost that flop's slowest path 32 ps at sign-off. The
+``Taps`` table in ``eco_report.txt`` lists each input with the kept net, the
+net tapped, its polarity and both slacks.
 
 Results
 -------
@@ -64,8 +158,11 @@ File in ``build/eco/NAME``     Contents
 ``derive.log``                 changed endpoints, new registers, anchors
 ``patch.v``, ``mapped.v``      the cut logic, and the same on spare kinds
 ``final/narthex_seq.*``        database, DEF, netlist and GDS after the ECO
-``final/eco_report.txt``       spares used with their places, pins moved,
-                               nets routed again, slack before and after
+``release/narthex_seq.spef``   the released layout's parasitics
+``final/eco_report.txt``       spares used with their places, taps, pins
+                               moved, nets routed again, slack before and
+                               after
+``layout/stop_*.rpt``          the worst paths of a scene below its floor
 ``final/guard.txt``            cells and connections compared with the release
 ``layout/eco_metal.log``       the layout session
 ============================== ==============================================
@@ -74,6 +171,24 @@ Changes
 -------
 
 ``rehearsal`` adds the FFT issue parity in bit 108 of the FFT context, one new
-register and five gates (run 16). ``no_spare`` adds a 16-bit count of FFT transfers in
-bits 127 to 112. Its 87 patch cells need more spares than the clusters near
-the FFT port hold, so the run stops (run 16). It shows the stop and is never applied.
+register and five gates (run 16). Of its four data inputs, the two bits of the
+FFT port's ``queue_count`` lie on paths with 66 and 78 ps of setup slack. The
+stage reads bit 1 from the output of the port's own inverter (721 ps) through
+a spare inverter, and bit 0 from a copy two inverters down (434 ps), so the
+patch takes seven spares. On release 1.1 the worst slacks stayed where they
+were:
+
+=================== ============= ============= ================ ================
+Worst slack (ps)    Stage, before Stage, after  Sign-off, before Sign-off, after
+=================== ============= ============= ================ ================
+Setup, SS ``func``  54.2          54.3          54.0             54.0
+Hold, FF ``func``   10.1          10.1          9.95             9.89
+=================== ============= ============= ================ ================
+
+``no_spare`` adds a 16-bit count of FFT transfers in bits 127 to 112. Its 87
+patch cells need more spares than the clusters near the FFT port hold, so the
+run stops (run 16). It shows the stop and is never applied.
+
+``timing_stop`` loops the LDPC completion valid back into bit 108 of the LDPC
+context. The path from input to output cannot meet the two port budgets, so
+the run stops on the setup floor. It shows that stop and is never applied.

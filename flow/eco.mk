@@ -60,16 +60,26 @@ $(ECO_BUILD)/mapped.v: $(ECO_BUILD)/patch.v tools/eco_map.tcl
 	@if [ -z "$(ECO_SPARE_KINDS)" ]; then echo "metal-eco: flow/config.tcl names no spare cells"; exit 1; fi
 	$(call map_eco_patch,$<,$@,$(ECO_SPARE_KINDS))
 
+# Parasitics of the released layout as sign-off extracts them, which the
+# stage times before and after its edit
+$(ECO_BUILD)/release/narthex_seq.spef: $(ECO_BUILD)/release.ok flow/handoff_extract.tcl flow/config.tcl
+	mkdir -p $(@D)
+	DEF=$(ECO_RELEASE_DIR)/narthex_seq.def SPEF=$@ NETLIST=$(@D)/narthex_seq.v \
+	  $(OPENROAD) -exit -no_splash flow/handoff_extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -n 30 $(@D)/extract.log; exit 1; }
+
 # The change in metal on the released database. The stage writes nothing when
-# the spares cannot take the patch.
-ECO_LAYOUT_INPUTS := $(ECO_BUILD)/release.ok $(ECO_BUILD)/mapped.v $(ECO_BUILD)/points.tsv $(TIMED_COMMON) \
-  flow/eco_metal.tcl flow/eco_config.tcl scripts/eco_assign.py scripts/eco_netlist.py
+# the spares cannot take the patch or timing falls below its floor.
+ECO_LAYOUT_INPUTS := $(ECO_BUILD)/release.ok $(ECO_BUILD)/mapped.v $(ECO_BUILD)/points.tsv \
+  $(ECO_BUILD)/release/narthex_seq.spef $(TIMED_COMMON) flow/eco_metal.tcl flow/eco_config.tcl \
+  flow/handoff_extract.tcl scripts/eco_assign.py scripts/eco_netlist.py
 
 $(ECO_FINAL)/narthex_seq.odb $(ECO_FINAL)/narthex_seq.def $(ECO_FINAL)/narthex_seq.v $(ECO_FINAL)/eco_report.txt &: \
   $(ECO_LAYOUT_INPUTS)
 	rm -rf $(ECO_FINAL)
 	mkdir -p $(ECO_BUILD)/layout
-	ECO=$(ECO) ECO_DIR=$(ECO_BUILD) ECO_RELEASE=$(ECO_RELEASE_DIR) $(LAYOUT_ENV) $(LAYOUT) flow/eco_metal.tcl \
+	ECO=$(ECO) ECO_DIR=$(ECO_BUILD) ECO_RELEASE=$(ECO_RELEASE_DIR) ECO_RELEASE_SPEF=$(ECO_BUILD)/release/narthex_seq.spef \
+	  ECO_EXTRACTOR=$(OPENROAD) $(LAYOUT_ENV) $(LAYOUT) flow/eco_metal.tcl \
 	  > $(ECO_BUILD)/layout/eco_metal.log 2>&1 || { grep -E '^(ECO STOP|Error|\[ERROR)' $(ECO_BUILD)/layout/eco_metal.log \
 	  || tail -n 30 $(ECO_BUILD)/layout/eco_metal.log; exit 1; }
 	cat $(ECO_FINAL)/eco_report.txt

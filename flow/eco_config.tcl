@@ -12,6 +12,21 @@ set eco_patch_hold_margin 10
 set eco_repair_rounds 3
 set repair_buffer_function BUF*
 
+# Taps
+# A tap on a kept net cost its slowest path 32 ps at sign-off in run 16 (one
+# spare input 20 um from an x1 flop's output), so a net with this much setup
+# slack is read as it is. Below it the stage reads the copy with the most slack.
+set eco_tap_slack 100
+
+# Floors
+# The stage times on sign-off's parasitics and reads within a picosecond of it
+# near the limit (eco/README.rst). The setup floor is the layout's own repair
+# margin, so an ECO leaves the next one what the release had. Hold moves only
+# at the patch's endpoints, which keep their own margin, and at the ports with
+# the mean clock arrival, so its floor lies under the release's 10 ps.
+set eco_setup_floor 10
+set eco_hold_floor 5
+
 # A trial run may raise the margins to try the repair on a patch that passes.
 foreach setting {eco_patch_setup_margin eco_patch_hold_margin} {
   if {[info exists ::env([string toupper $setting])]} {

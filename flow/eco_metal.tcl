@@ -11,7 +11,13 @@ file mkdir $work
 
 read_db $release/narthex_seq.odb
 read_libraries
+
+# The port budgets count from the mean clock arrival, which the constraints
+# measure as they are read, so the parasitics are read before them and again
+# after, as sign-off does.
+read_spef $::env(ECO_RELEASE_SPEF)
 read_modes
+read_spef $::env(ECO_RELEASE_SPEF)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -256,16 +262,75 @@ proc scene_slacks {} {
   return $figures
 }
 
+# The router's own extractor read the patch's slowest path 4.7 ps faster than
+# sign-off, so the edited layout goes out as DEF to the extraction
+# that the hand-off uses, which gives sign-off's parasitics.
 proc extract_and_read {file} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $file
+  global work flow_dir
+  write_def $work/extract.def
+  set ::env(DEF) $work/extract.def
+  set ::env(SPEF) $file
+  set ::env(NETLIST) $work/extract.v
+  if {[catch {exec $::env(ECO_EXTRACTOR) -exit -no_splash $flow_dir/handoff_extract.tcl > $work/extract.log 2>@1} message]} {
+    error "extraction failed, see $work/extract.log: $message"
+  }
   read_spef $file
+}
+
+# The driver of a net, or the input port that drives it
+proc source_of {net} {
+  set driver [driver_of $net]
+  foreach bterm [$net getBTerms] {
+    if {$driver eq "NULL" && [$bterm getIoType] eq "INPUT"} {
+      set driver $bterm
+    }
+  }
+  return $driver
+}
+
+# Nets that carry a kept signal or its complement through repeaters, each as
+# {net inverted driver}. A tap on the complement needs a spare inverter.
+proc tap_candidates {net} {
+  set found [list [list $net 0 [source_of $net]]]
+  set pending [list [list $net 0 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net inverted depth
+    set pending [lrange $pending 1 end]
+    if {$depth >= 3} {
+      continue
+    }
+    foreach sink [sinks_of $net] {
+      if {[string match *dbBTerm* $sink]} {
+        continue
+      }
+      set inst [$sink getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_spare $inst] || ![regexp {^(BUF|INV)} $master]} {
+        continue
+      }
+      set output [output_net $inst]
+      if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} {
+        continue
+      }
+      set polarity [expr {[string match INV* $master] ? !$inverted : $inverted}]
+      lappend found [list $output $polarity [source_of $output]]
+      lappend pending [list $output $polarity [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+
+proc driver_slack {driver} {
+  if {$driver eq "NULL"} {
+    return 1e6
+  }
+  set slack [pin_slack $driver max]
+  return [expr {$slack eq "untimed" ? 1e6 : $slack}]
 }
 
 # Points of the change in the layout
 
-set anchors [dict create]
+set candidates [dict create]
 set clocks [dict create]
 set endpoints [dict create]
 set points [open $eco_dir/points.tsv]
@@ -276,7 +341,7 @@ while {[gets $points line] >= 0} {
   set reference [lrange $words 2 end]
   switch $role {
     anchor {
-      dict set anchors $port [kept_net $reference]
+      dict lappend candidates $port [kept_net $reference]
     }
     clock {
       dict set clocks $port $reference
@@ -291,8 +356,7 @@ while {[gets $points line] >= 0} {
 }
 close $points
 
-# Slack before, on the release's own parasitics
-read_spef $release/narthex_seq.spef
+# Slack before, on the release's parasitics as sign-off extracts them
 set slack_before [scene_slacks]
 set endpoint_before [dict create]
 set endpoint_ports [dict create]
@@ -300,6 +364,42 @@ dict for {port terms} $endpoints {
   set endpoint [lindex $terms 1]
   dict set endpoint_before $port [list [pin_slack $endpoint max] [pin_slack $endpoint min]]
   dict set endpoint_ports [term_name $endpoint] $port
+}
+
+# Taps
+# Each patch input reads the net with the most setup slack among the kept nets
+# that carry its value and their copies behind buffers and inverters. A net
+# with eco_tap_slack or more is taken as it is, since a tap costs its paths
+# far less. A complement is read through a spare inverter, which also keeps
+# the patch's wire off the kept net.
+set anchors [dict create]
+set inverted_taps {}
+set taps {}
+dict for {port kept} $candidates {
+  set default [lindex $kept 0 0]
+  set options {}
+  foreach entry $kept {
+    foreach candidate [tap_candidates [lindex $entry 0]] {
+      lassign $candidate net inverted driver
+      lappend options [list [driver_slack $driver] $inverted $net $driver]
+    }
+  }
+  set direct [lsort -real -decreasing -index 0 [lsearch -all -inline -index 1 $options 0]]
+  set chosen [lindex $direct 0]
+  set best [lindex [lsort -real -decreasing -index 0 $options] 0]
+  if {[lindex $chosen 0] < $eco_tap_slack && [lindex $best 0] > [lindex $chosen 0]} {
+    set chosen $best
+  }
+  lassign $chosen slack inverted net driver
+  if {$driver eq "NULL"} {
+    set driver [lindex $kept 0 1]
+  }
+  dict set anchors $port [list $net $driver]
+  if {$inverted} {
+    lappend inverted_taps $port
+  }
+  lappend taps [list $port [$default getName] [format %.1f [driver_slack [source_of $default]]] [$net getName] \
+    [expr {$inverted ? "complement" : "same"}] [format %.1f $slack] [llength $options]]
 }
 
 # Spares and places for the assignment
@@ -320,6 +420,9 @@ dict for {port terms} $endpoints {
 }
 foreach port [dict keys $clocks] {
   puts $context "clock $port"
+}
+foreach port $inverted_taps {
+  puts $context "inverted $port"
 }
 close $context
 
@@ -527,13 +630,19 @@ set patch_after $patch_first
 # Repair in metal
 # A patch endpoint that misses its margin gets the nearest free spare buffer in
 # front of it: the buffer adds delay to a hold path, and it drives the wire
-# near the pin for a setup path that a small spare drives from afar.
+# near the pin for a setup path that a small spare drives from afar. A path
+# that misses setup outright is too long for a buffer to mend, so it is left
+# to the floors below.
 set repairs {}
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   set failing {}
   foreach row $patch_after {
     lassign $row name setup hold
-    if {($setup ne "untimed" && $setup < $eco_patch_setup_margin) || ($hold ne "untimed" && $hold < $eco_patch_hold_margin)} {
+    set late [expr {$setup ne "untimed" && $setup < $eco_patch_setup_margin}]
+    if {$late && $setup < 0} {
+      continue
+    }
+    if {$late || ($hold ne "untimed" && $hold < $eco_patch_hold_margin)} {
       lappend failing $row
     }
   }
@@ -551,7 +660,8 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     }
     set buffer [nearest_free_spare $repair_buffer_function {*}[term_place $term]]
     if {$buffer eq ""} {
-      error "no free spare buffer within $eco_spare_reach um of $name, which misses its margin (setup $setup, hold $hold ps)"
+      puts "ECO STOP: $name misses its margin (setup $setup, hold $hold ps), and no free spare buffer lies within $eco_spare_reach um of it."
+      error "no database written: the patch misses its margins"
     }
     set net [patch_net "repair${round}_[llength $repairs]"]
     reconnect [$buffer findITerm A] [$term getNet]
@@ -570,17 +680,32 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
 }
 set slack_after [scene_slacks]
 
-# Paths through the anchors carry the patch's load too, so every scene must
-# still meet timing wherever the release met it.
+# Paths through the taps carry the patch's load too. No scene may end below
+# its floor unless the release already lay lower.
 set broken {}
 foreach {key value} $slack_before {
   set after [dict get $slack_after $key]
-  if {$after < 0 && $after < $value} {
-    lappend broken "$key $value -> $after ps"
+  set floor [expr {[string match setup* $key] ? $eco_setup_floor : $eco_hold_floor}]
+  if {$after < $floor && $after < $value} {
+    lappend broken [list $key $value $after $floor]
   }
 }
 if {[llength $broken] > 0} {
-  error "no database written: the edit breaks timing ([join $broken {, }])"
+  foreach entry $broken {
+    lassign $entry key value after floor
+    regexp {^(setup|hold)_(.*)$} $key -> check scene
+    set side [expr {$check eq "setup" ? "max" : "min"}]
+    tee -variable paths [list report_checks -corner $scene -path_delay $side -sort_by_slack -group_path_count 5 \
+      -fields {slew cap fanout} -digits 1]
+    set file [open $work/stop_$key.rpt w]
+    puts $file $paths
+    close $file
+    regexp {Startpoint: (\S+)} $paths -> start
+    regexp {Endpoint: (\S+)} $paths -> end
+    puts "ECO STOP: worst $check slack of scene $scene would fall from $value to $after ps, below the floor of $floor ps,\
+      on the path from $start to $end ($work/stop_$key.rpt)."
+  }
+  error "no database written: the patch takes timing below its floor"
 }
 
 # Outputs
@@ -600,6 +725,11 @@ foreach entry $used {
   puts $report [format "  %-24s %-22s %-22s %8.2f %8.2f %6.1f" $spare $master $gate $x $y $distance]
 }
 puts $report ""
+puts $report "Taps (patch input, kept net and its driver's setup slack, net read, polarity, its slack, candidates)"
+foreach entry $taps {
+  puts $report [format "  %-6s %-28s %8s  %-28s %-10s %8s %3d" {*}$entry]
+}
+puts $report ""
 puts $report "Clock of new registers (leaf net of the nearest register of the same clock)"
 foreach entry $clock_sources {
   puts $report "  [lindex $entry 0]: [lindex $entry 1], as [lindex $entry 2]"
@@ -617,7 +747,7 @@ foreach name [lsort -unique $rerouted] {
 puts $report ""
 puts $report "Router violations $violations"
 puts $report ""
-puts $report "Worst slack by scene, ps (release, after)"
+puts $report "Worst slack by scene, ps, on sign-off's extraction (release, after; floors setup $eco_setup_floor, hold $eco_hold_floor)"
 foreach {key value} $slack_before {
   puts $report [format "  %-16s %8s %8s" $key $value [dict get $slack_after $key]]
 }

@@ -21,6 +21,7 @@ def read_context(path):
     spares = []
     points = {}
     clocks = set()
+    inverted = set()
     with open(path) as stream:
         for line in stream:
             words = line.split()
@@ -34,9 +35,11 @@ def read_context(path):
                 points[words[1]] = (float(words[2]), float(words[3]))
             elif words[0] == "clock":
                 clocks.add(words[1])
+            elif words[0] == "inverted":
+                inverted.add(words[1])
             else:
                 raise SystemExit(f"eco_assign: {path}: line not understood: {line.strip()}")
-    return spares, points, clocks
+    return spares, points, clocks, inverted
 
 
 def main():
@@ -50,21 +53,32 @@ def main():
 
     cells = read_liberty(args.lib)
     patch = Netlist(args.mapped)
-    spares, points, clocks = read_context(args.context)
+    spares, points, clocks, inverted = read_context(args.context)
     missing = [port for port in patch.inputs + patch.outputs if port not in points and port not in clocks]
     if missing:
         raise SystemExit(f"eco_assign: the layout gave no place for the patch ports {' '.join(missing)}")
 
-    # Nets of the patch, each with its gates and the ports on it
+    # Nets of the patch, each with its gates and the ports on it. An input that
+    # the layout reads from a net of the opposite polarity gets a spare inverter
+    # of its own, which then drives every gate that read the input.
     gates = {}
     members = {}
+    inverter = next((spare["master"] for spare in spares if spare["function"] == "INV"), None)
+    for port in sorted(inverted):
+        if inverter is None:
+            raise SystemExit("eco_assign: no spare inverter for the inverted input " + port)
+        gates[f"tap_{port}"] = {"master": inverter, "function": "INV", "pins": {"A": port, "Y": f"{port}_tap"}}
     for name, (master, pins) in patch.instances.items():
+        pins = {pin: f"{net}_tap" if net in inverted else net for pin, net in pins.items()}
         gates[name] = {"master": master, "function": function_of(master), "pins": pins}
-        for pin, net in pins.items():
+    for name, gate in gates.items():
+        for pin, net in gate["pins"].items():
             members.setdefault(net, []).append(name)
     for port in patch.inputs + patch.outputs:
         members.setdefault(port, [])
-    for alias, net in patch.aliases.items():
+    for alias, net in list(patch.aliases.items()):
+        if net in inverted:
+            patch.aliases[alias] = net = f"{net}_tap"
         members.setdefault(net, [])
 
     def fixed_place(net):

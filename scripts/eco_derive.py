@@ -29,8 +29,10 @@ def endpoints(design):
 def kept_nets(design, lowest):
     """Nets that the layout keeps, by simulated value, in two tiers: the outputs
     of registers, clock gates and macros and the ports, then the inputs of
-    registers, clock gates and macros. A value that is nearly constant names no
-    net, since too many unequal functions share it."""
+    registers, clock gates and macros. Each value lists every such net that
+    carries it, so that the layout can tap the one with the most slack. A value
+    that is nearly constant names no net, since too many unequal functions
+    share it."""
     outputs = {}
     inputs = {}
     highest = design.patterns - lowest
@@ -41,7 +43,7 @@ def kept_nets(design, lowest):
         value = design.value(net)
         ones = bin(value).count("1")
         if lowest <= ones <= highest:
-            kept.setdefault(value, reference)
+            kept.setdefault(value, []).append(reference)
 
     boxes = sorted(name for name in design.netlist.instances if design.is_box(name))
     for name in boxes:
@@ -63,6 +65,7 @@ def main():
     parser.add_argument("--lib", action="append", required=True, help="Liberty file, once per file")
     parser.add_argument("--patterns", type=int, default=65536, help="random patterns simulated")
     parser.add_argument("--module", default="eco_patch", help="name of the patch module")
+    parser.add_argument("--candidates", type=int, default=8, help="kept nets listed for each patch input, at most")
     parser.add_argument("--verilog", required=True, help="patch module to write")
     parser.add_argument("--json", required=True, help="change description to write")
     parser.add_argument("--points", required=True, help="anchors and endpoints for the layout script to write")
@@ -135,7 +138,7 @@ def main():
         value = changed.value(net)
         if value not in kept_tiers[0]:
             raise SystemExit(f"eco_derive: clock {net} of the new register {name} matches no clock of the release")
-        clocks[net] = kept_tiers[0][value]
+        clocks[net] = kept_tiers[0][value][0]
         anchors.pop(net, None)
 
     # Each changed endpoint takes the net that now reaches it.
@@ -161,22 +164,24 @@ def main():
             names[net] = f"n{len(names) - 2}"
         return names[net]
 
-    # One patch input for each kept net, whether the cone reads it or its complement
+    # One patch input for each kept value, whether the cone reads it or its
+    # complement, with every kept net that carries it as a candidate
     anchor_list = []
     by_reference = {}
     complements = {}
     for net in sorted(anchors, key=local):
-        key = json.dumps(anchors[net], sort_keys=True)
+        key = json.dumps(anchors[net][0], sort_keys=True)
         if key in by_reference:
             names[net] = by_reference[key]
             continue
         by_reference[key] = local(net)
-        anchor_list.append(dict(anchors[net], port_name=local(net)))
+        anchor_list.append(dict(anchors[net][0], port_name=local(net), candidates=anchors[net][:args.candidates]))
     for net in sorted(inverted, key=local):
-        key = json.dumps(inverted[net], sort_keys=True)
+        key = json.dumps(inverted[net][0], sort_keys=True)
         if key not in by_reference:
             by_reference[key] = f"{local(net)}_b"
-            anchor_list.append(dict(inverted[net], port_name=f"{local(net)}_b"))
+            anchor_list.append(dict(inverted[net][0], port_name=f"{local(net)}_b",
+                                    candidates=inverted[net][:args.candidates]))
         complements[net] = by_reference[key]
     for net in sorted(clocks, key=local):
         anchor_list.append(dict(clocks[net], port_name=local(net), clock=True))
@@ -233,8 +238,11 @@ def main():
 
     with open(args.points, "w") as stream:
         for anchor in anchor_list:
-            role = "clock" if anchor.get("clock") else "anchor"
-            stream.write(f"{role} {anchor['port_name']} {reference(anchor)}\n")
+            if anchor.get("clock"):
+                stream.write(f"clock {anchor['port_name']} {reference(anchor)}\n")
+                continue
+            for candidate in anchor["candidates"]:
+                stream.write(f"anchor {anchor['port_name']} {reference(candidate)}\n")
         for point in description["endpoints"]:
             stream.write(f"endpoint {point['port_name']} {reference(point)}\n")
     print(f"{len(change_points)} endpoints changed, {len(registers)} new registers, {len(gates)} gates, "
@@ -244,7 +252,8 @@ def main():
     for name in registers:
         print("register", name)
     for anchor in anchor_list:
-        print("anchor", anchor["port_name"], anchor.get("port") or f"{anchor['instance']}/{anchor['pin']}")
+        for candidate in anchor.get("candidates", [anchor]):
+            print("anchor", anchor["port_name"], candidate.get("port") or f"{candidate['instance']}/{candidate['pin']}")
 
 
 if __name__ == "__main__":
