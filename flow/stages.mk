@@ -192,8 +192,11 @@ handoff: $(HANDOFF_VIEWS)
 # team will read it, and any warning or error fails the check. No port may read
 # more slack under the hand-off constraints than under the committed ones.
 # CHECK_VIEWS names another folder of views to check, and the logs go into its
-# work folder.
+# work folder. The abstract and pin order must stay those of the released
+# boundary in BOUNDARY_REFERENCE.
 CHECK_VIEWS ?= $(HANDOFF)
+BOUNDARY_RELEASE ?= 1.1
+BOUNDARY_REFERENCE ?= handoff/release_$(BOUNDARY_RELEASE)
 
 handoff-check: handoff
 	mkdir -p $(CHECK_VIEWS)/work
@@ -212,12 +215,20 @@ handoff-check: handoff
 	}; \
 	check pins env VIEWS=$(CHECK_VIEWS) $(OPENROAD) -exit -no_splash scripts/check_handoff_views.tcl; \
 	check gds $(KLAYOUT) -zz -r scripts/check_handoff_gds.py -rd gds=$(CHECK_VIEWS)/narthex_seq.gds -rd lef=$(CHECK_VIEWS)/narthex_seq.lef; \
+	check boundary python3 scripts/check_handoff_boundary.py $(CHECK_VIEWS) $(BOUNDARY_REFERENCE); \
 	for case in $(HANDOFF_CASES); do \
 	  check liberty_$$case env VIEWS=$(CHECK_VIEWS) CASE=$$case $(OPENROAD) -exit -no_splash scripts/check_handoff_views.tcl; \
 	  check sdc_$$case env CORNER=$${case#*_} HANDOFF=$(CHECK_VIEWS) SDC=$(CHECK_VIEWS)/$$case.sdc PORT_SLACK=$(HANDOFF_WORK)/ports_$$case.txt \
 	    $(STA) -no_init -no_splash -exit scripts/check_handoff_timing.tcl; \
 	done; \
 	exit $$status
+
+# The released boundary, written from the views of that release once it is
+# handed over: make boundary-reference RELEASED_VIEWS=FOLDER BOUNDARY_RELEASE=N
+RELEASED_VIEWS ?= $(HANDOFF)
+.PHONY: boundary-reference
+boundary-reference:
+	python3 scripts/check_handoff_boundary.py --write $(BOUNDARY_RELEASE) $(RELEASED_VIEWS) $(BOUNDARY_REFERENCE)
 
 # Project checks on the final layout
 .PHONY: clock-report hold-area vt-share project-checks signoff
