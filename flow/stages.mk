@@ -262,6 +262,16 @@ clock-report: $(FINAL_DIR)/narthex_seq.def $(HANDOFF)/narthex_seq.spef
 
 project-checks: $(HANDOFF)/narthex_seq.spef
 
+# The clock path of every sink, and a summary of the tree by level. PATHS
+# names the path files of other builds to set beside it, as LABEL FILE pairs.
+.PHONY: clock-paths
+clock-paths: $(FINAL_DIR)/narthex_seq.def $(HANDOFF)/narthex_seq.spef scripts/clock_paths.tcl
+	mkdir -p $(HANDOFF_WORK)
+	DEF=$(FINAL_DIR)/narthex_seq.def SDC=$(LAYOUT_SDC) PARASITICS=$(HANDOFF)/narthex_seq.spef \
+	  REPORT=$(HANDOFF)/clock_paths.tsv $(LAYOUT) scripts/clock_paths.tcl > $(HANDOFF_WORK)/clock_paths.log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_WORK)/clock_paths.log; exit 1; }
+	python3 scripts/clock_tree_summary.py this $(HANDOFF)/clock_paths.tsv $(PATHS) | tee $(HANDOFF)/clock_tree.txt
+
 hold-area: $(FINAL_DIR)/narthex_seq.def
 	$(hold_area)
 
