@@ -136,6 +136,7 @@ package narthex_model_pkg;
     longint complete_cycle;
     longint record_cycle;
     longint offered_cycle;
+    bit offered_into_empty;
     bit [23:0] offered_time;
     longint allocated_cycle;
     bit [6:0] offered_tag;
@@ -174,6 +175,7 @@ package narthex_model_pkg;
       complete_cycle = 0;
       record_cycle = 0;
       offered_cycle = -1;
+      offered_into_empty = 0;
       offered_time = 0;
       allocated_cycle = -1;
       issue_order = -1;
@@ -214,6 +216,7 @@ package narthex_model_pkg;
     job ready_jobs[CLASSES][$];
     longint overflow_cycle[CLASSES];
     int ring_offered[RINGS];
+    longint port_transfers[CLASSES][$];
 
     bit [15:0] control;
     longint control_cycle;
@@ -274,6 +277,7 @@ package narthex_model_pkg;
       for (int c = 0; c < CLASSES; c++) begin
         ready_jobs[c].delete();
         overflow_cycle[c] = -1000;
+        port_transfers[c].delete();
       end
       control = 16'h001F;
       control_cycle = cycle;
@@ -447,6 +451,7 @@ package narthex_model_pkg;
       if (entry == null) return;
       if (entry.offered_cycle < 0) begin
         entry.offered_cycle = cycle;
+        entry.offered_into_empty = port_was_empty;
         entry.offered_time = now;
         if (port_was_empty) check_pick_order(entry);
       end
@@ -483,6 +488,15 @@ package narthex_model_pkg;
       int monitor;
       bit [6:0] tag;
       job entry;
+      longint picked_after;
+
+      // A port holds three picked jobs, so a job was picked after the
+      // transfer three ahead of it. A job queued behind a stalled head can
+      // hold a shared monitor that it took long before a reserved one freed,
+      // and only a first offer into an empty port dates the pick closely.
+      picked_after = port_transfers[cls].size() == 3 ? port_transfers[cls].pop_front() : -1000;
+      port_transfers[cls].push_back(cycle);
+
       slot = job_context[8:0];
       tag = job_context[15:9];
       monitor = tag[6:3];
@@ -520,9 +534,11 @@ package narthex_model_pkg;
       if (tag[2:0] != 3'(monitor_takes[monitor] + 1))
         error($sformatf("slot %0d tag generation %0d, monitor %0d taken %0d times before", slot, tag[2:0], monitor, monitor_takes[monitor]));
       // the monitor was taken when the job was picked, before it showed at the port
+      if (entry.offered_cycle < 0) picked_after = cycle;
+      else if (entry.offered_into_empty && entry.offered_cycle > picked_after) picked_after = entry.offered_cycle;
       if (monitor >= 8) begin
         for (int m = 2 * cls; m < 2 * cls + 2; m++)
-          if (monitor_job[m] == null && (entry.offered_cycle >= 0 ? entry.offered_cycle : cycle) - monitor_free_cycle[m] > 12)
+          if (monitor_job[m] == null && monitor_free_cycle[m] < picked_after - 12)
             error($sformatf("class %0d took shared monitor %0d while its monitor %0d was free", cls, monitor, m));
       end
       if (!control[cls] && !control_pending && cycle - control_cycle > 8)

@@ -83,6 +83,13 @@ files = ["tb/completion_margin_tb.sv"]
 plusargs = ["+test=places", "+test=flood +seed=3"]
 timescale = "1ns/1ps"
 
+# Directed cases on the top-level bench, at corners that its checks must allow
+[[extra_bench]]
+top = "narthex_cases_tb"
+files = ["model/narthex_model.sv", "tb/narthex_stimulus.sv", "tb/narthex_seq_tb.sv", "tests/cases/narthex_cases_tb.sv"]
+plusargs = ["+test=case +case=stalled_head", "+test=case +case=reset_edges"]
+timescale = "1ns/1ps"
+
 # Reserved field of the engine context
 [[allow]]
 what = "constant_output"

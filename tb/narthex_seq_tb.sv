@@ -112,6 +112,10 @@ module narthex_seq_tb;
   bit trace = 1'b0;
   longint cycle = 0;
 
+  // Set by +test=case while a directed case of tests/cases drives the bench
+  // from its own top. The case clears it when it ends.
+  bit case_running = 1'b0;
+
   function automatic void fail(string text);
     failures++;
     if (text.substr(0, 4) == "cycle") $display("BENCH FAIL: %s", text);
@@ -534,6 +538,7 @@ module narthex_seq_tb;
   bit [31:0] previous_word = '0;
   bit previous_node_reset = 1'b0;
   realtime previous_time = 0;
+  realtime ring_rise_time = 0;
   realtime core_reset_change = 0;
   bit node_pending = 1'b0;
   bit node_pending_fuzzy = 1'b0;
@@ -663,6 +668,7 @@ module narthex_seq_tb;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
+    ring_rise_time = $realtime;
     if (!ring_rst_n) begin
       ring_low_edges++;
       ring_high_edges = 0;
@@ -922,19 +928,41 @@ module narthex_seq_tb;
     if (waited >= 2000) fail($sformatf("the leaves parked in ring %0d did not finish", ring));
   endtask
 
+  // Reset pins move clear of both clocks' rising edges. The check of outputs
+  // against reset pins looks 0.1 ns ahead, and would take a clock edge in
+  // that time for a reset moving an output.
+
+  // Called at a core falling edge. When a ring rising edge coincides with it
+  // or follows within 0.2 ns, the pin moves a quarter of a core period later.
+  // A ring edge of this time step may not have been counted yet.
+  task automatic move_core_reset(bit level);
+    realtime since_ring_rise;
+    since_ring_rise = $realtime - ring_rise_time;
+    if (since_ring_rise < 0.001 || since_ring_rise >= ring_period - 0.2) #(core_period / 4.0);
+    core_rst_n = level;
+  endtask
+
   task automatic core_reset_pulse(int length);
     @(negedge core_clk);
-    core_rst_n = 1'b0;
+    move_core_reset(1'b0);
     core_cycles(length);
-    core_rst_n = 1'b1;
+    move_core_reset(1'b1);
     core_cycles(3);
+  endtask
+
+  // Called at a ring falling edge, which can lie within 0.1 ns of a core
+  // rising edge. The pin moves at the next core falling edge, at least 0.5 ns
+  // from the rising edges of both clocks.
+  task automatic move_ring_reset(bit level);
+    @(negedge core_clk);
+    ring_rst_n = level;
   endtask
 
   task automatic ring_reset_pulse(int length);
     @(negedge ring_clk);
-    ring_rst_n = 1'b0;
+    move_ring_reset(1'b0);
     ring_cycles(length);
-    ring_rst_n = 1'b1;
+    move_ring_reset(1'b1);
     ring_cycles(3);
   endtask
 
@@ -1293,14 +1321,14 @@ module narthex_seq_tb;
     at = cycle + 2;
     foreach (held[l]) release_job(lane_ring[l], held[l], at);
     core_cycles(2 + delay);
-    core_rst_n = 1'b0;
+    move_core_reset(1'b0);
     while (core_low_edges < 4) @(negedge core_clk);
     desc_fifo.delete();
     for (int r = 0; r < RINGS; r++) ring_pushed[r] = 0;
     foreach (lane_ring[l]) push(make_leaf(lane_ring[l], 10000));
     core_cycles(10);
     accepted_before = accepted_total;
-    core_rst_n = 1'b1;
+    move_core_reset(1'b1);
     core_cycles(6);
     if (!first_desc_after_reset) fail("no descriptor accepted in the first cycle after a reset that met both lanes");
     if (accepted_total - accepted_before != 2) fail("descriptors for both lanes not accepted right after the reset");
@@ -1338,7 +1366,7 @@ module narthex_seq_tb;
 
     // reset in mid-traffic
     @(negedge core_clk);
-    core_rst_n = 1'b0;
+    move_core_reset(1'b0);
     while (core_low_edges < 4) @(negedge core_clk);
     desc_fifo.delete();
     for (int r = 0; r < RINGS; r++) ring_pushed[r] = 0;
@@ -1353,7 +1381,7 @@ module narthex_seq_tb;
     in_place = ring_in_place.size();
     if (in_place != 1) fail($sformatf("%0d in-place answers to a request during the core reset", in_place));
     @(negedge core_clk);
-    core_rst_n = 1'b1;
+    move_core_reset(1'b1);
     core_cycles(6);
     if (!first_desc_after_reset) fail("no descriptor accepted in the first cycle after the core reset");
     if (!first_cpl_after_reset[stale_class]) fail("no completion accepted in the first cycle after the core reset");
@@ -1405,9 +1433,9 @@ module narthex_seq_tb;
       ring_tx.push_back(request_word(write, write ? REG_SCRATCH : REG_ID, 16'h1357));
       core_cycles(delay);
       @(negedge core_clk);
-      core_rst_n = 1'b0;
+      move_core_reset(1'b0);
       core_cycles(25);
-      core_rst_n = 1'b1;
+      move_core_reset(1'b1);
       ring_cycles(30);
       if (ring_answers.size() + ring_in_place.size() != 1)
         fail($sformatf("%0d answers to a request met by a core reset %0d cycles after it was sent",
@@ -1442,7 +1470,7 @@ module narthex_seq_tb;
     // a request in progress when the reset asserts is abandoned
     ring_tx.push_back(request_word(1'b0, REG_ID, 16'h0));
     ring_cycles(1);
-    ring_rst_n = 1'b0;
+    move_ring_reset(1'b0);
     issued_before = issued_total;
     while (ring_low_edges < 4) @(negedge ring_clk);
     passed_before = words_passed;
@@ -1459,7 +1487,7 @@ module narthex_seq_tb;
     forced_word = request_word(1'b0, REG_SCRATCH, 16'h0);
     forced_high_edge = 2;
     @(negedge ring_clk);
-    ring_rst_n = 1'b1;
+    move_ring_reset(1'b1);
     ring_cycles(60);
     if (ring_answers.size() != 1) fail($sformatf("%0d answers to the request after the ring reset", ring_answers.size()));
     else if (ring_answers[0][25:24] != STATUS_OK || ring_answers[0][15:0] != 16'hBEEF)
@@ -2226,7 +2254,7 @@ module narthex_seq_tb;
 
     // answers during a core reset
     @(negedge core_clk);
-    core_rst_n = 1'b0;
+    move_core_reset(1'b0);
     core_cycles(20);
     ring_in_place.delete();
     ring_tx.push_back(request_word(1'b0, REG_ID, 16'h0));
@@ -2235,7 +2263,7 @@ module narthex_seq_tb;
     ring_cycles(6);
     if (ring_in_place.size() != 2) fail($sformatf("%0d reset answers during the core reset", ring_in_place.size()));
     core_cycles(10);
-    core_rst_n = 1'b1;
+    move_core_reset(1'b1);
     core_cycles(10);
     check_registers_quiet();
 
@@ -2715,9 +2743,9 @@ module narthex_seq_tb;
 
     // both resets from time 0, released on falling edges
     core_cycles(16);
-    core_rst_n = 1'b1;
+    move_core_reset(1'b1);
     @(negedge ring_clk);
-    ring_rst_n = 1'b1;
+    move_ring_reset(1'b1);
     ring_cycles(4);
     core_cycles(4);
     read_depth();
@@ -2735,6 +2763,10 @@ module narthex_seq_tb;
       "registers": test_registers();
       "hazards": test_hazards();
       "random": test_random();
+      "case": begin
+        case_running = 1'b1;
+        wait (!case_running);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

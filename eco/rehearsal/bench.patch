@@ -1,31 +1,7 @@
 diff -ruN a/model/narthex_model.sv b/model/narthex_model.sv
 --- a/model/narthex_model.sv
 +++ b/model/narthex_model.sv
-@@ -136,6 +136,7 @@
-     longint complete_cycle;
-     longint record_cycle;
-     longint offered_cycle;
-+    bit offered_into_empty;
-     bit [23:0] offered_time;
-     longint allocated_cycle;
-     bit [6:0] offered_tag;
-@@ -174,6 +175,7 @@
-       complete_cycle = 0;
-       record_cycle = 0;
-       offered_cycle = -1;
-+      offered_into_empty = 0;
-       offered_time = 0;
-       allocated_cycle = -1;
-       issue_order = -1;
-@@ -214,6 +216,7 @@
-     job ready_jobs[CLASSES][$];
-     longint overflow_cycle[CLASSES];
-     int ring_offered[RINGS];
-+    longint port_transfers[CLASSES][$];
- 
-     bit [15:0] control;
-     longint control_cycle;
-@@ -224,6 +227,7 @@
+@@ -227,6 +227,7 @@
  
      int count_issued;
      int count_done;
@@ -33,15 +9,7 @@ diff -ruN a/model/narthex_model.sv b/model/narthex_model.sv
      int count_drops;
      int count_lates;
      int count_release_errors;
-@@ -274,6 +278,7 @@
-       for (int c = 0; c < CLASSES; c++) begin
-         ready_jobs[c].delete();
-         overflow_cycle[c] = -1000;
-+        port_transfers[c].delete();
-       end
-       control = 16'h001F;
-       control_cycle = cycle;
-@@ -282,6 +287,7 @@
+@@ -286,6 +287,7 @@
        next_sequence = 0;
        count_issued = 0;
        count_done = 0;
@@ -49,15 +17,7 @@ diff -ruN a/model/narthex_model.sv b/model/narthex_model.sv
        count_drops = 0;
        count_lates = 0;
        count_release_errors = 0;
-@@ -447,6 +453,7 @@
-       if (entry == null) return;
-       if (entry.offered_cycle < 0) begin
-         entry.offered_cycle = cycle;
-+        entry.offered_into_empty = port_was_empty;
-         entry.offered_time = now;
-         if (port_was_empty) check_pick_order(entry);
-       end
-@@ -477,12 +484,35 @@
+@@ -482,6 +484,19 @@
        end
      endfunction
  
@@ -77,23 +37,15 @@ diff -ruN a/model/narthex_model.sv b/model/narthex_model.sv
      // job handed to engine cls
      function void issue(int cls, bit [127:0] job_context);
        int slot;
-       int monitor;
+@@ -489,6 +504,7 @@
        bit [6:0] tag;
        job entry;
-+      longint picked_after;
+       longint picked_after;
 +      if (cls == 0) fft_parity = !fft_parity;
-+
-+      // A port holds three picked jobs, so a job was picked no earlier than
-+      // the transfer three ahead of it. A job queued behind a stalled head
-+      // can hold a shared monitor that it took long before a reserved one
-+      // freed, and only a first offer into an empty port dates the pick.
-+      picked_after = port_transfers[cls].size() == 3 ? port_transfers[cls].pop_front() : -1000;
-+      port_transfers[cls].push_back(cycle);
-+
-       slot = job_context[8:0];
-       tag = job_context[15:9];
-       monitor = tag[6:3];
-@@ -505,8 +535,6 @@
+ 
+       // A port holds three picked jobs, so a job was picked after the
+       // transfer three ahead of it. A job queued behind a stalled head can
+@@ -519,8 +535,6 @@
          error($sformatf("slot %0d issued with params %h, descriptor has %h", slot, job_context[104:64], entry.params));
        if (job_context[107:105] != 3'(entry.succ_count))
          error($sformatf("slot %0d issued with successor count %0d, expected %0d", slot, job_context[107:105], entry.succ_count));
@@ -102,23 +54,10 @@ diff -ruN a/model/narthex_model.sv b/model/narthex_model.sv
        if ((!entry.ready_seen_late && entry.ready_cycle != cycle && !not_after(entry.ready_time - 24'd3, job_context[63:40])) ||
            !not_after(job_context[63:40], entry.offered_cycle >= 0 ? entry.offered_time : now))
          error($sformatf("slot %0d issue time %h outside %h to %h", slot, job_context[63:40], entry.ready_time - 24'd3,
-@@ -520,9 +548,11 @@
-       if (tag[2:0] != 3'(monitor_takes[monitor] + 1))
-         error($sformatf("slot %0d tag generation %0d, monitor %0d taken %0d times before", slot, tag[2:0], monitor, monitor_takes[monitor]));
-       // the monitor was taken when the job was picked, before it showed at the port
-+      if (entry.offered_cycle < 0) picked_after = cycle;
-+      else if (entry.offered_into_empty && entry.offered_cycle > picked_after) picked_after = entry.offered_cycle;
-       if (monitor >= 8) begin
-         for (int m = 2 * cls; m < 2 * cls + 2; m++)
--          if (monitor_job[m] == null && (entry.offered_cycle >= 0 ? entry.offered_cycle : cycle) - monitor_free_cycle[m] > 12)
-+          if (monitor_job[m] == null && monitor_free_cycle[m] < picked_after - 12)
-             error($sformatf("class %0d took shared monitor %0d while its monitor %0d was free", cls, monitor, m));
-       end
-       if (!control[cls] && !control_pending && cycle - control_cycle > 8)
 diff -ruN a/tb/narthex_seq_tb.sv b/tb/narthex_seq_tb.sv
 --- a/tb/narthex_seq_tb.sv
 +++ b/tb/narthex_seq_tb.sv
-@@ -169,6 +169,10 @@
+@@ -173,6 +173,10 @@
    int cq_ready_percent = 100;
    int cq_grants = -1;
  
@@ -129,7 +68,7 @@ diff -ruN a/tb/narthex_seq_tb.sv b/tb/narthex_seq_tb.sv
    bit last_eng_stall[4] = '{default: 0};
    bit last_eng_valid[4] = '{default: 0};
    logic [127:0] last_eng_context[4];
-@@ -315,7 +319,14 @@
+@@ -319,7 +323,14 @@
      for (int c = 0; c < 4; c++) begin
        if (last_eng_stall[c] && (!eng_valid[c] || eng_context[c] !== last_eng_context[c]))
          fail($sformatf("engine port %0d withdrew or changed its job_context before the transfer", c));
@@ -145,7 +84,7 @@ diff -ruN a/tb/narthex_seq_tb.sv b/tb/narthex_seq_tb.sv
        if (eng_valid[c] && eng_ready[c]) begin
          if (reserved_only && c != 0 && eng_context[c][15:12] / 2 != c)
            fail($sformatf("class %0d took monitor %0d while the shared ones were all held", c, eng_context[c][15:12]));
-@@ -1422,6 +1433,9 @@
+@@ -1450,6 +1461,9 @@
      end
      $display("core_reset: requests met by a reset answered %0d ok, %0d reset after being taken, %0d in place",
               answered[0], answered[1], answered[2]);
@@ -155,7 +94,7 @@ diff -ruN a/tb/narthex_seq_tb.sv b/tb/narthex_seq_tb.sv
      $display("core_reset: %0d core resets in all", core_resets);
    endtask
  
-@@ -2701,6 +2715,145 @@
+@@ -2729,6 +2743,142 @@
      check_registers_quiet();
    endtask
  
@@ -202,13 +141,13 @@ diff -ruN a/tb/narthex_seq_tb.sv b/tb/narthex_seq_tb.sv
 +  task automatic fft_reset();
 +    @(negedge core_clk);
 +    parity_at_reset.push_back(model.fft_parity);
-+    core_rst_n = 1'b0;
++    move_core_reset(1'b0);
 +    while (core_low_edges < 4) @(negedge core_clk);
 +    desc_fifo.delete();
 +    for (int r = 0; r < RINGS; r++) ring_pushed[r] = 0;
 +    for (int i = 0; i < 6; i++) push(make_leaf(i % 2, 8000 + random.range(0, 500)));
 +    core_cycles(8);
-+    core_rst_n = 1'b1;
++    move_core_reset(1'b1);
 +    core_cycles(6);
 +    if (!first_desc_after_reset) fail("no FFT descriptor accepted in the first cycle after the core reset");
 +  endtask
@@ -233,14 +172,11 @@ diff -ruN a/tb/narthex_seq_tb.sv b/tb/narthex_seq_tb.sv
 +    core_cycles(40);
 +    ready_percent[0] = 60;
 +
-+    // The ring reset pin moves on core falling edges, clear of the core
-+    // rising edges at which the ports change.
++    // ring reset in the FFT traffic
 +    @(negedge ring_clk);
-+    @(negedge core_clk);
-+    ring_rst_n = 1'b0;
++    move_ring_reset(1'b0);
 +    ring_cycles(6);
-+    @(negedge core_clk);
-+    ring_rst_n = 1'b1;
++    move_ring_reset(1'b1);
 +    wait_fft_issues(base + count);
 +
 +    // reset while a job waits at the stalled port with the parity at 1
@@ -301,11 +237,11 @@ diff -ruN a/tb/narthex_seq_tb.sv b/tb/narthex_seq_tb.sv
  
    initial begin
      void'($value$plusargs("period_ns=%f", core_period));
-@@ -2735,6 +2888,7 @@
+@@ -2763,6 +2913,7 @@
        "registers": test_registers();
        "hazards": test_hazards();
        "random": test_random();
 +      "fft_parity": test_fft_parity();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
- 
+       "case": begin
+         case_running = 1'b1;
+         wait (!case_running);
