@@ -1,1 +1,1 @@
-c2ad9ab20e687a6814870eb9200e28f817892342ecb2b8470de8eea1fc54d421  build/flow/final/narthex_seq.def
+aeed84c8e2e2a2fd6990a7c4dca4619d9bd665cda78cc4d9ba7c179544ddb16b  build/flow/final/narthex_seq.def
