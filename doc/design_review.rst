@@ -8,9 +8,10 @@ that broke the plan as first written, with the fix that the plan now carries or
 the reason for leaving it. Rows R1 to R14 come from the first pass over the
 plan, rows S1 to S6 from a second pass over the release pipeline, the
 resets and the window refill, rows L1 to L9 from a pass over the two
-allocation lanes that replaced the single allocation port, and rows H1 to H3
+allocation lanes that replaced the single allocation port, rows H1 to H3
 from a pass over the hand-off views and the completion queue's margins for
-release 1.1. The last column names the testbench run
+release 1.1, and rows H4 to H6 from a pass over the clock tree, the ECO stage's
+timing and the testbench's own checks for release 1.2. The last column names the testbench run
 (*Narthex-SEQ design plan*, Verification) or the script that covers the case.
 
 .. list-table::
@@ -297,3 +298,35 @@ release 1.1. The last column names the testbench run
        since the banks drain while work arrives; a proof of the unit shows 19
        is reached and fails with either staging limit one higher.
      - ``completion_margin_tb`` (``places``, ``flood``), ``make formal``
+   * - H4
+     - Core skew rose from 41.8 ps (1.0) to 61.4 ps (1.1) and the latest
+       insertion from 273.6 to 290.5 ps at SS, with the cause not isolated.
+     - moderate
+     - The scoreboard's placement region kept the tree builder's buffers out
+       of the core's centre, so the trunk buffer and the scoreboard's leaf
+       buffers sat on the region's edges, 25 to 40 um from their aim. The
+       tree is now built with the regions lifted, and each buffer inside a
+       region joins it; the SRAM clock buffers stand clear of the macro halo.
+       The router's timing ECO extracts as sign-off does and reads the
+       constraints after the parasitics, and repairs hold to 11 ps, 0.8 ps
+       above the largest gap measured against sign-off.
+     - ``make clock-paths``, ``make clock-report``, runs 17 and 19
+   * - H5
+     - The metal-only ECO stage chose its anchor nets without regard to their
+       timing, and read a loss of 6.9 ps of setup where sign-off read 19.7.
+     - moderate
+     - The stage times on sign-off's parasitics with the constraints read
+       after them, taps the candidate net with the most setup slack (or its
+       complement through a spare inverter), and stops with ``ECO STOP`` when
+       a scene's worst slack would fall below 10 ps (setup) or 5 ps (hold).
+     - ``eco/rehearsal``, ``eco/timing_stop``, ``eco/no_spare``, run 20
+   * - H6
+     - Two faults of the testbench could only fail a good design: the model's
+       monitor-order check dated a pick by its first offer, which a stalled
+       port head breaks, and the reset pins moved on edges that can fall
+       within 0.1 ns of the other clock's edges.
+     - minor
+     - The check dates a pick by the transfer three ahead at its port; both
+       reset pins move at least 0.5 ns from any rising edge. Two directed
+       cases fail on the 1.1 bench and pass now.
+     - ``narthex_cases_tb`` (``stalled_head``, ``reset_edges``), run 18

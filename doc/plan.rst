@@ -1064,6 +1064,15 @@ hazards       Abort against completion, list read against a queued write, counte
 random        Random traffic of all kinds with seed 7, checked against the model
 ============= ================================================================================
 
+Two directed cases (``tests/cases/narthex_cases_tb.sv``) run the same bench at
+corners that its own checks must allow. ``stalled_head`` offers jobs behind a
+stalled port head long after a reserved monitor freed, where the model must
+date each pick by the transfer three ahead of it at the port rather than by
+the job's first offer. ``reset_edges`` moves both reset pins close to edges of
+the other clock, which the bench must avoid, since its check that control
+outputs change only after a clock edge would otherwise fire on a good design.
+Both failed on the bench of release 1.1 (run 18).
+
 The project's scripts measure what the sign-off command does not:
 
 =============================== ==============================================================
@@ -1071,6 +1080,8 @@ Script                          Measures
 =============================== ==============================================================
 Clock report                    Insertion at every sink, port registers and macros included
                                 (at most 350 ps), and skew with macro pins (at most 80 ps)
+Clock paths                     Every sink's clock path with the buffers' places, arrivals
+                                and wires, and the tree by level (``make clock-paths``)
 Hold-buffer area                HB1xp67 to HB4xp67 area by group, against 10% of cell area
 SLVT share                      SLVT cells as a share of all cells (at most 25%)
 Utilization                     Starting utilization with macros counted, in the frozen

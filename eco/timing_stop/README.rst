@@ -11,11 +11,11 @@ The change derives to one changed port bit and no gate: the output reads the
 input's kept net directly. The input budget (590 ps) and the output budget
 (470 ps) together leave nothing of the 1,176 ps period for the wire across
 the east edge, so the new path misses setup by far at both corners. A buffer
-cannot mend a path that long, so the stage makes no repair and stops::
+cannot mend a path that long, so the stage makes no repair and stops (release 1.2, run 20)::
 
    1 endpoints changed, 0 new registers, 0 gates, 1 anchors, 0 endpoints removed
-   ECO STOP: worst setup slack of scene ss would fall from 54.2 to -129.1 ps, below the floor of 10 ps, on the path from cpl_ldpc_valid to eng_ldpc_context[108] (build/eco/timing_stop/layout/stop_setup_ss.rpt).
-   ECO STOP: worst setup slack of scene ff would fall from 259.1 to -39.2 ps, below the floor of 10 ps, on the path from cpl_ldpc_valid to eng_ldpc_context[108] (build/eco/timing_stop/layout/stop_setup_ff.rpt).
+   ECO STOP: worst setup slack of scene ss would fall from 55.3 to -165.8 ps, below the floor of 10 ps, on the path from cpl_ldpc_valid to eng_ldpc_context[108] (build/eco/timing_stop/layout/stop_setup_ss.rpt).
+   ECO STOP: worst setup slack of scene ff would fall from 264.5 to -54.9 ps, below the floor of 10 ps, on the path from cpl_ldpc_valid to eng_ldpc_context[108] (build/eco/timing_stop/layout/stop_setup_ff.rpt).
    no database written: the patch takes timing below its floor
 
 The stage wrote no ``final/`` folder. The change would need a register on the
