@@ -223,31 +223,31 @@ register's late clock arrival and a ``-min`` delay from its early arrival. The
 script therefore adds these arrivals to the input budgets and subtracts them
 from the output budgets. The LLR budgets already count from our clock pin and
 are kept as they are, and so is every other line, with the clocks propagated.
-The reference registers of run 14 are below, in ps. Shift mode has the same
+The reference registers of run 19 are below, in ps. Shift mode has the same
 ones as functional mode.
 
 ====== ============ ================================================== ======= ======= =======
 Corner Clock        Reference register                                 Mean    Early   Late
 ====== ============ ================================================== ======= ======= =======
-SS     ``core_clk`` ``u_scoreboard.slot_word[78]``                     235.258 217.961 252.555
-SS     ``ring_clk`` ``u_ring_node.job_data[14]``                       99.381  90.380  108.428
-FF     ``core_clk`` ``g_class[1].u_port.u_buffer.slot[10]``            161.171 150.018 172.323
-FF     ``ring_clk`` ``u_ring_node.cfg_out_data[1]``                    61.349  57.259  65.471
+SS     ``core_clk`` ``u_scoreboard.release_error_source[3]``           210.879 195.136 226.623
+SS     ``ring_clk`` ``u_ring_node.busy``                               97.502  90.588  104.426
+FF     ``core_clk`` ``g_class[3].u_port.queue_data[262]``              137.676 127.627 147.725
+FF     ``ring_clk`` ``u_ring_node.cfg_out_data[4]``                    60.532  56.671  64.911
 ====== ============ ================================================== ======= ======= =======
 
 For example, ``func_ss.sdc`` gives ``desc_valid`` an input delay of 530 +
-252.555 = 782.555 ps for ``-max`` and 217.961 ps for ``-min``, and gives
-``desc_ready`` an output delay of 530 - 252.555 = 277.445 ps for ``-max`` and
--217.961 ps for ``-min``. Each file names its reference register and arrivals
+226.623 = 756.623 ps for ``-max`` and 195.136 ps for ``-min``, and gives
+``desc_ready`` an output delay of 530 - 226.623 = 303.377 ps for ``-max`` and
+-195.136 ps for ``-min``. Each file names its reference register and arrivals
 in its comments.
 
 A bound under ``set_max_delay -ignore_clock_latency`` needs one more step. The
 timer leaves the reference register's arrival out of a committed output delay
 on such a path, so in shift mode the path from ``core_rst_n`` to ``desc_ready``
-must arrive within 5,000 - 530 = 4,470 ps. The resolved delay of 277.445 ps has
-already lost the arrival, and the same bound would allow 252.555 ps more. The
+must arrive within 5,000 - 530 = 4,470 ps. The resolved delay of 303.377 ps has
+already lost the arrival, and the same bound would allow 226.623 ps more. The
 script therefore adds a copy of each such bound for the outputs of each clock,
-cut by that clock's late arrival (4,747.445 ps for ``core_clk`` at SS, run 14), which
+cut by that clock's late arrival (4,773.377 ps for ``core_clk`` at SS, run 19), which
 gives these paths exactly the committed limit. The copies name their ports, so
 they take precedence over the bound they come from. A resolved input delay
 under such a bound only grows, which can make the file tighter but never
@@ -303,21 +303,25 @@ and form one group each, since both neighbors time the bus against them.
 dozen lines. The minimum is the earliest early arrival and the maximum the
 latest late arrival, with the 5% derate, while the mean and the spread are taken
 midway between early and late. The whole tree's figures are in *Narthex-SEQ
-design plan*, Clock plan. Selected groups of run 14, in ps, with the macro pins
+design plan*, Clock plan. Selected groups of run 19, in ps, with the macro pins
 as estimates:
 
 ========================= ===== ====== ======= ====== ========= ====== ======= ====== =========
 Group                     Sinks SS min SS mean SS max SS spread FF min FF mean FF max FF spread
 ========================= ===== ====== ======= ====== ========= ====== ======= ====== =========
-LLR station 1             257   223.5  249.6   273.0  14.0      152.6  171.3   188.0  12.3
-LLR station 2             257   219.3  243.4   269.3  14.8      149.5  167.7   186.3  13.8
-LLR station 3             257   205.9  232.9   261.2  21.6      133.5  158.3   186.6  31.3
-Engine ports              1,305 192.6  222.9   261.6  32.9      124.9  149.3   178.0  30.8
-Ring memories             8     209.8  244.6   277.5  34.7      133.8  164.4   190.9  36.0
-Context memories          8     219.2  243.5   264.6  12.4      149.2  167.9   183.1  11.8
-Successor lists           2     227.6  245.7   264.0  2.8       155.3  172.0   189.7  11.7
-Completion queue memories 2     229.8  248.3   266.6  3.3       157.3  171.8   186.7  7.0
+LLR station 1             257   195.4  216.7   238.5  11.4      127.1  142.3   156.9  10.2
+LLR station 2             257   193.6  213.4   237.7  11.8      129.6  141.6   157.1  7.1
+LLR station 3             257   188.6  210.9   229.7  10.2      122.8  139.7   152.9  10.6
+Engine ports              1,305 190.7  214.0   238.0  14.1      126.4  139.7   156.3  9.0
+Ring memories             8     197.7  221.4   251.4  22.8      127.7  145.2   164.8  17.5
+Context memories          8     194.8  217.6   240.4  15.3      125.5  140.6   157.7  13.0
+Successor lists           2     194.9  211.6   228.8  5.6       126.0  137.4   149.3  5.3
+Completion queue memories 2     198.6  216.1   234.3  6.4       129.6  141.9   154.9  6.4
 ========================= ===== ====== ======= ====== ========= ====== ======= ====== =========
+
+``make clock-paths`` adds every sink's clock path (``clock_paths.tsv``) and a
+summary of the tree by level (``clock_tree.txt``) for a team that balances
+its own tree against ours.
 
 On run 08 the router's own extraction, which gives the vias no resistance, read
 257.9 ps of maximum insertion and 39.2 ps of skew at SS, against 260.5 ps and
@@ -338,6 +342,10 @@ Session             What it reads and checks
                     its shape, and every LLR bit has the same x on both edges.
 ``gds``             The GDS in KLayout, with ``narthex_seq`` as its only top cell
                     and its extent within 50 nm of the abstract's outline.
+``boundary``        The abstract and the four pin files against those of release
+                    1.1 (``handoff/release_1.1``): outline, class, obstructions,
+                    power pins, and every signal pin's layer, place, size and
+                    order. Any difference fails and is named.
 ``liberty_*``       One Liberty model with the abstract in OpenROAD. The model
                     has exactly the pins of the abstract.
 ``sdc_*``           The kit's cells, the netlist, the SPEF and one constraint file in
@@ -361,17 +369,50 @@ through logic with ``test_mode`` high. They read 245.0 ps (SS) and 161.9 ps
 (FF) more setup slack than sign-off at those outputs, and 79.6 ps and 161.9 ps
 more at ``core_rst_n``. Those files must be replaced. With the copies every
 port of the four files reads the committed slack within 0.002 ps, and none
-reads tighter. Below, the worst slacks of the standalone files of run 14 are
+reads tighter. Below, the worst slacks of the standalone files of run 19 are
 set against sign-off's, in ps.
 
 =========== ============ ================ =========== ===============
 Constraints Setup, file  Setup, sign-off  Hold, file  Hold, sign-off
 =========== ============ ================ =========== ===============
-func, SS    54.0         54.0             31.3        31.3
-func, FF    259.0        259.0            10.0        10.0
-shift, SS   3,883.7      3,883.7          31.3        31.3
-shift, FF   4,134.2      4,134.2          10.0        10.0
+func, SS    55.2         55.2             31.5        31.5
+func, FF    264.5        264.5            10.9        10.9
+shift, SS   3,892.2      3,892.2          31.5        31.5
+shift, FF   4,136.5      4,136.5          10.9        10.9
 =========== ============ ================ =========== ===============
+
+Release 1.2
+-----------
+
+Release 1.2 (commit d11f0ef, run 19) keeps the RTL, outline, pins and pin
+order of release 1.1, and its LEF abstract and pin files equal 1.1's, which
+the ``boundary`` session checks. The clock tree was built again without the
+placement regions in the way, and the timing ECO now repairs on sign-off's
+parasitics, so every view of the layout itself is new:
+
+======================= ========= ==================================================
+View                    In 1.2    What changed
+======================= ========= ==================================================
+LEF abstract            unchanged equal to 1.1's
+Pin order files         unchanged equal to 1.1's
+Outline and pin shapes  unchanged the same die and the same pin shapes
+GDS, DEF                new       clock tree, repair and hold buffers, routing
+Netlist                 new       the same logic, other buffers (77,666 logic cells
+                                  against 78,389)
+SPEF                    new       extracted from the new layout
+Constraints             new       other reference registers (table above); core
+                                  clock arrivals about 24 ps earlier at SS
+Liberty models          new       the arcs follow the new tree: in the functional
+                                  SS model, clock-to-output 23.9 ps shorter on
+                                  average (71 ps shorter to 23 ps longer), input
+                                  setup 15.9 ps longer and hold 20.7 ps shorter
+Clock report            new       core skew 33.5 ps at SS (1.1: 61.4), latest
+                                  insertion 251.4 ps (1.1: 290.5)
+======================= ========= ==================================================
+
+A top that balanced its tree against 1.1's clock report must read the new one,
+since the core's mean register arrival moved from 235.3 to 210.9 ps at SS and
+from 161.2 to 137.7 ps at FF.
 
 Changes after hand-off
 ----------------------

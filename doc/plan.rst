@@ -170,28 +170,28 @@ Cells after layout
 ^^^^^^^^^^^^^^^^^^
 
 The layout adds cells to the netlist. Counted by ``scripts/cell_census.py`` on
-the final layout of run 14, which has the same netlist as run 11:
+the final layout of run 19, which has the same netlist as run 11:
 
 ================================== =========
 Cells                              Count
 ================================== =========
 Synthesized                        64,015
-Removed or merged by repair        -1,719
-Timing repair (resizing, buffers)  7,977
-Hold buffers                       5,669
+Removed or merged by repair        -1,486
+Timing repair (resizing, buffers)  7,616
+Hold buffers                       5,088
 Port buffers                       1,344
-Clock tree                         721
+Clock tree                         714
 Scan enable tree                   277
-Slew and load repair               105
-Logic cells in the final layout    78,389
+Slew and load repair               98
+Logic cells in the final layout    77,666
 Spare cells (40 clusters)          800
 Tie cells of the spares            80
 Tie cells                          273
 Tap and end cap cells              7,046
-Fill and decap cells               642,294
+Fill and decap cells               643,028
 ================================== =========
 
-The sign-off placement count (79,542) is the logic cells, the spare cells and
+The sign-off placement count (78,819) is the logic cells, the spare cells and
 their ties, and the tie cells. Taps, end caps and fill are physical-only cells
 and are not counted.
 
@@ -598,10 +598,11 @@ ring_clk 5,000 ps          10 ns             the ring node, asynchronous to core
 ======== ================= ================= =====================================
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks in both
-modes. Timing is signed off at SS (0.63 V, 100 C) and FF with OCV. On run 14
-sign-off found a worst setup slack of +54.0 ps (SS, ``func``) and a worst hold
-slack of +9.95 ps (FF, ``func``, from ``cq_ready``). Neither worst path touches a macro, but the
-slack of every path through a macro is an estimate.
+modes. Timing is signed off at SS (0.63 V, 100 C) and FF with OCV. On run 19
+sign-off found a worst setup slack of +55.2 ps (SS, ``func``, from
+``cpl_mimo_valid``) and a worst hold slack of +10.9 ps (FF, ``func``, into the
+write data of a ring memory, an estimate). The slack of every path through a
+macro is an estimate.
 
 Each reset pin goes through ``reset_sync`` in its own domain, for assertion as
 well as release. The reset that the logic sees therefore changes only after an
@@ -726,8 +727,8 @@ Synthesis           50.6%       Synthesized cells and macros (the starting
                                 utilization)
 Floorplan           53.1%       Scan flops in place of plain ones, tap cells,
                                 spare cells
-Final (sign-off)    55.6%       Repair, hold, port and clock buffers (10,031 um2
-                                of cells in all, run 14)
+Final (sign-off)    55.6%       Repair, hold, port and clock buffers (10,018 um2
+                                of cells in all, run 19)
 =================== =========== ==================================================
 
 The core stands two rows (0.54 um) inside the die at the north and south
@@ -829,7 +830,15 @@ staging and the ring node, and never the LLR stations. The gated branches are
 balanced with the rest of the tree. The ring tree is small and separate, and is
 balanced by itself.
 
-The clock report of run 14 measures the trees on the routed layout with the
+The tree is built with the placement regions lifted, so that its buffers go
+where they balance it. The scoreboard's region covers the core's centre, and
+with it in place the tree builder set the trunk buffer and the scoreboard's
+leaf buffers on the region's edges, 25 to 40 um from their aim, which cost 20
+ps of skew in release 1.1 (run 17). Each buffer that lands inside a region
+then joins it. The SRAM clock buffers stand 2.8 um from the pin, clear of the
+macro's 2 um halo.
+
+The clock report of run 19 measures the trees on the routed layout with the
 hand-off parasitics and the 5% derate. Insertion runs from the earliest early
 arrival to the latest late one, and the other arrivals are taken midway between
 early and late (ps):
@@ -837,24 +846,21 @@ early and late (ps):
 ================================= ================ ================ =======
 Figure                            SS               FF               Limit
 ================================= ================ ================ =======
-Core insertion, all 11,410 sinks  192.6 to 290.5   124.7 to 206.9   350
-Core skew, macro pins counted     61.4             58.8             80
-Mean register arrival             235.3            161.2
-Macro clock pins (estimate)       225.1 to 259.8   143.0 to 179.1
-Ring insertion, all 97 sinks      90.2 to 109.2    55.5 to 67.3
+Core insertion, all 11,410 sinks  186.7 to 251.4   121.3 to 164.8   350
+Core skew, macro pins counted     33.5             24.1             80
+Mean register arrival             210.9            137.7
+Macro clock pins (estimate)       208.8 to 235.1   134.6 to 154.5
+Ring insertion, all 97 sinks      88.0 to 106.2    54.2 to 67.1
 ================================= ================ ================ =======
 
-Sign-off reads a core skew of 61.2 ps, and it finds every port register
-within 26.4 ps of the mean arrival. The skew was 41.8 ps at SS in release 1.0
-(run 12). In release 1.1 the latest sinks, in the scoreboard, arrive 17 ps
-later and the ring memories spread over 35 ps instead of 12, after the core
-moved two rows in and the spare clusters were placed. We have not isolated the
-cause further, and both limits hold. Insertion and skew by sink group are listed in
-*Narthex-SEQ integration notes*, Clock report.
+The skew was 41.8 ps at SS in release 1.0 (run 12) and 61.4 ps in release 1.1
+(run 14). The latest sinks are now the four ring memories of the north band,
+whose clock pins lie 70 to 100 um from any leaf buffer. Insertion and skew by
+sink group are listed in *Narthex-SEQ integration notes*, Clock report.
 
 The tree aims each macro clock pin 10 ps ahead of the mean register arrival,
-well inside the 30 ps allowed. On run 11 the pins landed between 3 ps ahead of
-the mean and 17 ps behind it at SS (estimates), so the early clock takes almost
+well inside the 30 ps allowed. On run 19 the pins landed between 2.1 ps ahead
+of the mean and 24.2 ps behind it at SS (estimates), so the early clock takes
 nothing off the macros' hold need, and their hold buffers cover it.
 
 Power plan
@@ -867,14 +873,15 @@ drop within 3% on each rail, with the macros at 3 mW per ``fakeram_256x128``,
 and the cells at the power that the workload run's activity gives. The sign-off
 IR analysis measures it.
 
-On run 14 sign-off found a static drop of 0.69% (4.8 mV). Its power analysis,
-at the typical corner with the activity of the workload run, gives 114.0 mW.
-Of this, 86.8 mW is the macros (the 38 mW above and 48.8 mW from their
-Liberty), 5.3 mW the clock and 2.7 mW leakage. The
+On run 19 sign-off found a static drop of 0.49% (3.4 mV), against 0.69% on run
+14. Its power analysis, at the typical corner with the activity of the workload
+run, gives 113.7 mW. Of this, 86.8 mW is the macros (the 38 mW above and 48.8
+mW from their Liberty), 5.1 mW the clock and 2.7 mW leakage. The
 macro power is an estimate, and so are the total and the drop.
 
 LVT is the main flavor. SLVT goes only where a path needs it and is kept to 25%
-of the cells. On run 14, 2,417 placed cells are SLVT (3.04%).
+of the cells. On run 19, 3,668 placed cells are SLVT (4.65%), most of them
+added by the setup repair of the timing ECO.
 
 Hold-buffer budget
 ------------------
@@ -886,19 +893,19 @@ HB4xp67 are kept for hold repair only, which lets the script read the figure
 from the netlist by cell type.
 
 =============== =============================================================== ========== ==========
-Group           Need                                                            Budget     Run 14
+Group           Need                                                            Budget     Run 19
 =============== =============================================================== ========== ==========
-LLR inputs      257 inputs, near 250 ps each against the clock pin, about six    160 um2    158.3 um2
+LLR inputs      257 inputs, near 250 ps each against the clock pin, about six    160 um2    146.5 um2
                 HB4xp67 per input
-Macro inputs    1,984 data, address and enable pins with 50 ps of hold at       200 um2    65.6 um2
+Macro inputs    1,984 data, address and enable pins with 50 ps of hold at       200 um2    47.9 um2
                 every corner (an estimate), less the early macro clock                     (estimate)
-Shift paths     Scan links between flops, where skew exceeds clock-to-output     200 um2    147.2 um2
-Ordinary paths  The rest                                                        140 um2    70.6 um2
-Total                                                                           700 um2    441.8 um2
+Shift paths     Scan links between flops, where skew exceeds clock-to-output     200 um2    137.0 um2
+Ordinary paths  The rest                                                        140 um2    47.3 um2
+Total                                                                           700 um2    378.8 um2
 =============== =============================================================== ========== ==========
 
-The run 14 column is from the final layout of run 14. There the limit is
-1,003.1 um2, a tenth of the cell area, and the hold buffers take 4.40%.
+The run 19 column is from the final layout of run 19. There the limit is
+1,001.8 um2, a tenth of the cell area, and the hold buffers take 3.78%.
 
 Spare cells
 -----------
@@ -994,16 +1001,20 @@ stops the stage with ``ECO STOP`` and needs a base-layer release.
 A variant signs off with the block's checks and two more. ``frozen`` keeps the
 base layers, placements, ports, pins, pin order and outline of the released
 DEF, and ``equiv`` compares the layout with the changed RTL, resynthesized
-(``signoff/narthex_seq_eco.toml``). The rehearsal (``eco/rehearsal``, run
-16) adds an FFT issue parity in reserved context bit 108, one register and
-five gates, and is kept out of the released RTL. The stage
-took it onto the layout of run 14 with six spares in three clusters (the
-register, an AOI21, an XOR2, a NOR2 and two inverters) and routed 16 nets
-again without a router violation. By the router's timer the worst setup slack
-at SS went from +45.8 to +38.9 ps, because one anchor lies on the block's
-worst path, and hold did not move. Its whole sign-off passed with no change
-to the base layers, placements, ports, pins, pin order or outline, and with
-setup at +34.3 ps and hold at +9.89 ps (run 16).
+(``signoff/narthex_seq_eco.toml``). The rehearsal (``eco/rehearsal``) adds
+an FFT issue parity in reserved context bit 108, one register and five gates,
+and is kept out of the released RTL. On release 1.1 (run 16) the stage tapped
+a net on the block's worst path and setup fell from +54.0 to +34.3 ps at
+sign-off, where its own timer had read a loss of 6.9 ps. The stage now times
+on sign-off's parasitics, with the constraints read after them, and taps each
+patch input at a net with 100 ps of setup slack or more, or else at the
+candidate with the most. It stops when a
+scene's worst setup would fall below 10 ps or its hold below 5 ps
+(``eco/README.rst``). On release 1.2 (run 20) it took the rehearsal onto six
+spares in three clusters and routed 16 nets again without a router violation,
+and read no change of the worst slacks. The variant's whole sign-off passed
+with no change to the base layers, placements, ports, pins, pin order or
+outline, with setup at +55.48 ps and hold at +10.92 ps.
 
 Scan
 ----
@@ -1017,9 +1028,9 @@ the node that has to resolve metastability. The LLR station flops are on the
 chains, and in functional mode their scan multiplexer adds no logic to the bus.
 
 Every register except the four flops of the two reset synchronizers becomes a
-scan flop at the floorplan. On run 14 that gives 11,483 scan flops. Chains 0
+scan flop at the floorplan. On run 19 that gives 11,483 scan flops. Chains 0
 to 14 hold 759 or 760 core flops each, and chain 15 holds the ring node's 95.
-The 80 spare registers are on no chain. The scan shift simulation of run 14
+The 80 spare registers are on no chain. The scan shift simulation of run 19
 shifted a pattern through all 16 chains
 in 1,600 shift cycles without a mismatch.
 
@@ -1099,12 +1110,11 @@ Queue staging proof             The completion queue's staging buffer holds at m
 =============================== ==============================================================
 
 The clock, hold and SLVT figures come from the routed database, and the
-utilization and floorplan figures from the placed one. On run 14 every
-script passed but the hand-off read-back: the clock report, the hold-buffer
-area and the SLVT share on the routed layout, the reset simulation (no unknown
-control output in 628 core cycles), the scan shift simulation (16 chains,
-11,483 flops), the cell census and the GDS outline. The read-back failed its
-four constraint sessions on the spare registers' unclocked pins, which the
-check now allows alone, and passed on run 15. The floorplan check passed in continuous
+utilization and floorplan figures from the placed one. On run 19 every
+script passed: the hand-off read-back (11 sessions, the boundary against
+release 1.1 among them), the clock report, the hold-buffer area and the SLVT
+share on the routed layout, the reset simulation (no unknown control output in
+628 core cycles), the scan shift simulation (16 chains, 11,483 flops), the cell
+census and the GDS outline. The floorplan check passed in continuous
 integration on the same netlist. Their figures are given beside the plan in
 Floorplan, Clock plan, Power plan, Hold-buffer budget and Scan.

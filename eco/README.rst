@@ -171,24 +171,31 @@ Changes
 -------
 
 ``rehearsal`` adds the FFT issue parity in bit 108 of the FFT context, one new
-register and five gates (run 16). Of its four data inputs, the two bits of the
-FFT port's ``queue_count`` lie on paths with 66 and 78 ps of setup slack. The
-stage reads bit 1 from the output of the port's own inverter (721 ps) through
-a spare inverter, and bit 0 from a copy two inverters down (434 ps), so the
-patch takes seven spares. On release 1.1 the worst slacks stayed where they
-were:
+register and five gates. On release 1.2 (run 20) every net that carries one of
+its four data inputs has 100 ps of setup slack or more, so each is tapped as
+it is, and the patch takes six spares and routes 16 nets again. The stage read
+no change of the worst slacks, and the variant's sign-off moved them by a
+fraction of a picosecond:
 
 =================== ============= ============= ================ ================
 Worst slack (ps)    Stage, before Stage, after  Sign-off, before Sign-off, after
 =================== ============= ============= ================ ================
-Setup, SS ``func``  54.2          54.3          54.0             54.0
-Hold, FF ``func``   10.1          10.1          9.95             9.89
+Setup, SS ``func``  55.3          55.3          55.21            55.48
+Hold, FF ``func``   11.0          11.0          10.93            10.92
 =================== ============= ============= ================ ================
+
+On release 1.1 the two bits of the FFT port's ``queue_count`` lay on paths
+with 66 and 78 ps of setup slack, and the stage read bit 1 from the output of
+the port's own inverter (721 ps) through a spare inverter and bit 0 from a copy
+two inverters down (434 ps). Sign-off's timing checks then read setup at
+54.05 ps before and 54.02 ps after, where the stage of run 16, which tapped
+``queue_count[1]`` itself, had cost 19.7 ps.
 
 ``no_spare`` adds a 16-bit count of FFT transfers in bits 127 to 112. Its 87
 patch cells need more spares than the clusters near the FFT port hold, so the
-run stops (run 16). It shows the stop and is never applied.
+run stops (runs 16 and 20). It shows the stop and is never applied.
 
 ``timing_stop`` loops the LDPC completion valid back into bit 108 of the LDPC
 context. The path from input to output cannot meet the two port budgets, so
-the run stops on the setup floor. It shows that stop and is never applied.
+the run stops on the setup floor (run 20). It shows that stop and is never
+applied.

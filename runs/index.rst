@@ -25,13 +25,20 @@ Run Commit  Stage reached  WNS       TNS   Hold      Overflow DRC Area   Cells  
 14  c48a99f whole sign-off +54.0 (s) 0     +9.95 (s) 0        0   10,031 79,542 ``14-spare-cells.rst``
 15  8810743 release        +54.0 (s) 0     +9.95 (s) 0        0   10,031 79,542 ``15-release-1.1.rst``
 16  84c0ed8 metal-only ECO +34.3 (s) 0     +9.89 (s) 0        0   10,031 79,542 ``16-eco-rehearsal.rst``
+17  93de2e3 final, trials  +55.2 (s) 0     +10.9 (s) 0        0   10,018 78,819 ``17-clock-tree.rst``
+18  ec17c1d bench, sources                                                      ``18-bench-false-alarms.rst``
+19  d11f0ef release        +55.2 (s) 0     +10.9 (s) 0        0   10,018 78,819 ``19-release-1.2.rst``
+20  d11f0ef metal-only ECO +55.5 (s) 0     +10.9 (s) 0        0   10,018 78,819 ``20-eco-replay.rst``
 === ======= ============== ========= ===== ========= ======== === ====== ====== ==========================
 
 Run 09 (``09-own-checks-failing.rst``) shows each of the project's own checks
 failing once on a bad input. Run 10 ran at 4 threads on the RTL of commit
 5137fd8, and its cell count is the synthesized one.
 
+Run 17's figures are those of its last trial (17e), whose layout is the one
+that run 19 rebuilt; trials 17a to 17d are in its record.
+
 ``signoff.csv`` holds the main figures of the last whole sign-off, written by
-``make signoff SIGNOFF_FLAGS=--record`` (run 14), and those of the ECO
-rehearsal's variant (``narthex_seq-rehearsal``, run 16); the sign-off command
+``make signoff SIGNOFF_FLAGS=--record`` (run 19), and those of the ECO
+rehearsal's variant (``narthex_seq-rehearsal``, run 20); the sign-off command
 compares later runs with it.

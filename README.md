@@ -12,7 +12,7 @@ core cycles. It is one flat ASAP7 block at 850 MHz with 20 SRAM macros.
 
 <img src="runs/layout.png" width="240" alt="Final layout of narthex_seq, cells coloured by unit, spare clusters outlined">
 
-The picture is the final layout of run 14 with the routing left out, drawn by
+The picture is the final layout of run 19 with the routing left out, drawn by
 `make picture`: ring memories in the north and south bands, the completion
 queue and successor lists west of the scoreboard (red) in the centre, the
 context memories in two columns by the east engine ports, the ready windows and
@@ -23,75 +23,108 @@ by layer.
 
 ## Status
 
-**Signed off, release 1.1.** `make signoff` in a fresh clone of commit
-8810743, with an empty build folder, rebuilt everything from synthesis and
-ended `SIGNOFF PASS narthex_seq: 29 passed` with the record compared (run 15),
-every project script passed on the same layout, and `signoff run
-signoff/narthex_seq.toml --release` passed on that build. The figures below
-are those of run 14, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
-commit c48a99f, whose final DEF is identical to run 15's; its sha256 is kept in
-`eco/release.sha256`. Commit 8810743 is tagged `v1.1`, and later commits add
-only run records and documents.
+**Signed off, release 1.2, commit d11f0ef.** `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of that commit, with an empty build
+folder, rebuilt everything from synthesis and ended `SIGNOFF PASS
+narthex_seq: 28 passed` with the record written, and every project script
+passed on the same layout. `signoff run signoff/narthex_seq.toml --release`
+on that build then ended `SIGNOFF PASS narthex_seq: 29 passed` with the record
+compared (run 19). The metal-only ECO rehearsal, replayed on that layout, ended
+`SIGNOFF PASS narthex_seq-rehearsal: 29 passed` with nothing frozen changed
+(run 20). Continuous integration passed in a fresh clone of the same commit. The figures below are those of run 19. The final DEF's sha256 is kept
+in `eco/release.sha256`. Later commits add only run records and documents.
 Nothing is open, so there is no `signoff/pending`.
 
-Since release 1.0 (tag `v1.0`):
+The outline, pins, pin order and LEF abstract are those of release 1.1, and
+`make handoff-check` compares them with 1.1's (`handoff/release_1.1`). The RTL
+is that of releases 1.0 and 1.1.
 
-- 40 clusters of spare cells (800 gates and registers with 80 tie cells,
-  110 um2) are placed before the standard cells, fixed and left alone by every
-  later step, so that a fix after hand-off can be made in metal only
-  (*Narthex-SEQ design plan*, Spare cells).
-- `make metal-eco ECO=NAME` makes such a fix on the released layout, and
-  `signoff/narthex_seq_eco.toml` signs the result off against the release with
-  `[frozen]` and against the changed RTL with `equiv`. The rehearsal in
-  `eco/rehearsal` (one register and five gates on six spares, 16 nets routed
-  again) ended `SIGNOFF PASS narthex_seq-rehearsal: 29 passed` with no change
-  to the base layers, placement, ports, pins, pin order or outline, setup
-  +34.3 ps and hold +9.89 ps (run 16, `runs/16-eco-rehearsal.rst`). `eco/no_spare` shows the stage stopping on a
-  change that the spares cannot take.
-- The core stands two rows inside the die at north and south, so that every
-  GDS shape lies inside the outline, and `make signoff` checks it.
-- The stand-alone hand-off constraints no longer read more slack than
-  sign-off at any port, and the hand-off check fails where they would.
-- The completion queue's margins for two allocations in one cycle are reached
-  by a unit bench and a proof (`make formal`), and loosening any of them by
-  one fails.
-- The RTL is that of release 1.0.
+Since release 1.1:
+
+- The clock tree is built with the placement regions lifted. The scoreboard's
+  region had kept the tree builder's trunk buffer and the scoreboard's leaf
+  buffers on its edges, 25 to 40 um from their aim, which raised core skew
+  from 41.8 ps (1.0) to 61.4 ps (1.1) at SS. Skew is now 33.5 ps and the
+  latest insertion 251.4 ps (run 17, `runs/17-clock-tree.rst`).
+- The timing ECO extracts as sign-off does and reads the constraints after the
+  parasitics, so the router reads setup and hold within a picosecond of
+  sign-off, and it repairs hold to 11 ps and setup to 55 ps.
+- The metal-only ECO stage times on sign-off's parasitics, taps the nets with
+  the most setup slack, and stops when a change would take a scene's worst
+  slack below its floor (`eco/README.rst`). On 1.2 the rehearsal left setup
+  and hold where they were (run 20). `eco/timing_stop` shows the new stop and
+  `eco/no_spare` the stop on spares.
+- The testbench's monitor-order check and its reset-pin moves no longer fail
+  a good design, and two directed cases in `tests/cases/` reach both corners
+  (run 18).
+- The hand-off check compares the LEF abstract, pin files and pin order with
+  those of release 1.1.
+- For the chip team, the timing views, SPEF, netlist, DEF, GDS and clock report
+  are new; the abstract and pin order are unchanged (*Narthex-SEQ integration
+  notes*, Release 1.2).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup, `func` and `shift`, SS to FF, 5% OCV | 0 ps or more | +54.0 ps (SS, `func`) | sign-off slack, run 14 | met |
-| Hold, both modes, every corner | 0 ps or more | +9.95 ps (FF, from `cq_ready`) | sign-off slack, run 14 | met, 1.05 ps less than 1.0 |
-| Core skew, SRAM clock pins counted | 80 ps | 61.4 ps (SS), 58.8 ps (FF) | `make clock-report`, run 14 | met, 20 ps more than 1.0 |
-| Core insertion at every sink | 350 ps | 290.5 ps (SS, late derate) | `make clock-report`, run 14 | met |
-| Hold buffers | 10% of cell area | 4.40% (441.8 um2) | `make hold-area`, run 14 | met |
-| SLVT share | 25% of cells | 3.04% | `make vt-share`, run 14 | met |
-| Static IR drop per rail | 3% | 0.69% (estimate, typical-only SRAM power) | sign-off ir, run 14 | met |
-| LLR feedthrough | exactly 3 cycles | 3 | bench `llr`, run 14 | met |
-| Completion to issue of a freed successor | 10 cycles | 10 | bench `latency`, run 14 | met, no margin |
-| Sustained dispatch | 1,000 jobs per kcycle | 1,000, least of six windows (five seeds and the heaviest mix), rounded down | bench `workload`, run 14 | met |
-| Outline | 156.546 x 313.2 um, 49,030 um2 | 49,030.2 um2, core 48,861.1 um2 | sign-off goals, run 14 | met |
-| GDS inside the outline | no shape outside the die | none (41 layers) | `make gds-outline-check`, run 14 | met |
-| Utilization | 52% at the start | 50.6% at the start in the frozen outline, 53.1% after the floorplan, 55.6% final | floorplan stage, sign-off placement | below 52%, see weaknesses |
-| Spare cells | about 1% of logic cells, a cluster within 27 um of every logic cell | 800 (1.0%) and 80 ties, 110.2 um2; farthest logic cell 24.9 um | `make cell-census`, run 14 | met |
-| DRC, LVS, routing | no marker | 0 | sign-off, run 14 | met |
-| Coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off coverage, run 14 | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off mutants, run 14 | met |
-| Cells | about 48,000 (estimate), 96,000 placed ceiling | 64,015 synthesized; 78,389 logic cells, 880 spare cells and 273 ties placed (79,542 as sign-off counts them), besides 7,046 taps and end caps and the fill | sign-off size and placement, `make cell-census`, run 14 | over the estimate, under the ceiling |
-| Scan | 16 chains, every chain shifts | 15 x 759 or 760 core, 95 ring | `make scan-shift`, run 14 | met |
-| Four-state reset | no unknown control output | none in 628 cycles | `make xcheck`, run 14 | met |
+| Setup, `func` and `shift`, SS to FF, 5% OCV | 0 ps or more | +55.2 ps (SS, `func`; 1.1: +54.0) | sign-off slack, run 19 | met |
+| Hold, both modes, every corner | 0 ps or more | +10.9 ps (FF; 1.1: +9.95) | sign-off slack, run 19 | met |
+| Core skew, SRAM clock pins counted | 80 ps | 33.5 ps (SS), 24.1 ps (FF); 1.0: 41.8, 1.1: 61.4 at SS | `make clock-report`, run 19 | met |
+| Core insertion at every sink | 350 ps | 251.4 ps (SS, late derate); 1.0: 273.6, 1.1: 290.5 | `make clock-report`, run 19 | met |
+| Hold buffers | 10% of cell area | 3.78% (378.8 um2) | `make hold-area`, run 19 | met |
+| SLVT share | 25% of cells | 4.65% | `make vt-share`, run 19 | met |
+| Static IR drop per rail | 3% | 0.49% (estimate, typical-only SRAM power) | sign-off ir, run 19 | met |
+| LLR feedthrough | exactly 3 cycles | 3 | bench `llr`, run 19 | met |
+| Completion to issue of a freed successor | 10 cycles | 10 | bench `latency`, run 19 | met, no margin |
+| Sustained dispatch | 1,000 jobs per kcycle | 1,000, least of six windows (five seeds and the heaviest mix), rounded down | bench `workload`, run 19 | met |
+| Outline | 156.546 x 313.2 um, 49,030 um2 | 49,030.2 um2, core 48,861.1 um2 | sign-off goals, run 19 | met |
+| GDS inside the outline | no shape outside the die | none (41 layers) | `make gds-outline-check`, run 19 | met |
+| Utilization | 52% at the start | 52.0% at RTL freeze, when the outline was sized and frozen (run 08); 50.6% at the start with the release netlist, 53.1% after the floorplan, 55.6% final | floorplan stage, sign-off placement | met at freeze |
+| Spare cells | about 1% of logic cells, a cluster within 27 um of every logic cell | 800 (1.0%) and 80 ties, 110.2 um2; farthest logic cell 24.9 um | `make cell-census`, run 19 | met |
+| DRC, LVS, routing | no marker | 0 | sign-off, run 19 | met |
+| Coverage | 90% of lines and branches | 99.74% and 99.74% | sign-off coverage, run 19 | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off mutants, run 19 | met |
+| Cells | about 48,000 (estimate), 96,000 placed ceiling | 64,015 synthesized; 77,666 logic cells, 880 spare cells and 273 ties placed (78,819 as sign-off counts them), besides 7,046 taps and end caps and the fill | sign-off size and placement, `make cell-census`, run 19 | over the estimate, under the ceiling |
+| Scan | 16 chains, every chain shifts | 15 x 759 or 760 core, 95 ring | `make scan-shift`, run 19 | met |
+| Four-state reset | no unknown control output | none in 628 cycles | `make xcheck`, run 19 | met |
+| Power (typical, workload) | none | 113.7 mW (estimate) | sign-off power, run 19 | |
 
 The requirements estimate about 48,000 cells as placed. The synthesized count
-is a third over that and the placed count 63% over, even at the smallest
+is a third over that and the placed count 62% over, even at the smallest
 ready-window depth (8). The scoreboard's four forwarding
 lookups, the list and record queues and the 128-bit context registers are
 larger than estimated (*Narthex-SEQ design plan*, Units), and the layout adds
-about 16,000 repair, hold, port and clock buffers. The locked ceiling of
+about 15,000 repair, hold, port and clock buffers. The locked ceiling of
 96,000 placed cells is met.
 
-Release 1.0 is still built from its tag: `git checkout v1.0`, then `make
-signoff` in an empty build folder. Its shift-mode stand-alone constraints read
-up to 245 ps more slack than sign-off at 11 ports and its GDS reaches 33 nm
-past the outline, so its hand-off views are replaced by those of 1.1.
+## Releases
+
+Each release is named by the commit that its sign-off built. Tags (`v1.0`,
+`v1.1`) may be added besides, but a fresh clone does not carry them.
+
+| Release | Commit | Signed off by | Final DEF sha256 |
+|---|---|---|---|
+| 1.2 | d11f0ef (`d11f0efcb5b3b5c2a836d6821536e31f5adc0f26`) | runs 19 and 20 | `aeed84c8...` (`eco/release.sha256`) |
+| 1.1 | 8810743 (`8810743c90ffac689f9030e73aaf159d0061b13f`) | runs 14 to 16 | `c2ad9ab2...` |
+| 1.0 | 314f96e (`314f96eeac268e2f5b5d282188243ef8ce644eea`) | runs 12 and 13 | |
+
+An earlier release is rebuilt from its commit in a clone of its own, with an
+empty build folder and `../shared` beside the clone as for any checkout:
+
+```
+git clone REPOSITORY narthex-1.1
+cd narthex-1.1
+git checkout 8810743c90ffac689f9030e73aaf159d0061b13f
+make signoff
+signoff run signoff/narthex_seq.toml --release
+```
+
+For 1.0, check out `314f96eeac268e2f5b5d282188243ef8ce644eea` instead. Each
+commit carries its own `signoff/narthex_seq.limits.toml` and the rest of its
+sign-off configuration, so its sign-off compares that commit's committed
+limits and its own `runs/signoff.csv`, not those of a later release. The
+limits file is the same in all three. The shift-mode stand-alone constraints
+of 1.0 read up to 245 ps more slack than sign-off at 11 ports and its GDS
+reaches 33 nm past the outline, so its hand-off views are replaced by those of
+1.1 and later.
 
 ## Known weaknesses
 
@@ -113,15 +146,14 @@ past the outline, so its hand-off views are replaced by those of 1.1.
   is never read twice), a register response loaded under reset (it is
   rewritten before any use), and a successor index that a list word never
   reaches.
-- The starting utilization in the frozen outline is 50.6%, below the 52% at
-  which the outline was sized, since the inverting gates of run 10 made the
-  netlist smaller.
 - Completion to issue is exactly at its bound of 10 cycles.
-- Core skew rose from 41.8 to 61.4 ps at SS with the spare cells and the inset
-  core: the latest sinks (scoreboard) arrive 17 ps later and the ring memories
-  spread over 35 ps. The cause is not isolated, and the limit of 80 ps holds.
-  Hold at FF fell from +11.0 to +9.95 ps on an input path (`cq_ready`), which
-  the router's timer reads 2.4 ps kinder than sign-off.
+- The four ring memories of the north band are the latest sinks of the core
+  tree (up to 251.4 ps at SS), since their clock pins lie 70 to 100 um from
+  any leaf buffer. Feeding them from a net one level up, with the buffer at the
+  pin or beside the leaf's driver, made the skew worse (run 17).
+- Even on sign-off's parasitics and Liberty, with one corner loaded, about 80
+  hold ends (mostly ring inputs) read up to 7.65 ps harsher in the router than
+  at sign-off. The cause is not found; the router is the harsher side.
 - The LLR stations are scan flops with inverters (the kit's scan flops have
   only QN). The plan keeps them on the chains, which the requirement that no
   logic be added to the bus may be read against.
@@ -131,21 +163,22 @@ past the outline, so its hand-off views are replaced by those of 1.1.
   base-layer release.
 - The ECO stage finds the changed logic by simulating both netlists on random
   patterns, so it can miss a change that shows only under rare conditions; the
-  equivalence check of the variant's sign-off is the proof. It chooses anchor
-  nets without regard to their timing, and its only timing repair is a spare
-  buffer in front of an endpoint. In the rehearsal an anchor on one of the
-  slowest paths took the patch's load, and setup fell from +54.0 to +34.3 ps at
-  sign-off, where the router's timer had read a loss of 6.9 ps.
-- The bench's model check that a class takes a reserved monitor before a
-  shared one assumes a job is picked at most 12 cycles before its first offer.
-  Behind a stalled port head that can be wrong, so the check can raise a false
-  alarm; no released run hit it, and the rehearsal's bench patch carries the
-  corrected check.
-- The bench moves `ring_rst_n` on a falling edge of the ring clock, which can
-  fall within 0.1 ns of a core clock edge and trip the bench's own check that
-  outputs change only after clock edges. The released runs pass because no
-  such edge meets one; the rehearsal's bench patch moves the pin on core clock
-  falling edges.
+  equivalence check of the variant's sign-off is the proof.
+- The ECO stage isolates a slow tap with a spare inverter, reading the
+  complement, and not with a buffer: each cluster has one BUFx4, often too far
+  from the driver to isolate anything. A complement tap takes one
+  more spare inverter than the patch itself needs.
+- The ECO stage does not measure the port budgets again after its edit, and
+  at some ports it reads up to 10 ps (setup) and 25 ps (hold) less slack than
+  sign-off, so it could stop a change that sign-off would pass. Its hold floor
+  of 5 ps is a judgment, below the release's 10 ps. The stop on timing is shown
+  on a combinational loop-back (`eco/timing_stop`), not on a tap's cost alone,
+  since no tap in the rehearsals cost more than 32 ps.
+- The directed cases keep the FFT port idle, because a variant's sign-off runs
+  them with the unpatched model, which rejects bit 108 on an FFT transfer. The
+  pulse timing of `reset_edges` follows the two clock periods that sign-off
+  applies. The rehearsal's parity steps still run inside `core_reset` in the
+  variant, since the main bench has its twelve runs.
 
 Figures that rest on the SRAM macros' typical-only Liberty (their timing carries a
 10% derate) are estimates.
@@ -163,8 +196,9 @@ folder; everything in it is rebuilt from committed files.
 | `signoff run signoff/narthex_seq.toml --only lock,design,bench,coverage,mutants` | the test command: sources, bench, coverage and mutants (`make bench`) |
 | `bash .ci/run` | continuous integration: the test command, the four-state reset check, the flow through global placement and scan stitch, the floorplan check, equivalence, the early sign-off and the staging proof |
 | `make synth`, `make detail`, `make final` | synthesis, placement with repairs, clock tree to GDS |
-| `make handoff`, `make handoff-check` | the hand-off views in `build/handoff/`, and each view read back in a fresh session (*Narthex-SEQ integration notes*, Hand-off) |
+| `make handoff`, `make handoff-check` | the hand-off views in `build/handoff/`, and each view read back in a fresh session, with the abstract and pin order compared with release 1.1's (*Narthex-SEQ integration notes*, Hand-off) |
 | `make picture`, `make cell-census` | pictures of the final layout, and its cells by kind |
+| `make clock-report`, `make clock-paths` | clock insertion by sink group at both corners, and every sink's clock path with the tree by level (`PATHS="LABEL FILE"` sets another build's paths beside it) |
 | `make signoff` | the whole flow, `signoff run`, the hand-off check, the cell census, the GDS outline check, the clock report, hold-buffer area, SLVT share, the four-state check and the scan shift simulation |
 | `make metal-eco ECO=NAME`, `make metal-eco-equiv ECO=NAME` | a metal-only change of the released layout into `build/eco/NAME` (`eco/README.rst`), and its equivalence with the changed RTL |
 | `signoff run signoff/narthex_seq_eco.toml -D eco=NAME` | sign-off of that variant, frozen against the release |
