@@ -355,6 +355,14 @@ Session             What it reads and checks
                     listed and passes.
 =================== =================================================================
 
+The ``boundary`` session was seen failing on a copy of 1.1's views with one
+pin moved 0.192 um in both the abstract and its pin file (``pin
+cfg_in_data[0] is on M4 at (0.096, 99.420), release 1.1 has M4 at (0.096,
+99.228)``), on a copy with two rows of ``pins_west.csv`` exchanged, and on the
+views of release 1.0 (19 differences, its obstructions reaching 23 nm past the
+outline among them). It passes on 1.1's views and on run 19's, whose abstract
+is byte for byte 1.1's.
+
 The committed constraints give the reference (``work/ports_*.txt``), written by
 the same session that resolves the file. On release 1.0 it equalled sign-off's
 own slack at every output port within 0.001 ps, the rounding of sign-off's
