@@ -109,7 +109,7 @@ gds: $(FLOW_BUILD)/final/narthex_seq.gds
 # Clock reports of the tree and the routed layout, at each corner. They note a
 # miss of the limits without failing, since the ECO and the final report follow.
 # Before routing the wires are estimated, after it they are extracted.
-CLOCK_REPORT_INPUTS := scripts/clock_report.tcl flow/config.tcl flow/netlist.tcl $(LAYOUT_SDC)
+CLOCK_REPORT_INPUTS := scripts/clock_report.tcl scripts/one_corner.tcl flow/config.tcl flow/netlist.tcl $(LAYOUT_SDC)
 
 define clock_reports
 $(FLOW_BUILD)/$(1)/clock_ss.rpt: $(FLOW_BUILD)/$(1)/narthex_seq.def $(CLOCK_REPORT_INPUTS)
@@ -265,7 +265,7 @@ project-checks: $(HANDOFF)/narthex_seq.spef
 # The clock path of every sink, and a summary of the tree by level. PATHS
 # names the path files of other builds to set beside it, as LABEL FILE pairs.
 .PHONY: clock-paths
-clock-paths: $(FINAL_DIR)/narthex_seq.def $(HANDOFF)/narthex_seq.spef scripts/clock_paths.tcl
+clock-paths: $(FINAL_DIR)/narthex_seq.def $(HANDOFF)/narthex_seq.spef scripts/clock_paths.tcl scripts/one_corner.tcl
 	mkdir -p $(HANDOFF_WORK)
 	DEF=$(FINAL_DIR)/narthex_seq.def SDC=$(LAYOUT_SDC) PARASITICS=$(HANDOFF)/narthex_seq.spef \
 	  REPORT=$(HANDOFF)/clock_paths.tsv $(LAYOUT) scripts/clock_paths.tcl > $(HANDOFF_WORK)/clock_paths.log 2>&1 \

@@ -4,20 +4,8 @@
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/common.tcl
 
-read_physical_libraries
-read_def $::env(DEF)
-set tag [dict get $corner_tags ss]
-foreach flavor $vt_flavors {
-  foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${flavor}_${tag}_nldm_2*.lib*]] {
-    read_liberty $file
-  }
-}
-foreach master $macro_masters {
-  read_liberty $lib_dir/$master.lib
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+set corner ss
+source [file join [file dirname [info script]] one_corner.tcl]
 read_spef $::env(PARASITICS)
 
 set block [ord::get_db_block]

@@ -9,21 +9,7 @@ set skew_limit [expr {[info exists ::env(SKEW_MAX)] ? $::env(SKEW_MAX) : $skew_m
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extract"}]
 set enforced [expr {![info exists ::env(LIMITS)] || $::env(LIMITS) ne "note"}]
 
-# Design and one corner alone, as sign-off times it
-read_physical_libraries
-read_def $::env(DEF)
-set tag [dict get $corner_tags $corner]
-foreach flavor $vt_flavors {
-  foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${flavor}_${tag}_nldm_2*.lib*]] {
-    read_liberty $file
-  }
-}
-foreach master $macro_masters {
-  read_liberty $lib_dir/$master.lib
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] one_corner.tcl]
 set_wire_rc -clock -layer $clock_estimate_layer
 
 # Parasitics extracted and written beside the report, read from a given SPEF
