@@ -32,7 +32,9 @@ on that build then ended `SIGNOFF PASS narthex_seq: 29 passed` with the record
 compared (run 19). The metal-only ECO rehearsal, replayed on that layout, ended
 `SIGNOFF PASS narthex_seq-rehearsal: 29 passed` with nothing frozen changed
 (run 20). Continuous integration passed in a fresh clone of the same commit. The figures below are those of run 19. The final DEF's sha256 is kept
-in `eco/release.sha256`. Later commits add only run records and documents.
+in `eco/release.sha256`. Later commits add run records and documents, and
+move the clock reports' reading of one corner into a shared script, whose
+reports on run 19's layout are unchanged byte for byte.
 Nothing is open, so there is no `signoff/pending`.
 
 The outline, pins, pin order and LEF abstract are those of release 1.1, and
