@@ -109,7 +109,7 @@ Each release is named by the commit that its sign-off built. Tags (`v1.0`,
 | 1.0 | 314f96e (`314f96eeac268e2f5b5d282188243ef8ce644eea`) | runs 12 and 13 | |
 
 An earlier release is rebuilt from its commit in a clone of its own, with an
-empty build folder and `../shared` beside the clone as for any checkout:
+empty build folder:
 
 ```
 git clone REPOSITORY narthex-1.1
