@@ -1,4 +1,4 @@
-# Narthex-SEQ functional mode (times in ps, loads in fF)
+# Narthex-SEQ functional mode of the 850 MHz grade (times in ps, loads in fF)
 
 # clocks
 create_clock -name core_clk -period 1176 [get_ports core_clk]

@@ -1,13 +1,6 @@
-# Modes, macros, inserted scan, port budgets of the shift mode, allowed
-# structures and crossings, shared by the block and its ECO variants
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Macros, inserted scan, port budgets of the shift mode, allowed structures
+# and crossings, shared by both speed grades and their ECO variants. The modes
+# and the scan ports' functional budget follow the grade, in the grade's file.
 
 [[macro]]
 name = "fakeram_256x128"
@@ -27,7 +20,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
-# shift mode keeps the functional port budgets, and scan ports get their own
+# Shift mode keeps the port budgets of the 850 MHz grade at both grades (the
+# tester shifts at 100 MHz), and scan ports get their own
 [[timing.port]]
 name = "desc_*"
 modes = ["shift"]
@@ -63,12 +57,6 @@ name = "cfg_*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
 
 [[timing.port]]
 name = "scan_*"

@@ -1,4 +1,4 @@
-include = ["signoff/narthex_seq.limits.toml", "signoff/narthex_seq.common.toml"]
+include = ["signoff/narthex_seq.limits.toml", "signoff/narthex_seq.common.toml", "signoff/narthex_seq.grade850.toml"]
 design = "design.json"
 
 # the layout build folder; -D flow=FOLDER judges another one

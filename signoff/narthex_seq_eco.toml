@@ -1,4 +1,4 @@
-include = ["signoff/narthex_seq.limits.toml", "signoff/narthex_seq.common.toml"]
+include = ["signoff/narthex_seq.limits.toml", "signoff/narthex_seq.common.toml", "signoff/narthex_seq.grade850.toml"]
 name = "narthex_seq-$eco"
 design = "build/eco/$eco/design.json"
 

@@ -1,0 +1,17 @@
+# Modes of the 950 MHz grade: the functional constraints of the grade and
+# the shift mode, which both grades share. Scan ports carry no data in
+# functional mode and get half of the 1,052 ps period.
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_950.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.526]
+output_ns = [0.0, 0.526]
