@@ -23,6 +23,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -no_loops
 
-synthesize -goal speed -period 1176
+# the core period of the 950 MHz grade, at which the layout is closed
+synthesize -goal speed -period 1052
 report_cell_usage
 write_netlist -flat $out_file
