@@ -29,6 +29,8 @@ Run Commit  Stage reached  WNS       TNS   Hold      Overflow DRC Area   Cells  
 18  ec17c1d bench, sources                                                      ``18-bench-false-alarms.rst``
 19  d11f0ef release        +55.2 (s) 0     +10.9 (s) 0        0   10,018 78,819 ``19-release-1.2.rst``
 20  d11f0ef metal-only ECO +55.5 (s) 0     +10.9 (s) 0        0   10,018 78,819 ``20-eco-replay.rst``
+21  d11f0ef timing at 950  -63.8 (s) -2307 +10.9 (s)              10,018 78,819 ``21-first-measurement-950.rst``
+22  d11f0ef IR and power                                                        ``22-ir-and-power.rst``
 === ======= ============== ========= ===== ========= ======== === ====== ====== ==========================
 
 Run 09 (``09-own-checks-failing.rst``) shows each of the project's own checks
