@@ -44,7 +44,7 @@
   "model": "model/narthex_model.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func_950.sdc"]},
   "goal": {"figure": "bench_jobs_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

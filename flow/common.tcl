@@ -48,6 +48,7 @@ proc read_constraints {} {
   }
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
+  unset_dont_use $::dont_use_exceptions
 }
 
 proc require_constrained_endpoints {} {

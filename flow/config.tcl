@@ -16,6 +16,10 @@ set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
 set vt_flavors {LVT SLVT}
 set corner_tags {ss SS ff FF}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Synthesis maps much of the logic onto AOI and OAI gates of xp sizes, the
+# only sizes that most of them have. At 950 MHz these were the only LVT cells
+# left on the worst paths, so repairs may size them and swap their Vt too.
+set dont_use_exceptions {AOI*xp*_ASAP7* OAI*xp*_ASAP7*}
 set timing_corner ss
 
 # Floorplan
@@ -124,8 +128,10 @@ set reset_ports {core_rst_n ring_rst_n}
 set first_stage_pattern {*stage1*}
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
-# Modes, timed together from the clock tree on
-set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}
+# Modes, timed together from the clock tree on. The layout is closed at the
+# 950 MHz grade, whose constraints are stricter than those of 850 MHz in every
+# setup bound and equal in every hold bound.
+set mode_sdc {func constraints/func_950.sdc shift constraints/shift.sdc}
 
 # Clock tree
 # The tree is built of SLVT buffers to keep the insertion near 250 ps, and it
@@ -154,10 +160,14 @@ set hold_margin 10
 # On sign-off's parasitics, with the constraints read after them, the router
 # read hold at most 0.8 ps kinder than sign-off over the 19,709 endpoints under
 # 40 ps of release 1.1 (run 17), so the ECO repairs hold to 11 ps to keep 10 ps
-# at sign-off. Setup it read within 0.3 ps, and the ECO holds the +54 ps of
-# release 1.1.
+# at sign-off. Setup it read within 0.3 ps.
 set eco_hold_margin 11
-set eco_setup_margin 55
+# A metal-only change keeps the ECO stage's setup floor (10 ps) when its taps
+# cost at most what the release holds in hand. A net with under 100 ps of slack
+# is tapped only if no copy of it has more, and such a tap cost up to 42.9 ps
+# at 950 MHz on release 1.2 (run 23), so setup is repaired to 53 ps. Nets at
+# 100 ps and more take the costlier taps (75.5 ps at most).
+set eco_setup_margin 53
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_pattern {hold[0-9]*}
 set hold_area_share_max 0.10

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/hooks.tcl
 source $flow_dir/modes.tcl
 open_stage detail
+tool_hook port_buffers
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,7 +1,9 @@
 # Detailed placement with repairs
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/hooks.tcl
 open_stage scan
+tool_hook port_buffers
 
 estimate_parasitics -placement
 buffer_ports

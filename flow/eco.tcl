@@ -2,7 +2,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/modes.tcl
+source $flow_dir/hooks.tcl
 open_timed_stage route
+tool_hook port_buffers
 set dir [stage_dir eco]
 set block [ord::get_db_block]
 

@@ -30,6 +30,7 @@ proc read_modes {} {
   }
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
+  unset_dont_use $::dont_use_exceptions
 }
 
 proc open_timed_stage {stage} {
@@ -41,11 +42,14 @@ proc open_timed_stage {stage} {
 }
 
 # Hold repair alone may use the delay cells. Their drive is weak, so the
-# slew and load of the nets that they drive are mended right after.
+# slew and load of the nets that they drive are mended right after. The repair
+# keeps the release's setup margin, so that its buffers go on the short branch
+# of a path whose long branch is near the clock. At 950 MHz the worst port
+# paths had carried two, 55 ps in all.
 proc repair_hold {margin} {
-  global hold_cells
+  global hold_cells eco_setup_margin
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $margin -skip_buffer_removal
+  repair_timing -hold -hold_margin $margin -setup_margin $eco_setup_margin -skip_buffer_removal
   set_dont_use $hold_cells
   repair_design
 }

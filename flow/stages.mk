@@ -2,7 +2,7 @@
 
 FLOW_BUILD ?= build/flow
 LAYOUT_NETLIST ?= $(FLOW_BUILD)/synth/narthex_seq.v
-LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_SDC ?= constraints/func_950.sdc
 OPENROAD ?= openroad
 
 LAYOUT_COMMON := flow/config.tcl flow/common.tcl flow/netlist.tcl
@@ -15,7 +15,7 @@ PLACE_INPUTS := $(FLOW_BUILD)/floorplan/narthex_seq.odb $(LAYOUT_SDC) $(LAYOUT_C
 SCAN_INPUTS := $(FLOW_BUILD)/place/narthex_seq.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) \
   flow/scan_stitch.tcl
 DETAIL_INPUTS := $(FLOW_BUILD)/scan/narthex_seq.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) \
-  flow/detail_place.tcl
+  flow/detail_place.tcl flow/hooks.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 LAYOUT_STAGES := floorplan place scan detail
 
@@ -70,7 +70,7 @@ check-floorplan: $(CHECK_DEF) $(CHECK_NETLIST)
 # Clock trees, routing, ECO and fill
 # The ECO stage runs on every build and changes nothing when the routed layout
 # has no violation, so the final stage always reads its database.
-MODE_SDC := constraints/func.sdc constraints/shift.sdc
+MODE_SDC := constraints/func_950.sdc constraints/shift.sdc
 TIMED_COMMON := $(LAYOUT_COMMON) $(MODE_SDC) flow/modes.tcl flow/hooks.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 CTS_INPUTS := $(FLOW_BUILD)/detail/narthex_seq.odb $(TIMED_COMMON) flow/cts.tcl
 ROUTE_INPUTS := $(FLOW_BUILD)/cts/narthex_seq.odb $(TIMED_COMMON) flow/route.tcl
