@@ -73,10 +73,14 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.stamp
 
 equiv: $(EQUIV_DIR)/passed
 
-# early sign-off of the placed layout
+# early sign-off of the placed layout at both speed grades
 
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/early -j $(THREADS)
+	status=0; \
+	for name in $(SIGNOFF_NAMES); do \
+	  signoff run signoff/$$name.toml --early $(PLACED_DEF) --out $(BUILD)/early/$$name -j $(THREADS) || status=1; \
+	done; \
+	exit $$status
 
 # four-state reset simulation of the RTL
 # XCHECK_ARGS and SCAN_ARGS pass plusargs to the testbenches, such as the ones

@@ -45,10 +45,17 @@ Clocks
 =============== ============ =========================================================
 Clock           Frequency    Notes
 =============== ============ =========================================================
-``core_clk``    850 MHz      All of the block except the ring node, LLR stations included
+``core_clk``    850 MHz or   By speed grade. All of the block except the ring node,
+                950 MHz      LLR stations included
 ``ring_clk``    200 MHz      Ring node only, asynchronous to ``core_clk``
 Shift           100 MHz      Both clocks from the tester, ``test_mode`` and ``scan_en`` at 1
 =============== ============ =========================================================
+
+The block comes in two speed grades of one layout. Parts that pass at 950 MHz
+(1,052 ps) are sold in the faster grade and the others in the 850 MHz grade
+(1,176 ps). Only the core period and what follows from it differ between the
+grades, that is the port budgets and the bounds of one core period. The ring
+clock, the shift clock and every other target are the same.
 
 Both clocks must run while either reset is asserted, because the resets are
 synchronized for assertion as well as release. A reset that is applied with its
@@ -115,33 +122,47 @@ no reset, no enable and no logic other than the three stations of 257 flops,
 and it moves data in every cycle. Both neighbors time the bus against our
 ``core_clk`` pin, assuming that our insertion delay stays within 350 ps. We aim
 at 250 ps, and the clock report gives the insertion at each station flop
-(Hand-off, Clock report). The budget is 470 ps outside the block in each
-direction. The chip clock tree must therefore reach our ``core_clk`` pin at the
-same time as the neighbors' clock pins, because any skew between them comes out
-of that budget.
+(Hand-off, Clock report). The budget outside the block in each direction is
+470 ps in the 850 MHz grade and 421 ps in the 950 MHz grade. The chip clock
+tree must therefore reach our ``core_clk`` pin at the same time as the
+neighbors' clock pins, because any skew between them comes out of that budget.
 
 Port budgets
 ------------
 
-Each budget is the part of the core cycle (1,176 ps) that the path outside the
-block may take, in both directions of a link. It counts from the mean clock
-arrival at our port registers, except on the LLR bus, which counts from our
-clock pin.
+Each budget is the part of the core cycle that the path outside the block may
+take, in both directions of a link. It counts from the mean clock arrival at
+our port registers, except on the LLR bus, which counts from our clock pin.
+The 850 MHz budgets are 45%, 40% and 50% of the 1,176 ps period. The 950 MHz
+grade keeps those shares of its 1,052 ps period, each budget scaled by
+1,052/1,176 and rounded up to the picosecond. A neighbor closes its own end
+of a link to the same share, so in the faster grade it has the shorter
+budget too. For example, the engine cluster gets 528 ps for a completion at
+950 MHz, not 590 ps.
 
-==================== ====================================== ==========================
-Link                 Ports                                  Budget outside the block
-==================== ====================================== ==========================
-Descriptors          ``desc_valid``, ``desc_ready``,        530 ps
+==================== ====================================== ======= ============ ============
+Link                 Ports                                  Share   850 MHz      950 MHz
+==================== ====================================== ======= ============ ============
+Descriptors          ``desc_valid``, ``desc_ready``,        45%     530 ps       475 ps
                      ``desc_data``
-Engine ports         ``eng_C_valid``, ``eng_C_ready``,      470 ps
-                     ``eng_C_context``
-Engine completions   ``cpl_C_valid``, ``cpl_C_ready``,      590 ps
-                     ``cpl_C_data``
-Completion queue     ``cq_valid``, ``cq_ready``,            530 ps
+Completion queue     ``cq_valid``, ``cq_ready``,            45%     530 ps       475 ps
                      ``cq_data``
-LLR bus              ``llr_in_*``, ``llr_out_*``            470 ps, against the pin
-Register ring        ``cfg_*``                              2.5 ns of 5 ns
-==================== ====================================== ==========================
+Engine ports         ``eng_C_valid``, ``eng_C_ready``,      40%     470 ps       421 ps
+                     ``eng_C_context``
+LLR bus              ``llr_in_*``, ``llr_out_*``            40%     470 ps,      421 ps,
+                     (against our clock pin)                        at the pin   at the pin
+Engine completions   ``cpl_C_valid``, ``cpl_C_ready``,      50%     590 ps       528 ps
+                     ``cpl_C_data``
+Register ring        ``cfg_*`` (ring clock, 5 ns)                   2.5 ns       2.5 ns
+Scan, functional     ``scan_in``, ``scan_out`` (chains 0    50%     588 ps       526 ps
+mode                 to 14)
+==================== ====================================== ======= ============ ============
+
+The scan ports carry no data in functional mode. Their budget of half a core
+period only keeps the first and last flop of each chain near its pin. Chain
+15, in the ring node, has the ring's 2.5 ns at both grades. In shift mode both
+grades keep the 850 MHz budgets in absolute time, since the tester shifts at
+100 MHz.
 
 Our timing assumes that each input is driven by a ``BUFx4_ASAP7_75t_L`` and
 that each output drives 5 fF. A weaker driver or a larger load must be checked
@@ -168,9 +189,11 @@ Hand-off
 ``make handoff`` writes every view of the routed block into ``build/handoff/``,
 ``make clock-report`` adds the clock report, and ``make handoff-check`` reads
 each view back as the chip team will. The views describe one layout, so they
-are built again whenever the layout changes. Views marked as estimates rest on
-the typical-only Liberty of the SRAM macros, whose delays carry a 10% derate at
-both corners.
+are built again whenever the layout changes. Both speed grades share every view
+except the functional constraints, which are named by grade. Shift mode is the
+same at both grades and has one file for each corner. Views marked as estimates
+rest on the typical-only Liberty of the SRAM macros, whose delays carry a 10%
+derate at both corners.
 
 ====================== ========================================== ===================
 View                   Files in ``build/handoff/``                Make target
@@ -179,8 +202,9 @@ GDS                    ``narthex_seq.gds``                        ``handoff``
 LEF abstract           ``narthex_seq.lef``                        ``handoff``
 Netlist                ``narthex_seq.v``                          ``handoff``
 Parasitics             ``narthex_seq.spef``                       ``handoff``
-Constraints            ``func_ss.sdc``, ``func_ff.sdc``,          ``handoff``
-                       ``shift_ss.sdc``, ``shift_ff.sdc``
+Constraints, 850 MHz   ``func850_ss.sdc``, ``func850_ff.sdc``     ``handoff``
+Constraints, 950 MHz   ``func950_ss.sdc``, ``func950_ff.sdc``     ``handoff``
+Constraints, shift     ``shift_ss.sdc``, ``shift_ff.sdc``         ``handoff``
 Liberty models         ``narthex_seq_func_ss.lib``,               ``handoff``
 (estimate)             ``narthex_seq_func_ff.lib``,
                        ``narthex_seq_shift_ss.lib``,
@@ -191,6 +215,8 @@ Clock report           ``clock_ss.rpt``, ``clock_ff.rpt``,        ``clock-report
 (macro pins estimate)  ``clock_summary.txt``
 Port slacks under the  ``work/ports_*.txt``                       ``handoff``
 committed constraints
+Functional models of   ``work/narthex_seq_func850_*.lib``,        ``handoff``
+each grade             ``work/narthex_seq_func950_*.lib``
 Read-back logs         ``work/check_*.log``                       ``handoff-check``
 ====================== ========================================== ===================
 
@@ -213,16 +239,20 @@ it, counted from the mean clock arrival at our registers. They leave that mean
 to a procedure of the sign-off installation, which finds the register whose clock
 arrives nearest the mean at the corner and hands it to the timer as a
 ``-reference_pin``. The chip team has no such procedure, so
-``flow/handoff_sdc.tcl`` writes one file per mode and corner in which every
-port delay is a plain number counted from our clock pin.
+``flow/handoff_sdc.tcl`` writes one file per grade, mode and corner in which
+every port delay is a plain number counted from our clock pin.
 
 The script reads the committed constraints on the routed layout and the
 hand-off SPEF at one corner in OpenROAD, as sign-off does, so the procedure
-picks the same reference register. The timer counts a ``-max`` delay from that
-register's late clock arrival and a ``-min`` delay from its early arrival. The
-script therefore adds these arrivals to the input budgets and subtracts them
-from the output budgets. The LLR budgets already count from our clock pin and
-are kept as they are, and so is every other line, with the clocks propagated.
+picks the same reference register. Each grade's file is resolved from that
+grade's committed constraints (``constraints/func.sdc`` for 850 MHz and
+``constraints/func_950.sdc`` for 950 MHz). The reference register depends only
+on the clock tree, so both grades count from the same one. The timer counts a
+``-max`` delay from that register's late clock arrival and a ``-min`` delay
+from its early arrival. The script therefore adds these arrivals to the input
+budgets and subtracts them from the output budgets. The LLR budgets already
+count from our clock pin and are kept as they are, and so is every other line,
+with the clocks propagated.
 The reference registers of run 19 are below, in ps. Shift mode has the same
 ones as functional mode.
 
@@ -235,8 +265,9 @@ FF     ``core_clk`` ``g_class[3].u_port.queue_data[262]``              137.676 1
 FF     ``ring_clk`` ``u_ring_node.cfg_out_data[4]``                    60.532  56.671  64.911
 ====== ============ ================================================== ======= ======= =======
 
-For example, ``func_ss.sdc`` gives ``desc_valid`` an input delay of 530 +
-226.623 = 756.623 ps for ``-max`` and 195.136 ps for ``-min``, and gives
+For example, run 19's ``func_ss.sdc`` (``func850_ss.sdc`` from release 1.3 on)
+gives ``desc_valid`` an input delay of 530 + 226.623 = 756.623 ps for ``-max``
+and 195.136 ps for ``-min``, and gives
 ``desc_ready`` an output delay of 530 - 226.623 = 303.377 ps for ``-max`` and
 -195.136 ps for ``-min``. Each file names its reference register and arrivals
 in its comments.
@@ -268,16 +299,26 @@ Liberty models
 ``flow/handoff.tcl`` writes one model for each mode and corner, each in a
 session of its own, from the constraints above without ``set_driving_cell``.
 The driving cell would otherwise go into every arc, and a second corner in the
-session gives the fast model the slow clock-to-output times. The shift models
-carry the 100 MHz shift clocks with ``test_mode`` high, so the clock gates are
-open and the resets come straight from their pins. In them ``core_rst_n``
-reaches some outputs through logic alone. Note that the kit's scan flop times
-its scan input whatever ``SE`` is, so the functional models also have setup and
-hold arcs on ``scan_in``. Neither model has arcs on ``scan_en`` or
-``test_mode``, which both modes hold constant, so the top must time the scan
-enable from the netlist. The model writer leaves out path exceptions that name a
-``-to`` or ``-through`` point (here the bounds between the two clocks), so the
-models may be tighter than the block.
+session gives the fast model the slow clock-to-output times.
+
+The models serve both speed grades. Their arcs are delays and setup and hold
+margins, which the clock period does not enter, so the functional model comes
+out the same from the constraints of either grade. Make writes it from both
+and ships the 950 MHz one only if the two agree arc by arc within 1% or
+0.5 ps, the tolerance that sign-off allows a rebuilt Liberty view. Otherwise
+``make handoff`` stops. Written from run 19's layout, the two grades' models
+were identical byte for byte at both corners, the minimum period arc of each
+clock included.
+
+The shift models carry the 100 MHz shift clocks with ``test_mode`` high, so
+the clock gates are open and the resets come straight from their pins. In them
+``core_rst_n`` reaches some outputs through logic alone. Note that the kit's
+scan flop times its scan input whatever ``SE`` is, so the functional models
+also have setup and hold arcs on ``scan_in``. Neither model has arcs on
+``scan_en`` or ``test_mode``, which both modes hold constant, so the top must
+time the scan enable from the netlist. The model writer leaves out path
+exceptions that name a ``-to`` or ``-through`` point (here the bounds between
+the two clocks), so the models may be tighter than the block.
 
 Pin order
 ~~~~~~~~~
@@ -332,28 +373,33 @@ Read-back check
 
 ``make handoff-check`` runs a fresh session for each view and fails on any
 warning or error in it. The sessions are listed below, with one ``liberty_*``
-and one ``sdc_*`` session for each mode and corner.
+session for each mode and corner, one ``liberty_grades_*`` session for each
+corner, and one ``sdc_*`` session for each constraint file (six in all).
 
-=================== =================================================================
-Session             What it reads and checks
-=================== =================================================================
-``pins``            The abstract and the four pin order files in OpenROAD.
-                    Every signal pin of the abstract stands once on its side, inside
-                    its shape, and every LLR bit has the same x on both edges.
-``gds``             The GDS in KLayout, with ``narthex_seq`` as its only top cell
-                    and its extent within 50 nm of the abstract's outline.
-``boundary``        The abstract and the four pin files against those of release
-                    1.1 (``handoff/release_1.1``): outline, class, obstructions,
-                    power pins, and every signal pin's layer, place, size and
-                    order. Any difference fails and is named.
-``liberty_*``       One Liberty model with the abstract in OpenROAD. The model
-                    has exactly the pins of the abstract.
-``sdc_*``           The kit's cells, the netlist, the SPEF and one constraint file in
-                    OpenSTA, with ``check_setup``. No worst setup or hold slack
-                    at any of the 1,430 ports may exceed that of the committed
-                    constraints by more than 0.005 ps. A tighter port is
-                    listed and passes.
-=================== =================================================================
+===================== =================================================================
+Session               What it reads and checks
+===================== =================================================================
+``pins``              The abstract and the four pin order files in OpenROAD.
+                      Every signal pin of the abstract stands once on its side, inside
+                      its shape, and every LLR bit has the same x on both edges.
+``gds``               The GDS in KLayout, with ``narthex_seq`` as its only top cell
+                      and its extent within 50 nm of the abstract's outline.
+``boundary``          The abstract and the four pin files against those of release
+                      1.1 (``handoff/release_1.1``): outline, class, obstructions,
+                      power pins, and every signal pin's layer, place, size and
+                      order. Any difference fails and is named.
+``liberty_*``         One Liberty model with the abstract in OpenROAD. The model
+                      has exactly the pins of the abstract.
+``liberty_grades_*``  The functional models written from the constraints of
+                      each grade at one corner. Every table of every arc, its
+                      indices included, agrees within 1% or 0.5 ps, and each
+                      pin's attributes within 1%.
+``sdc_*``             The kit's cells, the netlist, the SPEF and one constraint file in
+                      OpenSTA, with ``check_setup``. No worst setup or hold slack
+                      at any of the 1,430 ports may exceed that of the committed
+                      constraints of the same grade by more than 0.005 ps. A
+                      tighter port is listed and passes.
+===================== =================================================================
 
 The ``boundary`` session was seen failing on a copy of 1.1's views with one
 pin moved 0.192 um in both the abstract and its pin file (``pin
@@ -389,6 +435,15 @@ shift, SS   3,892.2      3,892.2          31.5        31.5
 shift, FF   4,136.5      4,136.5          10.9        10.9
 =========== ============ ================ =========== ===============
 
+Each grade's file is checked against that grade's committed constraints. The
+850 MHz file fails against the 950 MHz constraints, as it must. On run 19's
+layout at SS, 1,279 of the 2,860 port slacks then read looser than under
+``constraints/func_950.sdc``, among them ``cpl_chest_data[0]`` at 229.876 ps
+against 167.876 ps, which is the 62 ps between the two completion budgets.
+The comparison of the ``liberty_grades_*`` sessions failed on a copy of the SS
+model with one value of a pulse-width table moved by 1 ps (1.16%), and passed
+with that value moved by 0.4 ps and the minimum period by 5 ps (0.45%).
+
 Release 1.2
 -----------
 
@@ -421,6 +476,56 @@ Clock report            new       core skew 33.5 ps at SS (1.1: 61.4), latest
 A top that balanced its tree against 1.1's clock report must read the new one,
 since the core's mean register arrival moved from 235.3 to 210.9 ps at SS and
 from 161.2 to 137.7 ps at FF.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the 950 MHz grade. One layout is closed at 950 MHz and signed
+off twice from the same database, as ``narthex_seq`` at 850 MHz and as
+``narthex_seq_950`` at 950 MHz, each with its own functional constraints. The
+RTL, outline, pins and pin order stay those of release 1.1, and the
+``boundary`` session checks the abstract and pin files against 1.1's. For the
+chip team the release changes the following:
+
+======================= ========= ==================================================
+View or rule            In 1.3    What changed
+======================= ========= ==================================================
+Port budgets            new       a second set for the 950 MHz grade, at the same
+                                  shares of the period (Port budgets above), and
+                                  each neighbor closes its end to the budget of
+                                  the grade that the chip runs at
+LEF abstract            unchanged equal to 1.1's
+Pin order files         unchanged equal to 1.1's
+GDS, DEF, netlist, SPEF new       the layout is closed at 950 MHz
+Functional constraints  renamed   ``func850_*.sdc`` and ``func950_*.sdc`` take the
+                                  place of ``func_*.sdc``, one pair for each
+                                  grade
+Shift constraints       new       the same names, resolved on the new layout, one
+                                  file a corner for both grades
+Liberty models          new       the same four names, each serving both grades,
+                                  with arcs that follow the new layout
+Clock report            new       read from the new layout
+======================= ========= ==================================================
+
+A top that reads 1.2's ``func_ss.sdc`` or ``func_ff.sdc`` must take the file of
+its grade instead. Each file names its grade's committed source in its first
+line, and its reference registers and arrivals in its comments. The bounds of
+one core period (the timebase, the core reset and the crossings between the
+two clocks) follow the grade, so the 950 MHz files bound them to 1,052 ps.
+
+The functional Liberty model is written from the constraints of both grades and
+compared arc by arc before one is shipped (Liberty models above). A top at
+either grade therefore reads the same ``narthex_seq_func_ss.lib`` and
+``narthex_seq_func_ff.lib``, and only its own clock period and constraints tell
+the grades apart.
+
+The figures of the new layout below are filled in from its sign-off run.
+
+- Reference registers and their arrivals at SS and FF:
+- Worst setup and hold slack of each constraint file, against sign-off's:
+- Largest difference between the two grades' functional models at SS and FF:
+- Core skew and latest insertion at SS and FF, against 1.2's:
+- Logic cells of the netlist, against 1.2's 77,666:
 
 Changes after hand-off
 ----------------------

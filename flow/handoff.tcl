@@ -1,10 +1,9 @@
-# Hand-off views: a Liberty model of one mode and corner, and once the LEF abstract and pin order
+# Hand-off views: a Liberty model of one set of constraints and corner, and once the LEF abstract and pin order
 
 source [file join [file dirname [info script]] config.tcl]
 source $flow_dir/netlist.tcl
 source $flow_dir/handoff_liberty.tcl
 set_thread_count $::env(THREADS)
-set mode $::env(MODE)
 set corner $::env(CORNER)
 set out_dir $::env(HANDOFF)
 
@@ -19,10 +18,9 @@ foreach file [corner_libraries $corner] {
 # which would otherwise go into every arc.
 read_sdc $::env(MODEL_SDC)
 read_spef $out_dir/narthex_seq.spef
-write_timing_model -library_name narthex_seq_${mode}_$corner -cell_name narthex_seq \
-  $out_dir/narthex_seq_${mode}_$corner.lib
+write_timing_model -library_name $::env(LIBRARY) -cell_name narthex_seq $::env(MODEL)
 
-if {$mode ne "func" || $corner ne "ss"} {
+if {!$::env(ABSTRACT)} {
   exit
 }
 

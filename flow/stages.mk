@@ -131,11 +131,19 @@ HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 FINAL_DIR := $(FLOW_BUILD)/final
 STA ?= sta
-HANDOFF_CASES := func_ss func_ff shift_ss shift_ff
+
+# Constraints by grade and corner. Shift runs at 100 MHz at both grades and
+# shares one constraint file, so its views are written once.
+HANDOFF_SOURCE_func850 := constraints/func.sdc
+HANDOFF_SOURCE_func950 := constraints/func_950.sdc
+HANDOFF_SOURCE_shift := constraints/shift.sdc
+HANDOFF_CASES := $(foreach corner,ss ff,func850_$(corner) func950_$(corner) shift_$(corner))
+HANDOFF_MODELS := func_ss func_ff shift_ss shift_ff
 HANDOFF_PINS := $(foreach side,north south east west,$(HANDOFF)/pins_$(side).csv)
 HANDOFF_VIEWS := $(HANDOFF)/narthex_seq.gds $(HANDOFF)/narthex_seq.def $(HANDOFF)/narthex_seq.lef \
   $(HANDOFF)/narthex_seq.v $(HANDOFF)/narthex_seq.spef $(HANDOFF_PINS) \
-  $(foreach case,$(HANDOFF_CASES),$(HANDOFF)/$(case).sdc $(HANDOFF)/narthex_seq_$(case).lib)
+  $(foreach case,$(HANDOFF_CASES),$(HANDOFF)/$(case).sdc) \
+  $(foreach model,$(HANDOFF_MODELS),$(HANDOFF)/narthex_seq_$(model).lib)
 .PHONY: handoff handoff-check
 
 # Run-time copies of the kit's sequential Liberty for the timing sessions. The
@@ -158,29 +166,44 @@ $(HANDOFF)/narthex_seq.spef $(HANDOFF)/narthex_seq.v &: $(FINAL_DIR)/narthex_seq
 	  $(OPENROAD) -exit -no_splash flow/handoff_extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
 	  || { tail -n 30 $(HANDOFF_WORK)/extract.log; exit 1; }
 
-# Constraints and Liberty model of one mode and corner, each in a session of
-# its own. OpenROAD resolves the constraints, so that the sign-off procedure picks
-# the same reference registers as in sign-off.
+# Constraints and Liberty model of one constraint set and corner, each in a
+# session of its own. OpenROAD resolves the constraints, so that the sign-off
+# procedure picks the same reference registers as in sign-off. Arguments: the
+# constraint set, the corner, the model's mode and the model's folder.
 define handoff_case
-$(HANDOFF)/$(1)_$(2).sdc $(HANDOFF_WORK)/ports_$(1)_$(2).txt &: $(HANDOFF)/narthex_seq.spef constraints/$(1).sdc \
+$(HANDOFF)/$(1)_$(2).sdc $(HANDOFF_WORK)/ports_$(1)_$(2).txt &: $(HANDOFF)/narthex_seq.spef $(HANDOFF_SOURCE_$(1)) \
   flow/handoff_sdc.tcl flow/handoff_liberty.tcl flow/config.tcl $(SEQUENTIAL_COPIES)
-	CORNER=$(2) SDC=constraints/$(1).sdc DEF=$(FINAL_DIR)/narthex_seq.def SPEF=$(HANDOFF)/narthex_seq.spef \
+	CORNER=$(2) SDC=$(HANDOFF_SOURCE_$(1)) DEF=$(FINAL_DIR)/narthex_seq.def SPEF=$(HANDOFF)/narthex_seq.spef \
 	  OUT=$(HANDOFF)/$(1)_$(2).sdc PORT_SLACK=$(HANDOFF_WORK)/ports_$(1)_$(2).txt \
 	  $(OPENROAD) -exit -no_splash flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 \
 	  || { tail -n 30 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }
 
-$(HANDOFF)/narthex_seq_$(1)_$(2).lib: $(HANDOFF)/$(1)_$(2).sdc $(FINAL_DIR)/narthex_seq.odb flow/handoff.tcl \
+$(4)/narthex_seq_$(1)_$(2).lib: $(HANDOFF)/$(1)_$(2).sdc $(FINAL_DIR)/narthex_seq.odb flow/handoff.tcl \
   flow/handoff_liberty.tcl flow/config.tcl
 	grep -v '^set_driving_cell' $$< > $(HANDOFF_WORK)/model_$(1)_$(2).sdc
-	MODE=$(1) CORNER=$(2) HANDOFF=$(HANDOFF) MODEL_SDC=$(HANDOFF_WORK)/model_$(1)_$(2).sdc FLOW_BUILD=$(FLOW_BUILD) \
+	CORNER=$(2) HANDOFF=$(HANDOFF) MODEL_SDC=$(HANDOFF_WORK)/model_$(1)_$(2).sdc FLOW_BUILD=$(FLOW_BUILD) \
+	  MODEL=$$@ LIBRARY=narthex_seq_$(3)_$(2) ABSTRACT=$(if $(filter func950_ss,$(1)_$(2)),1,0) \
 	  $$(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/views_$(1)_$(2).log 2>&1 \
 	  || { tail -n 30 $(HANDOFF_WORK)/views_$(1)_$(2).log; exit 1; }
 endef
 
-$(foreach case,$(HANDOFF_CASES),$(eval $(call handoff_case,$(word 1,$(subst _, ,$(case))),$(word 2,$(subst _, ,$(case))))))
+$(foreach corner,ss ff,\
+  $(eval $(call handoff_case,func850,$(corner),func,$(HANDOFF_WORK))) \
+  $(eval $(call handoff_case,func950,$(corner),func,$(HANDOFF_WORK))) \
+  $(eval $(call handoff_case,shift,$(corner),shift,$(HANDOFF))))
 
-# The functional model's session at SS also writes the abstract and pin order.
-$(HANDOFF)/narthex_seq.lef $(HANDOFF_PINS): $(HANDOFF)/narthex_seq_func_ss.lib ;
+# A model's arcs are delays and setup and hold margins, which do not depend on
+# the clock period, so both grades share one functional model a corner. Make
+# writes it from the constraints of each grade and ships the 950 MHz one only
+# if the two agree as sign-off compares rebuilt Liberty, within 1% or 0.5 ps.
+$(HANDOFF)/narthex_seq_func_%.lib: $(HANDOFF_WORK)/narthex_seq_func850_%.lib $(HANDOFF_WORK)/narthex_seq_func950_%.lib \
+  scripts/check_handoff_liberty.py
+	python3 scripts/check_handoff_liberty.py $(word 1,$^) $(word 2,$^) > $(HANDOFF_WORK)/grades_func_$*.log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_WORK)/grades_func_$*.log; exit 1; }
+	cp $(word 2,$^) $@
+
+# The 950 MHz functional session at SS also writes the abstract and pin order.
+$(HANDOFF)/narthex_seq.lef $(HANDOFF_PINS): $(HANDOFF_WORK)/narthex_seq_func950_ss.lib ;
 
 $(HANDOFF)/narthex_seq.gds $(HANDOFF)/narthex_seq.def: $(HANDOFF)/%: $(FINAL_DIR)/%
 	mkdir -p $(@D)
@@ -190,7 +213,8 @@ handoff: $(HANDOFF_VIEWS)
 
 # Each view is read once into a fresh session of the open tools, as the chip
 # team will read it, and any warning or error fails the check. No port may read
-# more slack under the hand-off constraints than under the committed ones.
+# more slack under a grade's hand-off constraints than under its committed ones,
+# and the functional models written at the two grades must agree.
 # CHECK_VIEWS names another folder of views to check, and the logs go into its
 # work folder. The abstract and pin order must stay those of the released
 # boundary in BOUNDARY_REFERENCE.
@@ -216,8 +240,14 @@ handoff-check: handoff
 	check pins env VIEWS=$(CHECK_VIEWS) $(OPENROAD) -exit -no_splash scripts/check_handoff_views.tcl; \
 	check gds $(KLAYOUT) -zz -r scripts/check_handoff_gds.py -rd gds=$(CHECK_VIEWS)/narthex_seq.gds -rd lef=$(CHECK_VIEWS)/narthex_seq.lef; \
 	check boundary python3 scripts/check_handoff_boundary.py $(CHECK_VIEWS) $(BOUNDARY_REFERENCE); \
+	for model in $(HANDOFF_MODELS); do \
+	  check liberty_$$model env VIEWS=$(CHECK_VIEWS) CASE=$$model $(OPENROAD) -exit -no_splash scripts/check_handoff_views.tcl; \
+	done; \
+	for corner in ss ff; do \
+	  check liberty_grades_$$corner python3 scripts/check_handoff_liberty.py \
+	    $(HANDOFF_WORK)/narthex_seq_func850_$$corner.lib $(HANDOFF_WORK)/narthex_seq_func950_$$corner.lib; \
+	done; \
 	for case in $(HANDOFF_CASES); do \
-	  check liberty_$$case env VIEWS=$(CHECK_VIEWS) CASE=$$case $(OPENROAD) -exit -no_splash scripts/check_handoff_views.tcl; \
 	  check sdc_$$case env CORNER=$${case#*_} HANDOFF=$(CHECK_VIEWS) SDC=$(CHECK_VIEWS)/$$case.sdc PORT_SLACK=$(HANDOFF_WORK)/ports_$$case.txt \
 	    $(STA) -no_init -no_splash -exit scripts/check_handoff_timing.tcl; \
 	done; \
@@ -286,12 +316,19 @@ project-checks: $(FINAL_DIR)/narthex_seq.def
 	( $(vt_share) ) || status=1; \
 	exit $$status
 
+# One layout is signed off at both speed grades, each under its own name and
+# into its own folder. The runs go one after the other, since each takes every
+# thread and a large share of the memory.
+SIGNOFF_NAMES := narthex_seq narthex_seq_950
+
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
 signoff: final handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --out build/signoff/narthex_seq -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for name in $(SIGNOFF_NAMES); do \
+	  signoff run signoff/$$name.toml -D flow=$(FLOW_BUILD) --out build/signoff/$$name -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory cell-census || status=1; \
 	$(MAKE) --no-print-directory gds-outline-check || status=1; \
@@ -300,6 +337,15 @@ signoff: final handoff
 	( $(vt_share) ) || status=1; \
 	( $(four_state_check) ) || status=1; \
 	( $(scan_shift_check) ) || status=1; \
+	exit $$status
+
+# The release bars of both grades on the layout that make signoff judged
+.PHONY: signoff-release
+signoff-release: final
+	status=0; \
+	for name in $(SIGNOFF_NAMES); do \
+	  signoff run signoff/$$name.toml -D flow=$(FLOW_BUILD) --release --out build/signoff/$$name.release -j $(THREADS) || status=1; \
+	done; \
 	exit $$status
 
 # Cells of the final layout by kind, against the synthesized netlist, and the
