@@ -18,7 +18,8 @@ Running an ECO
    writes it). A missing or different checksum stops the run.
 #. The patches are applied to copies of ``rtl/``, ``model/`` and ``tb/`` in
    ``src/``, and the changed RTL is synthesized with the release's script and
-   settings into ``synth/``.
+   settings into ``synth/``. Synthesis reads the Makefile's ``SDC_FUNC``, the
+   950 MHz constraints from release 1.3 on.
 #. ``scripts/eco_derive.py`` compares the new netlist with the released one by
    simulating both on the same random patterns, with registers, macros, clock
    gates and ports as shared inputs. Endpoints whose values differ are the
@@ -39,15 +40,26 @@ Running an ECO
    again incrementally, and the layout is extracted again as sign-off will
    extract it. A patch endpoint that misses its margin but still meets setup
    gets a free spare buffer in front of it, and the nets are routed again.
+   The slack through each tap is read before and after (see Tap cost below).
 #. The worst slack of every scene is compared with its floor. A scene below
    its floor stops the run.
 #. The final database, DEF, netlist and GDS are written into ``final/`` with
-   ``eco_report.txt``, and ``scripts/eco_guard.py`` compares the DEF with the
-   released one (``guard.txt``).
+   ``eco_report.txt``. The report lists every net whose wiring changed, read
+   from the two DEFs by ``scripts/eco_wiring.py``, and
+   ``scripts/eco_guard.py`` compares the DEF with the released one and with
+   that list (``guard.txt``).
 
 ``make metal-eco-equiv ECO=rehearsal`` then proves the ECO's netlist equal to
-the changed RTL, and ``signoff run signoff/narthex_seq_eco.toml -D
-eco=rehearsal`` signs the variant off against the release.
+the changed RTL. The variant is signed off against the release at both
+grades, each into its own folder:
+
+.. code-block:: text
+
+   signoff run signoff/narthex_seq_eco.toml -D eco=rehearsal --out build/signoff/narthex_seq-rehearsal
+   signoff run signoff/narthex_seq_950_eco.toml -D eco=rehearsal --out build/signoff/narthex_seq_950-rehearsal
+
+The first judges it as ``narthex_seq-rehearsal`` at 850 MHz and the second as
+``narthex_seq_950-rehearsal`` at 950 MHz.
 
 Run the stage in a checkout of the release with its own build folder, as make
 built it. The layout stages' stamps hold the paths of their inputs, so a build
@@ -82,17 +94,25 @@ Setting                    Value   Use
 
 A floor stops the run only where the release itself lay above it, so a
 release that already sits lower never stops an ECO that leaves it as it was.
+A run with ``ECO_FUNC_SDC=constraints/func.sdc`` in its environment times the
+850 MHz grade instead, which we use only to compare the grades.
 
 Timing
 ------
 
 The stage times on the parasitics that sign-off extracts, with the same
-constraints, derates and libraries. Its earlier version timed on the router's
-own extraction and read the constraints before the parasitics. In the
-rehearsal of release 1.1 it then read the worst setup at SS as 45.8 ps before
-the change and 38.9 ps after it, where sign-off read 54.0 and 34.3 ps. The
-12.8 ps between the two losses came from two sources, which we measured by
-timing both layouts in the router with sign-off's own SPEF:
+derates and libraries, and with the functional constraints of the flow's mode
+list (``mode_sdc`` in ``flow/config.tcl``). From release 1.3 these are the
+950 MHz grade's, ``constraints/func_950.sdc``, which are stricter than the
+850 MHz ones in every setup bound and equal in every hold bound, so an ECO
+that meets its floors at 950 MHz meets them at 850 MHz too.
+
+Its earlier version timed on the router's own extraction and read the
+constraints before the parasitics. In the rehearsal of release 1.1 it then
+read the worst setup at SS as 45.8 ps before the change and 38.9 ps after it,
+where sign-off read 54.0 and 34.3 ps. The 12.8 ps between the two losses came
+from two sources, which we measured by timing both layouts in the router with
+sign-off's own SPEF:
 
 ===================================================== ======= =========
 Worst setup at SS, ``func`` (ps)                      Release After ECO
@@ -130,6 +150,52 @@ the next one what the release had. Hold changes only at the patch's own
 endpoints, which keep their own margin, and at the ports as the mean clock
 arrival moves, so its floor lies under the release's 10 ps.
 
+Tap cost
+--------
+
+A tap adds a spare's input and the wire to it to a kept net, so every path
+through that net gets slower. The stage reads, for each tap, the worst setup
+slack at the tapped net's own loads before the edit and after the last route,
+which keeps the patch's new paths out of the figure. For a new register it
+reads the other registers on the leaf clock net that it joins. The table
+``Slack through the taps`` in ``eco_report.txt`` (and ``layout/taps.txt``,
+which a stopped run writes too) gives both readings and the loss.
+
+The rehearsal on the layout of release 1.2 lost this much at the taps, in ps.
+The stage's figures come from its own timer on sign-off's parasitics, and the
+cross-check from a separate OpenROAD session with sign-off's libraries and
+SPEF, which reads the constraints once after the parasitics:
+
+========================== ============= =========== ============= ===========
+Tap (net read)             850 MHz stage cross-check 950 MHz stage cross-check
+========================== ============= =========== ============= ===========
+``n0`` (``net6585``)       75.5          73.6        66.2          63.2
+``n1`` (``net8583``)       42.4          42.1        42.9          43.7
+``n2_b``                   21.4          21.4        38.7          38.6
+``n3_b`` (``net6361``)     26.2          26.4        25.7          24.9
+new register, leaf clock   1.6           1.6         1.6           1.7
+========================== ============= =========== ============= ===========
+
+At 850 MHz ``n2_b`` reads ``_04568_`` as it is. At 950 MHz that net has only
+20.9 ps, so the stage reads its complement ``g_class[0].u_port._0325_``
+(605.8 ps) through a spare inverter. The loss does not depend on the grade,
+since it is delay added to the net. The two ``n0`` figures differ because the
+router laid ``net6585`` differently in the two runs. The largest loss comes
+from ``rebuffer6585``, a BUFx2 at (55, 128) um, whose net is drawn out to the
+spare NOR2 at (100, 176) um. Its wire grew from 5.3 to 24.5 fF, and the
+buffer's delay from about 57 to 105 ps. The reach bounds a spare's distance from
+its aim, which the other patch cells pull away from the tap, and not from
+the tapped net. ``n1`` reads the port ``eng_fft_ready`` behind its input
+buffer, a hold delay cell, which drives the INVx4 spare 20 um away and loses
+42 ps. The earlier figure of 32 to 35 ps (run 16) was the loss of the one tap
+that lay on the block's worst path. None of these taps moved the worst slack
+of release 1.2, since none lay on its worst paths.
+
+The timing ECO of the layout stages repairs setup to ``eco_setup_margin`` in
+``flow/config.tcl``, so that a metal-only change finds the slack that its
+taps need. That margin is the stage's setup floor plus the largest measured
+tap cost, 10 + 75.5 = 85.5 ps, which rounds up to 90 ps.
+
 Taps
 ----
 
@@ -144,8 +210,8 @@ setup slack at its driver and takes:
    through a free spare inverter placed with the patch, so the patch's wire
    hangs on an inverter's output rather than on the slow net.
 
-The limit comes from the rehearsal, where one spare input 20 um from the
-output of an x1 flop cost that flop's slowest path 32 ps at sign-off. The
+A net with ``eco_tap_slack`` keeps more than the setup floor after the
+costliest tap measured (75.5 ps, see Tap cost above). The
 ``Taps`` table in ``eco_report.txt`` lists each input with the kept net, the
 net tapped, its polarity and both slacks.
 
@@ -160,9 +226,10 @@ File in ``build/eco/NAME``     Contents
 ``final/narthex_seq.*``        database, DEF, netlist and GDS after the ECO
 ``release/narthex_seq.spef``   the released layout's parasitics
 ``final/eco_report.txt``       spares used with their places, taps, pins
-                               moved, nets routed again, slack before and
-                               after
+                               moved, nets whose wiring changed, slack
+                               through the taps, slack before and after
 ``layout/stop_*.rpt``          the worst paths of a scene below its floor
+``layout/taps.txt``            slack through the taps, also of a stopped run
 ``final/guard.txt``            cells and connections compared with the release
 ``layout/eco_metal.log``       the layout session
 ============================== ==============================================
@@ -173,9 +240,9 @@ Changes
 ``rehearsal`` adds the FFT issue parity in bit 108 of the FFT context, one new
 register and five gates. On release 1.2 (run 20) every net that carries one of
 its four data inputs has 100 ps of setup slack or more, so each is tapped as
-it is, and the patch takes six spares and routes 16 nets again. The stage read
-no change of the worst slacks, and the variant's sign-off moved them by a
-fraction of a picosecond:
+it is, and the patch takes six spares and changes the wiring of 17 nets. The
+stage read no change of the worst slacks, and the variant's sign-off moved
+them by a fraction of a picosecond:
 
 =================== ============= ============= ================ ================
 Worst slack (ps)    Stage, before Stage, after  Sign-off, before Sign-off, after
@@ -183,6 +250,16 @@ Worst slack (ps)    Stage, before Stage, after  Sign-off, before Sign-off, after
 Setup, SS ``func``  55.3          55.3          55.21            55.48
 Hold, FF ``func``   11.0          11.0          10.93            10.92
 =================== ============= ============= ================ ================
+
+The stage of run 20 listed the 16 nets that it took up and routed again, and
+sign-off counted 17 nets routed again. The seventeenth is ``net1248``, from
+``rebuffer1248`` to nine loads in the monitors and ports, whose pins did not
+change. The first routing pass left four spacing faults, and the router's
+repair pass moved a via stack of ``net1248`` beside the spare cluster ``c29``,
+at (142.3, 215.8) um, by 0.18 um. The report now takes the list from the
+two DEFs and marks such a net as moved, and the guard fails when the list and
+the DEFs disagree. Replayed on release 1.2, the stage wrote the same DEF as in run 20
+and listed 17 nets, ``net1248`` among them.
 
 On release 1.1 the two bits of the FFT port's ``queue_count`` lay on paths
 with 66 and 78 ps of setup slack, and the stage read bit 1 from the output of
@@ -193,9 +270,14 @@ two inverters down (434 ps). Sign-off's timing checks then read setup at
 
 ``no_spare`` adds a 16-bit count of FFT transfers in bits 127 to 112. Its 87
 patch cells need more spares than the clusters near the FFT port hold, so the
-run stops (runs 16 and 20). It shows the stop and is never applied.
+run stops (runs 16 and 20). It shows the stop and is never applied. Timed at
+950 MHz on release 1.2 it stops in the same way, before any timing, with 23
+inverters needed and 9 within reach, since one tap is then read through a
+spare inverter.
 
 ``timing_stop`` loops the LDPC completion valid back into bit 108 of the LDPC
 context. The path from input to output cannot meet the two port budgets, so
 the run stops on the setup floor (run 20). It shows that stop and is never
-applied.
+applied. At 950 MHz on release 1.2 the path misses by 178.2 ps at SS, and it
+stops on the same path (``eco/timing_stop/README.rst``). Neither patch needed a
+change for the grade.

@@ -72,7 +72,7 @@ $(ECO_BUILD)/release/narthex_seq.spef: $(ECO_BUILD)/release.ok flow/handoff_extr
 # the spares cannot take the patch or timing falls below its floor.
 ECO_LAYOUT_INPUTS := $(ECO_BUILD)/release.ok $(ECO_BUILD)/mapped.v $(ECO_BUILD)/points.tsv \
   $(ECO_BUILD)/release/narthex_seq.spef $(TIMED_COMMON) flow/eco_metal.tcl flow/eco_config.tcl \
-  flow/handoff_extract.tcl scripts/eco_assign.py scripts/eco_netlist.py
+  flow/handoff_extract.tcl scripts/eco_assign.py scripts/eco_netlist.py scripts/eco_wiring.py
 
 $(ECO_FINAL)/narthex_seq.odb $(ECO_FINAL)/narthex_seq.def $(ECO_FINAL)/narthex_seq.v $(ECO_FINAL)/eco_report.txt &: \
   $(ECO_LAYOUT_INPUTS)
@@ -89,10 +89,10 @@ $(ECO_FINAL)/narthex_seq.gds: $(ECO_FINAL)/narthex_seq.def flow/gds.py
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(STREAM_LEFS)" -rd cells="$(STREAM_CELLS)" \
 	  -rd allow_empty='fakeram.*' > $(ECO_FINAL)/gds.log 2>&1 || { tail -n 20 $(ECO_FINAL)/gds.log; exit 1; }
 
-# No cell added, removed, resized or moved, and no connection changed but on the
-# spares used and the endpoint pins moved
+# No cell added, removed, resized or moved, no connection changed but on the
+# spares used and the endpoint pins moved, and every net with new wiring listed
 $(ECO_FINAL)/guard.txt: $(ECO_FINAL)/narthex_seq.def $(ECO_FINAL)/eco_report.txt $(ECO_RELEASE_DIR)/narthex_seq.def \
-  scripts/eco_guard.py
+  scripts/eco_guard.py scripts/eco_wiring.py
 	python3 scripts/eco_guard.py $(ECO_RELEASE_DIR)/narthex_seq.def $< $(ECO_FINAL)/eco_report.txt > $@.new \
 	  || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@

@@ -13,9 +13,10 @@ set eco_repair_rounds 3
 set repair_buffer_function BUF*
 
 # Taps
-# A tap on a kept net cost its slowest path 32 ps at sign-off in run 16 (one
-# spare input 20 um from an x1 flop's output), so a net with this much setup
-# slack is read as it is. Below it the stage reads the copy with the most slack.
+# A net with this much setup slack is read as it is, and below it the stage
+# reads the copy with the most slack. The costliest tap measured on release
+# 1.2 took 75.5 ps from the paths through a BUFx2, whose net was drawn out to
+# a spare 66 um away, so a net at this slack keeps more than the setup floor.
 set eco_tap_slack 100
 
 # Floors
@@ -32,6 +33,12 @@ foreach setting {eco_patch_setup_margin eco_patch_hold_margin} {
   if {[info exists ::env([string toupper $setting])]} {
     set $setting $::env([string toupper $setting])
   }
+}
+
+# The functional constraints are those of the flow's mode list, the 950 MHz
+# grade's. A measurement run may time the other grade with ECO_FUNC_SDC.
+if {[info exists ::env(ECO_FUNC_SDC)]} {
+  dict set mode_sdc func $::env(ECO_FUNC_SDC)
 }
 
 # Router rounds after a stop on a pin without access (DRT-1231)

@@ -449,6 +449,56 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock of each new register, chosen before any edit
+set plan [open $work/plan.tsv]
+set plan_lines [split [string trim [read $plan]] \n]
+close $plan
+set leaf_nets [dict create]
+foreach line $plan_lines {
+  lassign [split $line] role spare pin direction kind name
+  if {$role eq "pin" && $kind eq "anchor" && [dict exists $clocks $name]} {
+    dict set leaf_nets $spare [leaf_clock_net [dict get $clocks $name] {*}[centre [$block findInst $spare]]]
+  }
+}
+
+# Slack through the taps
+# A tap's cost is what the worst paths through the tapped net lose, read at
+# the net's own loads so that the patch's new paths stay out of it. A new
+# register's cost is read at the other registers of its leaf clock net.
+proc worst_through {terms kind} {
+  set worst ""
+  foreach term $terms {
+    set slack [pin_slack $term $kind]
+    if {$slack ne "untimed" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "untimed" : $worst}]
+}
+
+set tap_loads {}
+dict for {port value} $anchors {
+  set net [lindex $value 0]
+  lappend tap_loads [list $port [$net getName] [sinks_of $net]]
+}
+dict for {spare value} $leaf_nets {
+  set net [lindex $value 0]
+  set terms {}
+  foreach sink [sinks_of $net] {
+    foreach iterm [[$sink getInst] getITerms] {
+      if {[$iterm getNet] ne $net && [$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+        lappend terms $iterm
+      }
+    }
+  }
+  lappend tap_loads [list clock [$net getName] $terms]
+}
+set tap_before {}
+foreach entry $tap_loads {
+  set terms [lindex $entry 2]
+  lappend tap_before [list [worst_through $terms max] [worst_through $terms min]]
+}
+
 # Edits
 # The router keeps its guides for every net that the edits leave alone.
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
@@ -500,8 +550,7 @@ proc reconnect {term net} {
   dict set touched $net 1
 }
 
-set plan [open $work/plan.tsv]
-while {[gets $plan line] >= 0} {
+foreach line $plan_lines {
   set words [split $line]
   switch [lindex $words 0] {
     use {
@@ -517,7 +566,7 @@ while {[gets $plan line] >= 0} {
         }
         anchor {
           if {[dict exists $clocks $name]} {
-            lassign [leaf_clock_net [dict get $clocks $name] {*}[centre [$iterm getInst]]] net source
+            lassign [dict get $leaf_nets $spare] net source
             lappend clock_sources [list $spare [$net getName] [$source getName]]
           } else {
             set net [lindex [dict get $anchors $name] 0]
@@ -545,7 +594,6 @@ while {[gets $plan line] >= 0} {
     }
   }
 }
-close $plan
 foreach object [lsort -unique $held] {
   $object setDoNotTouch 1
 }
@@ -680,6 +728,24 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
 }
 set slack_after [scene_slacks]
 
+# A stopped run keeps this table too, since it measures what a tap costs.
+set tap_lines [list "Slack through the taps, ps, worst of the scenes at the tapped net's loads (release, after, cost)"]
+lappend tap_lines [format "  %-6s %-28s %5s %9s %9s %7s %9s %9s %7s" input net loads setup setup cost hold hold cost]
+foreach entry $tap_loads before $tap_before {
+  lassign $entry port name terms
+  set row [list $port $name [llength $terms]]
+  foreach kind {max min} old $before {
+    set new [worst_through $terms $kind]
+    set cost [expr {"untimed" in [list $old $new] ? "-" : [format %.1f [expr {$old - $new}]]}]
+    lappend row $old $new $cost
+  }
+  lappend tap_lines [format "  %-6s %-28s %5d %9s %9s %7s %9s %9s %7s" {*}$row]
+}
+set file [open $work/taps.txt w]
+puts $file [join $tap_lines \n]
+close $file
+puts [join $tap_lines \n]
+
 # Paths through the taps carry the patch's load too. No scene may end below
 # its floor unless the release already lay lower.
 set broken {}
@@ -715,6 +781,12 @@ write_db $final_dir/narthex_seq.odb
 write_def $final_dir/narthex_seq.def
 write_verilog $final_dir/narthex_seq.v
 
+# The router may move a neighbour's wire to clear a spacing fault around the
+# new wires, so the nets whose wiring changed are read from the two DEFs, and
+# not taken from the nets that the stage took up.
+set wired [split [string trim [exec python3 $scripts_dir/eco_wiring.py $release/narthex_seq.def $final_dir/narthex_seq.def]] \n]
+set taken_up [lsort -unique $rerouted]
+
 set report [open $final_dir/eco_report.txt w]
 puts $report "ECO $eco on the released layout"
 puts $report ""
@@ -740,12 +812,21 @@ foreach entry $moved {
   puts $report "  moved [join $entry {  }]"
 }
 puts $report ""
-puts $report "Nets routed again ([llength [lsort -unique $rerouted]])"
-foreach name [lsort -unique $rerouted] {
-  puts $report "  $name"
+puts $report "Nets whose wiring changed ([llength $wired]; moved means the router moved a wire of a net the stage left alone)"
+foreach name $wired {
+  puts $report [format "  %-40s %s" $name [expr {$name in $taken_up ? "routed again" : "moved"}]]
+}
+foreach name $taken_up {
+  if {$name ni $wired} {
+    puts $report [format "  %-40s %s" $name "routed again as it was"]
+  }
 }
 puts $report ""
 puts $report "Router violations $violations"
+puts $report ""
+puts $report "Functional constraints [dict get $mode_sdc func]"
+puts $report ""
+puts $report [join $tap_lines \n]
 puts $report ""
 puts $report "Worst slack by scene, ps, on sign-off's extraction (release, after; floors setup $eco_setup_floor, hold $eco_hold_floor)"
 foreach {key value} $slack_before {

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """Fail unless the ECO's DEF differs from the release's only in the connections of
-the spares that it used and of the endpoint pins that it moved."""
+the spares that it used and of the endpoint pins that it moved, and unless its
+report lists exactly the nets whose wiring changed."""
 
 import argparse
 import hashlib
 import re
 import sys
+
+from eco_wiring import changed_nets
 
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
@@ -57,13 +60,18 @@ def read_def(path):
 def read_report(path):
     spares = set()
     moved = set()
+    wired = None
     section = None
     with open(path) as stream:
         for line in stream:
             if not line.startswith(" "):
                 section = line.strip()
+                if section.startswith("Nets whose wiring changed"):
+                    wired = set()
                 continue
             words = line.split()
+            if section.startswith("Nets whose wiring changed") and words and "as it was" not in line:
+                wired.add(words[0])
             if section.startswith("Spare cells used") and words and words[0] != "spare":
                 spares.add(words[0])
             elif section.startswith("Endpoint pins moved") and words and words[0] == "moved":
@@ -75,7 +83,9 @@ def read_report(path):
                     moved.add(("PIN", pin))
     if not spares and not moved:
         raise SystemExit(f"eco_guard: {path} names no spare and no moved pin")
-    return spares, moved
+    if wired is None:
+        raise SystemExit(f"eco_guard: {path} has no list of nets whose wiring changed")
+    return spares, moved, wired
 
 
 def main():
@@ -85,7 +95,7 @@ def main():
     parser.add_argument("report", help="the ECO's report, which lists the spares used and the pins moved")
     args = parser.parse_args()
 
-    spares, moved = read_report(args.report)
+    spares, moved, wired = read_report(args.report)
     before = read_def(args.released)
     after = read_def(args.changed)
     faults = []
@@ -118,14 +128,20 @@ def main():
             continue
         faults.append(f"pin {inst}/{key[1]} moved from net {old} to {new}")
 
+    rewired = set(changed_nets(args.released, args.changed))
+    for name in sorted(rewired - wired):
+        faults.append(f"net {name} changed its wiring, and the report does not list it")
+    for name in sorted(wired - rewired):
+        faults.append(f"net {name} is listed in the report, and its wiring did not change")
+
     for fault in faults[:40]:
         print(fault)
     if len(faults) > 40:
         print(f"... and {len(faults) - 40} more")
     print(f"{len(before['components'])} cells compared, {changed_pins} pin connections changed, "
-          f"{len(spares)} spares used, {len(moved)} endpoint pins moved")
+          f"{len(spares)} spares used, {len(moved)} endpoint pins moved, {len(rewired)} nets with new wiring")
     if faults:
-        print(f"ECO GUARD FAIL: {len(faults)} differences outside the used spares and moved pins")
+        print(f"ECO GUARD FAIL: {len(faults)} differences that the ECO does not account for")
         return 1
     print("ECO GUARD PASS")
     return 0
