@@ -193,8 +193,14 @@ of release 1.2, since none lay on its worst paths.
 
 The timing ECO of the layout stages repairs setup to ``eco_setup_margin`` in
 ``flow/config.tcl``, so that a metal-only change finds the slack that its
-taps need. That margin is the stage's setup floor plus the largest measured
-tap cost, 10 + 75.5 = 85.5 ps, which rounds up to 90 ps.
+taps need. A net with ``eco_tap_slack`` (100 ps) or more keeps more than the
+floor after the costliest tap measured (75.5 ps), so the margin has to cover
+only a tap on a net below that, which the stage takes when no copy of the
+input has more. In the rehearsal at 950 MHz that was ``n1``: its one
+candidate had 61.2 ps and kept 18.3 ps, a loss of 42.9 ps. The margin is
+therefore the stage's setup floor plus that loss, 10 + 42.9 = 52.9 ps, and
+the layout stages repair setup to 53 ps. A tap that costs more on a net
+below 100 ps stops the run at the floor rather than passing.
 
 Taps
 ----

@@ -31,6 +31,7 @@ Run Commit  Stage reached  WNS       TNS   Hold      Overflow DRC Area   Cells  
 20  d11f0ef metal-only ECO +55.5 (s) 0     +10.9 (s) 0        0   10,018 78,819 ``20-eco-replay.rst``
 21  d11f0ef timing at 950  -63.8 (s) -2307 +10.9 (s)              10,018 78,819 ``21-first-measurement-950.rst``
 22  d11f0ef IR and power                                                        ``22-ir-and-power.rst``
+23  8292035 final, trials  +28.3 (r) 0     +11.2 (r)              9,903  78,836 ``23-closure-950.rst``
 === ======= ============== ========= ===== ========= ======== === ====== ====== ==========================
 
 Run 09 (``09-own-checks-failing.rst``) shows each of the project's own checks
