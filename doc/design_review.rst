@@ -10,8 +10,9 @@ plan, rows S1 to S6 from a second pass over the release pipeline, the
 resets and the window refill, rows L1 to L9 from a pass over the two
 allocation lanes that replaced the single allocation port, rows H1 to H3
 from a pass over the hand-off views and the completion queue's margins for
-release 1.1, and rows H4 to H6 from a pass over the clock tree, the ECO stage's
-timing and the testbench's own checks for release 1.2. The last column names the testbench run
+release 1.1, rows H4 to H6 from a pass over the clock tree, the ECO stage's
+timing and the testbench's own checks for release 1.2, and rows G1 to G5
+from a pass over the 950 MHz speed grade for release 1.3. The last column names the testbench run
 (*Narthex-SEQ design plan*, Verification) or the script that covers the case.
 
 .. list-table::
@@ -330,3 +331,70 @@ timing and the testbench's own checks for release 1.2. The last column names the
        reset pins move at least 0.5 ns from any rising edge. Two directed
        cases fail on the 1.1 bench and pass now.
      - ``narthex_cases_tb`` (``stalled_head``, ``reset_edges``), run 18
+   * - G1
+     - Completion to issue already takes 10 cycles against a bound of 10, and
+       the stages that would be cut at 950 MHz (lookups, counter update,
+       insert and comparisons, pick, context read) all lie on that chain. A
+       register added to any of them fails the bench at both grades.
+     - serious
+     - No register is added to the chain, the counter update or the LLR
+       stations, and the RTL is that of release 1.2. The released layout was
+       timed at 950 MHz first and its 157 failing endpoints sorted by class
+       and stage (worst -63.8 ps, in the ready windows' refill, off the
+       chain). Placement, sizing and Vt closed every class: the AOI and OAI
+       gates of xp sizes may now be swapped to SLVT, and hold repair keeps the
+       setup margin so that its buffers leave the long branch of a port path.
+     - ``scripts/timing_classes.py``, runs 21 and 23; bench ``latency`` (10
+       cycles) at both sign-offs, run 24
+   * - G2
+     - The timing ECO repaired setup to 55 ps, release 1.1's figure, which
+       spends SLVT at 950 MHz without a reason, and a metal-only tap on a net
+       with little slack can cost more than a 10 ps floor leaves. The ECO
+       variant's configuration included only the 850 MHz limits.
+     - serious
+     - Both ECO stages time on the 950 MHz constraints. The metal-only stage
+       reports the cost of every tap; a net with 100 ps or more keeps its
+       floor after the costliest tap measured (75.5 ps), and below that the
+       costliest tap cost 42.9 ps, so setup is repaired to 10 + 42.9 = 53 ps.
+       The completion port paths end under that margin (+28.3 ps in the
+       router), since every cell on them is SLVT. The release checksum is
+       renewed and the rehearsal is signed off with a variant configuration
+       for each grade.
+     - ``eco/rehearsal``, ``eco/no_spare``, ``eco/timing_stop``,
+       ``narthex_seq-rehearsal``, ``narthex_seq_950-rehearsal``, runs 23 and 25
+   * - G3
+     - The sign-off file that every configuration included fixed the
+       functional mode to the 850 MHz constraints, and included files cannot
+       override each other. The constraints' bounds of one core period and
+       the scan ports' half period would have stayed at 1,176 ps.
+     - minor
+     - Each grade has its own functional constraints (``constraints/func.sdc``,
+       ``constraints/func_950.sdc``) and a file of modes included by that
+       grade's configurations. The four bounds of one core period and the
+       scan ports' budget move with the period.
+     - sign-off of ``narthex_seq`` and ``narthex_seq_950``; ``make
+       handoff-check`` (``sdc_func850_*``, ``sdc_func950_*``), run 24
+   * - G4
+     - The integration notes promised the neighbors 530, 470 and 590 ps of a
+       1,176 ps cycle, and the hand-off constraints were named only by mode
+       and corner, so one grade's views would overwrite the other's. A
+       neighbor built to 590 ps against completion paths closed for 528 ps
+       misses by 62 ps at 950 MHz.
+     - serious
+     - The budgets are 45%, 40% and 50% of the period at both grades, for
+       both ends of each link, and the integration notes give the table of
+       each grade. The stand-alone constraints are named by grade and each is
+       checked against its own grade's committed constraints; one Liberty
+       model per mode and corner serves both grades, shipped only if the two
+       written from each grade's constraints agree.
+     - ``make handoff-check`` (``liberty_grades_*``), *Narthex-SEQ
+       integration notes* (Port budgets), run 24
+   * - G5
+     - Mutants are drawn from the RTL's expressions, so a change of the RTL
+       would draw some of them anew, and the locked bench could not be
+       changed to catch a new survivor.
+     - minor
+     - The RTL is unchanged, so the mutants and their verdicts stand (27 of
+       30 and 20 of 20). A new survivor would get a directed case in a new
+       file with its own bench entry.
+     - sign-off mutants of both names, run 24

@@ -1,1 +1,1 @@
-aeed84c8e2e2a2fd6990a7c4dca4619d9bd665cda78cc4d9ba7c179544ddb16b  build/flow/final/narthex_seq.def
+ff6f30d557e20cf4548a1bb010df2bbe990865f3bf7469b861df56e605e1353b  build/flow/final/narthex_seq.def
