@@ -45,8 +45,13 @@ report_worst_slack -min -digits 1
 # No port may read more slack than under the committed constraints. The
 # resolved numbers are rounded to 0.001 ps, and a path carries at most three of
 # them (an input delay, an output delay and a bound), so 0.005 ps covers that
-# rounding and the timer's own. A tighter port is allowed and noted.
+# rounding. The timer keeps times in single precision, so the same slack
+# read in two sessions differs by a few units in its last place, which at the
+# 10 ns of shift mode is about 0.001 ps each; one part per million of the
+# slack covers that (0.009 ps at 9 ns, under 0.001 ps below 1 ns). A tighter
+# port is allowed and noted.
 set tolerance 0.005
+set relative_tolerance 1e-6
 set failures 0
 set tighter 0
 set compared 0
@@ -84,10 +89,11 @@ foreach line [split [string trim [read $handle]] "\n"] {
       continue
     }
     set difference [expr {$measured - $expected}]
-    if {$difference > $tolerance} {
+    set allowed [expr {$tolerance + $relative_tolerance * abs($expected)}]
+    if {$difference > $allowed} {
       puts "FAIL $name slack_$side $measured ps, looser than $expected ps under the committed constraints"
       incr failures
-    } elseif {$difference < -$tolerance} {
+    } elseif {$difference < -$allowed} {
       puts "note: $name slack_$side $measured ps, tighter than $expected ps under the committed constraints"
       incr tighter
     }
