@@ -115,19 +115,24 @@ def read_cells(path):
     return cells
 
 
-def read_voltages(path, net, supply):
-    nodes = []
+def csv_rows(path, header):
+    """Rows of a CSV file with the given header, each with its place for messages."""
     with open_required(path) as lines:
         rows = csv.reader(lines)
-        if next(rows, None) != VOLTAGE_HEADER:
+        if next(rows, None) != header:
             die(f"{path}: unexpected header")
         for number_of_line, row in enumerate(rows, 2):
-            if len(row) != 6:
+            if len(row) != len(header):
                 die(f"{path}:{number_of_line}: unparsed line {row}")
-            where = f"{path}:{number_of_line}"
-            x, y, volts = (number(row[3], where), number(row[4], where), number(row[5], where))
-            drop = supply - volts if net == "VDD" else volts
-            nodes.append((drop, row[0].replace("\\", ""), x, y))
+            yield f"{path}:{number_of_line}", row
+
+
+def read_voltages(path, net, supply):
+    nodes = []
+    for where, row in csv_rows(path, VOLTAGE_HEADER):
+        x, y, volts = (number(row[3], where), number(row[4], where), number(row[5], where))
+        drop = supply - volts if net == "VDD" else volts
+        nodes.append((drop, row[0].replace("\\", ""), x, y))
     if not nodes:
         die(f"{path}: no nodes")
     return nodes
@@ -136,19 +141,12 @@ def read_voltages(path, net, supply):
 def read_vias(path, pairs):
     vias = defaultdict(list)
     count = 0
-    with open_required(path) as lines:
-        rows = csv.reader(lines)
-        if next(rows, None) != CURRENT_HEADER:
-            die(f"{path}: unexpected header")
-        for number_of_line, row in enumerate(rows, 2):
-            if len(row) != 7:
-                die(f"{path}:{number_of_line}: unparsed line {row}")
-            where = f"{path}:{number_of_line}"
-            values = [number(row[i], where) for i in (1, 2, 4, 5, 6)]
-            count += 1
-            pair = f"{row[0]}-{row[3]}"
-            if pair in pairs:
-                vias[pair].append((values[0], values[1], abs(values[4])))
+    for where, row in csv_rows(path, CURRENT_HEADER):
+        values = [number(row[i], where) for i in (1, 2, 4, 5, 6)]
+        count += 1
+        pair = f"{row[0]}-{row[3]}"
+        if pair in pairs:
+            vias[pair].append((values[0], values[1], abs(values[4])))
     return vias, count
 
 
