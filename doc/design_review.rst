@@ -12,7 +12,9 @@ allocation lanes that replaced the single allocation port, rows H1 to H3
 from a pass over the hand-off views and the completion queue's margins for
 release 1.1, rows H4 to H6 from a pass over the clock tree, the ECO stage's
 timing and the testbench's own checks for release 1.2, and rows G1 to G5
-from a pass over the 950 MHz speed grade for release 1.3. The last column names the testbench run
+from a pass over the 950 MHz speed grade for release 1.3. That pass numbered
+its rows S1 to S5; they are G1 to G5 here, in the same order, because S1 to S6
+already name the second pass's rows. The last column names the testbench run
 (*Narthex-SEQ design plan*, Verification) or the script that covers the case.
 
 .. list-table::

@@ -519,13 +519,29 @@ either grade therefore reads the same ``narthex_seq_func_ss.lib`` and
 ``narthex_seq_func_ff.lib``, and only its own clock period and constraints tell
 the grades apart.
 
-The figures of the new layout below are filled in from its sign-off run.
+The figures of the new layout, from run 24 (``make signoff`` of release 1.3):
 
-- Reference registers and their arrivals at SS and FF:
-- Worst setup and hold slack of each constraint file, against sign-off's:
-- Largest difference between the two grades' functional models at SS and FF:
-- Core skew and latest insertion at SS and FF, against 1.2's:
-- Logic cells of the netlist, against 1.2's 77,666:
+- Reference registers and their arrivals, the same at both grades since the
+  tree is one: ``core_clk`` at SS counts from
+  ``g_class[0].u_window.u_buffer.data[43]`` (mean 206.3 ps, early 190.3, late
+  222.4), at FF from ``u_scoreboard.slot_word[1566]`` (mean 135.5 ps, early
+  126.1, late 144.9); ``ring_clk`` from ``u_ring_node.cfg_out_data[26]`` at
+  SS (104.4 ps) and ``u_ring_node.u_acknowledge_sync.stage2`` at FF
+  (63.7 ps). On 1.2 the core's mean arrival was 210.9 ps at SS and 137.7 ps
+  at FF.
+- Worst slack of each constraint file, which equals sign-off's at every
+  file read: ``func850_ss.sdc`` setup +90.8 ps and hold +30.2 ps,
+  ``func950_ss.sdc`` setup +28.8 ps and hold +30.2 ps, ``shift_ss.sdc``
+  hold +30.2 ps, and hold +11.2 ps in each FF file. No port reads more slack
+  than under the committed constraints beyond the check's allowance for
+  rounding and the timer's precision.
+- The two grades' functional models are identical figure by figure: 358,474
+  figures in 8,596 tables at SS and 350,914 at FF. One model per mode and
+  corner is shipped.
+- Core skew 33.1 ps at SS and 22.9 ps at FF (1.2: 33.5 and 24.1); latest
+  insertion 241.5 ps at SS at ``u_monitors.deadline[116]`` (1.2: 251.4 ps at
+  a ring memory).
+- Logic cells of the netlist: 78,564, against 1.2's 77,666.
 
 Changes after hand-off
 ----------------------

@@ -590,19 +590,23 @@ feedthrough passes data through either reset.
 Clocks, resets and modes
 ------------------------
 
-======== ================= ================= =====================================
-Clock    Functional period Shift period      Reaches
-======== ================= ================= =====================================
-core_clk 1,176 ps          10 ns             everything but the ring node
-ring_clk 5,000 ps          10 ns             the ring node, asynchronous to core
-======== ================= ================= =====================================
+======== ===================== ================= =====================================
+Clock    Functional period     Shift period      Reaches
+======== ===================== ================= =====================================
+core_clk 1,176 ps (850 MHz),   10 ns             everything but the ring node
+         1,052 ps (950 MHz)
+ring_clk 5,000 ps              10 ns             the ring node, asynchronous to core
+======== ===================== ================= =====================================
+
+The block is sold in two speed grades, which differ only in the core clock's
+functional period and the port budgets that follow it (Speed grades below).
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks in both
-modes. Timing is signed off at SS (0.63 V, 100 C) and FF with OCV. On run 19
-sign-off found a worst setup slack of +55.2 ps (SS, ``func``, from
-``cpl_mimo_valid``) and a worst hold slack of +10.9 ps (FF, ``func``, into the
-write data of a ring memory, an estimate). The slack of every path through a
-macro is an estimate.
+modes. Timing is signed off at SS (0.63 V, 100 C) and FF with OCV. On run 24
+(release 1.3) sign-off found a worst setup slack of +90.8 ps at 850 MHz and
++28.8 ps at 950 MHz (SS, ``func``, from ``cpl_mimo_valid`` at both) and a
+worst hold slack of +11.2 ps (FF, ``func``, a scan link in the scoreboard).
+The slack of every path through a macro is an estimate.
 
 Each reset pin goes through ``reset_sync`` in its own domain, for assertion as
 well as release. The reset that the logic sees therefore changes only after an
@@ -622,7 +626,7 @@ limits use these names:
 ====== ============= ============= =================================================
 Mode   ``test_mode`` ``scan_en``   Clocks
 ====== ============= ============= =================================================
-func   0             0             core_clk at 850 MHz, ring_clk at 200 MHz
+func   0             0             core_clk at 850 or 950 MHz, ring_clk at 200 MHz
 shift  1             1             both at 100 MHz from the tester
 ====== ============= ============= =================================================
 
@@ -686,6 +690,36 @@ placed close to the south edge.
 
 Each port is assumed to be driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5
 fF, because the requirements give no figures for the neighbors.
+
+Speed grades
+^^^^^^^^^^^^
+
+One layout is closed at 950 MHz (1,052 ps) and signed off twice from the same
+database: as ``narthex_seq`` at 850 MHz and as ``narthex_seq_950`` at
+950 MHz. Uncertainty (35 ps setup, 8 ps hold), the 5% OCV, the corners, the
+ring clock at 200 MHz and scan shift at 100 MHz are the same in both. The
+850 MHz budgets are 45%, 40% and 50% of the period to within 2 ps, and the
+950 MHz grade keeps these shares, each figure scaled by 1,052/1,176 and rounded
+up to the picosecond. The neighbors close their ends to the same shares of the
+shorter period.
+
+=================== ================================ ======= =======
+Link                Ports                            850 MHz 950 MHz
+=================== ================================ ======= =======
+Descriptors, queue  ``desc_*``, ``cq_*``             530 ps  475 ps
+Engine ports, LLR   ``eng_C_*``, ``llr_*``           470 ps  421 ps
+Engine completions  ``cpl_C_*``                      590 ps  528 ps
+Register ring       ``cfg_*`` (ring clock)           2.5 ns  2.5 ns
+=================== ================================ ======= =======
+
+Each grade has its own functional constraints (``constraints/func.sdc`` and
+``constraints/func_950.sdc``). The bounds that they state as one core period
+(the timebase, the core reset and the register ring's crossings) and the scan
+ports' functional budget of half a period move with the grade. Every other
+target holds at both grades. The macro power that the IR analysis adds scales
+with the clock (3.36, 1.68 and 1.12 mW at 950 MHz). No register is added for
+the faster grade: completion to issue keeps its 10 cycles, the counter update
+one and the LLR bus three stations, and the RTL is that of release 1.2.
 
 Floorplan
 ---------
@@ -838,7 +872,7 @@ ps of skew in release 1.1 (run 17). Each buffer that lands inside a region
 then joins it. The SRAM clock buffers stand 2.8 um from the pin, clear of the
 macro's 2 um halo.
 
-The clock report of run 19 measures the trees on the routed layout with the
+The clock report of run 24 measures the trees on the routed layout with the
 hand-off parasitics and the 5% derate. Insertion runs from the earliest early
 arrival to the latest late one, and the other arrivals are taken midway between
 early and late (ps):
@@ -846,21 +880,24 @@ early and late (ps):
 ================================= ================ ================ =======
 Figure                            SS               FF               Limit
 ================================= ================ ================ =======
-Core insertion, all 11,410 sinks  186.7 to 251.4   121.3 to 164.8   350
-Core skew, macro pins counted     33.5             24.1             80
-Mean register arrival             210.9            137.7
-Macro clock pins (estimate)       208.8 to 235.1   134.6 to 154.5
-Ring insertion, all 97 sinks      88.0 to 106.2    54.2 to 67.1
+Core insertion, all 11,410 sinks  177.6 to 241.5   116.8 to 158.7   350
+Core skew, macro pins counted     33.1             22.9             80
+Mean register arrival             206.3            135.6
+Macro clock pins (estimate)       207.1 to 225.0   133.0 to 148.7
+Ring insertion, all 97 sinks      94.8 to 114.7    58.3 to 69.9
 ================================= ================ ================ =======
 
-The skew was 41.8 ps at SS in release 1.0 (run 12) and 61.4 ps in release 1.1
-(run 14). The latest sinks are now the four ring memories of the north band,
-whose clock pins lie 70 to 100 um from any leaf buffer. Insertion and skew by
+The skew was 41.8 ps at SS in release 1.0 (run 12), 61.4 ps in release 1.1
+(run 14) and 33.5 ps in release 1.2 (run 19). In 1.2 the latest sinks were
+the four ring memories of the north band, whose clock pins lie 70 to 100 um
+from any leaf buffer; in 1.3 the latest is a monitor register
+(``u_monitors.deadline[116]``). Insertion and skew by
 sink group are listed in *Narthex-SEQ integration notes*, Clock report.
 
 The tree aims each macro clock pin 10 ps ahead of the mean register arrival,
 well inside the 30 ps allowed. On run 19 the pins landed between 2.1 ps ahead
-of the mean and 24.2 ps behind it at SS (estimates), so the early clock takes
+of the mean and 24.2 ps behind it at SS, and on run 24 between 0.8 and
+18.7 ps behind it (estimates), so the early clock takes
 nothing off the macros' hold need, and their hold buffers cover it.
 
 Power plan
@@ -873,15 +910,19 @@ drop within 3% on each rail, with the macros at 3 mW per ``fakeram_256x128``,
 and the cells at the power that the workload run's activity gives. The sign-off
 IR analysis measures it.
 
-On run 19 sign-off found a static drop of 0.49% (3.4 mV), against 0.69% on run
-14. Its power analysis, at the typical corner with the activity of the workload
-run, gives 113.7 mW. Of this, 86.8 mW is the macros (the 38 mW above and 48.8
-mW from their Liberty), 5.1 mW the clock and 2.7 mW leakage. The
-macro power is an estimate, and so are the total and the drop.
+On run 24 (release 1.3) sign-off found a static drop of 0.52% (3.65 mV) at
+850 MHz and 0.58% (4.08 mV) at 950 MHz, against 0.49% on run 19 and 0.69% on
+run 14. Its power analysis, at the typical corner with the activity of the
+workload run, gives 113.8 mW at 850 MHz and 126.9 mW at 950 MHz. At 850 MHz,
+86.8 mW is the macros (the 38 mW above and 48.8 mW from their Liberty),
+5.1 mW the clock and 2.8 mW leakage. At 950 MHz the macro power of the IR
+analysis scales with the clock (42.56 mW). The macro power is an estimate,
+and so are the total and the drop (run 22 traces both).
 
 LVT is the main flavor. SLVT goes only where a path needs it and is kept to 25%
-of the cells. On run 19, 3,668 placed cells are SLVT (4.65%), most of them
-added by the setup repair of the timing ECO.
+of the cells. On run 19, 3,668 placed cells were SLVT (4.65%), most of them
+added by the setup repair of the timing ECO. Closing at 950 MHz took the
+share to 13.02% on run 24 (10,379 of 79,716 cells).
 
 Hold-buffer budget
 ------------------
@@ -905,7 +946,9 @@ Total                                                                           
 =============== =============================================================== ========== ==========
 
 The run 19 column is from the final layout of run 19. There the limit is
-1,001.8 um2, a tenth of the cell area, and the hold buffers take 3.78%.
+1,001.8 um2, a tenth of the cell area, and the hold buffers take 3.78%. On
+run 24 (release 1.3) the groups take 139.7, 52.3, 136.0 and 55.4 um2,
+383.4 um2 in all, 3.83% of 10,013.1 um2.
 
 Spare cells
 -----------

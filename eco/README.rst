@@ -202,6 +202,23 @@ therefore the stage's setup floor plus that loss, 10 + 42.9 = 52.9 ps, and
 the layout stages repair setup to 53 ps. A tap that costs more on a net
 below 100 ps stops the run at the floor rather than passing.
 
+On the layout of release 1.3 (run 25, 950 MHz constraints) the rehearsal's
+synthesis cut the patch at three inputs and the clock, and every tap kept
+more than the floor:
+
+============================== ============= ============ ======
+Tap (net read)                 Before (ps)   After (ps)   Cost
+============================== ============= ============ ======
+``n0`` (``net5330``)           128.3         116.1        12.2
+``n1`` (``net8495``)           154.4         113.6        40.8
+``n2`` (``net2375``)           187.5         171.9        15.6
+new register, leaf clock       128.0         131.0        -3.0
+============================== ============= ============ ======
+
+``n1`` again reads ``eng_fft_ready`` behind its input buffer and costs about
+as much as on 1.2 (40.8 against 42.4 and 42.9 ps). The cross-check session
+was not run on 1.3.
+
 Taps
 ----
 

@@ -13,7 +13,7 @@ cell of each instance from ``power/instances.tsv`` next to them:
 
    python3 scripts/ir_compare.py --labels 1.1,1.2 RUN15/signoff/narthex_seq/ir RUN19/signoff/narthex_seq/ir
 
-``RUN15`` and ``RUN19`` stand for the build folders of the two runs. The
+``RUN15``, ``RUN19`` and ``RUN24`` stand for the build folders of those runs. The
 script stops on a missing file or an unparsed line and names it. It was seen
 to do so on a copy of run 19's folder with the voltage file removed, with a
 short line in it, and with a log line renamed.
@@ -160,28 +160,110 @@ figures are estimates. At 950 MHz the added macro power is 42.56 mW.
 ============================== ============ ============= =============
 Figure                         1.2 (run 19) 1.3, 850 MHz  1.3, 950 MHz
 ============================== ============ ============= =============
-Total power (mW)               113.73
-Internal (mW)                  60.94
-Switching (mW)                 12.10
-Leakage (mW)                   2.70
-Clock (mW)                     5.08
-Sequential (mW)                12.24
-Combinational (mW)             9.58
-Macro (mW)                     86.84
-of which added for IR (mW)     38.0
-Activity                       ``workload``
-Workload (us)                  368.7
-Static IR drop                 0.49%
-Cell area (um2)                10,017.9
-Placed cells                   78,819
-SLVT share                     4.65%
+Total power (mW)               113.73       113.79        126.94
+Internal (mW)                  60.94        61.02         68.21
+Switching (mW)                 12.10        12.01         13.42
+Leakage (mW)                   2.70         2.76          2.76
+Clock (mW)                     5.08         5.12          5.73
+Sequential (mW)                12.24        12.24         13.66
+Combinational (mW)             9.58         9.58          10.70
+Macro (mW)                     86.84        86.85         96.86
+of which added for IR (mW)     38.0         38.0          42.56
+Activity                       ``workload`` ``workload``  ``workload``
+Workload (us)                  368.7        368.7         329.9
+Static IR drop                 0.49%        0.52%         0.58%
+Cell area (um2)                10,017.9     10,013.1      10,013.1
+Placed cells                   78,819       79,716        79,716
+SLVT share                     4.65%        13.02%        13.02%
 ============================== ============ ============= =============
 
 The SLVT share is that of ``scripts/vt_share.tcl`` on the same layout in
-run 19 (3,668 of 78,819 cells).
+run 19 (3,668 of 78,819 cells) and run 24 (10,379 of 79,716 cells).
 
 Release 1.3
 -----------
 
-The two 1.3 columns are filled from the release's sign-off runs of
-``narthex_seq`` and ``narthex_seq_950``.
+The two 1.3 columns above come from the release's sign-off runs (run 24):
+``narthex_seq`` at 850 MHz and ``narthex_seq_950`` at 950 MHz, on the one
+layout closed at 950 MHz. At 950 MHz the workload runs at 1,052 ps
+(329.9 us for the same 313,533 core cycles), and the IR analysis adds
+3.36, 1.68 and 1.12 mW to each SRAM (42.56 mW in all).
+
+**The faster grade, on the 850 MHz part.** At 850 MHz the 1.3 layout draws
+113.79 mW against 113.73 mW for 1.2. The SLVT share rose from 4.65% to
+13.02% of the cells, but leakage rose only from 2.70 to 2.76 mW: the power
+check reads leakage at the typical corner, where it is a small part of the
+total; at SS the difference between the two layouts would be larger. We did
+not measure leakage at SS. Cell area is 10,013.1 um2 against 10,017.9 um2
+as sign-off counts it. Internal and switching power, clock and register
+power moved by under 1%.
+
+**950 MHz against 850 MHz.** The same layout at 1,052 ps draws
+126.94 mW. Internal, switching, clock, sequential and combinational power
+rise by 11.6 to 11.8%, close to the ratio of the two clocks (1,176/1,052 =
+1.118), since the workload does the same work in fewer nanoseconds, and the
+macros' own power by 11.2%;
+leakage stays at 2.76 mW; and the IR analysis's macro power rises from 38.0
+to 42.56 mW.
+
+**Static drop.** The 850 MHz figure is 0.52% (VDD, 3.65 mV; VSS 0.47%), against 0.49% on 1.2; at
+950 MHz it is 0.58% (VDD, 4.08 mV; VSS 0.52%). ``scripts/ir_compare.py`` on the two ``ir``
+folders of run 24:
+
+.. code-block:: text
+
+   python3 scripts/ir_compare.py --labels 850,950 RUN24/signoff/narthex_seq/ir RUN24/signoff/narthex_seq_950/ir
+
+   Analysis logs
+     VDD worst_drop_v          0.00365      0.00408
+     VDD drop_pct                 0.52         0.58
+     VSS worst_drop_v          0.00328      0.00366
+     VSS drop_pct                 0.47         0.52
+
+   Supply current by kind (mA, from the instance power of the IR script)
+     kind                  850        950
+     clock tree          7.329      8.188
+     hold buffer         0.799      0.892
+     logic               3.135      3.492
+     macro             124.068    138.370
+     other buffer        8.585      9.587
+     port buffer         1.164      1.299
+     register           17.479     19.520
+     all               162.559    181.348
+
+   Hot spots, at least 10 um apart (drop in mV, node, x, y)
+     VDD 850
+         3.65  input8723  (58.13, 312.39)
+         2.97  sram_clkbuf13720  (58.97, 85.59)
+         2.76  sram_clkbuf13717  (98.12, 310.23)
+         2.71  clkbuf_leaf_2_core_clk  (97.96, 78.03)
+     VDD 950
+         4.08  input8723  (58.13, 312.39)
+         3.31  sram_clkbuf13720  (58.97, 85.59)
+         3.09  sram_clkbuf13717  (98.12, 310.23)
+         3.03  clkbuf_leaf_2_core_clk  (97.96, 78.03)
+     VSS 850
+         3.28  clkbuf_leaf_0_core_clk  (102.22, 178.20)
+         2.98  input8723  (58.13, 312.12)
+     VSS 950
+         3.67  clkbuf_leaf_0_core_clk  (102.22, 178.20)
+         3.33  input8723  (58.13, 312.12)
+
+The worst VDD node is the one of 1.2: the ``llr_in_data`` input buffers at
+the north edge, east of the halo of ring memory ``g_ring[1]``, fed from the
+east only (above). On 1.3 it has 37 port buffers, 59 hold buffers and the
+memory's clock buffer within 3 um, drawing 0.119 mA at 850 MHz against
+0.113 mA on 1.2, and it reads 3.65 mV against 3.40 mV. The block's supply
+current is the same as 1.2's (162.56 mA against 162.48 mA at 850 MHz). The
+worst VSS node moved to a pile of three clock buffers at the scoreboard
+region's east edge (``clkbuf_leaf_0_core_clk``, ``sram_clkbuf13706`` and
+``clkbuf_leaf_465_core_clk`` within 2 um of (102.2, 178.2) um, 0.062 mA
+together, beside the scoreboard's ``slot_word`` registers), which reads
+3.28 mV against 2.59 mV for 1.2's worst VSS node. So the 1.3 figure at
+850 MHz is still set by where buffers pile up near a strap that carries
+little, not by the block's total current. At 950 MHz every cell's current
+grows by the clock ratio and the macros' by 12%, and the drop at each node
+grows with them: the block draws 181.35 mA against 162.56 mA (11.6% more), every kind of cell and the macros alike, and the worst nodes stay where they are, VDD at 4.08 mV and VSS at 3.67 mV, both 11 to 12% above their 850 MHz figures.
+
+We did not run 1.2's ``ir`` folders again for this record (they were not
+kept), so the comparison with 1.2 rests on run 22's figures above.

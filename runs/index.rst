@@ -32,6 +32,8 @@ Run Commit  Stage reached  WNS       TNS   Hold      Overflow DRC Area   Cells  
 21  d11f0ef timing at 950  -63.8 (s) -2307 +10.9 (s)              10,018 78,819 ``21-first-measurement-950.rst``
 22  d11f0ef IR and power                                                        ``22-ir-and-power.rst``
 23  8292035 final, trials  +28.3 (r) 0     +11.2 (r)              9,903  78,836 ``23-closure-950.rst``
+24  a6c1b9b release        +28.8 (s) 0     +11.2 (s) 0        0   10,013 79,716 ``24-release-1.3.rst``
+25  a6c1b9b metal-only ECO +29.2 (s) 0     +11.2 (s) 0        0   10,013 79,716 ``25-eco-replay-1.3.rst``
 === ======= ============== ========= ===== ========= ======== === ====== ====== ==========================
 
 Run 09 (``09-own-checks-failing.rst``) shows each of the project's own checks
@@ -41,7 +43,13 @@ failing once on a bad input. Run 10 ran at 4 threads on the RTL of commit
 Run 17's figures are those of its last trial (17e), whose layout is the one
 that run 19 rebuilt; trials 17a to 17d are in its record.
 
-``signoff.csv`` holds the main figures of the last whole sign-off, written by
-``make signoff SIGNOFF_FLAGS=--record`` (run 19), and those of the ECO
-rehearsal's variant (``narthex_seq-rehearsal``, run 20); the sign-off command
-compares later runs with it.
+Runs 21 to 25 time the 950 MHz grade: their WNS is that of 950 MHz, and run
+24's is +90.8 ps at 850 MHz. Runs 24 and 25 share one layout and the records
+give both grades.
+
+``signoff.csv`` holds the main figures of the last whole sign-off of each
+name, written with ``--record``: ``narthex_seq`` and ``narthex_seq_950`` by
+``make signoff SIGNOFF_FLAGS=--record`` (run 24), and the ECO rehearsal's
+variants ``narthex_seq-rehearsal`` and ``narthex_seq_950-rehearsal`` (run
+25). The runs wrote their rows in two clones, and the file joins the rows of
+each name unchanged. The sign-off command compares later runs with it.
