@@ -16,7 +16,7 @@ proc read_libraries {} {
   define_corners {*}[dict keys $corner_tags]
   dict for {corner tag} $corner_tags {
     foreach flavor $vt_flavors {
-      foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${flavor}_${tag}_nldm_2*.lib*]] {
+      foreach file [kit_liberty $flavor $tag] {
         read_liberty -corner $corner $file
       }
     }
@@ -49,6 +49,7 @@ proc read_constraints {} {
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
   unset_dont_use $::dont_use_exceptions
+  set_dont_use $::recovery_only_cells
 }
 
 proc require_constrained_endpoints {} {

@@ -11,9 +11,15 @@ set lib_dir $platform_dir/lib/NLDM
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
-  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
-set vt_flavors {LVT SLVT}
+# Flavours that every stage reads, LVT first since the first sets the units.
+# The layout is closed in LVT and SLVT, and RVT cells come only from the
+# leakage recovery after the timing ECO (flow/recover.tcl), so the repairs
+# before it may not use them.
+set vt_flavors {LVT SLVT RVT}
+set recovery_only_cells {*_ASAP7_75t_R}
 set corner_tags {ss SS ff FF}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # Synthesis maps much of the logic onto AOI and OAI gates of xp sizes, the
@@ -21,6 +27,21 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # left on the worst paths, so repairs may size them and swap their Vt too.
 set dont_use_exceptions {AOI*xp*_ASAP7* OAI*xp*_ASAP7*}
 set timing_corner ss
+
+# The kit's Liberty of one flavour at one corner: one file for each cell group.
+# The kit holds two equal copies of some groups under two dates; the first is read.
+proc kit_liberty {flavor tag} {
+  global lib_dir
+  set files {}
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_2*.lib*]]
+    if {[llength $found] == 0} {
+      error "no Liberty of $group $flavor at $tag in $lib_dir"
+    }
+    lappend files [lindex $found 0]
+  }
+  return $files
+}
 
 # Floorplan
 # The outline is frozen at the 2:1 size that gave 52 % at RTL freeze. The die
@@ -133,9 +154,18 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # setup bound and equal in every hold bound.
 set mode_sdc {func constraints/func_950.sdc shift constraints/shift.sdc}
 
+# Flavours that the registers and the clock tree are built in. Synthesis maps
+# the registers to LVT, and to SLVT on its worst paths (47 registers in release
+# 1.3), and the scan swap keeps the flavour; none enters in RVT. The leakage
+# recovery after the timing ECO may raise a register to RVT where its paths
+# allow. The floorplan check holds both settings and the registers' flavours
+# in the placed layout.
+set register_vts {L SL}
+
 # Clock tree
 # The tree is built of SLVT buffers to keep the insertion near 250 ps, and it
 # holds under 1 % of the cells.
+set clock_tree_vt SL
 set clock_estimate_layer M5
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -171,7 +201,12 @@ set eco_setup_margin 53
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_pattern {hold[0-9]*}
 set hold_area_share_max 0.10
+# Release 1.3's hold-buffer area, which the leakage recovery of release 1.4
+# may not exceed
+set hold_area_release_max 383.4
 set slvt_share_max 0.25
+# Release 1.3's SLVT share, which release 1.4 may not exceed
+set slvt_share_release 0.1302
 
 # Routing
 set routing_adjustment 0.25

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/modes.tcl
-open_timed_stage eco
+open_timed_stage recover
 set dir [stage_dir final]
 
 # Every row is filled, so that each n-well reaches a tap.

@@ -9,7 +9,7 @@ proc corner_libraries {corner} {
   set tag [dict get $corner_tags $corner]
   set files {}
   foreach flavor $vt_flavors {
-    foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${flavor}_${tag}_nldm_2*.lib*]] {
+    foreach file [kit_liberty $flavor $tag] {
       if {[string match *_SEQ_* [file tail $file]]} {
         set file [file join $::env(SEQUENTIAL_LIBERTY) [file tail $file]]
         if {![file exists $file]} {

@@ -21,7 +21,7 @@ proc read_modes {} {
   dict for {corner tag} $corner_tags {
     set libraries {}
     foreach flavor $vt_flavors {
-      lappend libraries {*}[lsort [glob $lib_dir/asap7sc7p5t_*_${flavor}_${tag}_nldm_2*.lib*]]
+      lappend libraries {*}[kit_liberty $flavor $tag]
     }
     foreach master $macro_masters {
       lappend libraries $lib_dir/$master.lib
@@ -31,6 +31,7 @@ proc read_modes {} {
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
   unset_dont_use $::dont_use_exceptions
+  set_dont_use $::recovery_only_cells
 }
 
 proc open_timed_stage {stage} {

@@ -75,19 +75,23 @@ TIMED_COMMON := $(LAYOUT_COMMON) $(MODE_SDC) flow/modes.tcl flow/hooks.tcl $(wil
 CTS_INPUTS := $(FLOW_BUILD)/detail/narthex_seq.odb $(TIMED_COMMON) flow/cts.tcl
 ROUTE_INPUTS := $(FLOW_BUILD)/cts/narthex_seq.odb $(TIMED_COMMON) flow/route.tcl
 ECO_INPUTS := $(FLOW_BUILD)/route/narthex_seq.odb $(TIMED_COMMON) flow/eco.tcl flow/handoff_extract.tcl
-FINAL_INPUTS := $(FLOW_BUILD)/eco/narthex_seq.odb $(TIMED_COMMON) flow/finish.tcl flow/handoff_extract.tcl
+RECOVER_INPUTS := $(FLOW_BUILD)/eco/narthex_seq.odb $(TIMED_COMMON) flow/recover.tcl flow/recover_config.tcl \
+  flow/handoff_extract.tcl
+FINAL_INPUTS := $(FLOW_BUILD)/recover/narthex_seq.odb $(TIMED_COMMON) flow/finish.tcl flow/handoff_extract.tcl
 
-LAYOUT_STAGES += cts route eco final
-.PHONY: cts route eco final gds
+LAYOUT_STAGES += cts route eco recover final
+.PHONY: cts route eco recover final gds
 
 cts: $(FLOW_BUILD)/cts/narthex_seq.png $(FLOW_BUILD)/cts/clock_ss.rpt
 route: $(FLOW_BUILD)/route/narthex_seq.png $(FLOW_BUILD)/route/clock_ss.rpt
 eco: $(FLOW_BUILD)/eco/narthex_seq.png
+recover: $(FLOW_BUILD)/recover/narthex_seq.png
 final: $(FLOW_BUILD)/final/narthex_seq.png $(FLOW_BUILD)/final/narthex_seq.gds
 
 $(eval $(call layout_stage,cts,cts,,$(CTS_INPUTS)))
 $(eval $(call layout_stage,route,route,,$(ROUTE_INPUTS)))
 $(eval $(call layout_stage,eco,eco,EXTRACTOR=$(OPENROAD),$(ECO_INPUTS)))
+$(eval $(call layout_stage,recover,recover,EXTRACTOR=$(OPENROAD),$(RECOVER_INPUTS)))
 $(eval $(call layout_stage,final,finish,EXTRACTOR=$(OPENROAD),$(FINAL_INPUTS)))
 
 # GDS
@@ -95,8 +99,10 @@ KLAYOUT ?= klayout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
-STREAM_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+STREAM_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 # The platform has no layout of the SRAMs, so they stay empty cells.
 $(FLOW_BUILD)/final/narthex_seq.gds: $(FLOW_BUILD)/final/narthex_seq.def flow/gds.py
@@ -151,7 +157,7 @@ HANDOFF_VIEWS := $(HANDOFF)/narthex_seq.gds $(HANDOFF)/narthex_seq.def $(HANDOFF
 # SE is held high and would leave every gated register without a clock in
 # shift mode (see flow/handoff_liberty.tcl).
 export SEQUENTIAL_LIBERTY := $(HANDOFF_WORK)/liberty
-SEQUENTIAL_COPIES := $(foreach flavor,LVT SLVT,$(foreach tag,SS FF,\
+SEQUENTIAL_COPIES := $(foreach flavor,LVT SLVT RVT,$(foreach tag,SS FF,\
   $(patsubst $(LIB_DIR)/%,$(SEQUENTIAL_LIBERTY)/%,$(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_$(tag)_nldm_2*.lib))))
 
 $(SEQUENTIAL_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
@@ -290,6 +296,55 @@ endef
 clock-report: $(FINAL_DIR)/narthex_seq.def $(HANDOFF)/narthex_seq.spef
 	$(clock_report)
 
+# Leakage of the standard cells at SS, TT and FF by flavour and cell group,
+# the macros apart as an estimate, with each cell's worst setup slack at the
+# slow corner under the 950 MHz constraints on the hand-off parasitics. The
+# goal is half of release 1.3's figure at SS, summed by the same script; a
+# miss fails unless signoff/pending lists it under leakage_goal.
+LEAKAGE_DIR := $(HANDOFF)/leakage
+LEAKAGE_REFERENCE_UW := 1563.51
+LEAKAGE_GOAL_SHARE := 0.5
+LEAKAGE_LEFS := $(filter %_1x_220121a.lef,$(STREAM_LEFS)) $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+LEAKAGE_MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(LIB_DIR)/$(macro).lib)
+
+define leakage
+mkdir -p $(LEAKAGE_DIR); \
+THREADS=$(THREADS) CORNER=ss DEF=$(FINAL_DIR)/narthex_seq.def SDC=constraints/func_950.sdc PARASITICS=$(HANDOFF)/narthex_seq.spef \
+  REPORT=$(LEAKAGE_DIR)/cell_slack.csv $(LAYOUT) scripts/cell_slack.tcl > $(LEAKAGE_DIR)/cell_slack.log 2>&1 \
+  || { tail -n 30 $(LEAKAGE_DIR)/cell_slack.log; exit 1; }; \
+python3 scripts/leakage.py $(FINAL_DIR)/narthex_seq.def $(LEAKAGE_DIR)/leakage.rpt --liberty-dir $(LIB_DIR) \
+  --lef $(LEAKAGE_LEFS) --macro-lib $(LEAKAGE_MACRO_LIBS) --slack $(LEAKAGE_DIR)/cell_slack.csv \
+  --slack-label "950 MHz constraints, SS, hand-off parasitics" --cells $(LEAKAGE_DIR)/cells.csv --label "the final layout" \
+  --reference-uw $(LEAKAGE_REFERENCE_UW) --goal-share $(LEAKAGE_GOAL_SHARE) --pending signoff/pending --pending-key leakage_goal
+endef
+
+# Setup and hold margins against release 1.3, by endpoint class (see
+# scripts/margin_check.py), on the hand-off parasitics
+MARGIN_DIR := $(HANDOFF)/margins
+MARGIN_REFERENCE := handoff/release_1.3/margins.csv
+MARGIN_TABLES := func_ss:ss:constraints/func_950.sdc func_ff:ff:constraints/func_950.sdc shift_ff:ff:constraints/shift.sdc
+MARGIN_SETTINGS = $(shell printf 'source flow/config.tcl\nsource flow/recover_config.tcl\nputs "--margin $$recover_setup_margin --rvt-margin $$recover_rvt_margin --hold-margin $$recover_hold_margin"\n' | FLOW_HOME=$(FLOW_HOME) tclsh)
+
+define margin_check
+mkdir -p $(MARGIN_DIR); \
+for table in $(MARGIN_TABLES); do \
+  IFS=: read name corner sdc <<< "$$table"; \
+  THREADS=$(THREADS) CORNER=$$corner DEF=$(FINAL_DIR)/narthex_seq.def SDC=$$sdc PARASITICS=$(HANDOFF)/narthex_seq.spef \
+    REPORT=$(MARGIN_DIR)/$$name.csv $(LAYOUT) scripts/endpoint_slack.tcl > $(MARGIN_DIR)/$$name.log 2>&1 \
+    || { tail -n 30 $(MARGIN_DIR)/$$name.log; exit 1; }; \
+done; \
+python3 scripts/margin_check.py --func-ss $(MARGIN_DIR)/func_ss.csv --func-ff $(MARGIN_DIR)/func_ff.csv \
+  --shift-ff $(MARGIN_DIR)/shift_ff.csv --reference $(MARGIN_REFERENCE) --cells $(LEAKAGE_DIR)/cells.csv \
+  $(MARGIN_SETTINGS) --report $(MARGIN_DIR)/margins.rpt --label "the final layout" --reference-label "release 1.3"
+endef
+
+.PHONY: leakage margin-check
+leakage: $(FINAL_DIR)/narthex_seq.def $(HANDOFF)/narthex_seq.spef
+	$(leakage)
+
+margin-check: leakage
+	$(margin_check)
+
 project-checks: $(HANDOFF)/narthex_seq.spef
 
 # The clock path of every sink, and a summary of the tree by level. PATHS
@@ -314,6 +369,7 @@ project-checks: $(FINAL_DIR)/narthex_seq.def
 	( $(clock_report) ) || status=1; \
 	( $(hold_area) ) || status=1; \
 	( $(vt_share) ) || status=1; \
+	( $(leakage) && $(margin_check) ) || status=1; \
 	exit $$status
 
 # One layout is signed off at both speed grades, each under its own name and
@@ -335,6 +391,7 @@ signoff: final handoff
 	( $(clock_report) ) || status=1; \
 	( $(hold_area) ) || status=1; \
 	( $(vt_share) ) || status=1; \
+	( $(leakage) && $(margin_check) ) || status=1; \
 	( $(four_state_check) ) || status=1; \
 	( $(scan_shift_check) ) || status=1; \
 	exit $$status

@@ -17,11 +17,18 @@ proc area_of {inst} {
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Hold buffers are the delay cells, which nothing else may use, and the
-# buffers that the hold repair names after itself.
+# Hold buffers are the delay cells, which nothing else may use, in whichever
+# flavour the leakage recovery left them, and the buffers that the hold repair
+# names after itself.
 proc is_hold_buffer {inst} {
   global hold_cells hold_buffer_pattern
-  return [expr {[[$inst getMaster] getName] in $hold_cells || [string match $hold_buffer_pattern [$inst getName]]}]
+  set master [[$inst getMaster] getName]
+  foreach cell $hold_cells {
+    if {[regsub {_ASAP7_75t_(R|L|SL)$} $cell {} base] && [string match "${base}_ASAP7_75t_*" $master]} {
+      return 1
+    }
+  }
+  return [string match $hold_buffer_pattern [$inst getName]]
 }
 
 # LLR station registers
@@ -109,8 +116,10 @@ puts $report [format "%-22s %8d %10.1f" total [tcl::mathop::+ {*}[dict values $g
 puts $report ""
 puts $report [format "standard-cell area %.1f um2, limit %.1f um2 (%.0f %%)" $cell_area $limit [expr {100 * $share_limit}]]
 puts $report [format "hold buffers take %.2f %% of the standard-cell area" [expr {100 * $total / $cell_area}]]
-set passed [expr {$total <= $limit}]
-puts $report [expr {$passed ? "PASS" : "FAIL hold buffers over the limit"}]
+set release_limit [expr {[info exists ::env(RELEASE_MAX)] ? $::env(RELEASE_MAX) : $hold_area_release_max}]
+puts $report [format "hold-buffer area %.1f um2 against %.1f um2 of the reference release" $total $release_limit]
+set passed [expr {$total <= $limit && $total <= $release_limit}]
+puts $report [expr {$passed ? "PASS" : "FAIL hold buffers over a limit"}]
 close $report
 
 set handle [open $::env(REPORT)]

@@ -4,7 +4,7 @@ read_physical_libraries
 read_def $::env(DEF)
 set tag [dict get $corner_tags $corner]
 foreach flavor $vt_flavors {
-  foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${flavor}_${tag}_nldm_2*.lib*]] {
+  foreach file [kit_liberty $flavor $tag] {
     read_liberty $file
   }
 }

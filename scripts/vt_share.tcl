@@ -3,7 +3,7 @@
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/common.tcl
 
-set share_limit [expr {[info exists ::env(SHARE_MAX)] ? $::env(SHARE_MAX) : $slvt_share_max}]
+set share_limit [expr {[info exists ::env(SHARE_MAX)] ? $::env(SHARE_MAX) : min($slvt_share_max, $slvt_share_release)}]
 
 read_physical_libraries
 read_def $::env(DEF)
@@ -34,7 +34,8 @@ foreach {flavor name} {L LVT SL SLVT R RVT SRAM SRAM} {
 }
 puts $report [format "%-8s %8d" total $cells]
 puts $report ""
-puts $report [format "SLVT share %.2f %%, limit %.0f %%" [expr {100 * $share}] [expr {100 * $share_limit}]]
+puts $report [format "SLVT share %.2f %%, limit %.2f %% (the lower of %.0f %% and release 1.3's %.2f %%)" \
+  [expr {100 * $share}] [expr {100 * $share_limit}] [expr {100 * $slvt_share_max}] [expr {100 * $slvt_share_release}]]
 set passed [expr {$share <= $share_limit}]
 puts $report [expr {$passed ? "PASS" : "FAIL SLVT share over the limit"}]
 close $report

@@ -1,0 +1,41 @@
+# Settings of the leakage recovery (flow/recover.tcl)
+
+# Margins at the slow corner under the 950 MHz constraints. A net driven in
+# LVT or SLVT keeps the timing ECO's setup margin. A driver moves to RVT only
+# while every path through it keeps the ECO's floor of 10 ps plus the costliest
+# measured tap's cost at RVT drive. That tap, 42.9 ps on net8583 of release 1.2
+# at 950 MHz, was driven by an LVT cell (input8583, HB3xp67_ASAP7_75t_L), so
+# scaled by the kit's load slopes at the slow corner (3.20 ps/fF in RVT against
+# 2.54 in LVT) it costs 54 ps at RVT drive, and the margin is 10 + 54 = 64 ps.
+set recover_setup_margin $eco_setup_margin
+set recover_rvt_margin 64
+set recover_hold_margin $eco_hold_margin
+
+# Threshold order: a cell moves one step at a time, SLVT to LVT first, since
+# that step saves about six times what LVT to RVT saves on the same cell.
+# Registers go to RVT where their paths allow, like the logic. The clock tree,
+# the clock gates, the spare cells and the ties keep their cells.
+set recover_steps {SL L L R}
+
+# Rounds of each step: the cells whose worst setup slack lies at least this
+# far above the margin that they need after the move, most slack first.
+set recover_thresholds {400 250 160 100 60 35 20 10 5 0}
+# Then the cells left with room in batches of this many, most slack first,
+set recover_batch 400
+# and then rounds that move one cell of each group of equal worst slack (cells
+# on one worst path share it), at most this many rounds a step.
+set recover_greedy_rounds 40
+# A round whose moves still break a rule after this many reversals is taken
+# back whole.
+set recover_revert_passes 10
+
+# Paths that start or end at an SRAM keep at least the slack that they had
+# before the recovery: the SRAM models are typical with a 10% derate, and a
+# slow SRAM could read up to 70 ps later than timed. The stage holds the worst
+# setup slack through every SRAM pin. With this set, no cell in the fan-in of
+# an SRAM input or the fan-out of an SRAM output moves at all.
+set recover_keep_sram_cones 0
+
+# The clock tree's buffers try LVT after the logic, a few at a time.
+set recover_clock_tree 1
+set recover_clock_batch 4
