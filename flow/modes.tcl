@@ -3,9 +3,18 @@
 # Three notes of the timer are expected here and are not faults of the file: the
 # first mode drops the constraints that the stage opened with (STA-3451), a new
 # mode has no scene until define_scene (STA-3373), and func has two (STA-1556).
+#
+# A fourth is expected once the leakage recovery has put RVT cells into the
+# layout: the kit's RVT fast-corner library of simple gates (named with the
+# date 250407 inside) gives the XOR and XNOR cells a non-unate arc from each
+# input besides the two unate arcs that every other library has. Linked to the
+# slow corner's cells, the timer keeps the unate arcs at the fast corner too
+# and passes that one by (STA-1122).
 proc read_mode {mode sdc} {
   tee -variable sdc_log [list read_sdc -mode $mode $sdc]
   regsub -all -line {^\[WARNING STA-(3451|3373|1556)\].*$} $sdc_log {} sdc_log
+  regsub -all -line {^\[WARNING STA-1122\] asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407/X(N)?OR2x[12]_ASAP7_75t_R [AB] to Y: the linked cell has no such group, so it is passed by\.$} \
+    $sdc_log {} sdc_log
   if {[regexp -line {^\[(WARNING|ERROR) STA-.*$} $sdc_log message]} {
     error "constraints $sdc: $message"
   }
