@@ -1,1 +1,1 @@
-ff6f30d557e20cf4548a1bb010df2bbe990865f3bf7469b861df56e605e1353b  build/flow/final/narthex_seq.def
+424a1eb32c719279a140f47d5333bbeb124d7b6d42394783cce3c031004e3095  build/flow/final/narthex_seq.def

@@ -5,8 +5,11 @@ source $flow_dir/modes.tcl
 open_timed_stage recover
 set dir [stage_dir final]
 
-# Every row is filled, so that each n-well reaches a tap.
-filler_placement $filler_cells
+# Every row is filled, so that each n-well reaches a tap. The placer fills
+# beside each cell with a filler of the cell's threshold implant, and the
+# leakage recovery has put RVT cells into the rows, so the kit's RVT fillers
+# join the list of the settings.
+filler_placement [concat $filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}]
 check_placement
 require_supplies
 
