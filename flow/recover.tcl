@@ -146,8 +146,34 @@ if {$recover_keep_sram_cones} {
   note "[llength $sram_pins] SRAM pins; [dict size $sram_cone] cells in their cones keep their cells"
 }
 
+# Port paths: the cells that an input port reaches before a register and
+# those that reach an output port. Their budgets count from a register near
+# the mean clock arrival, picked when the constraints are read, and a session
+# with both corners loaded picks another register than sign-off's one-corner
+# session does, so this session's slack there differs from sign-off's by up
+# to 11 ps either way. They keep their cells.
+set port_cone [dict create]
+if {!$recover_port_paths} {
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports -quiet *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$direction eq "input" && $name ni $recover_constant_ports} {
+      lappend inputs $port
+    } elseif {$direction eq "output"} {
+      lappend outputs $port
+    }
+  }
+  foreach cell [concat [get_fanout -from $inputs -flat -only_cells] [get_fanin -to $outputs -flat -only_cells]] {
+    dict set port_cone [get_full_name $cell] 1
+  }
+  note "[dict size $port_cone] cells on port paths keep their cells"
+}
+
 # Candidates: standard cells in LVT or SLVT off the clock network, neither
-# spare nor tie, nor in a kept SRAM cone
+# spare nor tie, nor in a kept SRAM cone or on a port path; registers only if
+# the settings let them move
 set candidates {}
 set pins_of [dict create]
 set sta_name [dict create]
@@ -175,6 +201,17 @@ foreach cell [get_cells *] {
   if {[dict exists $sram_cone $name]} {
     dict incr skipped "SRAM cone"
     continue
+  }
+  if {[dict exists $port_cone $name]} {
+    dict incr skipped "port path"
+    continue
+  }
+  if {!$recover_registers} {
+    set lib_cell [get_property $cell liberty_cell]
+    if {$lib_cell ni {"" NULL} && [get_property $lib_cell is_sequential]} {
+      dict incr skipped "register"
+      continue
+    }
   }
   lappend candidates $inst
   dict set pins_of $inst [get_pins -of_objects $cell]

@@ -13,9 +13,20 @@ set recover_hold_margin $eco_hold_margin
 
 # Threshold order: a cell moves one step at a time, SLVT to LVT first, since
 # that step saves about six times what LVT to RVT saves on the same cell.
-# Registers go to RVT where their paths allow, like the logic. The clock tree,
-# the clock gates, the spare cells and the ties keep their cells.
+# The clock gates, the spare cells and the ties keep their cells.
 set recover_steps {SL L L R}
+
+# The port budgets count from a register near the mean clock arrival, which
+# sign-off picks anew on the layout that it reads. A register's clock pin
+# loads its leaf buffer, so moving registers or clock buffers moves clock
+# arrivals, the mean and the register picked, and with them the slack of
+# every port path, by amounts that this stage's two-corner session does not
+# read as sign-off does. Registers and the clock tree therefore keep their
+# cells (run 27, attempt f), and so do the cells on port paths.
+set recover_registers 0
+set recover_port_paths 0
+# Inputs held constant in the functional mode, whose fan-out is no port path
+set recover_constant_ports {core_clk ring_clk scan_en test_mode}
 
 # Rounds of each step: the cells whose worst setup slack lies at least this
 # far above the margin that they need after the move, most slack first.
@@ -36,6 +47,7 @@ set recover_revert_passes 10
 # an SRAM input or the fan-out of an SRAM output moves at all.
 set recover_keep_sram_cones 0
 
-# The clock tree's buffers try LVT after the logic, a few at a time.
-set recover_clock_tree 1
+# With this set, the clock tree's buffers try LVT after the logic, a few at a
+# time.
+set recover_clock_tree 0
 set recover_clock_batch 4
