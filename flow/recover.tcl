@@ -146,12 +146,13 @@ if {$recover_keep_sram_cones} {
   note "[llength $sram_pins] SRAM pins; [dict size $sram_cone] cells in their cones keep their cells"
 }
 
-# Port paths: the cells that an input port reaches before a register and
-# those that reach an output port. Their budgets count from a register near
+# Port paths: every cell in the fan-in of an endpoint that an input port
+# reaches, or of an output port. Their budgets count from a register near
 # the mean clock arrival, picked when the constraints are read, and a session
 # with both corners loaded picks another register than sign-off's one-corner
 # session does, so this session's slack there differs from sign-off's by up
-# to 11 ps either way. They keep their cells.
+# to 11 ps either way, and a path that is not the worst in this session can be
+# the worst in sign-off's. They keep their cells.
 set port_cone [dict create]
 if {!$recover_port_paths} {
   set inputs {}
@@ -165,7 +166,10 @@ if {!$recover_port_paths} {
       lappend outputs $port
     }
   }
-  foreach cell [concat [get_fanout -from $inputs -flat -only_cells] [get_fanin -to $outputs -flat -only_cells]] {
+  # The endpoints that an input port reaches, and the output ports: every cell
+  # in their fan-in, so that no slew or load change reaches a port path either
+  set ends [concat [get_fanout -from $inputs -flat -endpoints_only] $outputs]
+  foreach cell [get_fanin -to $ends -flat -only_cells] {
     dict set port_cone [get_full_name $cell] 1
   }
   note "[dict size $port_cone] cells on port paths keep their cells"
