@@ -11,11 +11,17 @@ proc stage_dir {stage} {
   return $build_dir/$stage
 }
 
+# The flavours that a stage reads: all three, or LVT and SLVT alone in the
+# stages up to the timing ECO
+proc stage_flavors {} {
+  return [expr {$::with_rvt ? $::vt_flavors : $::layout_vt_flavors}]
+}
+
 proc read_libraries {} {
-  global lib_dir vt_flavors corner_tags macro_masters
+  global lib_dir corner_tags macro_masters
   define_corners {*}[dict keys $corner_tags]
   dict for {corner tag} $corner_tags {
-    foreach flavor $vt_flavors {
+    foreach flavor [stage_flavors] {
       foreach file [kit_liberty $flavor $tag] {
         read_liberty -corner $corner $file
       }
@@ -33,6 +39,9 @@ proc read_physical_libraries {} {
   foreach lef $cell_lefs {
     read_lef $lef
   }
+  if {$::with_rvt} {
+    read_lef $::rvt_lef
+  }
   foreach master $macro_masters {
     read_lef $lef_dir/$master.lef
   }
@@ -49,7 +58,9 @@ proc read_constraints {} {
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
   unset_dont_use $::dont_use_exceptions
-  set_dont_use $::recovery_only_cells
+  if {$::with_rvt} {
+    set_dont_use $::recovery_only_cells
+  }
 }
 
 proc require_constrained_endpoints {} {
@@ -59,9 +70,18 @@ proc require_constrained_endpoints {} {
   }
 }
 
+# A database from before the recovery holds no RVT cells; a stage that reads
+# RVT adds them to it.
+proc add_rvt_cells {} {
+  if {$::with_rvt && [[ord::get_db] findMaster INVx2_ASAP7_75t_R] eq "NULL"} {
+    read_lef $::rvt_lef
+  }
+}
+
 proc open_stage {stage} {
   global build_dir
   read_db $build_dir/$stage/narthex_seq.odb
+  add_rvt_cells
   read_libraries
   read_constraints
   set_routing_layers -signal $::signal_layers -clock $::clock_layers

@@ -11,15 +11,19 @@ set lib_dir $platform_dir/lib/NLDM
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
-  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
-# Flavours that every stage reads, LVT first since the first sets the units.
-# The layout is closed in LVT and SLVT, and RVT cells come only from the
-# leakage recovery after the timing ECO (flow/recover.tcl), so the repairs
-# before it may not use them.
+# Flavours, LVT first since the first sets the units. The stages up to the
+# timing ECO close the layout in LVT and SLVT and read nothing else: with RVT
+# read as well, even barred from the repairs, global placement came out
+# otherwise than release 1.3's. RVT cells come only from the leakage recovery
+# after the timing ECO (flow/recover.tcl), and the recovery, the stages and
+# the checks after it read all three (with_rvt, set to 0 by those stages).
+set layout_vt_flavors {LVT SLVT}
 set vt_flavors {LVT SLVT RVT}
+set rvt_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
 set recovery_only_cells {*_ASAP7_75t_R}
+set with_rvt 1
 set corner_tags {ss SS ff FF}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # Synthesis maps much of the logic onto AOI and OAI gates of xp sizes, the

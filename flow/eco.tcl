@@ -1,6 +1,8 @@
 # Timing ECO on the routed layout
 
 source [file join [file dirname [info script]] common.tcl]
+# closed in LVT and SLVT alone, as the layout of release 1.3
+set with_rvt 0
 source $flow_dir/modes.tcl
 source $flow_dir/hooks.tcl
 open_timed_stage route

@@ -1,6 +1,8 @@
 # Floorplan
 
 source [file join [file dirname [info script]] common.tcl]
+# closed in LVT and SLVT alone, as the layout of release 1.3
+set with_rvt 0
 
 read_physical_libraries
 read_libraries

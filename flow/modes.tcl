@@ -23,13 +23,13 @@ proc read_mode {mode sdc} {
 # Scenes ss and ff time the functional mode, shift_ss and shift_ff the shift
 # mode. Every repair after the tree then sees the scan paths too.
 proc read_modes {} {
-  global lib_dir vt_flavors corner_tags macro_masters platform_dir dont_use_cells mode_sdc
+  global lib_dir corner_tags macro_masters platform_dir dont_use_cells mode_sdc
   set ::clock_tree_built 1
   read_mode func [dict get $mode_sdc func]
   read_mode shift [dict get $mode_sdc shift]
   dict for {corner tag} $corner_tags {
     set libraries {}
-    foreach flavor $vt_flavors {
+    foreach flavor [stage_flavors] {
       lappend libraries {*}[kit_liberty $flavor $tag]
     }
     foreach master $macro_masters {
@@ -40,12 +40,15 @@ proc read_modes {} {
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
   unset_dont_use $::dont_use_exceptions
-  set_dont_use $::recovery_only_cells
+  if {$::with_rvt} {
+    set_dont_use $::recovery_only_cells
+  }
 }
 
 proc open_timed_stage {stage} {
   global build_dir
   read_db $build_dir/$stage/narthex_seq.odb
+  add_rvt_cells
   read_libraries
   read_modes
   set_routing_layers -signal $::signal_layers -clock $::clock_layers

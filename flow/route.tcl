@@ -1,6 +1,8 @@
 # Global and detailed routing
 
 source [file join [file dirname [info script]] common.tcl]
+# closed in LVT and SLVT alone, as the layout of release 1.3
+set with_rvt 0
 source $flow_dir/hooks.tcl
 source $flow_dir/modes.tcl
 open_timed_stage cts

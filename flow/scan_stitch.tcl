@@ -1,6 +1,8 @@
 # Scan chain stitching by location
 
 source [file join [file dirname [info script]] common.tcl]
+# closed in LVT and SLVT alone, as the layout of release 1.3
+set with_rvt 0
 open_stage place
 
 set block [ord::get_db_block]
