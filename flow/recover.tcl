@@ -140,7 +140,10 @@ if {$recover_keep_sram_cones} {
       lappend outputs $pin
     }
   }
-  foreach cell [concat [get_fanin -to $inputs -flat -only_cells] [get_fanout -from $outputs -flat -only_cells]] {
+  # the fan-in of the SRAM inputs, and the whole fan-in of every endpoint that
+  # an SRAM output reaches, so that no slew or load change reaches those paths
+  set ends [concat $inputs [get_fanout -from $outputs -flat -endpoints_only]]
+  foreach cell [get_fanin -to $ends -flat -only_cells] {
     dict set sram_cone [get_full_name $cell] 1
   }
   note "[llength $sram_pins] SRAM pins; [dict size $sram_cone] cells in their cones keep their cells"

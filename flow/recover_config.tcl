@@ -40,12 +40,13 @@ set recover_greedy_rounds 40
 # back whole.
 set recover_revert_passes 10
 
-# Paths that start or end at an SRAM keep at least the slack that they had
-# before the recovery: the SRAM models are typical with a 10% derate, and a
-# slow SRAM could read up to 70 ps later than timed. The stage holds the worst
-# setup slack through every SRAM pin. With this set, no cell in the fan-in of
-# an SRAM input or the fan-out of an SRAM output moves at all.
-set recover_keep_sram_cones 0
+# Paths that start or end at an SRAM keep at least their release 1.3 slack at
+# SS and FF: the SRAM models are typical with a 10% derate, and a slow SRAM
+# could read up to 70 ps later than timed. The stage times the fast corner's
+# setup only through its worst scene, and moves beside those paths passed
+# slew and load on to them (run 27, attempt h), so every cell in the fan-in of
+# an SRAM input or of an endpoint that an SRAM output reaches keeps its cell.
+set recover_keep_sram_cones 1
 
 # With this set, the clock tree's buffers try LVT after the logic, a few at a
 # time.
