@@ -1,1 +1,1 @@
-424a1eb32c719279a140f47d5333bbeb124d7b6d42394783cce3c031004e3095  build/flow/final/narthex_seq.def
+2270090ad9739a210b05ca6c999876ff6335ca2d696612edd8e59dbf2713a909  build/flow/final/narthex_seq.def
