@@ -17,7 +17,8 @@ mkdir -p "$out_dir/in"
 
 libs=()
 quoted=()
-for lib in $SLOW_LIBS; do
+# EQUIV_LIBS adds the RVT cells that the leakage recovery leaves in a layout
+for lib in ${EQUIV_LIBS:-$SLOW_LIBS}; do
   libs+=(--lib "$lib")
   quoted+=("'$lib'")
 done
