@@ -164,11 +164,23 @@ def read_pins(path):
     return lines[0], [line.split(",") for line in lines[1:]]
 
 
+# Threshold implant layers. A cell of another flavour brings its implant, and
+# the abstract covers the whole outline on each implant layer that the block
+# uses. Such a layer added to the reference's is a note, not a difference,
+# when its obstruction is the reference's implant obstruction exactly; the
+# routing layers, pins, pin order and size are compared as before.
+IMPLANT = re.compile(r"^(R|L|SL)VT[NP]$")
+
+
 def compare_abstract(records, reference, release):
+    implant_shapes = {reference[key] for key in reference if key[0] == "obs" and IMPLANT.match(key[1])}
     for key in sorted(set(records) | set(reference)):
         name = " ".join(key)
         if key not in records:
             fail(f"abstract: {name} of release {release} is missing ({reference[key]})")
+        elif key not in reference and key[0] == "obs" and IMPLANT.match(key[1]) and records[key] in implant_shapes:
+            print(f"note: abstract: {name} is not in release {release}; it covers the outline as the release's"
+                  f" implant obstructions do ({records[key]}), for the cells of that flavour")
         elif key not in reference:
             fail(f"abstract: {name} is not in release {release} ({records[key]})")
         elif records[key] != reference[key]:
