@@ -17,8 +17,8 @@ mkdir -p "$out_dir/in"
 
 libs=()
 quoted=()
-# EQUIV_LIBS adds the RVT cells that the leakage recovery leaves in a layout
-for lib in ${EQUIV_LIBS:-$SLOW_LIBS}; do
+# NETLIST_LIBS adds the RVT cells that the leakage recovery leaves in a layout
+for lib in ${NETLIST_LIBS:-$SLOW_LIBS}; do
   libs+=(--lib "$lib")
   quoted+=("'$lib'")
 done

@@ -41,7 +41,7 @@ export LAYOUT_HOOKS := tools/hooks
 # Clock gates and physical cells get none, so model/cells holds those.
 define cell_models
 mkdir -p $(dir $(1)); \
-$(SYNTH) models $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -o $(1) > $(basename $(1)).log 2>&1 \
+$(SYNTH) models $(foreach lib,$(or $(NETLIST_LIBS),$(SLOW_LIBS)),--lib $(lib)) -o $(1) > $(basename $(1)).log 2>&1 \
   || { cat $(basename $(1)).log; exit 1; }
 endef
 
