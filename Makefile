@@ -22,12 +22,13 @@ SLOW_LIBS := $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,
 SLOW_LIBS += $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(LIB_DIR)/$(macro).lib)
 export SLOW_LIBS
 
-# The cells that an equivalence check may meet: those of synthesis, and the
-# RVT cells that the leakage recovery puts into the layout after the ECO
-EQUIV_LIBS := $(filter-out $(LIB_DIR)/fakeram%,$(SLOW_LIBS)) \
+# The cells that a netlist of the layout may hold, for the equivalence check
+# and the cell models: those of synthesis, and the RVT cells that the leakage
+# recovery puts into the layout after the timing ECO
+NETLIST_LIBS := $(filter-out $(LIB_DIR)/fakeram%,$(SLOW_LIBS)) \
   $(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib*)))) \
   $(filter $(LIB_DIR)/fakeram%,$(SLOW_LIBS))
-export EQUIV_LIBS
+export NETLIST_LIBS
 
 include tools/tools.mk
 
