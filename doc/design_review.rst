@@ -11,10 +11,13 @@ resets and the window refill, rows L1 to L9 from a pass over the two
 allocation lanes that replaced the single allocation port, rows H1 to H3
 from a pass over the hand-off views and the completion queue's margins for
 release 1.1, rows H4 to H6 from a pass over the clock tree, the ECO stage's
-timing and the testbench's own checks for release 1.2, and rows G1 to G5
-from a pass over the 950 MHz speed grade for release 1.3. That pass numbered
-its rows S1 to S5; they are G1 to G5 here, in the same order, because S1 to S6
-already name the second pass's rows. The last column names the testbench run
+timing and the testbench's own checks for release 1.2, rows G1 to G5
+from a pass over the 950 MHz speed grade for release 1.3, and rows V1 to V5
+from a pass over the leakage recovery for release 1.4. The speed-grade pass
+numbered its rows S1 to S5; they are G1 to G5 here, in the same order, because
+S1 to S6 already name the second pass's rows. The leakage pass numbered its
+rows L1 to L5; they are V1 to V5 here, in the same order, because L1 to L9
+already name the lanes pass's rows. The last column names the testbench run
 (*Narthex-SEQ design plan*, Verification) or the script that covers the case.
 
 .. list-table::
@@ -400,3 +403,66 @@ already name the second pass's rows. The last column names the testbench run
        30 and 20 of 20). A new survivor would get a directed case in a new
        file with its own bench entry.
      - sign-off mutants of both names, run 24
+   * - V1
+     - The SLVT cells carry about half of the cells' leakage at SS (10,379
+       SLVT cells leak as much as about 66,100 LVT cells). Moving every LVT
+       cell to RVT still leaves about 56% of release 1.3's figure, and the
+       plan kept the SLVT cells and the clock tree as they were, so the goal
+       of half could not be reached.
+     - serious
+     - The first measurement gives leakage by flavour, cell group and slack
+       band before the flow changes (1,563.5 uW at SS; all LVT to RVT would
+       leave 59%). The fixes come from it: a recovery stage on the routed
+       layout raises the Vt of cells with slack to spare, SLVT to LVT first.
+       Repairs in LVT before SLVT, and moving registers and clock buffers,
+       were tried and dropped because they broke margins (run 27). The goal
+       is missed: 1,189.7 uW, 76.1% of release 1.3's, in ``signoff/pending``.
+     - ``make leakage``, runs 26 and 27; leakage at SS of the release, run 28
+   * - V2
+     - A weaker driver loses more delay to a tap (3.20 ps/fF in RVT, 2.54 in
+       LVT, 2.14 in SLVT at SS), so the costliest tap, 42.9 ps, costs 54 to
+       64 ps once its driver is RVT. Recovering to 53 ps and then deriving the
+       margin again would leave every endpoint between 53 and 64 to 74 ps
+       under the new margin, and repairing them puts SLVT back.
+     - serious
+     - The 53 ps margin stays for LVT and SLVT drivers. The 42.9 ps tap's
+       driver was an LVT cell (``input8583``, ``HB3xp67_ASAP7_75t_L``, in the
+       rebuilt release 1.2 layout), so a driver moves to RVT only while every
+       path through it keeps 10 + 54 = 64 ps. The tap costs are measured
+       again in the rehearsal replay on the new layout.
+     - ``flow/recover_config.tcl``, ``make margin-check`` (rule ``rvt``);
+       rehearsal replay at both grades, run 29
+   * - V3
+     - If synthesis mapped to RVT first, the flops and clock buffers could
+       follow that choice: an RVT tree puts insertion near 340 ps against the
+       350 ps cap with skew near 47 ps, and an RVT SDFHx1 launches 37 ps later
+       than an SLVT one on the scoreboard lookups at +40 to +48 ps.
+     - serious
+     - Synthesis is unchanged. The settings name the clock tree's flavour
+       (SLVT) and the registers' flavours (LVT, and SLVT where synthesis put
+       47 registers on its worst paths), and the CI floorplan check holds
+       both. The recovery leaves registers and clock buffers as they are
+       (``recover_registers``, ``recover_clock_tree``): moving them shifted
+       the clock arrivals that the port budgets count from.
+     - ``scripts/check_floorplan.tcl`` in CI; clock report, run 28
+   * - V4
+     - The macros are timed from a typical model with a 10% derate, while the
+       kit's cells slow by 1.42 from TT to SS, so a real SS macro could read
+       about 70 ps later. The LVT logic after the macros holds that 70 ps
+       today, and recovery down to the margin would use it up, unseen by
+       sign-off, which reads the same model.
+     - serious
+     - Every SRAM pin keeps at least its release 1.3 setup slack (the worst
+       path through the pin) at SS and at FF: the recovery leaves every cell
+       in the fan-in of an SRAM path as it is, and the margin check compares
+       each pin with release 1.3's. The figures are marked as estimates.
+     - ``make margin-check`` (rule ``sram``), runs 27 and 28
+   * - V5
+     - The plan quoted each cell's worst-state leakage (INVx2 12.3 nW in LVT)
+       rather than the state-independent value (9.66 nW). A baseline summed
+       one way and the new layout the other would show a 27% cut from the
+       method alone.
+     - minor
+     - Both releases are summed by one script with one rule (each cell's
+       state-independent leakage), and the plan quotes the kit's values.
+     - ``scripts/leakage.py``, runs 26 and 28

@@ -543,6 +543,80 @@ The figures of the new layout, from run 24 (``make signoff`` of release 1.3):
   a ring memory).
 - Logic cells of the netlist: 78,564, against 1.2's 77,666.
 
+Release 1.4
+-----------
+
+Release 1.4 cuts the standard cells' leakage on the same layout plan: the
+RTL, outline, pins, pin order, floorplan, macro placement, power grid and
+spare cells are those of release 1.3, and the ``boundary`` session checks the
+abstract and pin files against 1.1's; it notes the two threshold implant
+layers that the RVT cells add to the abstract. After the timing ECO a recovery stage
+raises the threshold of cells with slack to spare (SLVT to LVT, LVT to RVT);
+registers, the clock tree and the cells in the fan-in of port and SRAM paths
+keep theirs. A flavour change keeps the cell's footprint, so no cell or wire
+moved for it, and the clock tree, its insertion and skew are release 1.3's. For the chip team the release
+changes the following:
+
+======================= ========= ==================================================
+View or rule            In 1.4    What changed
+======================= ========= ==================================================
+LEF abstract            changed   adds obstructions on RVTN and RVTP over the whole
+                                  outline, as 1.1's on LVTN, LVTP, SLVTN and SLVTP;
+                                  size, pins and routing obstructions equal 1.1's
+Pin order files         unchanged equal to 1.1's
+GDS                     new       holds RVT cells besides LVT and SLVT; the kit's
+                                  RVT cell layouts are merged in, as the LVT and
+                                  SLVT ones are
+DEF, netlist, SPEF      new       new cell masters (flavours); placement and
+                                  wires are those of the ECO stage
+Constraints             new       the same names, resolved on the new layout
+Liberty models          new       the same four names, each serving both grades,
+                                  with arcs that follow the new flavours
+Clock report            new       read from the new layout
+Leakage table           new       ``leakage/leakage.rpt`` beside the views: each
+                                  cell's leakage at SS, TT and FF by flavour
+======================= ========= ==================================================
+
+Standby leakage for the chip's budget, summed from the kit's Liberty with each
+cell's state-independent leakage (``make leakage``; *Narthex-SEQ design plan*,
+Leakage recovery), in uW:
+
+============================= ========= ========= =========
+Standard cells                SS, 100 C TT        FF
+============================= ========= ========= =========
+Release 1.2                   1,172.6   142.3     83.1
+Release 1.3                   1,563.5   211.4     128.2
+Release 1.4                   1,189.7   160.4     97.9
+============================= ========= ========= =========
+
+The 20 SRAMs add 2,578 uW by their model, which is typical only (25 C,
+0.7 V); at SS and 100 C they will leak more than that, and the figure is an
+estimate at every corner. The cells of release 1.4 are 38.9% RVT, 52.0% LVT
+and 9.2% SLVT (release 1.3: 87.0% LVT and 13.0% SLVT). Release 1.4 misses its
+goal of half of release 1.3's figure at SS (*Narthex-SEQ design plan*, Leakage
+recovery).
+
+A top that times the block flat reads RVT cells in its netlist and needs the
+kit's RVT Liberty at each corner. At the fast corner the kit's RVT library of
+simple gates gives XOR2 and XNOR2 a third, non-unate arc from input A; a
+multi-corner session linked to the slow corner warns that it passes that arc
+by (STA-1122), and a session of that corner alone reads it.
+
+The figures of the new layout, from run 28 (release 1.4; clock figures from
+``make clock-report``):
+
+- The clock tree, its insertion (177.6 to 241.5 ps at SS) and skew (33.1 ps
+  at SS, 22.9 ps at FF), and the registers that the port budgets count from
+  are those of release 1.3, since no register or clock buffer changed.
+- Sign-off's worst slack: setup +90.8 ps at 850 MHz and +28.8 ps at 950 MHz
+  (SS, ``func``, ``cpl_mimo_valid`` to ``u_queue.cpl_room[3]`` as in 1.3),
+  hold +11.1 ps at FF (1.3: +11.2 ps).
+- The hand-off check read every constraint file and model back (15 sessions)
+  and found the two grades' functional models identical at SS and FF.
+- Leakage at the typical corner that sign-off's power check reads: 2.71 mW,
+  the SRAMs' 2.58 mW of it; power 113.6 mW at 850 MHz and 126.7 mW at
+  950 MHz (estimates, typical-only SRAM model).
+
 Changes after hand-off
 ----------------------
 

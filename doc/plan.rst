@@ -922,7 +922,88 @@ and so are the total and the drop (run 22 traces both).
 LVT is the main flavor. SLVT goes only where a path needs it and is kept to 25%
 of the cells. On run 19, 3,668 placed cells were SLVT (4.65%), most of them
 added by the setup repair of the timing ECO. Closing at 950 MHz took the
-share to 13.02% on run 24 (10,379 of 79,716 cells).
+share to 13.02% on run 24 (10,379 of 79,716 cells), and the leakage recovery
+of release 1.4 brings it to 9.18% (7,319 cells), with 38.85% of the cells in
+RVT (Leakage recovery below).
+
+Leakage recovery (release 1.4)
+------------------------------
+
+In a handset the block idles much of the time at temperature, so the chip team
+budgets standby leakage at the hot corner, SS at 0.63 V and 100 C. There the
+kit's cells leak about six to seven times more for each step down in threshold
+(each cell's state-independent leakage, the ``leakage_power`` groups without a
+``when`` condition: INVx2 1.41 nW in RVT, 9.66 nW in LVT and 61.40 nW in SLVT;
+SDFHx1 3.71, 25.34 and 161.62 nW). ``scripts/leakage.py`` sums that figure for
+every placed cell at SS, TT and FF, by flavour and cell group, with the SRAMs
+apart: their model is typical only, so their 128.9 uW each is an estimate at
+every corner and not part of the goal. The same script and rule sum every
+release. Release 1.3 measures 1,563.5 uW at SS (run 26), and the goal of
+release 1.4 is half of that, 781.8 uW, on the layout plan of 1.3: RTL,
+outline, pins, floorplan, macros, power grid and spare cells unchanged.
+
+The layout is closed as before in LVT and SLVT, by stages that read no other
+flavour, so that it is release 1.3's up to the timing ECO. A recovery stage
+after the ECO (``flow/recover.tcl``) then raises the threshold of cells with
+slack to spare: SLVT to LVT first, since that step saves about six times what
+LVT to RVT saves on the same cell, then LVT to RVT. The flavours of a cell
+share footprint, pins and routing obstructions, so no cell or wire moves and
+every move is judged on the extracted layout. The margins that a move must
+keep:
+
+- Setup, for nets driven in LVT or SLVT: the timing ECO's 53 ps, the stage's
+  floor of 10 ps plus the costliest tap measured on a net under 100 ps,
+  42.9 ps (release 1.2 at 950 MHz).
+- Setup, for a driver moved to RVT: the floor plus that tap's cost at RVT
+  drive. A weaker driver loses more delay to a tap's load (at SS 3.20 ps/fF
+  in RVT, 2.54 in LVT and 2.14 in SLVT). The 42.9 ps tap was driven by an LVT
+  cell, so it costs 42.9 x 3.20 / 2.54 = 54 ps at RVT drive and the margin is
+  10 + 54 = 64 ps (74 ps had its driver been SLVT).
+- The endpoints under 53 ps in release 1.3 (54: 50 completion-port paths and
+  four scoreboard lookups) may not grow in number or get worse.
+- Every SRAM pin keeps its release 1.3 setup slack at SS and FF (the worst
+  path through the pin), since the SRAMs are timed from a typical model with
+  a 10% derate while the cells slow by 1.42 from TT to SS: a real SS SRAM
+  could read up to 70 ps later than timed, and the slack after it is that
+  margin.
+- Hold keeps 11 ps, hold-buffer area stays within release 1.3's 383.4 um2,
+  and slew, load and fanout stay met.
+
+``make margin-check`` holds the final layout to these rules against release
+1.3's table (``handoff/release_1.3/margins.csv``), and the rehearsal replay
+measures the taps' cost again on the new layout.
+
+The measurement showed where the leakage lay (run 26): 737 of the 749 uW of
+LVT on cells with 74 ps or more of slack, 414 of the 814 uW of SLVT on cells
+with 100 ps or more, and 150 uW in the SLVT clock tree. Moving every LVT cell
+to RVT would leave 59%, so SLVT had to fall as well.
+
+The rules decide what may move. The port budgets count from a register near
+the mean clock arrival, which sign-off picks anew on the layout that it
+reads with one corner loaded. A register's clock pin loads its leaf buffer,
+so moving registers or clock buffers moves the clock arrivals and that pick,
+and with them every port path; the recovery's two-corner session picks
+another register and did not see it (run 27). The 54 endpoints under 53 ps
+and every SRAM pin are held to 0.001 ps of release 1.3, and a move anywhere
+in such a path's fan-in can change it through slew and load. Registers, the
+clock tree, the clock gates, the spare cells and ties, and every cell in the
+fan-in of a port path or an SRAM path therefore keep their cells: 39,348 of
+the 79,716 cells may move.
+
+The recovery of release 1.4 reaches 1,189.7 uW at SS, 76.1% of release 1.3's
+figure, with 30,972 cells in RVT, 41,425 in LVT and 7,319 in SLVT (9.18%), and
+misses the goal (run 27, ``signoff/pending``). The registers keep 298 uW and
+the clock tree 151 uW. With registers, clock buffers and the cells beside the
+held paths free to move, a recovery on another closure of the layout reached
+865.5 uW but broke the port margins; repairs in LVT before SLVT reached
+837.3 uW and broke them too, with 417.2 um2 of hold buffers.
+
+The settings name the flavours that the registers and the clock tree are
+built in (``register_vts``: LVT, and SLVT where synthesis put 47 registers on
+its worst paths; ``clock_tree_vt``: SLVT), and the CI floorplan check holds
+both. The recovery keeps them (``recover_registers`` and
+``recover_clock_tree`` are 0), so the clock tree's insertion and skew are
+release 1.3's.
 
 Hold-buffer budget
 ------------------

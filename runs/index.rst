@@ -34,6 +34,10 @@ Run Commit  Stage reached  WNS       TNS   Hold      Overflow DRC Area   Cells  
 23  8292035 final, trials  +28.3 (r) 0     +11.2 (r)              9,903  78,836 ``23-closure-950.rst``
 24  a6c1b9b release        +28.8 (s) 0     +11.2 (s) 0        0   10,013 79,716 ``24-release-1.3.rst``
 25  a6c1b9b metal-only ECO +29.2 (s) 0     +11.2 (s) 0        0   10,013 79,716 ``25-eco-replay-1.3.rst``
+26  0f6f12e leakage, 1.3                                                        ``26-leakage-first-measurement.rst``
+27  0542cff recovery tries +28.3 (r) 0     +11.1 (r)              10,013 79,716 ``27-leakage-recovery.rst``
+28  0542cff release        +28.8 (s) 0     +11.1 (s) 0        0   10,013 79,716 ``28-release-1.4.rst``
+29  55e0e3d metal-only ECO pending   0     pending   0        0   10,013 79,716 ``29-eco-replay-1.4.rst``
 === ======= ============== ========= ===== ========= ======== === ====== ====== ==========================
 
 Run 09 (``09-own-checks-failing.rst``) shows each of the project's own checks
@@ -43,13 +47,17 @@ failing once on a bad input. Run 10 ran at 4 threads on the RTL of commit
 Run 17's figures are those of its last trial (17e), whose layout is the one
 that run 19 rebuilt; trials 17a to 17d are in its record.
 
-Runs 21 to 25 time the 950 MHz grade: their WNS is that of 950 MHz, and run
+Runs 21 to 29 time the 950 MHz grade: their WNS is that of 950 MHz, and run
 24's is +90.8 ps at 850 MHz. Runs 24 and 25 share one layout and the records
-give both grades.
+give both grades, as do runs 28 and 29. Run 26 measures the leakage of
+release 1.3, rebuilt, and run 27's figures are those of its last attempt (i),
+whose layout run 28 signs off; attempts a to h are in its record.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off of each
 name, written with ``--record``: ``narthex_seq`` and ``narthex_seq_950`` by
-``make signoff SIGNOFF_FLAGS=--record`` (run 24), and the ECO rehearsal's
-variants ``narthex_seq-rehearsal`` and ``narthex_seq_950-rehearsal`` (run
-25). The runs wrote their rows in two clones, and the file joins the rows of
-each name unchanged. The sign-off command compares later runs with it.
+the record runs of run 28 on the build of a fresh clone of 0542cff, and the
+ECO rehearsal's variant ``narthex_seq-rehearsal`` by run 29 on the main
+build. ``narthex_seq_950-rehearsal`` keeps its row of run 25 until its run
+of run 29 writes one. The runs wrote their rows in two clones, and the file
+joins the rows of each name unchanged. The sign-off command compares later
+runs with it.

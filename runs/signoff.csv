@@ -7,10 +7,10 @@ narthex_seq,core_area_um2,48861.1
 narthex_seq,die_area_um2,49030.2
 narthex_seq,excepted_endpoints,10726
 narthex_seq,exceptions,21
-narthex_seq,hold_slack_ns,0.011196
+narthex_seq,hold_slack_ns,0.011095
 narthex_seq,max_delays_ns,6.176
 narthex_seq,period_ns,1.176
-narthex_seq,power_mw,113.792
+narthex_seq,power_mw,113.574
 narthex_seq,setup_slack_ns,0.090788
 narthex_seq,synth_cells,64457
 narthex_seq,timed_endpoints,51032
@@ -23,14 +23,14 @@ narthex_seq-rehearsal,core_area_um2,48861.1
 narthex_seq-rehearsal,die_area_um2,49030.2
 narthex_seq-rehearsal,excepted_endpoints,10728
 narthex_seq-rehearsal,exceptions,21
-narthex_seq-rehearsal,hold_slack_ns,0.011197
+narthex_seq-rehearsal,hold_slack_ns,0.011096
 narthex_seq-rehearsal,max_delays_ns,6.176
 narthex_seq-rehearsal,period_ns,1.176
-narthex_seq-rehearsal,power_mw,113.797
-narthex_seq-rehearsal,setup_slack_ns,0.091201
+narthex_seq-rehearsal,power_mw,113.579
+narthex_seq-rehearsal,setup_slack_ns,0.09052
 narthex_seq-rehearsal,synth_cells,63813
 narthex_seq-rehearsal,timed_endpoints,51036
-narthex_seq-rehearsal,wire_length_um,797863
+narthex_seq-rehearsal,wire_length_um,797864
 narthex_seq_950,bench_jobs_per_kcycle,1000
 narthex_seq_950,bench_llr_latency,3
 narthex_seq_950,bench_release_latency_max,10
@@ -39,10 +39,10 @@ narthex_seq_950,core_area_um2,48861.1
 narthex_seq_950,die_area_um2,49030.2
 narthex_seq_950,excepted_endpoints,10726
 narthex_seq_950,exceptions,21
-narthex_seq_950,hold_slack_ns,0.011196
+narthex_seq_950,hold_slack_ns,0.011095
 narthex_seq_950,max_delays_ns,6.052
 narthex_seq_950,period_ns,1.052
-narthex_seq_950,power_mw,126.944
+narthex_seq_950,power_mw,126.705
 narthex_seq_950,setup_slack_ns,0.028788
 narthex_seq_950,synth_cells,64457
 narthex_seq_950,timed_endpoints,51032

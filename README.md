@@ -13,7 +13,7 @@ grades from one layout: 850 MHz and 950 MHz.
 
 <img src="runs/layout.png" width="240" alt="Final layout of narthex_seq, cells coloured by unit, spare clusters outlined">
 
-The picture is the final layout of run 24 (release 1.3) with the routing left out, drawn by
+The picture is the final layout of run 28 (release 1.4) with the routing left out, drawn by
 `make picture`: ring memories in the north and south bands, the completion
 queue and successor lists west of the scoreboard (red) in the centre, the
 context memories in two columns by the east engine ports, the ready windows and
@@ -24,131 +24,138 @@ by layer.
 
 ## Status
 
-**Signed off, release 1.3, commit f2caef4, at two speed grades.** One layout,
-closed at 950 MHz, is signed off twice from the same database: as
-`narthex_seq` at 850 MHz (1,176 ps) and as `narthex_seq_950` at 950 MHz
-(1,052 ps). `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
-a6c1b9b, with an empty build folder, rebuilt everything from synthesis and
-ended
+**Release 1.3 (commit f2caef4) stays the release until the last sign-off runs
+of release 1.4 pass; release 1.4 is the layout of commit 0542cff, its leakage
+goal missed and open.** One layout, closed at 950 MHz, is signed off twice
+from the same database: as `narthex_seq` at 850 MHz (1,176 ps) and as
+`narthex_seq_950` at 950 MHz (1,052 ps). `make signoff` ran in a fresh clone
+of commit 0542cff with an empty build folder: it rebuilt everything from
+synthesis, with the leakage recovery after the timing ECO, and wrote the
+hand-off views, but its two sign-off runs stopped at once, since it was given
+`--record` and `--release` together, which sign-off refuses in one run. The
+sign-offs were then run on that build one name at a time, as `make signoff`
+runs them, with `--record` (run 28):
 
 ```
 SIGNOFF PASS narthex_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS narthex_seq_950: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-with the record written for both names, and every project script passed on
-the same layout but one session of the hand-off check: in shift mode at FF,
-one port read 0.0098 ps more slack at 9.4 ns than under the committed
-constraints, a step of the timer's single precision. Commit f2caef4 lets the
-check allow for that precision (one part per million of the slack), and
-`make handoff-check` at f2caef4 then passed all 15 sessions on the same
-build; the check still fails the 850 MHz file against the 950 MHz
-constraints (1,279 ports). f2caef4 changes nothing that synthesis, the layout
-or sign-off reads, so the sign-offs of a6c1b9b stand for it (run 24).
-`signoff run ... --release` then passed for both names on that build:
+`signoff run ... --release` of both names on the same build was still running when this commit landed; until both pass, release 1.3 stays the release. Three project scripts failed at 0542cff for faults of the
+scripts (the hold-area bar read at a precision finer than it is given, the
+boundary check on the RVT implant layers of the abstract, the scan check's
+cell models without RVT); commits dbbc770 to 7821878 mend them, and every
+project script then passed on the same build: the hand-off check's 15
+sessions, the cell census, the GDS outline, the clock report, hold-buffer
+area, SLVT share, the leakage measurement (goal open, listed), the margin
+check, the four-state check and the scan shift. The metal-only ECO
+rehearsal, replayed on that layout, was signed off as a variant of each
+grade, `SIGNOFF PASS narthex_seq-rehearsal: 29 passed`, with nothing frozen changed; the 950 MHz variant had not yet run when this commit landed (run 29). Continuous integration passed in a fresh clone of commit 93c2303 with an empty `HOME` (`ci: 8 passed, 0 failed`); the later commits rename the equivalence libraries (`NETLIST_LIBS`) and mend three project scripts, and CI had not run on them when this commit landed. The final DEF's sha256 is kept in
+`eco/release.sha256` (`2270090a...`).
 
-```
-SIGNOFF PASS narthex_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS narthex_seq_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-```
+`signoff/pending` lists one row of the project's own, `leakage_goal`: the
+standard cells leak 1,189.7 uW at SS, 100 C, 76.1% of release 1.3's
+1,563.5 uW, against the goal of half (runs 26 to 28). Release 1.4 may go
+out with it open once both names pass every sign-off check, since its
+leakage at SS is below release 1.3's and no margin of the timing ECO was given
+away (`make margin-check`).
 
-The metal-only ECO rehearsal, replayed on that layout, was signed off as a
-variant of each grade, `SIGNOFF PASS narthex_seq-rehearsal: 29 passed` and
-`SIGNOFF PASS narthex_seq_950-rehearsal: 29 passed`, with nothing frozen changed (run 25). Continuous integration, which
-runs the flow at the 950 MHz constraints and the early sign-off of both
-names, passed in a fresh clone of commit 14f62ec (f2caef4 and a change of
-`scripts/ir_compare.py`, which nothing in CI or sign-off runs) with an empty
-`HOME`: `ci: 8 passed, 0 failed` in 15 minutes (run 24). The figures below
-are those of run 24. The final DEF's sha256 is kept in `eco/release.sha256` (`ff6f30d5...`).
-Later commits add run records and documents only. Nothing is open, so there
-is no `signoff/pending`.
+The RTL, outline, pins, pin order, floorplan, macro placement, power grid and
+spare cells are those of release 1.3 (the RTL that of releases 1.0 to 1.3),
+and `make handoff-check` compares the abstract and pin files with release
+1.1's (`handoff/release_1.1`). The abstract differs from 1.3's in two
+obstructions: RVTN and RVTP over the whole outline, the implants of the RVT
+cells, beside the LVTN, LVTP, SLVTN and SLVTP ones; the check notes them,
+and fails any other change of the abstract.
 
-The outline, pins, pin order, LEF abstract and spare cells are those of
-release 1.1, and `make handoff-check` compares the abstract and pin files
-with 1.1's (`handoff/release_1.1`). The RTL is that of releases 1.0 to 1.2.
+Since release 1.3:
 
-Since release 1.2:
+- Leakage is measured (`make leakage`, `scripts/leakage.py`): each cell's
+  state-independent leakage from the kit's Liberty at SS, TT and FF, by
+  flavour, cell group and slack band, with the SRAMs apart as an estimate.
+  Releases 1.2, 1.3 and 1.4 are summed by the same script (runs 26 and 28).
+- A recovery stage after the timing ECO (`flow/recover.tcl`) moves cells with
+  slack to spare to a higher threshold: SLVT to LVT, then LVT to RVT. A
+  flavour keeps the cell's footprint, so no cell or wire moves for it.
+  Registers, the clock tree, and every cell in the fan-in of a port path or an
+  SRAM path keep their cells, so the clock tree, its insertion and skew are
+  those of release 1.3. The stages up to the timing ECO read LVT and SLVT
+  alone, and their layout is release 1.3's (the ECO stage's DEF is equal).
+- The recovery keeps the timing ECO's 53 ps for nets driven in LVT or SLVT,
+  and 64 ps through every RVT cell: the 42.9 ps tap that set the 53 ps had
+  an LVT driver, so it costs 54 ps at RVT drive (*Narthex-SEQ design plan*,
+  Leakage recovery). The 54 endpoints under 53 ps in release 1.3 get no
+  worse, every SRAM pin keeps its release 1.3 slack at SS and FF, and hold
+  keeps 11 ps. `make margin-check` holds the final layout to these rules
+  against release 1.3's table (`handoff/release_1.3/margins.csv`).
+- The hold-area check also bars release 1.3's 383.4 um2, and the SLVT check
+  release 1.3's 13.02%. The settings name the clock tree's flavour and the
+  registers' flavours at entry, and the CI floorplan check holds them.
+- Repairs in LVT before SLVT, and recoveries that moved registers and clock
+  buffers, were tried and dropped because they broke margins (run 27).
+- The fill takes the kit's RVT fillers, equivalence checks read the RVT
+  Liberty, and the modes expect the timer's note on the kit's extra XOR and
+  XNOR arcs at the fast RVT corner.
 
-- A second speed grade at 950 MHz, with its own functional constraints
-  (`constraints/func_950.sdc`), sign-off modes
-  (`signoff/narthex_seq.grade950.toml`) and configurations
-  (`signoff/narthex_seq_950.toml`, `signoff/narthex_seq_950_eco.toml`). The
-  port budgets keep their shares of the period (45%, 40%, 50%), and every
-  bound of one core period and the scan ports' half period move with the
-  grade. The workload run that gives power at 950 MHz runs at that period.
-- The released 1.2 layout, timed at 950 MHz, missed at 157 endpoints by up to
-  63.8 ps (run 21, table below). The flow now synthesizes and lays out at
-  950 MHz. Placement, sizing and Vt closed every class, so no register was
-  added and the RTL stands: the repairs may now size the AOI and OAI gates of
-  xp sizes and swap them to SLVT, hold repair keeps the setup margin so that
-  its buffers leave the long branches of port paths, and every input port
-  keeps its buffer through the repairs (run 23).
-- The timing ECO repairs setup to 53 ps, derived from the ECO stage's floor
-  of 10 ps and the costliest tap measured on a net under 100 ps, 42.9 ps
-  (`eco/README.rst`, run 23), against 55 ps carried over from 1.1 before.
-- The metal-only stage times on the 950 MHz constraints, reports the cost of
-  every tap, and lists every net whose wiring changed from the two DEFs; the
-  extra net that sign-off counted in run 20 was a via that the router moved
-  on a net the stage had left alone.
-- `make signoff` signs off both names, and `make signoff-release` gives both
-  the release run. The hand-off constraints are written for each grade and
-  checked against that grade's constraints; one Liberty model per mode and
-  corner serves both grades, checked arc by arc (*Narthex-SEQ integration
-  notes*, Release 1.3).
-- Power at 950 MHz is 126.9 mW, 11.6% above the 113.8 mW at 850 MHz on the
-  same layout. Against release 1.2 the 850 MHz part draws 0.06 mW more
-  (113.79 against 113.73 mW), with 0.06 mW more leakage and SLVT at 13.02% of
-  the cells against 4.65% (table below and run 22).
+Leakage and power against releases 1.2 and 1.3 (the cells by `make leakage`,
+the typical figures by sign-off's power check at each grade):
 
-The first measurement, release 1.2 timed at 950 MHz by class (run 21, SS,
-`func`, failing endpoints):
+| Figure | 1.2 (850 MHz) | 1.3 | 1.4 | Runs |
+|---|---|---|---|---|
+| Standard cells at SS, 100 C | 1,172.6 uW | 1,563.5 uW | 1,189.7 uW (76.1% of 1.3) | 26, 26, 28 |
+| Standard cells at TT | 142.3 uW | 211.4 uW | 160.4 uW | 26, 26, 28 |
+| Standard cells at FF | 83.1 uW | 128.2 uW | 97.9 uW | 26, 26, 28 |
+| SRAMs (typical model, every corner) | 2,578 uW | 2,578 uW | 2,578 uW (estimate) | 26, 28 |
+| RVT / LVT / SLVT cells | 0 / 95.35 / 4.65% | 0 / 86.98 / 13.02% | 38.85 / 51.97 / 9.18% | 26, 26, 28 |
+| Leakage, sign-off power (typical) | 2.70 mW | 2.76 mW | 2.71 mW | 19, 24, 28 |
+| Power at 850 MHz (typical, workload) | 113.73 mW | 113.79 mW | 113.57 mW | 19, 24, 28 |
+| Power at 950 MHz | | 126.94 mW | 126.71 mW | 24, 28 |
 
-| Class | Count | Worst (ps) | Worst path |
-|---|---|---|---|
-| Port paths | 10 | -6.8 | `cpl_mimo_valid` to `u_queue.promised[8]` |
-| Macro read paths | 3 | -50.0 | list macro `rd_out[54]` to `u_queue.cpl_room[3]` |
-| Macro inputs | 9 | -39.5 | `u_monitors.slot[80]` to a list macro's address |
-| Deadline comparisons | 0 | (+4.4 worst) | |
-| Scoreboard lookups | 8 | -39.7 | `release_slot[3]` to `alloc_ready_valid[0]` |
-| Release arbitration | 123 | -34.5 | `u_monitors.slot[80]` to `u_release.stage_word[4]` |
-| Ready windows | 4 | -63.8 | window refill pointer to `mask_nonempty` |
+The first measurement, release 1.3 by worst setup slack through each cell at
+950 MHz, SS (run 26; leakage at SS in uW, cells):
 
-Targets against the measured figures of run 24, at both grades where the
-grade matters. The figures of release 1.2 (run 19) stand after the semicolon.
+| Slack band | LVT | SLVT |
+|---|---|---|
+| under 53 ps | 2.7 (183) | 87.2 (873) |
+| 53 to 74 ps | 9.5 (802) | 167.1 (2,281) |
+| 74 to 100 ps | 29.4 (2,879) | 146.2 (2,202) |
+| 100 to 150 ps | 74.2 (6,853) | 192.0 (2,758) |
+| 150 ps and more | 594.6 (57,043) | 221.7 (2,263) |
+| not timed | 39.0 (1,577) | 0.1 (2) |
+
+Targets against the measured figures of run 28, at both grades where the
+grade matters. The figures of release 1.3 (run 24) stand after the semicolon.
 
 | Target | Limit | 850 MHz (`narthex_seq`) | 950 MHz (`narthex_seq_950`) | Source | State |
 |---|---|---|---|---|---|
-| Setup, `func` and `shift`, SS to FF, 5% OCV | 0 ps or more | +90.8 ps (SS, `func`); 1.2: +55.2 | +28.8 ps (SS, `func`); 1.2 layout: -63.8 (run 21) | sign-off slack, run 24 | met |
-| Hold, both modes, every corner | 0 ps or more | +11.2 ps (FF); 1.2: +10.9 | +11.2 ps (FF) | sign-off slack, run 24 | met |
-| Core skew, SRAM clock pins counted | 80 ps | 33.1 ps (SS), 22.9 ps (FF); 1.2: 33.5 at SS | the same tree | `make clock-report`, run 24 | met |
-| Core insertion at every sink | 350 ps | 177.6 to 241.5 ps (SS, late derate); 1.2: 251.4 | the same tree | `make clock-report`, run 24 | met |
-| Port registers' arrival | within 30 ps of the mean | 13.3 ps at worst (SS), none of 2,530 port registers over | the same tree | sign-off clocks (port skew), run 24 | met |
-| Hold buffers | 10% of cell area | 3.83% (383.4 um2); 1.2: 3.78% | the same layout | `make hold-area`, run 24 | met |
-| SLVT share | 25% of cells | 13.02%; 1.2: 4.65% | the same layout | `make vt-share`, run 24 | met |
-| Static IR drop per rail | 3% | 0.52% (estimate, typical-only SRAM power); 1.2: 0.49% | 0.58% (VDD 4.08 mV) | sign-off ir, run 24 | met |
-| LLR feedthrough | exactly 3 cycles | 3 | 3 | bench `llr`, run 24 | met |
-| Completion to issue of a freed successor | 10 cycles | 10 | 10 | bench `latency`, run 24 | met, no margin |
-| Sustained dispatch | 1,000 jobs per kcycle | 1,000, least of six windows (five seeds and the heaviest mix), rounded down | 1,000 | bench `workload`, run 24 | met |
-| Outline | 156.546 x 313.2 um, 49,030 um2 | 49,030.2 um2, core 48,861.1 um2 | the same | sign-off goals, run 24 | met |
-| GDS inside the outline | no shape outside the die | none (41 layers) | the same | `make gds-outline-check`, run 24 | met |
-| Utilization | 52% at the start | 52.0% at RTL freeze, when the outline was sized and frozen (run 08); 55.6% final | the same | floorplan stage, sign-off placement | met at freeze |
-| Spare cells | about 1% of logic cells, a cluster within 27 um of every logic cell | 800 (1.0%) and 80 ties, 110.2 um2; farthest logic cell 24.9 um | the same | `make cell-census`, run 24 | met |
-| DRC, LVS, routing | no marker | 0 | 0 | sign-off, run 24 | met |
-| Coverage | 90% of lines and branches | 99.74% and 99.74% | the same | sign-off coverage, run 24 | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off mutants, run 24 | met |
-| Cells | about 48,000 (estimate), 96,000 placed ceiling | 64,457 synthesized; 78,564 logic cells, 880 spare cells and 272 ties placed (79,716 as sign-off counts them), besides 7,046 taps and end caps and the fill | the same | sign-off size and placement, `make cell-census`, run 24 | over the estimate, under the ceiling |
-| Scan | 16 chains, every chain shifts | 15 x 759 or 760 core, 95 ring | the same | `make scan-shift`, run 24 | met |
-| Four-state reset | no unknown control output | none in 628 cycles | the same | `make xcheck`, run 24 | met |
-| Power (typical, workload) | none | 113.8 mW (estimate); 1.2: 113.7 | 126.9 mW (estimate) | sign-off power, run 24 | |
-| Leakage (typical) | none | 2.76 mW; 1.2: 2.70 | 2.76 mW | sign-off power, run 24 | |
+| Setup, `func` and `shift`, SS to FF, 5% OCV | 0 ps or more | +90.8 ps (SS, `func`); 1.3: +90.8 | +28.8 ps (SS, `func`); 1.3: +28.8 | sign-off slack, run 28 | met |
+| Hold, both modes, every corner | 0 ps or more | +11.1 ps (FF); 1.3: +11.2 | +11.1 ps (FF); 1.3: +11.2 | sign-off slack, run 28 | met |
+| Timing ECO margins against 1.3 | 53 ps (LVT, SLVT drivers), 64 ps through RVT cells, the 54 endpoints under 53 ps and every SRAM pin no worse, hold 11 ps | 54 under 53 ps (1.3: 54), worst +28.3 ps (1.3: +28.3), SRAM pins no worse at SS and FF, 30,972 RVT cells at 64 ps or more, hold +11.10 ps | the same layout | `make margin-check` (950 MHz, hand-off parasitics), run 28 | met |
+| Standard-cell leakage at SS, 100 C | half of 1.3's, 781.8 uW | 1,189.7 uW, 76.1% of 1.3's 1,563.5 uW | the same | `make leakage`, run 28 | missed, pending |
+| Core skew, SRAM clock pins counted | 80 ps | 33.1 ps (SS), 22.9 ps (FF); 1.3: the same tree and figures | the same tree | `make clock-report`, run 28 | met |
+| Core insertion at every sink | 350 ps | 177.6 to 241.5 ps (SS, late derate); 1.3: the same | the same tree | `make clock-report`, run 28 | met |
+| Port registers' arrival | within 30 ps of the mean | 13.3 ps at worst (SS), none of 2,530 port registers over; 1.3: the same | the same tree | sign-off clocks (port skew), run 28 | met |
+| Hold buffers | 10% of cell area, and 1.3's 383.4 um2 | 3.83% (383.439 um2, release 1.3's buffers, 5,402 of them in their flavours after the recovery) | the same layout | `make hold-area`, run 28 | met |
+| SLVT share | 25% of cells, and 1.3's 13.02% | 9.18% (7,319 of 79,716 cells); RVT 38.85%, LVT 51.97%; 1.3: 13.02% SLVT | the same layout | `make vt-share`, run 28 | met |
+| Static IR drop per rail | 3% | 0.52% (estimate, typical-only SRAM power); 1.3: 0.52% | 0.58% (VDD 4.08 mV); 1.3: 0.58% | sign-off ir, run 28 | met |
+| LLR feedthrough | exactly 3 cycles | 3 | 3 | bench `llr`, run 28 | met |
+| Completion to issue of a freed successor | 10 cycles | 10 | 10 | bench `latency`, run 28 | met, no margin |
+| Sustained dispatch | 1,000 jobs per kcycle | 1,000, least of six windows (five seeds and the heaviest mix), rounded down | 1,000 | bench `workload`, run 28 | met |
+| Outline | 156.546 x 313.2 um, 49,030 um2 | 49,030.2 um2, core 48,861.1 um2 | the same | sign-off goals, run 28 | met |
+| GDS inside the outline | no shape outside the die | none (41 layers) | the same | `make gds-outline-check`, run 28 | met |
+| Spare cells | about 1% of logic cells, a cluster within 27 um of every logic cell | 800 (1.0%) and 80 ties, 110.2 um2, release 1.3's cells; farthest logic cell 24.9 um | the same | `make cell-census`, run 28 | met |
+| DRC, LVS, routing | no marker | 0 | 0 | sign-off, run 28 | met |
+| Coverage | 90% of lines and branches | 99.74% and 99.74% | the same | sign-off coverage, run 28 | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off mutants, run 28 | met |
+| Cells | about 48,000 (estimate), 96,000 placed ceiling | 64,457 synthesized; 78,564 logic cells, 880 spare cells and 272 ties placed (79,716 as sign-off counts them), besides 7,046 taps and end caps and the fill | the same | sign-off size and placement, `make cell-census`, run 28 | over the estimate, under the ceiling |
+| Scan | 16 chains, every chain shifts | 15 x 759 or 760 core, 95 ring | the same | `make scan-shift`, run 28 | met |
+| Four-state reset | no unknown control output | none in 628 cycles | the same | `make xcheck`, run 28 | met |
+| Power (typical, workload) | none | 113.57 mW (estimate); 1.3: 113.8 | 126.71 mW (estimate); 1.3: 126.9 | sign-off power, run 28 | |
+| Leakage (typical, sign-off) | none | 2.71 mW; 1.3: 2.76 | the same | sign-off power, run 28 | |
 
 The two grades share one layout, so the figures of the layout (tree, cells,
-area, SLVT, spares, scan) are the same for both. Power at 950 MHz is higher
-by the clock ratio on the switching and internal power and on the macros'
-power; leakage does not change with the clock. Against release 1.2 the
-850 MHz part draws the same power within 0.1% and 2% more leakage at the
-typical corner that the power check reads, with 2.8 times the SLVT cells;
-leakage at SS, where SLVT costs most, was not measured.
+area, flavours, spares, scan) are the same for both. Leakage does not change
+with the clock.
 
 The requirements estimate about 48,000 cells as placed. The synthesized count
 is a third over that and the placed count 62% over, even at the smallest
@@ -165,35 +172,37 @@ Each release is named by the commit that its sign-off built. Tags (`v1.0`,
 
 | Release | Commit | Grades | Signed off by | Final DEF sha256 |
 |---|---|---|---|---|
-| 1.3 | f2caef4 (`f2caef4a6989f4e4d3d1c232c9fce6e6fdc22fc4`) | 850 and 950 MHz | runs 24 and 25 | `ff6f30d5...` (`eco/release.sha256`) |
+| 1.4 (pending its release runs) | layout of 0542cff | 850 and 950 MHz | runs 28 and 29 | `2270090a...` (`eco/release.sha256`) |
+| 1.3 | f2caef4 (`f2caef4a6989f4e4d3d1c232c9fce6e6fdc22fc4`) | 850 and 950 MHz | runs 24 and 25 | `ff6f30d5...` |
 | 1.2 | d11f0ef (`d11f0efcb5b3b5c2a836d6821536e31f5adc0f26`) | 850 MHz | runs 19 and 20 | `aeed84c8...` |
 | 1.1 | 8810743 (`8810743c90ffac689f9030e73aaf159d0061b13f`) | 850 MHz | runs 14 to 16 | `c2ad9ab2...` |
 | 1.0 | 314f96e (`314f96eeac268e2f5b5d282188243ef8ce644eea`) | 850 MHz | runs 12 and 13 | |
 
 An earlier release is rebuilt from its commit in a clone of its own, with an
-empty build folder. Release 1.2, the last at 850 MHz alone:
+empty build folder. Release 1.3, the last without the leakage recovery:
 
 ```
-git clone REPOSITORY narthex-1.2
-cd narthex-1.2
-git checkout d11f0efcb5b3b5c2a836d6821536e31f5adc0f26
-make signoff
+git clone REPOSITORY narthex-1.3
+cd narthex-1.3
+git checkout f2caef4a6989f4e4d3d1c232c9fce6e6fdc22fc4
+make signoff SIGNOFF_FLAGS=--record
 signoff run signoff/narthex_seq.toml --release
+signoff run signoff/narthex_seq_950.toml --release
 ```
 
-Its flow closes the layout at 850 MHz and its `make signoff` signs off only
-`narthex_seq`; its final DEF has the sha256 `aeed84c8...` that its own
-`eco/release.sha256` holds. For 1.1 or 1.0, check out
+Its flow closes the layout at 950 MHz in LVT and SLVT, and its final DEF has
+the sha256 `ff6f30d5...` that its own `eco/release.sha256` holds; the layout
+of release 1.4 is the same up to the timing ECO. For 1.2, 1.1 or 1.0, check
+out `d11f0efcb5b3b5c2a836d6821536e31f5adc0f26`,
 `8810743c90ffac689f9030e73aaf159d0061b13f` or
-`314f96eeac268e2f5b5d282188243ef8ce644eea` instead. Each commit carries its
-own `signoff/narthex_seq.limits.toml` and the rest of its sign-off
-configuration, so its sign-off compares that commit's committed limits and
-its own `runs/signoff.csv`, not those of a later release. The limits file of
-`narthex_seq` is the same in all four. The shift-mode stand-alone constraints
+`314f96eeac268e2f5b5d282188243ef8ce644eea` instead; 1.2 and earlier sign off
+`narthex_seq` alone, at 850 MHz. Each commit carries its own sign-off
+configuration and `runs/signoff.csv`, so its sign-off compares that commit's
+committed limits and record, not those of a later release. The limits file of
+`narthex_seq` is the same in all five. The shift-mode stand-alone constraints
 of 1.0 read up to 245 ps more slack than sign-off at 11 ports and its GDS
 reaches 33 nm past the outline, so its hand-off views are replaced by those of
-1.1 and later. A 1.2 part is not a 950 MHz part: only the layout of 1.3 is
-signed off at that grade.
+1.1 and later. A 1.2 part is not a 950 MHz part.
 
 ## Known weaknesses
 
@@ -252,8 +261,38 @@ signed off at that grade.
   +47.7 ps), which the repair did not bring up to the margin. A metal-only
   change whose only tap lies on one of those nets, below 100 ps, stops at the
   stage's floor and needs a layout run.
-- Closing at 950 MHz raised the SLVT share from 4.65% to 13.02% of the cells.
-  The 850 MHz part is the same layout, so it carries that leakage too.
+- The leakage goal of release 1.4, half of release 1.3's standard-cell
+  leakage at SS (781.8 uW), is missed: the recovery reaches 1,189.7 uW, 76.1%
+  (run 27, `signoff/pending`), just above release 1.2's 1,172.6 uW. The
+  registers (298 uW) and the clock tree (151 uW) keep their cells, because
+  moving them shifts the clock arrivals that the port budgets count from,
+  which the recovery's two-corner session does not read as sign-off does;
+  627 uW stays in SLVT on paths under about 60 ps. Recoveries that moved
+  registers and clock buffers, or repaired in LVT before SLVT, reached 865.5
+  and 837.3 uW on another closure of the layout and broke the margins.
+- The recovery holds the slack of the port paths, the 54 endpoints under
+  53 ps and every SRAM pin to 0.001 ps of release 1.3's, and leaves every
+  cell in the fan-in of a port path or an SRAM path as it is (34,686 cells),
+  since a move there can change them through slew and load alone. The SRAM
+  pins' figures rest on the typical-only SRAM model and are estimates; the
+  rule keeps the slack that covers a slower SRAM, it does not measure one.
+- The SRAMs' leakage (2,578 uW, 128.9 uW each) comes from their typical model
+  and is the same figure at every corner; at SS and 100 C they will leak more.
+- The RVT margin of 64 ps scales one tap's cost (42.9 ps, LVT driver) by the
+  kit's load slopes. The replay on release 1.4 measured its taps again
+  (run 29, costliest 40.8 ps on an LVT driver), but none of them has an RVT
+  driver, since they lie on paths that the recovery keeps, so no tap on an
+  RVT driver has been measured.
+- The boundary check against release 1.1 notes, and does not fail, the two
+  obstructions on the RVT implant layers that the abstract gains over the
+  whole outline; before release 1.4 it failed any added obstruction. The
+  requirement that the abstract stay that of release 1.3 is met in size,
+  pins and routing obstructions, not in those two implant layers.
+- At the fast corner the kit's RVT library of simple gates gives XOR2 and
+  XNOR2 a third, non-unate arc from input A. The flow's sessions, which link
+  the slow corner's cells, time the two unate arcs there and pass that one by
+  (a warning that the mode reading now expects); sign-off reads each corner
+  alone.
 - The bench runs the core clock at the design's 1,176 ps for both names; only
   the workload run that gives power at 950 MHz runs at 1,052 ps. The bench is
   cycle-based with no cell delays, so its verdicts do not depend on the period
@@ -281,11 +320,12 @@ folder; everything in it is rebuilt from committed files.
 |---|---|
 | `signoff run signoff/narthex_seq.toml --only lock,design,bench,coverage,mutants` | the test command: sources, bench, coverage and mutants (`make bench`) |
 | `bash .ci/run` | continuous integration: the test command, the four-state reset check, the flow through global placement and scan stitch at the 950 MHz constraints, the floorplan check, equivalence, the early sign-off of both names and the staging proof |
-| `make synth`, `make detail`, `make final` | synthesis, placement with repairs, clock tree to GDS, all at the 950 MHz constraints |
+| `make synth`, `make detail`, `make final` | synthesis, placement with repairs, clock tree, routing, timing ECO, leakage recovery (`make recover`) and fill to GDS, all at the 950 MHz constraints |
+| `make leakage`, `make margin-check` | standard-cell leakage at SS, TT and FF by flavour, cell group and slack band, with the goal against release 1.3; and the timing margins against release 1.3's table by endpoint class |
 | `make handoff`, `make handoff-check` | the hand-off views in `build/handoff/`, and each view read back in a fresh session, with the abstract and pin order compared with release 1.1's (*Narthex-SEQ integration notes*, Hand-off) |
 | `make picture`, `make cell-census` | pictures of the final layout, and its cells by kind |
 | `make clock-report`, `make clock-paths` | clock insertion by sink group at both corners, and every sink's clock path with the tree by level (`PATHS="LABEL FILE"` sets another build's paths beside it) |
-| `make signoff` | the whole flow, `signoff run` of `narthex_seq` and `narthex_seq_950` on the one layout, the hand-off check at both grades, the cell census, the GDS outline check, the clock report, hold-buffer area, SLVT share, the four-state check and the scan shift simulation |
+| `make signoff` | the whole flow, `signoff run` of `narthex_seq` and `narthex_seq_950` on the one layout, the hand-off check at both grades, the cell census, the GDS outline check, the clock report, hold-buffer area, SLVT share, the leakage measurement and margin check, the four-state check and the scan shift simulation |
 | `make signoff-release` | `signoff run ... --release` of both names on the built layout |
 | `make early` | the early sign-off of both names on the placed layout |
 | `make metal-eco ECO=NAME`, `make metal-eco-equiv ECO=NAME` | a metal-only change of the released layout into `build/eco/NAME` (`eco/README.rst`), and its equivalence with the changed RTL |
