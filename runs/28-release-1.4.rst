@@ -36,9 +36,19 @@ branches, mutants 27 of 30 and 20 of 20, DRC, LVS and routing clean. At
 +11.10 ps, IR drop 0.58% (4.08 mV), power 126.71 mW against 126.94 mW, the
 same 2.71 mW of leakage. Both records were written to ``runs/signoff.csv``.
 
-The release runs, ``signoff run signoff/NAME.toml -D flow=build/flow --out
-build/signoff/NAME.release -j 8 --release`` for both names on the same build,
-were still running when this record was first committed.
+The release runs then passed for both names on the same build, each beside
+one other sign-off:
+
+.. code-block:: text
+
+   signoff run signoff/narthex_seq.toml -D flow=build/flow --out build/signoff/narthex_seq.release -j 8 --release
+   SIGNOFF PASS narthex_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/narthex_seq_950.toml -D flow=build/flow --out build/signoff/narthex_seq_950.release -j 8 --release
+   SIGNOFF PASS narthex_seq_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff/pending`` holds only the project's own row ``leakage_goal``, which
+no sign-off check reads, so the release bars had nothing open.
 
 Project scripts
 ---------------

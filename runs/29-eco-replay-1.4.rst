@@ -76,21 +76,27 @@ Both negative cases stopped once on this layout without writing a database
 Sign-off of the variant at each grade
 -------------------------------------
 
-Both variant sign-offs ran on the main build of commit 55e0e3d (the
-rehearsal's build folder and the released final DEF of ``2270090a...``),
-with ``--record``, one beside the release runs of run 28:
+Both variant sign-offs ran on the main build (the rehearsal's build folder
+and the released final DEF of ``2270090a...``, which the flow of 0542cff
+wrote), from checkouts of commits 7821878 and a5a29f4, with ``--record``,
+each beside a sign-off of run 28:
 
 .. code-block:: text
 
    signoff run signoff/narthex_seq_eco.toml -D eco=rehearsal --out build/signoff/narthex_seq-rehearsal -j 8 --record
    SIGNOFF PASS narthex_seq-rehearsal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The 950 MHz variant had not run when this record was first committed.
+   signoff run signoff/narthex_seq_950_eco.toml -D eco=rehearsal --out build/signoff/narthex_seq_950-rehearsal -j 8 --record
+   SIGNOFF PASS narthex_seq_950-rehearsal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The 850 MHz variant took 60 minutes. ``frozen`` found 0 changes in base
-layers, placement, ports, pins, pin order and outline, and counted 0 cells
-added, removed, resized or moved and 14 nets routed again, the stage's list.
+The 850 MHz variant took 60 minutes and the 950 MHz variant 50 minutes. In
+each, ``frozen`` found 0 changes in base layers, placement, ports, pins, pin
+order and outline, and counted 0 cells added, removed, resized or moved and
+14 nets routed again, the stage's list.
 ``equiv`` proved the layout's netlist equal to the changed RTL (11,488
 registers, 876 outputs and 2,004 macro inputs, with ``scan_en`` at 0). At
 850 MHz the variant reads setup +90.52 ps and hold +11.10 ps, power
-113.58 mW with 2.71 mW of leakage at the typical corner, and IR drop 0.52%.
+113.58 mW with 2.71 mW of leakage at the typical corner, and IR drop 0.52%;
+at 950 MHz setup +28.52 ps and hold +11.10 ps, power 126.71 mW. Against the
+release (run 28) setup moved by -0.27 ps at both grades and hold by
++0.001 ps.

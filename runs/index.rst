@@ -37,7 +37,7 @@ Run Commit  Stage reached  WNS       TNS   Hold      Overflow DRC Area   Cells  
 26  0f6f12e leakage, 1.3                                                        ``26-leakage-first-measurement.rst``
 27  0542cff recovery tries +28.3 (r) 0     +11.1 (r)              10,013 79,716 ``27-leakage-recovery.rst``
 28  0542cff release        +28.8 (s) 0     +11.1 (s) 0        0   10,013 79,716 ``28-release-1.4.rst``
-29  55e0e3d metal-only ECO pending   0     pending   0        0   10,013 79,716 ``29-eco-replay-1.4.rst``
+29  55e0e3d metal-only ECO +28.5 (s) 0     +11.1 (s) 0        0   10,013 79,716 ``29-eco-replay-1.4.rst``
 === ======= ============== ========= ===== ========= ======== === ====== ====== ==========================
 
 Run 09 (``09-own-checks-failing.rst``) shows each of the project's own checks
@@ -56,8 +56,7 @@ whose layout run 28 signs off; attempts a to h are in its record.
 ``signoff.csv`` holds the main figures of the last whole sign-off of each
 name, written with ``--record``: ``narthex_seq`` and ``narthex_seq_950`` by
 the record runs of run 28 on the build of a fresh clone of 0542cff, and the
-ECO rehearsal's variant ``narthex_seq-rehearsal`` by run 29 on the main
-build. ``narthex_seq_950-rehearsal`` keeps its row of run 25 until its run
-of run 29 writes one. The runs wrote their rows in two clones, and the file
-joins the rows of each name unchanged. The sign-off command compares later
-runs with it.
+ECO rehearsal's variants ``narthex_seq-rehearsal`` and
+``narthex_seq_950-rehearsal`` by run 29 on the main build. The runs wrote
+their rows in two folders, and the file joins the rows of each name
+unchanged. The sign-off command compares later runs with it.

@@ -55,11 +55,11 @@ narthex_seq_950-rehearsal,core_area_um2,48861.1
 narthex_seq_950-rehearsal,die_area_um2,49030.2
 narthex_seq_950-rehearsal,excepted_endpoints,10728
 narthex_seq_950-rehearsal,exceptions,21
-narthex_seq_950-rehearsal,hold_slack_ns,0.011197
+narthex_seq_950-rehearsal,hold_slack_ns,0.011096
 narthex_seq_950-rehearsal,max_delays_ns,6.052
 narthex_seq_950-rehearsal,period_ns,1.052
-narthex_seq_950-rehearsal,power_mw,126.95
-narthex_seq_950-rehearsal,setup_slack_ns,0.029201
+narthex_seq_950-rehearsal,power_mw,126.711
+narthex_seq_950-rehearsal,setup_slack_ns,0.028521
 narthex_seq_950-rehearsal,synth_cells,63813
 narthex_seq_950-rehearsal,timed_endpoints,51036
-narthex_seq_950-rehearsal,wire_length_um,797863
+narthex_seq_950-rehearsal,wire_length_um,797864

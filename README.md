@@ -24,9 +24,8 @@ by layer.
 
 ## Status
 
-**Release 1.3 (commit f2caef4) stays the release until the last sign-off runs
-of release 1.4 pass; release 1.4 is the layout of commit 0542cff, its leakage
-goal missed and open.** One layout, closed at 950 MHz, is signed off twice
+**Signed off, release 1.4, commit 7821878, at two speed grades; its leakage
+goal is missed and open.** One layout, closed at 950 MHz, is signed off twice
 from the same database: as `narthex_seq` at 850 MHz (1,176 ps) and as
 `narthex_seq_950` at 950 MHz (1,052 ps). `make signoff` ran in a fresh clone
 of commit 0542cff with an empty build folder: it rebuilt everything from
@@ -41,7 +40,14 @@ SIGNOFF PASS narthex_seq: 28 passed; not applicable: frozen, antenna, rebuilt, l
 SIGNOFF PASS narthex_seq_950: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-`signoff run ... --release` of both names on the same build was still running when this commit landed; until both pass, release 1.3 stays the release. Three project scripts failed at 0542cff for faults of the
+`signoff run ... --release` then passed for both names on the same build:
+
+```
+SIGNOFF PASS narthex_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS narthex_seq_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+Three project scripts failed at 0542cff for faults of the
 scripts (the hold-area bar read at a precision finer than it is given, the
 boundary check on the RVT implant layers of the abstract, the scan check's
 cell models without RVT); commits dbbc770 to 7821878 mend them, and every
@@ -50,15 +56,19 @@ sessions, the cell census, the GDS outline, the clock report, hold-buffer
 area, SLVT share, the leakage measurement (goal open, listed), the margin
 check, the four-state check and the scan shift. The metal-only ECO
 rehearsal, replayed on that layout, was signed off as a variant of each
-grade, `SIGNOFF PASS narthex_seq-rehearsal: 29 passed`, with nothing frozen changed; the 950 MHz variant had not yet run when this commit landed (run 29). Continuous integration passed in a fresh clone of commit 93c2303 with an empty `HOME` (`ci: 8 passed, 0 failed`); the later commits rename the equivalence libraries (`NETLIST_LIBS`) and mend three project scripts, and CI had not run on them when this commit landed. The final DEF's sha256 is kept in
+grade, `SIGNOFF PASS narthex_seq-rehearsal: 29 passed` and `SIGNOFF PASS narthex_seq_950-rehearsal: 29 passed`, with nothing frozen changed (run 29). Continuous integration, which runs the flow through placement at the 950 MHz constraints and the early sign-off of both names, passed in a fresh clone of commit a5a29f4 (7821878 and the records) with an empty `HOME`: `ci: 8 passed, 0 failed` in 15 minutes. The final DEF's sha256 is kept in
 `eco/release.sha256` (`2270090a...`).
 
 `signoff/pending` lists one row of the project's own, `leakage_goal`: the
 standard cells leak 1,189.7 uW at SS, 100 C, 76.1% of release 1.3's
-1,563.5 uW, against the goal of half (runs 26 to 28). Release 1.4 may go
-out with it open once both names pass every sign-off check, since its
-leakage at SS is below release 1.3's and no margin of the timing ECO was given
-away (`make margin-check`).
+1,563.5 uW, against the goal of half (runs 26 to 28). Release 1.4 goes out
+with it open, since both names pass every sign-off check, its leakage at SS is
+below release 1.3's, and no margin of the timing ECO was given away (`make
+margin-check`). Release 1.4 is commit 7821878 because the three project
+scripts were mended there; between 0542cff and 7821878 nothing that
+synthesis, the layout or sign-off reads changed (the release checksum, the
+libraries of equivalence and cell models, two check scripts and two filler
+models).
 
 The RTL, outline, pins, pin order, floorplan, macro placement, power grid and
 spare cells are those of release 1.3 (the RTL that of releases 1.0 to 1.3),
@@ -172,7 +182,7 @@ Each release is named by the commit that its sign-off built. Tags (`v1.0`,
 
 | Release | Commit | Grades | Signed off by | Final DEF sha256 |
 |---|---|---|---|---|
-| 1.4 (pending its release runs) | layout of 0542cff | 850 and 950 MHz | runs 28 and 29 | `2270090a...` (`eco/release.sha256`) |
+| 1.4 | 7821878 (`7821878e24f01bb6dd22e25306f433646c636771`), layout of 0542cff | 850 and 950 MHz | runs 28 and 29 | `2270090a...` (`eco/release.sha256`) |
 | 1.3 | f2caef4 (`f2caef4a6989f4e4d3d1c232c9fce6e6fdc22fc4`) | 850 and 950 MHz | runs 24 and 25 | `ff6f30d5...` |
 | 1.2 | d11f0ef (`d11f0efcb5b3b5c2a836d6821536e31f5adc0f26`) | 850 MHz | runs 19 and 20 | `aeed84c8...` |
 | 1.1 | 8810743 (`8810743c90ffac689f9030e73aaf159d0061b13f`) | 850 MHz | runs 14 to 16 | `c2ad9ab2...` |
