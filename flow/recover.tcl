@@ -1,29 +1,30 @@
 # Leakage recovery on the routed layout
 #
 # Cells with setup slack to spare move to a higher threshold voltage, one step
-# at a time (SLVT to LVT, LVT to RVT). The kit's flavours of a cell share one
-# footprint, pins and routing obstructions, so a move changes no placement and
-# no wire;
-# the stage checks that for every pair that it uses. Each round moves a batch
-# of cells, times the layout on its extracted parasitics, and takes back moves
-# until these rules hold again:
-#   - every cell in RVT has at least recover_rvt_margin of setup slack through it,
-#     and every cell that moved to LVT at least recover_setup_margin;
-#   - every setup endpoint keeps the margin, or its slack before the stage if
-#     that was lower;
-#   - every SRAM pin keeps its slack before the stage;
-#   - the worst hold slack keeps the hold margin, or its figure before the
-#     stage if that was lower;
-#   - no more slew, load or fanout violations than before.
+# at a time (SLVT to LVT, LVT to RVT), the clock tree from SLVT to LVT level by
+# level. The kit's flavours of a cell share one footprint, so no cell or wire
+# moves. Every figure that a rule reads comes from a session of one corner and
+# one constraint file, opened as sign-off opens it: this one at SS under the
+# functional constraints, and child sessions at FF (functional and shift) and,
+# for the clock tree, at TT. The constraints are read again in every session
+# after a round that moves a register or a clock buffer, since the port
+# budgets count from the register nearest the mean clock arrival.
+#
+# The stage writes the moves; flow/recover_apply.tcl puts them into the
+# layout's database.
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/modes.tcl
+source $flow_dir/session.tcl
+source $flow_dir/margins.tcl
 source $flow_dir/recover_config.tcl
-open_timed_stage eco
+source $flow_dir/recover_rules.tcl
+
 set dir [stage_dir recover]
-set block [ord::get_db_block]
-set db [ord::get_db]
-extract_and_read $dir/before.spef
+file mkdir $dir/tables
+set layout $::env(RECOVER_DEF)
+set spef $::env(RECOVER_SPEF)
+set func_sdc [dict get $mode_sdc func]
+set shift_sdc [dict get $mode_sdc shift]
 
 set log [open $dir/moves.log w]
 proc note {text} {
@@ -32,24 +33,50 @@ proc note {text} {
   flush $::log
 }
 
-proc ps {seconds} {
-  return [expr {$seconds * 1e12}]
+# Sessions
+# The children load while this session does.
+set children [dict create ff [list ff $func_sdc] shift_ff [list ff $shift_sdc]]
+if {$recover_clock_tree} {
+  dict set children tt [list tt $func_sdc]
+}
+dict for {name setting} $children {
+  lassign $setting corner sdc
+  session_start $name $flow_dir/recover_session.tcl \
+    [list SESSION_LAYOUT $layout SESSION_CORNER $corner SESSION_SDC $sdc SESSION_SPEF $spef] \
+    $recover_child_threads $dir/session_$name.log
+}
+open_session $layout ss $func_sdc $spef
+set db [ord::get_db]
+set original [dict create]
+foreach inst [[block] getInsts] {
+  dict set original [inst_name $inst] [[$inst getMaster] getName]
+}
+find_port_registers $recover_constant_ports
+foreach name [dict keys $children] {
+  session_ready $name
+  note "session $name: [session_call $name child_start]"
 }
 
-# Flavour of a master from its name, and the name of its twin in another one
-proc flavour_of {name} {
-  if {[regexp {_ASAP7_75t_(R|L|SL|SRAM)$} $name -> flavour]} {
-    return $flavour
+proc all_sessions {args} {
+  foreach name [dict keys $::children] {
+    session_send $name {*}$args
   }
-  return ""
+  set results [dict create]
+  foreach name [dict keys $::children] {
+    dict set results $name [session_reply $name]
+  }
+  return $results
 }
 
-proc twin_name {name flavour} {
-  regsub {_ASAP7_75t_(R|L|SL)$} $name "_ASAP7_75t_$flavour" twin
-  return $twin
+# Endpoint tables before any move, one for each session
+write_table $dir/tables/before_ss_func.csv
+dict for {name setting} $children {
+  session_call $name write_table $dir/tables/before_[lindex $setting 0]_[expr {$name eq "shift_ff" ? "shift" : "func"}].csv
 }
 
-# Footprint of a master: size, each pin's shapes, and the obstructions
+# Footprints
+# A twin is used only if it has the master's size, pins and routing
+# obstructions; the flavours differ only in their implant layers.
 proc footprint {master} {
   set shapes [list [$master getWidth] [$master getHeight]]
   foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
@@ -61,8 +88,6 @@ proc footprint {master} {
     }
     lappend shapes [$mterm getName] [lsort $boxes]
   }
-  # Obstructions on the routing and cut layers; the threshold implant layers
-  # (RVTN, LVTN, SLVTN and their P twins) are what the flavours differ in.
   set boxes {}
   foreach box [$master getObstructions] {
     set layer [$box getTechLayer]
@@ -75,607 +100,638 @@ proc footprint {master} {
   return $shapes
 }
 
-# The twin of a master in a flavour, if the kit has it with the same footprint
-# and a timing view; NULL otherwise. Pairs that differ are listed once.
 set twins [dict create]
-proc twin_master {master flavour} {
+proc twin_of {master_name flavour} {
   global twins db
-  set key "[$master getName] $flavour"
-  if {[dict exists $twins $key]} {
-    return [dict get $twins $key]
-  }
-  set twin [$db findMaster [twin_name [$master getName] $flavour]]
-  if {$twin ne "NULL"} {
-    if {[llength [get_lib_cells -quiet */[$twin getName]]] == 0} {
-      note "no timing view of [$twin getName]: not used"
-      set twin NULL
-    } elseif {[footprint $master] ne [footprint $twin]} {
-      note "[$master getName] and [$twin getName] differ in footprint: not used"
-      set twin NULL
+  set key "$master_name $flavour"
+  if {![dict exists $twins $key]} {
+    set twin [twin_name $master_name $flavour]
+    set master [$db findMaster $master_name]
+    set found [$db findMaster $twin]
+    if {$found eq "NULL" || $twin eq $master_name} {
+      set twin ""
+    } elseif {[llength [get_lib_cells -quiet */$twin]] == 0} {
+      note "no timing view of $twin: not used"
+      set twin ""
+    } elseif {[footprint $master] ne [footprint $found]} {
+      note "$master_name and $twin differ in footprint: not used"
+      set twin ""
     }
+    dict set twins $key $twin
   }
-  dict set twins $key $twin
-  return $twin
+  return [dict get $twins $key]
 }
 
-# Cells and pins
+proc master_of {name} {
+  return [[find_inst $name] getMaster]
+}
 
-# The clock network: every cell that a clock port reaches before a register's
-# clock pin, clock gates included
+# Cells
+
+# The clock network: every cell between a clock port and a register's clock
+# pin, clock gates included
 set clock_cells [dict create]
 foreach cell [get_fanout -from [get_ports {core_clk ring_clk}] -flat -only_cells] {
   set name [get_full_name $cell]
-  if {$name eq ""} {
+  set inst [find_inst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
     continue
   }
-  set lib_cell [get_property $cell liberty_cell]
-  if {$lib_cell ni {"" NULL} && ![get_property $lib_cell is_sequential]} {
-    dict set clock_cells $name 1
-  } elseif {[string match ICG* [get_property $cell ref_name]]} {
+  if {![is_register $inst] && ![is_spare $inst]} {
     dict set clock_cells $name 1
   }
 }
-note "[dict size $clock_cells] cells on the clock network keep their cells"
+note "[dict size $clock_cells] cells on the clock network"
 
-# SRAM pins and, if kept, their cones
-set sram_pins {}
-set sram_cone [dict create]
-foreach cell [get_cells *] {
-  if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-    continue
-  }
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin direction] in {input output} && [get_property $pin lib_pin_name] ne $sram_clock_pin} {
-      lappend sram_pins $pin
-    }
+# SRAM paths by direction: the fan-in of the SRAM inputs and the fan-out of
+# the SRAM outputs
+set sram_list [sram_pins]
+set inputs {}
+set outputs {}
+foreach {pin direction} $sram_list {
+  if {$direction eq "input"} {
+    lappend inputs $pin
+  } else {
+    lappend outputs $pin
   }
 }
-if {$recover_keep_sram_cones} {
-  set inputs {}
-  set outputs {}
-  foreach pin $sram_pins {
-    if {[get_property $pin direction] eq "input"} {
-      lappend inputs $pin
-    } else {
-      lappend outputs $pin
+set sram_directions [dict create]
+foreach cell [get_fanin -to $inputs -flat -only_cells] {
+  dict lappend sram_directions [get_full_name $cell] input
+}
+foreach cell [get_fanout -from $outputs -flat -only_cells] {
+  dict lappend sram_directions [get_full_name $cell] read
+}
+note "[expr {[llength $sram_list] / 2}] SRAM pins; [dict size $sram_directions] cells on SRAM paths"
+
+# The slack that a cell needs through it in a flavour: the ECO margin, or
+# more through RVT, and on an SRAM path the SRAM floor plus the costliest tap
+proc required {name flavour} {
+  global recover_setup_margin recover_rvt_margin sram_directions sram_keep
+  set need [expr {$flavour eq "R" ? $recover_rvt_margin : $recover_setup_margin}]
+  if {[dict exists $sram_directions $name]} {
+    foreach direction [dict get $sram_directions $name] {
+      set need [expr {max($need, $sram_keep($direction,$flavour))}]
     }
   }
-  # the fan-in of the SRAM inputs, and the whole fan-in of every endpoint that
-  # an SRAM output reaches, so that no slew or load change reaches those paths
-  set ends [concat $inputs [get_fanout -from $outputs -flat -endpoints_only]]
-  foreach cell [get_fanin -to $ends -flat -only_cells] {
-    dict set sram_cone [get_full_name $cell] 1
-  }
-  note "[llength $sram_pins] SRAM pins; [dict size $sram_cone] cells in their cones keep their cells"
+  return $need
 }
 
-# Port paths: every cell in the fan-in of an endpoint that an input port
-# reaches, or of an output port. Their budgets count from a register near
-# the mean clock arrival, picked when the constraints are read, and a session
-# with both corners loaded picks another register than sign-off's one-corner
-# session does, so this session's slack there differs from sign-off's by up
-# to 11 ps either way, and a path that is not the worst in this session can be
-# the worst in sign-off's. They keep their cells.
-set port_cone [dict create]
-if {!$recover_port_paths} {
-  set inputs {}
-  set outputs {}
-  foreach port [get_ports -quiet *] {
-    set name [get_full_name $port]
-    set direction [get_property $port direction]
-    if {$direction eq "input" && $name ni $recover_constant_ports} {
-      lappend inputs $port
-    } elseif {$direction eq "output"} {
-      lappend outputs $port
-    }
-  }
-  # The endpoints that an input port reaches, and the output ports: every cell
-  # in their fan-in, so that no slew or load change reaches a port path either
-  set ends [concat [get_fanout -from $inputs -flat -endpoints_only] $outputs]
-  foreach cell [get_fanin -to $ends -flat -only_cells] {
-    dict set port_cone [get_full_name $cell] 1
-  }
-  note "[dict size $port_cone] cells on port paths keep their cells"
-}
-
-# Candidates: standard cells in LVT or SLVT off the clock network, neither
-# spare nor tie, nor in a kept SRAM cone or on a port path; registers only if
-# the settings let them move
-set candidates {}
-set pins_of [dict create]
-set sta_name [dict create]
-set clock_move [dict create]
-set skipped [dict create]
-foreach cell [get_cells *] {
-  set name [get_full_name $cell]
-  set inst [sta::sta_to_db_inst $cell]
+# Candidates: standard cells of the flavours that the settings let move,
+# neither spare nor tie; registers and clock cells as the settings say
+set logic {}
+set registers {}
+set clock_candidates {}
+set kinds [dict create]
+foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   }
+  set name [inst_name $inst]
   if {[flavour_of [$master getName]] ni {L SL}} {
-    dict incr skipped "flavour"
-    continue
-  }
-  if {[is_spare $inst] || [string match TIE* [$master getName]]} {
-    dict incr skipped "spare or tie"
-    continue
-  }
-  if {[dict exists $clock_cells $name]} {
-    dict incr skipped "clock network"
-    continue
-  }
-  if {[dict exists $sram_cone $name]} {
-    dict incr skipped "SRAM cone"
-    continue
-  }
-  if {[dict exists $port_cone $name]} {
-    dict incr skipped "port path"
-    continue
-  }
-  if {!$recover_registers} {
-    set lib_cell [get_property $cell liberty_cell]
-    if {$lib_cell ni {"" NULL} && [get_property $lib_cell is_sequential]} {
-      dict incr skipped "register"
-      continue
+    dict incr kinds other
+  } elseif {[is_spare $inst] || [string match TIE* [$master getName]]} {
+    dict incr kinds "spare or tie"
+  } elseif {[dict exists $clock_cells $name]} {
+    if {[string match ICG* [$master getName]]} {
+      dict incr kinds "clock gate"
+    } else {
+      lappend clock_candidates $name
     }
+  } elseif {[is_register $inst]} {
+    lappend registers $name
+  } else {
+    lappend logic $name
   }
-  lappend candidates $inst
-  dict set pins_of $inst [get_pins -of_objects $cell]
-  dict set sta_name $inst $name
 }
-note "[llength $candidates] candidate cells; kept: $skipped"
+note "candidates: [llength $logic] logic cells, [llength $registers] registers, [llength $clock_candidates] clock buffers; kept: $kinds"
 
-# Registers by leaf clock net
-set leaf_of [dict create]
-set leaf_registers [dict create]
-foreach cell [get_cells *] {
-  set lib_cell [get_property $cell liberty_cell]
-  if {$lib_cell in {"" NULL} || ![get_property $lib_cell is_sequential] || [string match ICG* [get_property $cell ref_name]]} {
-    continue
+# State before any move
+
+proc sram_pin_floor {name direction start} {
+  global sram_keep
+  set key [expr {$direction eq "input" ? "input" : "read"}]
+  return [expr {min($start, $sram_keep($key,L))}]
+}
+
+proc record_start {} {
+  global endpoint_floor sram_floor_of protected limits_before recover_setup_margin sram_list sram_directions sram_keep
+  set endpoint_floor [dict create]
+  foreach pin [sta::endpoints] {
+    dict set endpoint_floor [get_full_name $pin] [expr {min([slack_ps $pin max], $recover_setup_margin)}]
   }
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin lib_pin_name] eq "CLK"} {
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net eq ""} {
-        continue
+  set sram_floor_of [dict create]
+  foreach {pin direction} $sram_list {
+    dict set sram_floor_of [get_full_name $pin] [list $direction [sram_pin_floor [get_full_name $pin] $direction [slack_ps $pin max]]]
+  }
+  # Cells on SRAM paths under the slack that a move would need keep their
+  # worst slack.
+  set protected [dict create]
+  dict for {name directions} $sram_directions {
+    set slack [cell_slack $name]
+    foreach direction $directions {
+      if {$slack < $sram_keep($direction,L)} {
+        dict set protected $name $slack
       }
-      set net [get_full_name $net]
-      dict set leaf_of [get_full_name $cell] $net
-      dict lappend leaf_registers $net [get_full_name $cell]
     }
   }
+  set limits_before [llength [limit_violators]]
+  note [format "rules hold from here: setup %.1f ps, hold %.1f ps, %d limit violations, %d protected cells on SRAM paths" \
+    [sta::worst_slack -max] [sta::worst_slack -min] $limits_before [dict size $protected]]
 }
-note "[dict size $leaf_of] registers on [dict size $leaf_registers] leaf clock nets"
 
-# Worst setup slack through a cell, in ps
-proc cell_slack {inst} {
-  set worst 1e30
-  foreach pin [dict get $::pins_of $inst] {
-    set slack [ps [$pin slack max]]
-    if {$slack < $worst} {
-      set worst $slack
+# Failures of the rules in this session, each as pin, check and how it is traced
+proc own_failures {} {
+  global endpoint_floor sram_floor_of protected limits_before
+  set failures {}
+  foreach pin [sta::endpoints] {
+    set name [get_full_name $pin]
+    if {[dict exists $endpoint_floor $name] && [slack_ps $pin max] < [dict get $endpoint_floor $name] - 0.001} {
+      lappend failures [list $name max to]
     }
   }
-  return $worst
-}
-
-proc required_for {flavour} {
-  return [expr {$flavour eq "R" ? $::recover_rvt_margin : $::recover_setup_margin}]
-}
-
-# State before the stage
-set endpoints [sta::endpoints]
-set endpoint_floor [dict create]
-foreach pin $endpoints {
-  set slack [ps [$pin slack max]]
-  dict set endpoint_floor $pin [expr {min($slack, $recover_setup_margin)}]
-}
-set sram_floor [dict create]
-foreach pin $sram_pins {
-  dict set sram_floor $pin [ps [$pin slack max]]
-}
-proc limit_violators {} {
-  tee -variable report -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-  set pins {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
+  dict for {name entry} $sram_floor_of {
+    lassign $entry direction floor
+    if {$direction eq "output" && [slack_ps [get_pins $name] max] < $floor - 0.001} {
+      lappend failures [list $name max through]
+    } elseif {$direction eq "input" && [slack_ps [get_pins $name] max] < $floor - 0.001} {
+      lappend failures [list $name max to]
     }
   }
-  return $pins
+  dict for {name slack} $protected {
+    if {[cell_slack $name] < $slack - 0.001} {
+      set worst ""
+      foreach pin [pins_of $name] {
+        if {$worst eq "" || [slack_ps $pin max] < [slack_ps $worst max]} {
+          set worst $pin
+        }
+      }
+      lappend failures [list [get_full_name $worst] max through]
+    }
+  }
+  set limits [limit_violators]
+  if {[llength $limits] > $limits_before} {
+    foreach pin $limits {
+      lappend failures [list $pin limit to]
+    }
+  }
+  return $failures
 }
-set setup_before [sta::worst_slack -max]
-set hold_before [sta::worst_slack -min]
-set hold_floor [expr {min($hold_before, $recover_hold_margin)}]
-set limits_before [llength [limit_violators]]
-note [format "before: setup %.1f ps, hold %.1f ps, %d limit violations, %d endpoints" \
-  $setup_before $hold_before $limits_before [llength $endpoints]]
 
-# The moves whose cells are named in a dict of names
-proc moves_in {moved names} {
+proc moved_in {moved names} {
   set hits {}
-  dict for {inst from} $moved {
-    if {[dict exists $names [dict get $::sta_name $inst]]} {
-      lappend hits $inst
+  foreach name $names {
+    if {[dict exists $moved $name]} {
+      lappend hits $name
     }
   }
   return $hits
 }
 
-# Rule checks after a round: the moves to take back
+# The moves of a round to take back, and why
+# A move to a faster flavour needs no slack of its own.
+proc slower {from to} {
+  set rank {SL 0 L 1 R 2}
+  return [expr {[dict get $rank $to] > [dict get $rank $from]}]
+}
+
 proc broken_moves {moved} {
-  global endpoint_floor sram_floor hold_floor limits_before recover_setup_margin
   set back [dict create]
-  # cells whose own slack fell under what their new flavour needs
-  dict for {inst from} $moved {
-    if {[dict exists $::clock_move $inst]} {
-      continue
-    }
-    set flavour [flavour_of [[$inst getMaster] getName]]
-    if {[cell_slack $inst] < [required_for $flavour]} {
-      dict set back $inst 1
+  dict for {name from} $moved {
+    set flavour [flavour_of [[master_of $name] getName]]
+    if {![dict exists $::clock_cells $name] && [slower [flavour_of $from] $flavour]
+        && [cell_slack $name] < [required $name $flavour]} {
+      dict set back $name 1
     }
   }
   if {[dict size $back] > 0} {
     return [list [dict keys $back] "own slack"]
   }
-  # endpoints, SRAM pins and hold: the moves in the fan-in of what failed
-  set failed {}
-  dict for {pin floor} $endpoint_floor {
-    if {[ps [$pin slack max]] < $floor - 0.001} {
-      lappend failed $pin
+  set reasons {}
+  set unplaced 0
+  foreach failure [own_failures] {
+    lassign $failure pin side how
+    if {$side eq "limit"} {
+      set names [lmap cell [get_fanin -to [get_pins $pin] -flat -only_cells -levels 1] {get_full_name $cell}]
+    } else {
+      set names [near_failure [get_pins $pin] $side $how]
     }
+    set hits [moved_in $moved $names]
+    if {[llength $hits] == 0 && $side ne "limit"} {
+      set hits [moved_in $moved [fanin_names [get_pins $pin]]]
+    }
+    if {[llength $hits] == 0} {
+      incr unplaced
+    }
+    foreach name $hits {
+      dict set back $name 1
+    }
+    lappend reasons "ss $pin $side"
   }
-  set sram_out {}
-  dict for {pin floor} $sram_floor {
-    if {[ps [$pin slack max]] < $floor - 0.001} {
-      if {[get_property $pin direction] eq "input"} {
-        lappend failed $pin
-      } else {
-        lappend sram_out $pin
+  dict for {session failures} [all_sessions child_check] {
+    foreach failure $failures {
+      lassign $failure pin side how slack names
+      set hits [moved_in $moved $names]
+      if {[llength $hits] == 0 && $side ne "limit"} {
+        set hits [moved_in $moved [session_call $session fanin_of $pin]]
       }
-    }
-  }
-  if {[sta::worst_slack -min] < $hold_floor - 0.001} {
-    foreach pin $::endpoints {
-      if {[ps [$pin slack min]] < $hold_floor - 0.001} {
-        lappend failed $pin
+      if {[llength $hits] == 0} {
+        incr unplaced
       }
+      foreach name $hits {
+        dict set back $name 1
+      }
+      lappend reasons "$session $pin $side $slack"
     }
   }
-  set limits [limit_violators]
-  if {[llength $failed] == 0 && [llength $sram_out] == 0 && [llength $limits] <= $limits_before} {
+  if {[llength $reasons] == 0} {
     return [list {} ""]
   }
-  # Each failure is traced along its worst path, and the moves on and next
-  # to it are taken back. Failures with no move near their path take back the
-  # moves in their whole fan-in.
-  set cone [dict create]
-  set whole {}
-  foreach entry [concat [lmap pin $failed {list $pin}] [lmap pin $sram_out {list $pin through}]] {
-    lassign $entry pin how
-    set found 0
-    foreach delay {max min} {
-      if {$how eq "through"} {
-        set path_ends [find_timing_paths -through $pin -path_delay $delay]
-      } else {
-        set path_ends [find_timing_paths -to $pin -path_delay $delay]
-      }
-      foreach path_end $path_ends {
-        if {$how eq "through" && $delay eq "min"} {
-          continue
-        }
-        set end_pin [$path_end pin]
-        if {$delay eq "min"} {
-          set floor $::hold_floor
-        } else {
-          set floor -1e30
-          if {[dict exists $::endpoint_floor $end_pin]} {
-            set floor [dict get $::endpoint_floor $end_pin]
-          }
-          if {[dict exists $::sram_floor $end_pin]} {
-            set floor [expr {max($floor, [dict get $::sram_floor $end_pin])}]
-          }
-        }
-        if {$how ne "through" && [ps [$path_end slack]] >= $floor - 0.001} {
-          continue
-        }
-        set on_path [dict create]
-        set inputs {}
-        set outputs {}
-        foreach point [$path_end points] {
-          set cell [get_cells -quiet -of_objects [$point pin]]
-          if {$cell eq ""} {
-            continue
-          }
-          set cell_name [get_full_name $cell]
-          if {$cell_name eq "" || [dict exists $on_path $cell_name]} {
-            continue
-          }
-          dict set on_path $cell_name 1
-          foreach cell_pin [get_pins -of_objects $cell] {
-            if {[get_property $cell_pin direction] eq "input"} {
-              lappend inputs $cell_pin
-            } else {
-              lappend outputs $cell_pin
-            }
-          }
-        }
-        # the path's cells, the drivers of their inputs (slew), the loads of
-        # their outputs (pin load), and the registers on the leaf clock nets
-        # of its cells (clock pin load on the leaf buffer)
-        set near $on_path
-        if {[llength $inputs] > 0} {
-          foreach cell [get_fanin -to $inputs -flat -only_cells -levels 1] {
-            dict set near [get_full_name $cell] 1
-          }
-        }
-        if {[llength $outputs] > 0} {
-          foreach cell [get_fanout -from $outputs -flat -only_cells -levels 1] {
-            dict set near [get_full_name $cell] 1
-          }
-        }
-        foreach cell_name [dict keys $on_path] {
-          if {[dict exists $::leaf_of $cell_name]} {
-            foreach mate [dict get $::leaf_registers [dict get $::leaf_of $cell_name]] {
-              dict set near $mate 1
-            }
-          }
-        }
-        set hits [moves_in $moved $near]
-        foreach inst $hits {
-          dict set cone $inst 1
-        }
-        if {[llength $hits] > 0} {
-          set found 1
-        }
-      }
-    }
-    if {!$found} {
-      if {$how eq "through"} {
-        lappend whole {*}[get_fanout -from $pin -flat -endpoints_only]
-      } else {
-        lappend whole $pin
-      }
-    }
+  if {$unplaced > 0} {
+    return [list [dict keys $moved] "[llength $reasons] failures, $unplaced with no move in their cones ([lrange $reasons 0 2])"]
   }
-  if {[llength $whole] > 0} {
-    set names [dict create]
-    foreach cell [get_fanin -to $whole -flat -only_cells] {
-      dict set names [get_full_name $cell] 1
-      set name [get_full_name $cell]
-      if {[dict exists $::leaf_of $name]} {
-        foreach mate [dict get $::leaf_registers [dict get $::leaf_of $name]] {
-          dict set names $mate 1
-        }
-      }
-    }
-    foreach inst [moves_in $moved $names] {
-      dict set cone $inst 1
-    }
-  }
-  if {[llength $limits] > $limits_before} {
-    foreach pin $limits {
-      set found [get_pins -quiet $pin]
-      if {$found eq ""} {
-        error "recovery: limit report names $pin, which the timer does not find"
-      }
-      set names [dict create]
-      foreach cell [get_fanin -to $found -flat -only_cells -levels 1] {
-        dict set names [get_full_name $cell] 1
-      }
-      foreach inst [moves_in $moved $names] {
-        dict set cone $inst 1
-      }
-    }
-  }
-  set back $cone
-  set first [lrange [concat $failed $sram_out] 0 2]
-  set names {}
-  foreach pin $first {
-    lappend names "[get_full_name $pin] [format %.2f [ps [$pin slack max]]]/[format %.2f [ps [$pin slack min]]]"
-  }
-  return [list [dict keys $back] [format "%d endpoints, %d SRAM outputs, %d limits (%s; %s)" \
-    [llength $failed] [llength $sram_out] [llength $limits] [join $names ", "] [lrange $limits 0 2]]]
+  return [list [dict keys $back] "[llength $reasons] failures ([lrange $reasons 0 2])"]
 }
 
-proc move {inst master} {
-  $inst swapMaster $master
+# Moves in every session, and the constraints read again where a clock
+# arrival may have moved
+set stale_shown 0
+proc move_all {moves} {
+  apply_moves $moves
+  all_sessions apply_moves $moves
+  set clocked 0
+  foreach {name master} $moves {
+    if {[dict exists $::clock_cells $name] || [is_register [find_inst $name]]} {
+      set clocked 1
+      break
+    }
+  }
+  if {$clocked && !$::stale_shown} {
+    # The port reading as it stands before the constraints are read again,
+    # beside the reading after, the first time that the register picked moves
+    set before [session_references]
+    write_table $::dir/tables/stale_ss_func.csv
+    session_constraints $::func_sdc
+    if {[session_references] ne $before} {
+      set ::stale_shown 1
+      write_table $::dir/tables/fresh_ss_func.csv
+      note "port budgets' registers before reading the constraints again: $before; after: [session_references]"
+    }
+    all_sessions session_constraints_again
+  } elseif {$clocked} {
+    session_constraints $::func_sdc
+    all_sessions session_constraints_again
+  }
+  return $clocked
 }
 
 # One round: move the given cells to a flavour, then take back moves until
-# every rule holds. Returns the number of moves kept.
-proc round {label insts to} {
+# every rule holds. Returns the names kept.
+proc round {label names to} {
   global recover_revert_passes
   set moved [dict create]
-  foreach inst $insts {
-    set master [$inst getMaster]
-    set twin [twin_master $master $to]
-    if {$twin ne "NULL"} {
-      dict set moved $inst $master
-      move $inst $twin
+  set moves {}
+  foreach name $names {
+    set master [[master_of $name] getName]
+    set twin [twin_of $master $to]
+    if {$twin ne ""} {
+      dict set moved $name $master
+      lappend moves $name $twin
     }
   }
   if {[dict size $moved] == 0} {
-    set ::last_kept {}
-    return 0
+    return {}
   }
+  move_all $moves
   set tried [dict size $moved]
   for {set pass 0} {$pass < $recover_revert_passes} {incr pass} {
     lassign [broken_moves $moved] back reason
-    if {[llength $back] == 0} {
-      if {$reason eq ""} {
-        break
-      }
-      # a rule is broken and no move lies in its cone: take back the round
-      note "  $label: $reason, no move in their cones: the round is taken back"
-      set back [dict keys $moved]
-    } else {
-      note "  $label: [llength $back] moves taken back for $reason"
+    if {$reason eq ""} {
+      break
     }
-    foreach inst $back {
-      move $inst [dict get $moved $inst]
-      dict unset moved $inst
+    note "  $label: [llength $back] moves taken back for $reason"
+    set undo {}
+    foreach name $back {
+      lappend undo $name [dict get $moved $name]
+      dict unset moved $name
     }
+    move_all $undo
     if {[dict size $moved] == 0} {
       break
     }
   }
   if {$pass == $recover_revert_passes} {
-    lassign [broken_moves $moved] back reason
-    if {$reason ne ""} {
-      dict for {inst master} $moved {
-        move $inst $master
-      }
-      set moved [dict create]
+    set undo {}
+    dict for {name master} $moved {
+      lappend undo $name $master
     }
+    move_all $undo
+    set moved [dict create]
+    note "  $label: still broken after $recover_revert_passes passes, taken back whole"
   }
-  note [format "%-24s tried %6d kept %6d  setup %.1f hold %.1f" $label $tried [dict size $moved] \
+  note [format "%-30s tried %6d kept %6d  setup %.1f hold %.1f" $label $tried [dict size $moved] \
     [sta::worst_slack -max] [sta::worst_slack -min]]
-  set ::last_kept [dict keys $moved]
-  return [dict size $moved]
+  return [dict keys $moved]
 }
 
-foreach {from to} $recover_steps {
-  set required [required_for $to]
-  foreach threshold $recover_thresholds {
-    set batch {}
-    foreach inst $candidates {
-      if {[flavour_of [[$inst getMaster] getName]] eq $from && [cell_slack $inst] >= $required + $threshold} {
-        lappend batch $inst
+proc slvt_share {} {
+  set counts [dict create]
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    dict incr counts [flavour_of [$master getName]]
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  return [expr {double([dict exists $counts SL] ? [dict get $counts SL] : 0) / $total}]
+}
+
+record_start
+
+# SRAM floors
+# A path that starts or ends at an SRAM and lies under the metal-only stage's
+# SRAM floor is brought up to it by moving LVT cells on it to SLVT, within
+# the SLVT share of release 1.3.
+set floor_moves 0
+for {set pass 0} {$pass < $recover_floor_passes} {incr pass} {
+  set batch {}
+  set short {}
+  foreach {pin direction} $sram_list {
+    set key [expr {$direction eq "input" ? "input" : "read"}]
+    if {[slack_ps $pin max] >= $sram_floor($key)} {
+      continue
+    }
+    lappend short "[get_full_name $pin] [format %.1f [slack_ps $pin max]]"
+    set how [expr {$direction eq "input" ? "-to" : "-through"}]
+    foreach path_end [find_timing_paths $how $pin -path_delay max] {
+      foreach path_pin [[$path_end path] pins] {
+        set name [cell_name_of $path_pin]
+        if {$name ne "" && [flavour_of [[master_of $name] getName]] eq "L" && ![dict exists $clock_cells $name]} {
+          lappend batch $name
+        }
       }
     }
-    round "$from to $to, +$threshold ps" $batch $to
   }
-  # Then the cells left with room, in batches, most slack first
+  if {[llength $short] == 0} {
+    break
+  }
+  note "SRAM pins under their floor: [llength $short] ([lrange $short 0 3])"
+  set batch [lsort -unique $batch]
+  if {[llength $batch] == 0} {
+    note "no LVT cell left on their worst paths"
+    break
+  }
+  set kept [round "SRAM floor, pass $pass" $batch SL]
+  incr floor_moves [llength $kept]
+  if {[slvt_share] > $slvt_share_release} {
+    error "recovery: the SRAM floors take the SLVT share to [format %.2f [expr {100 * [slvt_share]}]] %"
+  }
+}
+set still {}
+foreach {pin direction} $sram_list {
+  set key [expr {$direction eq "input" ? "input" : "read"}]
+  if {[slack_ps $pin max] < $sram_floor($key)} {
+    lappend still "[get_full_name $pin] [format %.1f [slack_ps $pin max]]"
+  }
+}
+note "$floor_moves cells moved to SLVT for the SRAM floors; [llength $still] SRAM pins still under them [lrange $still 0 3]"
+if {[llength $still] > 0} {
+  error "recovery: SRAM pins under the floor after the flavour changes: $still"
+}
+record_start
+
+# Clock tree
+# Buffers move from SLVT to LVT one level of the tree at a time, counted from
+# the sinks, so that each level slows alike. Each level is measured at every
+# corner for insertion, skew and the port registers' spread, and taken back
+# whole if any of them or any other rule fails.
+proc clock_level {name} {
+  global clock_level_of clock_cells
+  if {[info exists clock_level_of($name)]} {
+    return $clock_level_of($name)
+  }
+  set level 0
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      set load [inst_name [$sink getInst]]
+      if {[$sink isInputSignal] && [dict exists $clock_cells $load]} {
+        set level [expr {max($level, [clock_level $load] + 1)}]
+      }
+    }
+  }
+  set clock_level_of($name) $level
+  return $level
+}
+
+proc clock_check {label} {
+  global insertion_max skew_max recover_port_spread_max
+  set figures [dict create ss [clock_figures]]
+  dict for {name result} [all_sessions child_figures] {
+    if {$name ne "shift_ff"} {
+      dict set figures $name [dict filter $result key insertion skew port_spread]
+    }
+  }
+  set failed {}
+  dict for {corner values} $figures {
+    dict with values {
+      if {$insertion > $insertion_max} {
+        lappend failed "$corner insertion [format %.1f $insertion]"
+      }
+      if {$skew > $skew_max} {
+        lappend failed "$corner skew [format %.1f $skew]"
+      }
+      if {$port_spread > $recover_port_spread_max} {
+        lappend failed "$corner port spread [format %.1f $port_spread]"
+      }
+    }
+  }
+  set line "  $label clock:"
+  dict for {corner values} $figures {
+    append line [format " %s %.1f/%.1f/%.1f" $corner [dict get $values insertion] [dict get $values skew] [dict get $values port_spread]]
+  }
+  note "$line (insertion/skew/port spread, ps)"
+  return $failed
+}
+
+if {$recover_clock_tree} {
+  clock_check "before the tree moves"
+  set by_level [dict create]
+  foreach name $clock_candidates {
+    if {[flavour_of [[master_of $name] getName]] eq "SL"} {
+      dict lappend by_level [clock_level $name] $name
+    }
+  }
+  foreach level [lsort -integer [dict keys $by_level]] {
+    set names [dict get $by_level $level]
+    set kept [round "clock level $level" $names L]
+    if {[llength $kept] < [llength $names]} {
+      if {[llength $kept] > 0} {
+        set undo {}
+        foreach name $kept {
+          lappend undo $name [twin_of [[master_of $name] getName] SL]
+        }
+        move_all $undo
+      }
+      note "  clock level $level: [llength $names] buffers kept in SLVT"
+      continue
+    }
+    set failed [clock_check "level $level"]
+    if {[llength $failed] > 0} {
+      set undo {}
+      foreach name $kept {
+        lappend undo $name [twin_of [[master_of $name] getName] SL]
+      }
+      move_all $undo
+      note "  clock level $level taken back: $failed"
+    }
+  }
+  clock_check "after the tree moves"
+}
+
+# Registers and logic
+# Cells move in rounds: those whose worst setup slack lies at least a
+# threshold above what they need after the move, most slack first; then the
+# rest in batches; then one cell from each group of equal slack (the cells of
+# one worst path) a round.
+proc step {label names from to} {
+  global recover_thresholds recover_batch recover_greedy_rounds
+  foreach threshold $recover_thresholds {
+    set batch {}
+    foreach name $names {
+      if {[flavour_of [[master_of $name] getName]] eq $from && [cell_slack $name] >= [required $name $to] + $threshold} {
+        lappend batch $name
+      }
+    }
+    round "$label $from to $to, +$threshold" $batch $to
+  }
   set rest {}
-  foreach inst $candidates {
-    if {[flavour_of [[$inst getMaster] getName]] eq $from && [cell_slack $inst] >= $required} {
-      lappend rest [list $inst [cell_slack $inst]]
+  foreach name $names {
+    if {[flavour_of [[master_of $name] getName]] eq $from} {
+      set room [expr {[cell_slack $name] - [required $name $to]}]
+      if {$room >= 0} {
+        lappend rest [list $name $room]
+      }
     }
   }
   set rest [lsort -real -decreasing -index 1 $rest]
   for {set first 0} {$first < [llength $rest]} {incr first $recover_batch} {
     set batch {}
     foreach entry [lrange $rest $first [expr {$first + $recover_batch - 1}]] {
-      set inst [lindex $entry 0]
-      if {[cell_slack $inst] >= $required} {
-        lappend batch $inst
+      set name [lindex $entry 0]
+      if {[cell_slack $name] >= [required $name $to]} {
+        lappend batch $name
       }
     }
-    round "$from to $to, batch $first" $batch $to
+    round "$label $from to $to, batch $first" $batch $to
   }
-  # Then what is still left. Cells on one worst path share its slack, and
-  # moving them together breaks it, so each round moves one cell from each
-  # group of equal worst slack, the widest (leakiest) first. A cell whose move
-  # was taken back in a round that kept others is not tried again in this step.
   set exhausted [dict create]
   for {set pass 0} {$pass < $recover_greedy_rounds} {incr pass} {
     set pick [dict create]
-    foreach inst $candidates {
-      if {[dict exists $exhausted $inst] || [flavour_of [[$inst getMaster] getName]] ne $from} {
+    foreach name $names {
+      if {[dict exists $exhausted $name] || [flavour_of [[master_of $name] getName]] ne $from} {
         continue
       }
-      set slack [cell_slack $inst]
-      if {$slack < $required} {
+      set slack [cell_slack $name]
+      if {$slack < [required $name $to]} {
         continue
       }
       set key [format %.2f $slack]
-      set width [[$inst getMaster] getWidth]
+      set width [[master_of $name] getWidth]
       if {![dict exists $pick $key] || $width > [lindex [dict get $pick $key] 1]} {
-        dict set pick $key [list $inst $width]
+        dict set pick $key [list $name $width]
       }
     }
-    set batch {}
-    foreach entry [dict values $pick] {
-      lappend batch [lindex $entry 0]
-    }
+    set batch [lmap entry [dict values $pick] {lindex $entry 0}]
     if {[llength $batch] == 0} {
       break
     }
-    if {[round "$from to $to, pick $pass" $batch $to] == 0} {
-      # taken back whole: no move is to blame alone, so none is dropped
+    set kept [round "$label $from to $to, pick $pass" $batch $to]
+    if {[llength $kept] == 0} {
       continue
     }
-    set kept [dict create]
-    foreach inst $::last_kept {
-      dict set kept $inst 1
+    set keep [dict create]
+    foreach name $kept {
+      dict set keep $name 1
     }
-    foreach inst $batch {
-      if {![dict exists $kept $inst]} {
-        dict set exhausted $inst 1
+    foreach name $batch {
+      if {![dict exists $keep $name]} {
+        dict set exhausted $name 1
       }
     }
   }
 }
 
-# Clock tree: buffers move from SLVT to LVT in small rounds after the logic,
-# each round taken back whole if any rule breaks, since a clock buffer is on
-# no data path that the tracing follows. Insertion and skew are measured after
-# the stage by the clock report against their limits.
-set clock_moved 0
-if {$recover_clock_tree} {
-  set clock_candidates {}
-  foreach cell [get_cells *] {
-    set name [get_full_name $cell]
-    if {![dict exists $clock_cells $name]} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst $cell]
-    if {[flavour_of [[$inst getMaster] getName]] ne "SL" || [twin_master [$inst getMaster] L] eq "NULL"} {
-      continue
-    }
-    dict set clock_move $inst 1
-    dict set sta_name $inst $name
-    dict set pins_of $inst [get_pins -of_objects $cell]
-    lappend clock_candidates $inst
+foreach {kind from to} $recover_steps {
+  if {$kind eq "registers" && $recover_registers} {
+    step registers $registers $from $to
+  } elseif {$kind eq "logic"} {
+    step logic $logic $from $to
   }
-  note "[llength $clock_candidates] clock buffers in SLVT"
-  for {set first 0} {$first < [llength $clock_candidates]} {incr first $recover_clock_batch} {
-    set batch [lrange $clock_candidates $first [expr {$first + $recover_clock_batch - 1}]]
-    incr clock_moved [round "clock SL to L, batch $first" $batch L]
-  }
-  note "$clock_moved clock buffers moved to LVT"
 }
 
 # Moves elsewhere can slow a path through an earlier move by its slew alone.
-# A cell in RVT left under its margin goes back to LVT, which only speeds it.
-set mended 0
-foreach inst $candidates {
-  set master [$inst getMaster]
-  if {[flavour_of [$master getName]] eq "R" && [cell_slack $inst] < $recover_rvt_margin} {
-    move $inst [twin_master $master L]
-    incr mended
+# A cell left under what its flavour needs goes one step faster.
+set mended {}
+foreach name [concat $logic $registers] {
+  set master [[master_of $name] getName]
+  set flavour [flavour_of $master]
+  if {$flavour in {R L} && [cell_slack $name] < [required $name $flavour]} {
+    lappend mended $name [twin_of $master [expr {$flavour eq "R" ? "L" : "SL"}]]
   }
 }
-note "$mended cells in RVT under their margin went back to LVT"
+if {[llength $mended] > 0} {
+  move_all $mended
+}
+note "[expr {[llength $mended] / 2}] cells under what their flavour needs went one step faster"
 
-# Result
-set counts [dict create]
-foreach inst [$block getInsts] {
-  set flavour [flavour_of [[$inst getMaster] getName]]
-  if {$flavour ne "" && ![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ni {CORE_WELLTAP CORE_SPACER}} {
-    dict incr counts $flavour
-  }
+# Port reading
+# The constraints were read again after every round that moved a register or
+# a clock buffer. Read once more, they must pick the same registers.
+set references [session_references]
+session_constraints $func_sdc
+if {[session_references] ne $references} {
+  error "recovery: the port budgets' registers moved without the constraints being read again: $references, now [session_references]"
 }
-set setup_after [sta::worst_slack -max]
-set hold_after [sta::worst_slack -min]
-set limits_after [llength [limit_violators]]
-note [format "after: setup %.1f ps, hold %.1f ps, %d limit violations; cells by flavour %s" \
-  $setup_after $hold_after $limits_after $counts]
+
 lassign [broken_moves [dict create]] back reason
 if {$reason ne ""} {
   error "recovery: a rule is broken at the end: $reason"
 }
 
-save_stage recover
-summarize_stage recover
-set summary [open $dir/summary.txt a]
-puts $summary [format "%-20s setup %.1f hold %.1f limits %d" recover_before $setup_before $hold_before $limits_before]
-puts $summary [format "%-20s setup %.1f hold %.1f limits %d" recover_after $setup_after $hold_after $limits_after]
-dict for {flavour count} $counts {
-  puts $summary [format "%-20s %d" cells_$flavour $count]
+# Tables after the moves, the moves, and the result
+write_table $dir/tables/after_ss_func.csv
+dict for {name setting} $children {
+  session_call $name write_table $dir/tables/after_[lindex $setting 0]_[expr {$name eq "shift_ff" ? "shift" : "func"}].csv
 }
-close $summary
+if {$recover_clock_tree} {
+  clock_check "final"
+}
+
+set moves [open $dir/moves.tsv w]
+puts $moves "instance\tfrom\tto"
+set counts [dict create]
+set changed 0
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [inst_name $inst]
+  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ni {CORE_WELLTAP CORE_SPACER}} {
+    dict incr counts [flavour_of $master]
+  }
+  if {[dict exists $original $name] && [dict get $original $name] ne $master} {
+    puts $moves "$name\t[dict get $original $name]\t$master"
+    incr changed
+  }
+}
+close $moves
+note [format "after: setup %.1f ps, hold %.1f ps; %d cells changed; cells by flavour %s; SLVT share %.2f %%" \
+  [sta::worst_slack -max] [sta::worst_slack -min] $changed $counts [expr {100 * [slvt_share]}]]
+foreach name [dict keys $children] {
+  session_close $name
+}
 close $log

@@ -6,16 +6,20 @@
 # picks another register, so every figure that a rule reads comes from a
 # session like these.
 
+# The sequential cells come from the run-time copies that sign-off and the
+# hand-off read too (flow/handoff_liberty.tcl).
+source [file join [file dirname [info script]] handoff_liberty.tcl]
+
+# Sessions time the layout at the typical corner too, which the layout
+# stages leave out.
 proc session_libraries {corner} {
-  global lib_dir corner_tags vt_flavors macro_masters
-  set tag [dict get $corner_tags $corner]
-  foreach flavor $vt_flavors {
-    foreach file [kit_liberty $flavor $tag] {
-      read_liberty $file
-    }
-  }
-  foreach master $macro_masters {
-    read_liberty $lib_dir/$master.lib
+  global corner_tags
+  set stage_tags $corner_tags
+  set corner_tags {ss SS tt TT ff FF}
+  set files [corner_libraries $corner]
+  set corner_tags $stage_tags
+  foreach file $files {
+    read_liberty $file
   }
 }
 
@@ -46,6 +50,15 @@ proc open_session {layout corner sdc spef} {
   read_spef $spef
   session_constraints $sdc
   set ::session_corner $corner
+}
+
+# Slack of a pin in seconds, in either tool's dialect; empty where untimed
+proc pin_slack {pin side} {
+  set value [get_property $pin slack_$side]
+  if {$value eq "" || abs($value) > 1e20} {
+    return ""
+  }
+  return [sta::time_ui_sta $value]
 }
 
 # The register picked for each clock's port budgets, from the constraints
@@ -88,16 +101,21 @@ proc session_stop {} {
 }
 
 # Parent side: start a child with the settings given as environment
-# variables, and call it
-proc session_start {name script settings log} {
+# variables, at this many threads. The child loads while the parent goes on,
+# and session_ready waits for it.
+proc session_start {name script settings threads log} {
   global session_channels
   foreach {key value} $settings {
     set ::env($key) $value
   }
-  set command [list | [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) $script 2>@1]
+  set ::env(THREADS) $threads
+  set command [list | [info nameofexecutable] -no_init -no_splash -threads $threads $script 2>@1]
   set channel [open $command r+]
   fconfigure $channel -translation lf -buffering line
   dict set session_channels $name [list $channel [open $log w]]
+}
+
+proc session_ready {name} {
   session_reply $name
 }
 
@@ -124,11 +142,15 @@ proc session_reply {name} {
   }
 }
 
-proc session_call {name args} {
+proc session_send {name args} {
   global session_channels
   set channel [lindex [dict get $session_channels $name] 0]
   puts $channel $args
   flush $channel
+}
+
+proc session_call {name args} {
+  session_send $name {*}$args
   return [session_reply $name]
 }
 

@@ -67,6 +67,23 @@ CHECK_NETLIST ?= $(LAYOUT_NETLIST)
 check-floorplan: $(CHECK_DEF) $(CHECK_NETLIST)
 	DEF=$(CHECK_DEF) NETLIST=$(CHECK_NETLIST) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
+# Hand-off folders, which the timing sessions of the recovery share
+HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+
+# Run-time copies of the kit's sequential Liberty for the timing sessions. The
+# clock gate's arc condition goes, because the timer reads it as false while
+# SE is held high and would leave every gated register without a clock in
+# shift mode (see flow/handoff_liberty.tcl).
+export SEQUENTIAL_LIBERTY := $(HANDOFF_WORK)/liberty
+SEQUENTIAL_COPIES := $(foreach flavor,LVT SLVT RVT,$(foreach tag,SS TT FF,\
+  $(patsubst $(LIB_DIR)/%,$(SEQUENTIAL_LIBERTY)/%,$(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_$(tag)_nldm_2*.lib))))
+
+$(SEQUENTIAL_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+	@if cmp -s $< $@; then echo "$<: no clock gate condition to take out"; rm $@; exit 1; fi
+
 # Clock trees, routing, ECO and fill
 # The ECO stage runs on every build and changes nothing when the routed layout
 # has no violation, so the final stage always reads its database.
@@ -75,8 +92,10 @@ TIMED_COMMON := $(LAYOUT_COMMON) $(MODE_SDC) flow/modes.tcl flow/hooks.tcl $(wil
 CTS_INPUTS := $(FLOW_BUILD)/detail/narthex_seq.odb $(TIMED_COMMON) flow/cts.tcl
 ROUTE_INPUTS := $(FLOW_BUILD)/cts/narthex_seq.odb $(TIMED_COMMON) flow/route.tcl
 ECO_INPUTS := $(FLOW_BUILD)/route/narthex_seq.odb $(TIMED_COMMON) flow/eco.tcl flow/handoff_extract.tcl
-RECOVER_INPUTS := $(FLOW_BUILD)/eco/narthex_seq.odb $(TIMED_COMMON) flow/recover.tcl flow/recover_config.tcl \
-  flow/handoff_extract.tcl
+RECOVER_INPUTS := $(FLOW_BUILD)/eco/narthex_seq.odb $(FLOW_BUILD)/eco/narthex_seq.def $(LAYOUT_COMMON) \
+  $(MODE_SDC) flow/recover.tcl flow/recover_config.tcl flow/recover_rules.tcl flow/recover_session.tcl \
+  flow/recover_apply.tcl flow/session.tcl flow/margins.tcl flow/handoff_liberty.tcl flow/handoff_extract.tcl \
+  $(SEQUENTIAL_COPIES)
 FINAL_INPUTS := $(FLOW_BUILD)/recover/narthex_seq.odb $(TIMED_COMMON) flow/finish.tcl flow/handoff_extract.tcl
 
 LAYOUT_STAGES += cts route eco recover final
@@ -91,7 +110,26 @@ final: $(FLOW_BUILD)/final/narthex_seq.png $(FLOW_BUILD)/final/narthex_seq.gds
 $(eval $(call layout_stage,cts,cts,,$(CTS_INPUTS)))
 $(eval $(call layout_stage,route,route,,$(ROUTE_INPUTS)))
 $(eval $(call layout_stage,eco,eco,EXTRACTOR=$(OPENROAD),$(ECO_INPUTS)))
-$(eval $(call layout_stage,recover,recover,EXTRACTOR=$(OPENROAD),$(RECOVER_INPUTS)))
+
+# The recovery times with the open timer, whose readings equal sign-off's
+# (run 30), on the timing ECO's DEF and its parasitics as sign-off extracts
+# them, and writes the moves that the router's session then puts into the
+# database.
+$(FLOW_BUILD)/recover/inputs.sha256: $(RECOVER_INPUTS) layout-force
+	@mkdir -p $(@D)
+	@{ sha256sum $(RECOVER_INPUTS); echo "$(LAYOUT_VERSION) threads $(THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/recover/narthex_seq.odb $(FLOW_BUILD)/recover/narthex_seq.def $(FLOW_BUILD)/recover/narthex_seq.v &: \
+  $(FLOW_BUILD)/recover/inputs.sha256
+	DEF=$(FLOW_BUILD)/eco/narthex_seq.def SPEF=$(FLOW_BUILD)/recover/eco.spef NETLIST=$(FLOW_BUILD)/recover/eco.v \
+	  $(OPENROAD) -exit -no_splash flow/handoff_extract.tcl > $(FLOW_BUILD)/recover/extract.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/recover/extract.log; exit 1; }
+	$(LAYOUT_ENV) RECOVER_DEF=$(FLOW_BUILD)/eco/narthex_seq.def RECOVER_SPEF=$(FLOW_BUILD)/recover/eco.spef \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/recover.tcl > $(FLOW_BUILD)/recover/recover.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/recover/recover.log; exit 1; }
+	$(LAYOUT_ENV) $(LAYOUT) flow/recover_apply.tcl > $(FLOW_BUILD)/recover/apply.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/recover/apply.log; exit 1; }
 $(eval $(call layout_stage,final,finish,EXTRACTOR=$(OPENROAD),$(FINAL_INPUTS)))
 
 # GDS
@@ -133,8 +171,6 @@ $(eval $(call clock_reports,route,extract))
 # The parasitics are extracted again as sign-off extracts them, and the
 # constraints, Liberty models and clock report all read that SPEF. Logs and
 # intermediate files go into the work folder.
-HANDOFF := build/handoff
-HANDOFF_WORK := $(HANDOFF)/work
 FINAL_DIR := $(FLOW_BUILD)/final
 STA ?= sta
 
@@ -151,19 +187,6 @@ HANDOFF_VIEWS := $(HANDOFF)/narthex_seq.gds $(HANDOFF)/narthex_seq.def $(HANDOFF
   $(foreach case,$(HANDOFF_CASES),$(HANDOFF)/$(case).sdc) \
   $(foreach model,$(HANDOFF_MODELS),$(HANDOFF)/narthex_seq_$(model).lib)
 .PHONY: handoff handoff-check
-
-# Run-time copies of the kit's sequential Liberty for the timing sessions. The
-# clock gate's arc condition goes, because the timer reads it as false while
-# SE is held high and would leave every gated register without a clock in
-# shift mode (see flow/handoff_liberty.tcl).
-export SEQUENTIAL_LIBERTY := $(HANDOFF_WORK)/liberty
-SEQUENTIAL_COPIES := $(foreach flavor,LVT SLVT RVT,$(foreach tag,SS FF,\
-  $(patsubst $(LIB_DIR)/%,$(SEQUENTIAL_LIBERTY)/%,$(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_$(tag)_nldm_2*.lib))))
-
-$(SEQUENTIAL_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
-	mkdir -p $(@D)
-	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
-	@if cmp -s $< $@; then echo "$<: no clock gate condition to take out"; rm $@; exit 1; fi
 
 # Sign-off extracts with OpenROAD, so the hand-off SPEF comes from it too.
 $(HANDOFF)/narthex_seq.spef $(HANDOFF)/narthex_seq.v &: $(FINAL_DIR)/narthex_seq.def flow/handoff_extract.tcl flow/config.tcl
