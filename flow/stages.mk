@@ -318,12 +318,18 @@ python3 scripts/leakage.py $(FINAL_DIR)/narthex_seq.def $(LEAKAGE_DIR)/leakage.r
   --reference-uw $(LEAKAGE_REFERENCE_UW) --goal-share $(LEAKAGE_GOAL_SHARE) --pending signoff/pending --pending-key leakage_goal
 endef
 
-# Setup and hold margins against release 1.3, by endpoint class (see
-# scripts/margin_check.py), on the hand-off parasitics
+# Setup and hold margins against release 1.3, by endpoint class, and the SRAM
+# paths through each cell (see scripts/margin_check.py), on the hand-off
+# parasitics. Each corner and the SRAM paths take a session of their own. The
+# SRAM floors and keeps come from flow/margins.tcl, the other margins from the
+# recovery's settings.
 MARGIN_DIR := $(HANDOFF)/margins
 MARGIN_REFERENCE := handoff/release_1.3/margins.csv
+SRAM_REFERENCE := handoff/release_1.3/sram_paths.csv
 MARGIN_TABLES := func_ss:ss:constraints/func_950.sdc func_ff:ff:constraints/func_950.sdc shift_ff:ff:constraints/shift.sdc
-MARGIN_SETTINGS = $(shell printf 'source flow/config.tcl\nsource flow/recover_config.tcl\nputs "--margin $$recover_setup_margin --rvt-margin $$recover_rvt_margin --hold-margin $$recover_hold_margin"\n' | FLOW_HOME=$(FLOW_HOME) tclsh)
+SRAM_SETTINGS = $(shell printf 'source flow/config.tcl\nsource flow/margins.tcl\nforeach {key value} [array get sram_floor] {puts "--sram-floor $$key=$$value"}\nforeach {key value} [array get sram_keep] {puts "--sram-keep $$key=$$value"}\n' | FLOW_HOME=$(FLOW_HOME) tclsh)
+MARGIN_SETTINGS = $(shell printf 'source flow/config.tcl\nsource flow/recover_config.tcl\nputs "--margin $$recover_setup_margin --rvt-margin $$recover_rvt_margin --hold-margin $$recover_hold_margin"\n' | FLOW_HOME=$(FLOW_HOME) tclsh) \
+  $(SRAM_SETTINGS)
 
 define margin_check
 mkdir -p $(MARGIN_DIR); \
@@ -333,8 +339,12 @@ for table in $(MARGIN_TABLES); do \
     REPORT=$(MARGIN_DIR)/$$name.csv $(LAYOUT) scripts/endpoint_slack.tcl > $(MARGIN_DIR)/$$name.log 2>&1 \
     || { tail -n 30 $(MARGIN_DIR)/$$name.log; exit 1; }; \
 done; \
+THREADS=$(THREADS) CORNER=ss DEF=$(FINAL_DIR)/narthex_seq.def SDC=constraints/func_950.sdc PARASITICS=$(HANDOFF)/narthex_seq.spef \
+  REPORT=$(MARGIN_DIR)/sram_paths.csv $(LAYOUT) scripts/sram_paths.tcl > $(MARGIN_DIR)/sram_paths.log 2>&1 \
+  || { tail -n 30 $(MARGIN_DIR)/sram_paths.log; exit 1; }; \
 python3 scripts/margin_check.py --func-ss $(MARGIN_DIR)/func_ss.csv --func-ff $(MARGIN_DIR)/func_ff.csv \
-  --shift-ff $(MARGIN_DIR)/shift_ff.csv --reference $(MARGIN_REFERENCE) --cells $(LEAKAGE_DIR)/cells.csv \
+  --shift-ff $(MARGIN_DIR)/shift_ff.csv --sram-paths $(MARGIN_DIR)/sram_paths.csv --reference $(MARGIN_REFERENCE) \
+  --sram-reference $(SRAM_REFERENCE) --cells $(LEAKAGE_DIR)/cells.csv \
   $(MARGIN_SETTINGS) --report $(MARGIN_DIR)/margins.rpt --label "the final layout" --reference-label "release 1.3"
 endef
 
@@ -344,6 +354,27 @@ leakage: $(FINAL_DIR)/narthex_seq.def $(HANDOFF)/narthex_seq.spef
 
 margin-check: leakage
 	$(margin_check)
+
+# Release 1.3's SRAM table is written from that release's final layout, rebuilt
+# from its commit: make sram-reference SRAM_REFERENCE_DEF=FILE. The parasitics
+# are extracted as for the hand-off, into a folder of its own.
+SRAM_REFERENCE_DEF ?=
+SRAM_REFERENCE_DIR := build/sram_reference
+.PHONY: sram-reference
+sram-reference:
+	@test -f "$(SRAM_REFERENCE_DEF)" || { echo "sram-reference: SRAM_REFERENCE_DEF names no file"; exit 1; }
+	mkdir -p $(SRAM_REFERENCE_DIR)
+	DEF=$(SRAM_REFERENCE_DEF) SPEF=$(SRAM_REFERENCE_DIR)/narthex_seq.spef NETLIST=$(SRAM_REFERENCE_DIR)/narthex_seq.v \
+	  $(OPENROAD) -exit -no_splash flow/handoff_extract.tcl > $(SRAM_REFERENCE_DIR)/extract.log 2>&1 \
+	  || { tail -n 30 $(SRAM_REFERENCE_DIR)/extract.log; exit 1; }
+	THREADS=$(THREADS) CORNER=ss DEF=$(SRAM_REFERENCE_DEF) SDC=constraints/func_950.sdc PARASITICS=$(SRAM_REFERENCE_DIR)/narthex_seq.spef \
+	  REPORT=$(SRAM_REFERENCE_DIR)/sram_paths.csv $(LAYOUT) scripts/sram_paths.tcl > $(SRAM_REFERENCE_DIR)/sram_paths.log 2>&1 \
+	  || { tail -n 30 $(SRAM_REFERENCE_DIR)/sram_paths.log; exit 1; }
+	THREADS=$(THREADS) CORNER=ff DEF=$(SRAM_REFERENCE_DEF) SDC=constraints/func_950.sdc PARASITICS=$(SRAM_REFERENCE_DIR)/narthex_seq.spef \
+	  REPORT=$(SRAM_REFERENCE_DIR)/func_ff.csv $(LAYOUT) scripts/endpoint_slack.tcl > $(SRAM_REFERENCE_DIR)/func_ff.log 2>&1 \
+	  || { tail -n 30 $(SRAM_REFERENCE_DIR)/func_ff.log; exit 1; }
+	python3 scripts/margin_check.py --write-sram-reference $(SRAM_REFERENCE) --sram-paths $(SRAM_REFERENCE_DIR)/sram_paths.csv \
+	  --func-ff $(SRAM_REFERENCE_DIR)/func_ff.csv --label "release 1.3"
 
 project-checks: $(HANDOFF)/narthex_seq.spef
 
