@@ -229,8 +229,8 @@ def write_sram_reference(args):
     pins, pairs, listed, _ = read_sram_paths(args.sram_paths)
     ff = read_table(args.func_ff)
 
-    def show(value):
-        return "" if value is None else f"{value:.4f}"
+    def show(value, digits=4):
+        return "" if value is None else f"{value:.{digits}f}"
     # Inputs held constant are no endpoint at any corner, and no pin timed at
     # the slow corner may be missing at the fast one.
     rows = []
@@ -239,7 +239,7 @@ def write_sram_reference(args):
         if key not in ff and slack is not None:
             raise CheckError(f"{args.func_ff}: SRAM pin {pin} is not in the table")
         _, setup_ff, hold_ff, _ = ff.get(key, (None, None, None, None))
-        rows.append(["pin", direction, pin, "", show(slack), show(setup_ff), show(hold_ff)])
+        rows.append(["pin", direction, pin, "", show(slack), show(setup_ff, 3), show(hold_ff, 3)])
     rows += [["path", direction, pin, cell, show(slack), "", ""]
              for (direction, pin, cell), (_, slack) in sorted(pairs.items())]
     with open(args.write_sram_reference, "w", newline="") as handle:
