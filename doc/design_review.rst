@@ -12,8 +12,9 @@ allocation lanes that replaced the single allocation port, rows H1 to H3
 from a pass over the hand-off views and the completion queue's margins for
 release 1.1, rows H4 to H6 from a pass over the clock tree, the ECO stage's
 timing and the testbench's own checks for release 1.2, rows G1 to G5
-from a pass over the 950 MHz speed grade for release 1.3, and rows V1 to V5
-from a pass over the leakage recovery for release 1.4. The speed-grade pass
+from a pass over the 950 MHz speed grade for release 1.3, rows V1 to V5
+from a pass over the leakage recovery for release 1.4, and rows K1 to K7
+from a pass over its second round. The speed-grade pass
 numbered its rows S1 to S5; they are G1 to G5 here, in the same order, because
 S1 to S6 already name the second pass's rows. The leakage pass numbered its
 rows L1 to L5; they are V1 to V5 here, in the same order, because L1 to L9
@@ -466,3 +467,82 @@ already name the lanes pass's rows. The last column names the testbench run
      - Both releases are summed by one script with one rule (each cell's
        state-independent leakage), and the plan quotes the kit's values.
      - ``scripts/leakage.py``, runs 26 and 28
+   * - K1
+     - The SRAM floor of 53 + 70 = 123 ps counted only the taps on nets under
+       100 ps. A net with 100 ps or more is tapped as it is, and such a tap
+       cost up to 75.5 ps (``rebuffer6585``, an LVT BUFx2). A read path
+       recovered to 123 ps and then tapped keeps 47.5 ps, which passes the
+       stage and sign-off (same typical model), while a real SS macro reads
+       about 70 ps later.
+     - serious
+     - The metal-only stage's setup floor on a path that starts or ends at an
+       SRAM is 10 ps plus the macro allowance (80 ps for reads, 26 ps for
+       inputs). The recovery keeps each SRAM path at the lower of its
+       release 1.3 slack and that floor plus the costliest tap there: 156 ps
+       for reads through LVT and SLVT drivers, 176 ps through RVT.
+     - ``flow/margins.tcl``; ``make margin-check`` (rule ``sram path``); the
+       metal-only stage's SRAM floor; run 30
+   * - K2
+     - The 75.5 ps tap costs about 95 ps at RVT drive (3.20 against
+       2.54 ps/fF), so an RVT-driven net at 102 ps, read as it is, keeps 7 ps
+       and stops the metal-only stage under its 10 ps floor.
+     - serious
+     - Nets behind an RVT driver are read as they are only from 106 ps.
+       Probe runs of the metal-only stage measure a short and a long tap at
+       RVT drive.
+     - ``eco_tap_slack`` in ``flow/margins.tcl``; probe runs, run 31
+   * - K3
+     - The worst SRAM read path has 67.4 ps at SS, under the 70 ps allowance,
+       so a real SS macro fails it with no change at all, and "no worse"
+       keeps that.
+     - serious
+     - The allowance is derived for each direction from the macro model's
+       arcs (reads from the clock-to-output delay, inputs from the setup
+       time), and SRAM paths under 10 ps plus the allowance are brought up
+       to it by flavour changes before the recovery. The six reads under
+       the floor (68.8 to 72.7 ps in the open timer) run from the successor
+       lists' SRAMs to ``u_queue.cpl_room[3]`` through SLVT cells alone. Its
+       capturing register's move to SLVT raises them to 71.3 to 76.3 ps,
+       and delaying its leaf clock broke 29 other SRAM-path floors, so the
+       floor is not reached by flavour changes. It stays open in
+       ``tb/pending``.
+     - ``make margin-check`` (rule ``sram floor``); run 30
+   * - K4
+     - Registers all to RVT save about 248 uW and the tree all to LVT about
+       127 uW, 374 of the 408 uW needed, and the later attempts that the
+       plan named (resizing in LVT, RVT-first synthesis) move cells and
+       wires and leave no reference for the held endpoints.
+     - serious
+     - The plan states the budget and the rules for a new closure. The
+       correlated recovery of run 30 is the first of the three attempts.
+       The tree's levels each broke over 1,200 endpoint floors and stay in
+       SLVT.
+     - run 30
+   * - K5
+     - The margin check read only the worst slack through each SRAM pin and
+       through each cell, so an RVT cell on a non-worst path to an SRAM pin
+       could sit under its floor while both readings pass.
+     - minor
+     - The check holds every pair of an SRAM pin and a cell on its paths
+       (the worst path between them) to the lower of its release 1.3 slack
+       and the keep of the cell's flavour. On release 1.4 with one cell on
+       a non-worst read path moved to RVT, the old check passed and the new
+       one fails 1,450 pairs.
+     - ``scripts/sram_paths.tcl``, ``make margin-check`` (rule
+       ``sram path``)
+   * - K6
+     - The CI floorplan check runs at placement, before the tree and the
+       recovery, so LVT clock buffers and RVT registers were never checked
+       against the settings.
+     - minor
+     - The flavour checks live in ``scripts/check_flavours.tcl``, which the
+       floorplan check sources and ``make signoff`` runs on the final layout
+       against the recovery's settings (``make flavour-check``).
+     - ``make flavour-check``
+   * - K7
+     - The plan quoted the worst SRAM input as 63.5 ps for release 1.3;
+       that is 1.4's figure, and 1.3's was 63.2 ps.
+     - minor
+     - The quote is gone; the margin check compares with release 1.3's
+       table.
+     - ``make margin-check``

@@ -1005,6 +1005,76 @@ both. The recovery keeps them (``recover_registers`` and
 ``recover_clock_tree`` are 0), so the clock tree's insertion and skew are
 release 1.3's.
 
+Leakage recovery, second round
+------------------------------
+
+The second round keeps the goal of half of release 1.3's leakage at SS,
+781.8 uW, and changes how the rules are read rather than what they ask.
+
+Every figure that a rule reads comes from a timing session of one corner and
+one constraint file, read in sign-off's order (``flow/session.tcl``): the
+corner's Liberty, the layout, the parasitics, then the constraints. The port
+budgets count from the register nearest the mean clock arrival, which the
+constraints pick as they are read, so the sessions read the constraints
+again after every round of moves that can move a clock arrival, a round
+with a register or a clock buffer in it. The sessions run in the open timer,
+which reads every endpoint of release 1.4 exactly as sign-off does at both
+grades and corners; the router's own timer was up to 31 ps off and picked
+other registers (run 30). The recovery's own session is at SS under the
+950 MHz constraints, and child sessions give FF functional and shift and,
+for the clock tree, TT.
+
+The SRAMs are timed from a typical model with a 10% late derate, while the
+kit's cells slow by about 1.42 from TT to SS, so a real slow SRAM can take
+about 0.32 of each of its arcs more than is timed. ``flow/margins.tcl``
+derives that allowance from the macro models' own arcs, the largest over
+the three macros, rounded up to the picosecond:
+
+=============== ====================== =========== ========== =================
+Direction       Arc                    Allowance   Floor      Keep (LVT/SLVT,
+                                                              RVT)
+=============== ====================== =========== ========== =================
+Reads           clock-to-output 218 ps 70 ps       80 ps      156 ps, 176 ps
+Inputs          setup 50 ps            16 ps       26 ps      102 ps, 122 ps
+=============== ====================== =========== ========== =================
+
+The floor is the metal-only stage's 10 ps plus the allowance, and that stage
+stops on a path that starts or ends at an SRAM below it. The keep is the
+floor plus the costliest tap that the stage could take there, 75.5 ps
+(rounded to 76) on a net behind an LVT or SLVT driver and 95.1 ps (96) at RVT
+drive, since a weaker driver loses more to the same load (3.20 against
+2.54 ps/fF at SS). The metal-only stage reads a net as it is only with
+100 ps behind an LVT or SLVT driver and 106 ps behind an RVT one, so that the
+costliest tap leaves the floor (24.5 and 10.9 ps).
+
+The rules of the recovery, all at SS under the 950 MHz constraints unless
+named otherwise:
+
+- A cell that moves to LVT keeps 53 ps through it, and one that moves to RVT
+  64 ps. On an SRAM path it keeps the keep of its direction and flavour
+  instead; that test reads the cell's worst slack over every path through
+  it, which is never more than its slack over the SRAM paths alone.
+- Every endpoint keeps 53 ps or its slack before the stage where that was
+  lower (the 54 endpoints under 53 ps of release 1.3), to 0.001 ps.
+- Every SRAM pin keeps the lower of its slack before the stage and the keep
+  of its direction in LVT, and every cell on an SRAM path whose worst slack
+  lies under that keep keeps its slack, to 0.001 ps. ``make margin-check``
+  then holds every SRAM path through each cell to the lower of its release
+  1.3 slack and the keep of the cell's flavour.
+- At FF, hold keeps 11 ps or its figure before the stage where that was
+  lower, in both modes, and every SRAM pin keeps the ECO's 53 ps of setup.
+- No new slew, load or fanout violation, and the SLVT share ends at or below
+  release 1.3's 13.02%.
+- Each step of the clock tree stays within 350 ps of insertion at every
+  sink, 80 ps of skew with the SRAM clock pins, and 30 ps between each port
+  register and its clock's mean arrival, at SS, TT and FF.
+
+Before the recovery, the SRAM paths under their floor are raised by
+flavour changes. The settings name the flavours that each kind of cell may
+take after the recovery (``recover_clock_vts``, ``recover_register_vts``,
+``recover_logic_vts``), and ``make flavour-check`` holds the final layout to
+them.
+
 Hold-buffer budget
 ------------------
 

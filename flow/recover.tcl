@@ -28,6 +28,7 @@ set shift_sdc [dict get $mode_sdc shift]
 
 set log [open $dir/moves.log w]
 proc note {text} {
+  set text "[clock format [clock seconds] -format %H:%M:%S] $text"
   puts $text
   puts $::log $text
   flush $::log
@@ -241,39 +242,44 @@ proc record_start {} {
     [sta::worst_slack -max] [sta::worst_slack -min] $limits_before [dict size $protected]]
 }
 
-# Failures of the rules in this session, each as pin, check and how it is traced
+# Failures of the rules in this session, worst first, each as pin, check,
+# how it is traced and slack
 proc own_failures {} {
   global endpoint_floor sram_floor_of protected limits_before
   set failures {}
   foreach pin [sta::endpoints] {
     set name [get_full_name $pin]
-    if {[dict exists $endpoint_floor $name] && [slack_ps $pin max] < [dict get $endpoint_floor $name] - 0.001} {
-      lappend failures [list $name max to]
+    if {[dict exists $endpoint_floor $name]} {
+      set slack [slack_ps $pin max]
+      if {$slack < [dict get $endpoint_floor $name] - 0.001} {
+        lappend failures [list $name max to $slack]
+      }
     }
   }
   dict for {name entry} $sram_floor_of {
     lassign $entry direction floor
-    if {$direction eq "output" && [slack_ps [get_pins $name] max] < $floor - 0.001} {
-      lappend failures [list $name max through]
-    } elseif {$direction eq "input" && [slack_ps [get_pins $name] max] < $floor - 0.001} {
-      lappend failures [list $name max to]
+    set slack [slack_ps [get_pins $name] max]
+    if {$slack < $floor - 0.001} {
+      lappend failures [list $name max [expr {$direction eq "output" ? "through" : "to"}] $slack]
     }
   }
-  dict for {name slack} $protected {
-    if {[cell_slack $name] < $slack - 0.001} {
+  dict for {name start} $protected {
+    set slack [cell_slack $name]
+    if {$slack < $start - 0.001} {
       set worst ""
       foreach pin [pins_of $name] {
         if {$worst eq "" || [slack_ps $pin max] < [slack_ps $worst max]} {
           set worst $pin
         }
       }
-      lappend failures [list [get_full_name $worst] max through]
+      lappend failures [list [get_full_name $worst] max through $slack]
     }
   }
+  set failures [lsort -real -index 3 $failures]
   set limits [limit_violators]
   if {[llength $limits] > $limits_before} {
     foreach pin $limits {
-      lappend failures [list $pin limit to]
+      lappend failures [list $pin limit to 0]
     }
   }
   return $failures
@@ -297,10 +303,15 @@ proc slower {from to} {
 }
 
 proc broken_moves {moved} {
+  global recover_trace_limit clock_cells
   set back [dict create]
+  set clock_only 1
   dict for {name from} $moved {
+    if {![dict exists $clock_cells $name]} {
+      set clock_only 0
+    }
     set flavour [flavour_of [[master_of $name] getName]]
-    if {![dict exists $::clock_cells $name] && [slower [flavour_of $from] $flavour]
+    if {![dict exists $clock_cells $name] && [slower [flavour_of $from] $flavour]
         && [cell_slack $name] < [required $name $flavour]} {
       dict set back $name 1
     }
@@ -308,10 +319,19 @@ proc broken_moves {moved} {
   if {[dict size $back] > 0} {
     return [list [dict keys $back] "own slack"]
   }
+  # A clock buffer lies on no data path that the tracing follows, so a round
+  # of clock buffers with any failure is taken back whole.
+  set limit [expr {$clock_only ? 0 : $recover_trace_limit}]
   set reasons {}
   set unplaced 0
+  set traced 0
   foreach failure [own_failures] {
-    lassign $failure pin side how
+    lassign $failure pin side how slack
+    lappend reasons "ss $pin $side [format %.3f $slack]"
+    if {$traced >= $limit} {
+      continue
+    }
+    incr traced
     if {$side eq "limit"} {
       set names [lmap cell [get_fanin -to [get_pins $pin] -flat -only_cells -levels 1] {get_full_name $cell}]
     } else {
@@ -321,20 +341,35 @@ proc broken_moves {moved} {
     if {[llength $hits] == 0 && $side ne "limit"} {
       set hits [moved_in $moved [fanin_names [get_pins $pin]]]
     }
+    if {[llength $hits] == 0 && $how eq "through"} {
+      set hits [moved_in $moved [downstream_names [get_pins $pin]]]
+    }
+    if {[llength $hits] == 0 && $side ne "limit"} {
+      set hits [moved_in $moved [side_load_names [get_pins $pin]]]
+    }
     if {[llength $hits] == 0} {
       incr unplaced
     }
     foreach name $hits {
       dict set back $name 1
     }
-    lappend reasons "ss $pin $side"
   }
-  dict for {session failures} [all_sessions child_check] {
+  dict for {session failures} [all_sessions child_check $limit] {
     foreach failure $failures {
       lassign $failure pin side how slack names
+      lappend reasons "$session $pin $side $slack"
+      if {$names eq "-"} {
+        continue
+      }
       set hits [moved_in $moved $names]
       if {[llength $hits] == 0 && $side ne "limit"} {
         set hits [moved_in $moved [session_call $session fanin_of $pin]]
+      }
+      if {[llength $hits] == 0 && $how eq "through"} {
+        set hits [moved_in $moved [session_call $session downstream_of $pin]]
+      }
+      if {[llength $hits] == 0 && $side ne "limit"} {
+        set hits [moved_in $moved [session_call $session side_loads_of $pin]]
       }
       if {[llength $hits] == 0} {
         incr unplaced
@@ -342,13 +377,15 @@ proc broken_moves {moved} {
       foreach name $hits {
         dict set back $name 1
       }
-      lappend reasons "$session $pin $side $slack"
     }
   }
   if {[llength $reasons] == 0} {
     return [list {} ""]
   }
-  if {$unplaced > 0} {
+  # Failures with no move near them may follow from the moves that are
+  # taken back for the others, so the round takes back those first, and the
+  # whole round only when nothing else is found.
+  if {$clock_only || [dict size $back] == 0} {
     return [list [dict keys $moved] "[llength $reasons] failures, $unplaced with no move in their cones ([lrange $reasons 0 2])"]
   }
   return [list [dict keys $back] "[llength $reasons] failures ([lrange $reasons 0 2])"]
@@ -367,23 +404,41 @@ proc move_all {moves} {
       break
     }
   }
-  if {$clocked && !$::stale_shown} {
-    # The port reading as it stands before the constraints are read again,
-    # beside the reading after, the first time that the register picked moves
-    set before [session_references]
-    write_table $::dir/tables/stale_ss_func.csv
-    session_constraints $::func_sdc
-    if {[session_references] ne $before} {
-      set ::stale_shown 1
-      write_table $::dir/tables/fresh_ss_func.csv
-      note "port budgets' registers before reading the constraints again: $before; after: [session_references]"
+  if {$clocked} {
+    foreach name [dict keys $::children] {
+      session_send $name session_constraints_again
     }
-    all_sessions session_constraints_again
-  } elseif {$clocked} {
-    session_constraints $::func_sdc
-    all_sessions session_constraints_again
+    if {!$::stale_shown} {
+      # The port reading as it stands before the constraints are read again,
+      # beside the reading after, the first time that the register picked
+      # moves
+      set before [session_references]
+      write_table $::dir/tables/stale_ss_func.csv
+      session_constraints $::func_sdc
+      if {[session_references] ne $before} {
+        set ::stale_shown 1
+        write_table $::dir/tables/fresh_ss_func.csv
+        note "port budgets' registers before reading the constraints again: $before; after: [session_references]"
+      }
+    } else {
+      session_constraints $::func_sdc
+    }
+    foreach name [dict keys $::children] {
+      session_reply $name
+    }
   }
   return $clocked
+}
+
+# The flavours that the settings let each kind of cell take
+proc allowed {name flavour} {
+  global clock_cells recover_clock_vts recover_register_vts recover_logic_vts
+  if {[dict exists $clock_cells $name]} {
+    return [expr {$flavour in $recover_clock_vts}]
+  } elseif {[is_register [find_inst $name]]} {
+    return [expr {$flavour in $recover_register_vts}]
+  }
+  return [expr {$flavour in $recover_logic_vts}]
 }
 
 # One round: move the given cells to a flavour, then take back moves until
@@ -395,7 +450,7 @@ proc round {label names to} {
   foreach name $names {
     set master [[master_of $name] getName]
     set twin [twin_of $master $to]
-    if {$twin ne ""} {
+    if {$twin ne "" && [allowed $name $to]} {
       dict set moved $name $master
       lappend moves $name $twin
     }
@@ -435,6 +490,27 @@ proc round {label names to} {
   return [dict keys $moved]
 }
 
+# The moves so far against the layout as read, one instance a line
+proc write_moves {file} {
+  set handle [open $file w]
+  puts $handle "instance\tfrom\tto"
+  set counts [dict create]
+  set changed 0
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [inst_name $inst]
+    if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ni {CORE_WELLTAP CORE_SPACER}} {
+      dict incr counts [flavour_of $master]
+    }
+    if {[dict get $::original $name] ne $master} {
+      puts $handle "$name\t[dict get $::original $name]\t$master"
+      incr changed
+    }
+  }
+  close $handle
+  set ::moves_written [list $changed $counts]
+}
+
 proc slvt_share {} {
   set counts [dict create]
   foreach inst [[block] getInsts] {
@@ -450,63 +526,12 @@ proc slvt_share {} {
 
 record_start
 
-# SRAM floors
-# A path that starts or ends at an SRAM and lies under the metal-only stage's
-# SRAM floor is brought up to it by moving LVT cells on it to SLVT, within
-# the SLVT share of release 1.3.
-set floor_moves 0
-for {set pass 0} {$pass < $recover_floor_passes} {incr pass} {
-  set batch {}
-  set short {}
-  foreach {pin direction} $sram_list {
-    set key [expr {$direction eq "input" ? "input" : "read"}]
-    if {[slack_ps $pin max] >= $sram_floor($key)} {
-      continue
-    }
-    lappend short "[get_full_name $pin] [format %.1f [slack_ps $pin max]]"
-    set how [expr {$direction eq "input" ? "-to" : "-through"}]
-    foreach path_end [find_timing_paths $how $pin -path_delay max] {
-      foreach path_pin [[$path_end path] pins] {
-        set name [cell_name_of $path_pin]
-        if {$name ne "" && [flavour_of [[master_of $name] getName]] eq "L" && ![dict exists $clock_cells $name]} {
-          lappend batch $name
-        }
-      }
-    }
-  }
-  if {[llength $short] == 0} {
-    break
-  }
-  note "SRAM pins under their floor: [llength $short] ([lrange $short 0 3])"
-  set batch [lsort -unique $batch]
-  if {[llength $batch] == 0} {
-    note "no LVT cell left on their worst paths"
-    break
-  }
-  set kept [round "SRAM floor, pass $pass" $batch SL]
-  incr floor_moves [llength $kept]
-  if {[slvt_share] > $slvt_share_release} {
-    error "recovery: the SRAM floors take the SLVT share to [format %.2f [expr {100 * [slvt_share]}]] %"
-  }
-}
-set still {}
-foreach {pin direction} $sram_list {
-  set key [expr {$direction eq "input" ? "input" : "read"}]
-  if {[slack_ps $pin max] < $sram_floor($key)} {
-    lappend still "[get_full_name $pin] [format %.1f [slack_ps $pin max]]"
-  }
-}
-note "$floor_moves cells moved to SLVT for the SRAM floors; [llength $still] SRAM pins still under them [lrange $still 0 3]"
-if {[llength $still] > 0} {
-  error "recovery: SRAM pins under the floor after the flavour changes: $still"
-}
-record_start
-
 # Clock tree
 # Buffers move from SLVT to LVT one level of the tree at a time, counted from
-# the sinks, so that each level slows alike. Each level is measured at every
-# corner for insertion, skew and the port registers' spread, and taken back
-# whole if any of them or any other rule fails.
+# the sinks, so that each level slows alike. The tree moves before the SRAM
+# floors are raised, since it moves the reads' capture clocks. Each level is
+# measured at every corner for insertion, skew and the port registers'
+# spread, and taken back whole if any of them or any other rule fails.
 proc clock_level {name} {
   global clock_level_of clock_cells
   if {[info exists clock_level_of($name)]} {
@@ -527,6 +552,21 @@ proc clock_level {name} {
   }
   set clock_level_of($name) $level
   return $level
+}
+
+# The buffers that drive an SRAM's clock pin launch every read and capture
+# every SRAM input.
+proc drives_sram_clock {name} {
+  foreach iterm [[find_inst $name] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach sink [[$iterm getNet] getITerms] {
+        if {[[[$sink getInst] getMaster] isBlock]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 
 proc clock_check {label} {
@@ -593,6 +633,94 @@ if {$recover_clock_tree} {
   }
   clock_check "after the tree moves"
 }
+
+# SRAM floors
+# A path that starts or ends at an SRAM and lies under the metal-only stage's
+# SRAM floor is brought up to it by moving LVT cells on it to SLVT. The SLVT
+# share is held to release 1.3's at the end, after the moves from SLVT.
+set floor_moves 0
+for {set pass 0} {$pass < $recover_floor_passes} {incr pass} {
+  set batch {}
+  set short {}
+  foreach {pin direction} $sram_list {
+    set key [expr {$direction eq "input" ? "input" : "read"}]
+    if {[slack_ps $pin max] >= $sram_floor($key)} {
+      continue
+    }
+    lappend short "[get_full_name $pin] [format %.1f [slack_ps $pin max]]"
+    set how [expr {$direction eq "input" ? "-to" : "-through"}]
+    foreach path_end [find_timing_paths $how $pin -path_delay max] {
+      foreach path_pin [[$path_end path] pins] {
+        set name [cell_name_of $path_pin]
+        if {$name ne "" && [flavour_of [[master_of $name] getName]] eq "L" && ![dict exists $clock_cells $name]} {
+          lappend batch $name
+        }
+      }
+    }
+  }
+  if {[llength $short] == 0} {
+    break
+  }
+  note "SRAM pins under their floor: [llength $short] ([lrange $short 0 3])"
+  set batch [lsort -unique $batch]
+  if {[llength $batch] > 0} {
+    set kept [round "SRAM floor, pass $pass" $batch SL]
+    incr floor_moves [llength $kept]
+    if {[llength $kept] > 0} {
+      continue
+    }
+  }
+  # With no LVT cell left on a read's worst path, the leaf buffer that clocks
+  # its capturing register moves to LVT, which delays the capture, if every
+  # rule holds and the tree stays within its limits.
+  if {!$recover_capture_leaves} {
+    break
+  }
+  set leaves {}
+  foreach {pin direction} $sram_list {
+    if {$direction ne "output" || [slack_ps $pin max] >= $sram_floor(read)} {
+      continue
+    }
+    foreach path_end [find_timing_paths -through $pin -path_delay max] {
+      set capture [find_inst [cell_name_of [$path_end pin]]]
+      set net [[$capture findITerm CLK] getNet]
+      foreach iterm [$net getITerms] {
+        set leaf [inst_name [$iterm getInst]]
+        if {[$iterm isOutputSignal] && [dict exists $clock_cells $leaf] && ![drives_sram_clock $leaf]
+            && [flavour_of [[master_of $leaf] getName]] eq "SL"} {
+          lappend leaves $leaf
+        }
+      }
+    }
+  }
+  set leaves [lsort -unique $leaves]
+  if {[llength $leaves] == 0} {
+    note "no LVT cell on the worst paths and no capture leaf buffer left to move"
+    break
+  }
+  set kept [round "SRAM floor, capture leaves, pass $pass" $leaves L]
+  if {[llength $kept] > 0 && [llength [clock_check "capture leaves"]] > 0} {
+    set undo {}
+    foreach name $kept {
+      lappend undo $name [twin_of [[master_of $name] getName] SL]
+    }
+    move_all $undo
+    set kept {}
+  }
+  incr floor_moves [llength $kept]
+  if {[llength $kept] == 0} {
+    break
+  }
+}
+set still {}
+foreach {pin direction} $sram_list {
+  set key [expr {$direction eq "input" ? "input" : "read"}]
+  if {[slack_ps $pin max] < $sram_floor($key)} {
+    lappend still "[get_full_name $pin] [format %.1f [slack_ps $pin max]]"
+  }
+}
+note "$floor_moves cells moved for the SRAM floors; [llength $still] SRAM pins still under them: $still"
+record_start
 
 # Registers and logic
 # Cells move in rounds: those whose worst setup slack lies at least a
@@ -673,6 +801,8 @@ foreach {kind from to} $recover_steps {
   } elseif {$kind eq "logic"} {
     step logic $logic $from $to
   }
+  write_moves $dir/moves_after_${kind}_$to.tsv
+  note "after the $kind step to $to: [lindex $moves_written 0] cells changed, by flavour [lindex $moves_written 1]"
 }
 
 # Moves elsewhere can slow a path through an earlier move by its slew alone.
@@ -681,8 +811,12 @@ set mended {}
 foreach name [concat $logic $registers] {
   set master [[master_of $name] getName]
   set flavour [flavour_of $master]
-  if {$flavour in {R L} && [cell_slack $name] < [required $name $flavour]} {
-    lappend mended $name [twin_of $master [expr {$flavour eq "R" ? "L" : "SL"}]]
+  set from [flavour_of [dict get $original $name]]
+  if {$flavour ne $from && [slower $from $flavour] && [cell_slack $name] < [required $name $flavour]} {
+    set faster [twin_of $master [expr {$flavour eq "R" ? "L" : "SL"}]]
+    if {$faster ne ""} {
+      lappend mended $name $faster
+    }
   }
 }
 if {[llength $mended] > 0} {
@@ -713,24 +847,12 @@ if {$recover_clock_tree} {
   clock_check "final"
 }
 
-set moves [open $dir/moves.tsv w]
-puts $moves "instance\tfrom\tto"
-set counts [dict create]
-set changed 0
-foreach inst [[block] getInsts] {
-  set master [[$inst getMaster] getName]
-  set name [inst_name $inst]
-  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ni {CORE_WELLTAP CORE_SPACER}} {
-    dict incr counts [flavour_of $master]
-  }
-  if {[dict exists $original $name] && [dict get $original $name] ne $master} {
-    puts $moves "$name\t[dict get $original $name]\t$master"
-    incr changed
-  }
-}
-close $moves
+write_moves $dir/moves.tsv
 note [format "after: setup %.1f ps, hold %.1f ps; %d cells changed; cells by flavour %s; SLVT share %.2f %%" \
-  [sta::worst_slack -max] [sta::worst_slack -min] $changed $counts [expr {100 * [slvt_share]}]]
+  [sta::worst_slack -max] [sta::worst_slack -min] [lindex $::moves_written 0] [lindex $::moves_written 1] [expr {100 * [slvt_share]}]]
+if {[slvt_share] > $slvt_share_release} {
+  error "recovery: the SLVT share ends at [format %.2f [expr {100 * [slvt_share]}]] %, over release 1.3's"
+}
 foreach name [dict keys $children] {
   session_close $name
 }

@@ -175,6 +175,41 @@ proc fanin_names {pins} {
   return [dict keys $names]
 }
 
+# The loads of every cell in the fan-in of the given pins: a move there
+# changes a path's net load without lying on the path
+proc side_load_names {pins} {
+  set outputs {}
+  foreach cell [get_fanin -to $pins -flat -only_cells] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend outputs $pin
+      }
+    }
+  }
+  if {[llength $outputs] == 0} {
+    return {}
+  }
+  return [lmap cell [get_fanout -from $outputs -flat -only_cells -levels 1] {get_full_name $cell}]
+}
+
+# For a failure read through a pin: every cell in the fan-in of the
+# endpoints that the pin reaches
+proc downstream_names {pins} {
+  set ends [get_fanout -from $pins -flat -endpoints_only]
+  if {[llength $ends] == 0} {
+    return {}
+  }
+  return [concat [fanin_names $ends] [side_load_names $ends]]
+}
+
+proc downstream_of {name} {
+  return [downstream_names [get_pins $name]]
+}
+
+proc side_loads_of {name} {
+  return [side_load_names [get_pins $name]]
+}
+
 proc limit_violators {} {
   tee -variable report -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   set pins {}

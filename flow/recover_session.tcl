@@ -34,9 +34,10 @@ proc child_start {} {
     endpoints [dict size $start_hold] sram_pins [dict size $start_sram]]
 }
 
-# Rule failures after a round, each as pin, check, how, slack and the cells
-# near its worst path
-proc child_check {} {
+# Rule failures after a round, worst first, each as pin, check, how it is
+# traced, slack and the cells near its worst path; only the first limit of
+# them are traced, and the others come with a dash
+proc child_check {limit} {
   global start_hold start_sram sram_list limits_before recover_hold_margin recover_setup_margin
   set failures {}
   if {[sta::worst_slack -min] < $recover_hold_margin - 0.001} {
@@ -57,16 +58,16 @@ proc child_check {} {
       lappend failures [list $name max [expr {$direction eq "input" ? "to" : "through"}] $slack]
     }
   }
-  set limits [limit_violators]
   set result {}
-  foreach failure $failures {
+  foreach failure [lsort -real -index 3 $failures] {
     lassign $failure name side how slack
-    set names [near_failure [get_pins $name] $side $how]
-    if {[llength $names] == 0} {
-      set names [fanin_names [get_pins $name]]
+    set names -
+    if {[llength $result] < $limit} {
+      set names [near_failure [get_pins $name] $side $how]
     }
     lappend result [list $name $side $how [format %.3f $slack] $names]
   }
+  set limits [limit_violators]
   if {[llength $limits] > $limits_before} {
     foreach pin $limits {
       set found [get_pins -quiet $pin]

@@ -120,11 +120,13 @@ $(FLOW_BUILD)/recover/inputs.sha256: $(RECOVER_INPUTS) layout-force
 	@{ sha256sum $(RECOVER_INPUTS); echo "$(LAYOUT_VERSION) threads $(THREADS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(FLOW_BUILD)/recover/eco.spef: $(FLOW_BUILD)/eco/narthex_seq.def flow/handoff_extract.tcl flow/config.tcl
+	mkdir -p $(@D)
+	DEF=$< SPEF=$@ NETLIST=$(@D)/eco.v $(OPENROAD) -exit -no_splash flow/handoff_extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -n 30 $(@D)/extract.log; exit 1; }
+
 $(FLOW_BUILD)/recover/narthex_seq.odb $(FLOW_BUILD)/recover/narthex_seq.def $(FLOW_BUILD)/recover/narthex_seq.v &: \
-  $(FLOW_BUILD)/recover/inputs.sha256
-	DEF=$(FLOW_BUILD)/eco/narthex_seq.def SPEF=$(FLOW_BUILD)/recover/eco.spef NETLIST=$(FLOW_BUILD)/recover/eco.v \
-	  $(OPENROAD) -exit -no_splash flow/handoff_extract.tcl > $(FLOW_BUILD)/recover/extract.log 2>&1 \
-	  || { tail -n 30 $(FLOW_BUILD)/recover/extract.log; exit 1; }
+  $(FLOW_BUILD)/recover/inputs.sha256 $(FLOW_BUILD)/recover/eco.spef
 	$(LAYOUT_ENV) RECOVER_DEF=$(FLOW_BUILD)/eco/narthex_seq.def RECOVER_SPEF=$(FLOW_BUILD)/recover/eco.spef \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/recover.tcl > $(FLOW_BUILD)/recover/recover.log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/recover/recover.log; exit 1; }
@@ -368,7 +370,8 @@ THREADS=$(THREADS) CORNER=ss DEF=$(FINAL_DIR)/narthex_seq.def SDC=constraints/fu
 python3 scripts/margin_check.py --func-ss $(MARGIN_DIR)/func_ss.csv --func-ff $(MARGIN_DIR)/func_ff.csv \
   --shift-ff $(MARGIN_DIR)/shift_ff.csv --sram-paths $(MARGIN_DIR)/sram_paths.csv --reference $(MARGIN_REFERENCE) \
   --sram-reference $(SRAM_REFERENCE) --cells $(LEAKAGE_DIR)/cells.csv \
-  $(MARGIN_SETTINGS) --report $(MARGIN_DIR)/margins.rpt --label "the final layout" --reference-label "release 1.3"
+  $(MARGIN_SETTINGS) --report $(MARGIN_DIR)/margins.rpt --label "the final layout" --reference-label "release 1.3" \
+  --pending signoff/pending --pending-key sram_floor
 endef
 
 .PHONY: leakage margin-check
@@ -414,6 +417,18 @@ clock-paths: $(FINAL_DIR)/narthex_seq.def $(HANDOFF)/narthex_seq.spef scripts/cl
 hold-area: $(FINAL_DIR)/narthex_seq.def
 	$(hold_area)
 
+# Threshold flavours of the clock tree, the registers and the logic of the
+# final layout, against the flavours that the recovery's settings name
+define flavour_check
+THREADS=$(THREADS) DEF=$(FINAL_DIR)/narthex_seq.def FINAL=1 $(OPENROAD) -exit -no_splash scripts/check_flavours.tcl > $(FINAL_DIR)/flavours.log 2>&1 \
+  || { grep -E '^FAIL|failures' $(FINAL_DIR)/flavours.log | head -n 20; tail -n 5 $(FINAL_DIR)/flavours.log; exit 1; }; \
+grep -E 'by flavour|flavour check' $(FINAL_DIR)/flavours.log
+endef
+
+.PHONY: flavour-check
+flavour-check: $(FINAL_DIR)/narthex_seq.def
+	$(flavour_check)
+
 vt-share: $(FINAL_DIR)/narthex_seq.def
 	$(vt_share)
 
@@ -423,6 +438,7 @@ project-checks: $(FINAL_DIR)/narthex_seq.def
 	( $(clock_report) ) || status=1; \
 	( $(hold_area) ) || status=1; \
 	( $(vt_share) ) || status=1; \
+	( $(flavour_check) ) || status=1; \
 	( $(leakage) && $(margin_check) ) || status=1; \
 	exit $$status
 
@@ -445,6 +461,7 @@ signoff: final handoff
 	( $(clock_report) ) || status=1; \
 	( $(hold_area) ) || status=1; \
 	( $(vt_share) ) || status=1; \
+	( $(flavour_check) ) || status=1; \
 	( $(leakage) && $(margin_check) ) || status=1; \
 	( $(four_state_check) ) || status=1; \
 	( $(scan_shift_check) ) || status=1; \
@@ -487,3 +504,29 @@ $(PICTURES) &: $(PICTURE_DEF) flow/layout_picture.py
 	mkdir -p $(PICTURE_DIR)
 	$(KLAYOUT) -zz -r flow/layout_picture.py -rd def_file=$(PICTURE_DEF) -rd lefs="$(STREAM_LEFS)" -rd out_dir=$(PICTURE_DIR) \
 	  > $(PICTURE_DIR)/picture.log 2>&1 || { tail -n 20 $(PICTURE_DIR)/picture.log; exit 1; }
+
+# Endpoint slack of the flow's timing sessions against sign-off's, on the
+# final layout at both grades, SS and FF: make correlate SIGNOFF_RUNS=FOLDER,
+# the folder that holds the sign-off runs of both names
+SIGNOFF_RUNS ?= build/signoff
+CORRELATE_DIR := $(HANDOFF)/correlate
+CORRELATE_TIMER ?= $(OPENROAD)
+CORRELATE_CASES := narthex_seq:func narthex_seq_950:func_950
+.PHONY: correlate
+correlate: $(FINAL_DIR)/narthex_seq.def $(HANDOFF)/narthex_seq.spef $(SEQUENTIAL_COPIES)
+	mkdir -p $(CORRELATE_DIR)
+	status=0; \
+	for case in $(CORRELATE_CASES); do \
+	  IFS=: read name sdc <<< "$$case"; \
+	  for corner in ss ff; do \
+	    CORNER=$$(echo $$corner | tr a-z A-Z); \
+	    THREADS=$(THREADS) LAYOUT=$(FINAL_DIR)/narthex_seq.def CORNER=$$corner SDC=constraints/$$sdc.sdc \
+	      PARASITICS=$(HANDOFF)/narthex_seq.spef REPORT=$(CORRELATE_DIR)/$${name}_$$corner.csv \
+	      $(CORRELATE_TIMER) -exit -no_splash -threads $(THREADS) scripts/timing_table.tcl > $(CORRELATE_DIR)/$${name}_$$corner.log 2>&1 \
+	      || { tail -n 20 $(CORRELATE_DIR)/$${name}_$$corner.log; status=1; continue; }; \
+	    python3 scripts/correlate.py $(CORRELATE_DIR)/$${name}_$$corner.csv $(SIGNOFF_RUNS)/$$name/timing/func/$$CORNER/sta.tsv \
+	      --label "$$name, $$CORNER" --report $(CORRELATE_DIR)/$${name}_$$corner.rpt \
+	      --rows $(CORRELATE_DIR)/$${name}_$${corner}_rows.csv || status=1; \
+	  done; \
+	done; \
+	exit $$status

@@ -499,26 +499,8 @@ if {$reached != [llength $scan_flops]} {
   fail "$scan_enable_port reaches $reached of [llength $scan_flops] scan enables through buffers"
 }
 
-# Threshold flavours that the settings name: the clock tree's buffers are built
-# in one flavour, and the registers enter the layout in one, which only the
-# leakage recovery after the timing ECO may raise.
-foreach master [concat $cts_buffers [list $cts_root_buffer $sram_clock_buffer]] {
-  if {![string match "*_ASAP7_75t_$clock_tree_vt" $master]} {
-    fail "clock tree buffer $master is not of the clock tree's flavour $clock_tree_vt"
-  }
-}
-set register_flavours [dict create]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} $master] && ![is_spare $inst]} {
-    regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour
-    dict incr register_flavours $flavour
-    if {$flavour ni $register_vts} {
-      fail "register [$inst getName] is $master, not of the registers' flavours $register_vts"
-    }
-  }
-}
-puts "registers by flavour: $register_flavours"
+# Threshold flavours that the settings name
+source [file join [file dirname [info script]] check_flavours.tcl]
 
 if {[llength $failures] > 0} {
   puts "floorplan check: [llength $failures] failures"

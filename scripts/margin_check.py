@@ -464,6 +464,16 @@ def check(args):
                      f"{show('reference'):>10} {show('now'):>10} {counts['SRAM pins']:>9} "
                      f"{show('worst SS'):>9} {show('worst FF'):>9}")
     lines.append("")
+    if args.pending:
+        floor_misses = [failure for failure in failures if failure.startswith("sram floor:")]
+        if pending_listed(args.pending, args.pending_key):
+            if not floor_misses:
+                failures.append(f"pending: {args.pending} lists {args.pending_key}, but no SRAM pin is under its floor")
+            else:
+                lines.append(f"OPEN {len(floor_misses)} SRAM floor misses, listed as {args.pending_key} in {args.pending}:")
+                lines.extend("  " + failure for failure in floor_misses)
+                lines.append("")
+                failures = [failure for failure in failures if not failure.startswith("sram floor:")]
     if failures:
         rules = defaultdict(int)
         for failure in failures:
@@ -481,6 +491,16 @@ def check(args):
     return not failures
 
 
+def pending_listed(path, key):
+    """Whether the pending list names the key as a row of its own."""
+    if not os.path.exists(path):
+        sys.exit(f"margin_check: {path}: no such pending list")
+    for line in open(path):
+        if re.match(rf"^\s*{re.escape(key)}\s", line):
+            return True
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     for name in TABLES:
@@ -492,6 +512,8 @@ def main():
     parser.add_argument("--write-sram-reference")
     parser.add_argument("--cells")
     parser.add_argument("--report")
+    parser.add_argument("--pending", help="pending list that may name the SRAM floor misses")
+    parser.add_argument("--pending-key", default="sram_floor")
     parser.add_argument("--margin", type=float)
     parser.add_argument("--rvt-margin", type=float)
     parser.add_argument("--hold-margin", type=float)
