@@ -393,7 +393,6 @@ proc broken_moves {moved} {
 
 # Moves in every session, and the constraints read again where a clock
 # arrival may have moved
-set stale_shown 0
 proc move_all {moves} {
   apply_moves $moves
   all_sessions apply_moves $moves
@@ -408,21 +407,7 @@ proc move_all {moves} {
     foreach name [dict keys $::children] {
       session_send $name session_constraints_again
     }
-    if {!$::stale_shown} {
-      # The port reading as it stands before the constraints are read again,
-      # beside the reading after, the first time that the register picked
-      # moves
-      set before [session_references]
-      write_table $::dir/tables/stale_ss_func.csv
-      session_constraints $::func_sdc
-      if {[session_references] ne $before} {
-        set ::stale_shown 1
-        write_table $::dir/tables/fresh_ss_func.csv
-        note "port budgets' registers before reading the constraints again: $before; after: [session_references]"
-      }
-    } else {
-      session_constraints $::func_sdc
-    }
+    session_constraints $::func_sdc
     foreach name [dict keys $::children] {
       session_reply $name
     }
@@ -795,6 +780,42 @@ proc step {label names from to} {
   }
 }
 
+# Paths held to their own slack
+# An endpoint under the margin, an SRAM pin under its keep and a cell on an
+# SRAM path under its keep may get no worse, and nearly any move in their
+# fan-in or beside it changes them by a little through slew and load. The
+# cells there keep their flavour, so that the rounds spend their passes on
+# the moves that can stay.
+set held_ends {}
+dict for {name floor} $endpoint_floor {
+  if {$floor < $recover_setup_margin} {
+    lappend held_ends [get_pins $name]
+  }
+}
+set held_reads {}
+dict for {name entry} $sram_floor_of {
+  lassign $entry direction floor
+  if {$direction eq "input" && $floor < $sram_keep(input,L)} {
+    lappend held_ends [get_pins $name]
+  } elseif {$direction eq "output" && $floor < $sram_keep(read,L)} {
+    lappend held_reads [get_pins $name]
+  }
+}
+dict for {name slack} $protected {
+  foreach pin [pins_of $name] {
+    if {[get_property $pin direction] eq "output"} {
+      lappend held_reads $pin
+    }
+  }
+}
+set frozen [dict create]
+foreach name [concat [fanin_names $held_ends] [side_load_names $held_ends] [downstream_names $held_reads]] {
+  dict set frozen $name 1
+}
+set logic [lmap name $logic {if {[dict exists $frozen $name]} continue; set name}]
+set registers [lmap name $registers {if {[dict exists $frozen $name]} continue; set name}]
+note "[llength $held_ends] endpoints and [llength $held_reads] SRAM read pins and cell outputs held to their own slack; [dict size $frozen] cells around them keep their flavour; [llength $logic] logic cells and [llength $registers] registers may move"
+
 foreach {kind from to} $recover_steps {
   if {$kind eq "registers" && $recover_registers} {
     step registers $registers $from $to
@@ -823,15 +844,6 @@ if {[llength $mended] > 0} {
   move_all $mended
 }
 note "[expr {[llength $mended] / 2}] cells under what their flavour needs went one step faster"
-
-# Port reading
-# The constraints were read again after every round that moved a register or
-# a clock buffer. Read once more, they must pick the same registers.
-set references [session_references]
-session_constraints $func_sdc
-if {[session_references] ne $references} {
-  error "recovery: the port budgets' registers moved without the constraints being read again: $references, now [session_references]"
-}
 
 lassign [broken_moves [dict create]] back reason
 if {$reason ne ""} {

@@ -24,6 +24,20 @@ by layer.
 
 ## Status
 
+**Release 1.4 (commit 7821878) is still the release. The second round of
+the leakage work, toward release 1.5, is on this branch and is not signed
+off.** The recovery stage now reads every rule in timing sessions of one
+corner each, opened as sign-off opens them, in the open timer, which reads
+release 1.4's endpoints exactly as sign-off does at both grades and corners
+(run 30). The layout that `make` builds from this commit differs from
+1.4's after the timing ECO: its best recovery so far (run 30, attempt g)
+leaks 1,396.4 uW at SS, more than 1.4's 1,189.7 uW, so it is no release
+candidate. Six SRAM reads stay under the new 80 ps SRAM floor, which
+flavour changes cannot reach (`sram_floor` in `signoff/pending`). Release
+1.4 is built from its own commit (see Releases).
+
+The rest of this section describes release 1.4.
+
 **Signed off, release 1.4, commit 7821878, at two speed grades; its leakage
 goal is missed and open.** One layout, closed at 950 MHz, is signed off twice
 from the same database: as `narthex_seq` at 850 MHz (1,176 ps) and as
@@ -189,7 +203,10 @@ Each release is named by the commit that its sign-off built. Tags (`v1.0`,
 | 1.0 | 314f96e (`314f96eeac268e2f5b5d282188243ef8ce644eea`) | 850 MHz | runs 12 and 13 | |
 
 An earlier release is rebuilt from its commit in a clone of its own, with an
-empty build folder. Release 1.3, the last without the leakage recovery:
+empty build folder. Release 1.4, the current one, is built from commit
+`7821878e24f01bb6dd22e25306f433646c636771` with the same commands as 1.3
+below, and its final DEF has the sha256 `2270090a...` of its
+`eco/release.sha256`. Release 1.3, the last without the leakage recovery:
 
 ```
 git clone REPOSITORY narthex-1.3
