@@ -4,8 +4,9 @@ Runs
 Each run names the commit whose RTL and scripts it used. WNS, TNS and hold
 are in ps, WNS and TNS at the slow corner in ``func`` and hold at the fast
 corner; area is standard-cell area in um2. Figures from the router's own timer
-are marked (r), those from sign-off (s); the rest come from the stage's
-summary. DRC is the count of markers beyond a stock block's.
+are marked (r), those from sign-off (s), and those from the open timer's
+one-corner sessions, which equal sign-off's on release 1.4, (o); the rest
+come from the stage's summary. DRC is the count of markers beyond a stock block's.
 
 === ======= ============== ========= ===== ========= ======== === ====== ====== ==========================
 Run Commit  Stage reached  WNS       TNS   Hold      Overflow DRC Area   Cells  Record
@@ -38,6 +39,7 @@ Run Commit  Stage reached  WNS       TNS   Hold      Overflow DRC Area   Cells  
 27  0542cff recovery tries +28.3 (r) 0     +11.1 (r)              10,013 79,716 ``27-leakage-recovery.rst``
 28  0542cff release        +28.8 (s) 0     +11.1 (s) 0        0   10,013 79,716 ``28-release-1.4.rst``
 29  55e0e3d metal-only ECO +28.5 (s) 0     +11.1 (s) 0        0   10,013 79,716 ``29-eco-replay-1.4.rst``
+30  41fbe7d recovery tries +33.7 (o) 0     +11.1 (o)              10,013 79,716 ``30-correlated-recovery/``
 === ======= ============== ========= ===== ========= ======== === ====== ====== ==========================
 
 Run 09 (``09-own-checks-failing.rst``) shows each of the project's own checks
@@ -52,6 +54,9 @@ Runs 21 to 29 time the 950 MHz grade: their WNS is that of 950 MHz, and run
 give both grades, as do runs 28 and 29. Run 26 measures the leakage of
 release 1.3, rebuilt, and run 27's figures are those of its last attempt (i),
 whose layout run 28 signs off; attempts a to h are in its record.
+
+Run 30's figures are those of attempt g, the only one that ran to its end;
+it was not signed off.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off of each
 name, written with ``--record``: ``narthex_seq`` and ``narthex_seq_950`` by

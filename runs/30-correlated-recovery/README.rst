@@ -137,7 +137,11 @@ not reached by flavour changes; ``signoff/pending`` lists it as
 Attempt g
 ---------
 
-Attempt g is the only one that ran to its end (``attempt_g_moves.log``).
+Attempt g is the only one that ran to its end (``attempt_g_moves.log``). It
+ran the scripts of commit 41fbe7d with two checks more, which were then
+taken out because each compared two fresh readings of the constraints with
+each other: a stale-table note at register rounds and a final comparison of
+the registers picked. Neither changed a move.
 Its held set is 64 endpoints (the 54 under 53 ps of release 1.3 and the ten
 that the raise and the register moves left there) and 3,110 SRAM pins and
 outputs of SRAM-path cells under their keep; the cells around them that keep
