@@ -617,6 +617,10 @@ The figures of the new layout, from run 28 (release 1.4; clock figures from
   the SRAMs' 2.58 mW of it; power 113.6 mW at 850 MHz and 126.7 mW at
   950 MHz (estimates, typical-only SRAM model).
 
+Release 1.4 stays the hand-off. The second round of the leakage work
+(run 30) has produced no layout that is signed off or that leaks less than
+1.4, so no view of this document's later sections has changed since 1.4.
+
 Changes after hand-off
 ----------------------
 

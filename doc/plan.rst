@@ -1075,6 +1075,17 @@ take after the recovery (``recover_clock_vts``, ``recover_register_vts``,
 ``recover_logic_vts``), and ``make flavour-check`` holds the final layout to
 them.
 
+The first correlated recovery (run 30, attempt g) reaches 1,396.4 uW at SS,
+more than release 1.4's 1,189.7 uW, so it is no release. Under these rules
+the cells that may not move are those in and beside the paths held to their
+own slack (the 54 endpoints under 53 ps, the SRAM pins and SRAM-path cells
+under their keep), and those are where the SLVT cells are: SLVT keeps
+792.5 uW of the 1,396.4. Every level of the clock tree broke over 1,200
+held endpoints, and a register move shifts the port budgets' reference.
+The six reads under the SRAM floor run through SLVT cells alone, so the
+floor is listed as open. The next attempts differ in kind: a closure that
+repairs in LVT where it now uses SLVT, or synthesis in RVT first.
+
 Hold-buffer budget
 ------------------
 
