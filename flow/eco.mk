@@ -11,6 +11,11 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_LIBS := $(foreach lib,$(SLOW_LIBS),--lib $(lib))
 
+# The ECO's own steps may run on another thread count than the build of the
+# release. THREADS goes into the layout stages' stamps, so setting it here
+# would rebuild the released layout first.
+ECO_THREADS ?= $(THREADS)
+
 # Spare kinds as the floorplan places them
 ECO_SPARE_KINDS = $(shell printf 'source flow/config.tcl\nforeach {function master count} $$spare_cells {puts $$master}\n' | tclsh 2>/dev/null)
 
@@ -46,6 +51,7 @@ $(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_BENCH_PATCH) $(RTL_FILES) $(wildcard mode
 
 # Synthesis of the changed sources with the release's script and settings
 $(ECO_BUILD)/synth/narthex_seq.v: RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+$(ECO_BUILD)/synth/narthex_seq.v: private THREADS = $(ECO_THREADS)
 $(ECO_BUILD)/synth/narthex_seq.v: $(ECO_SRC)/applied tools/synth.tcl $(SDC_FUNC)
 	mkdir -p $(@D)
 	$(call synthesize,$(@D))
@@ -74,8 +80,9 @@ ECO_LAYOUT_INPUTS := $(ECO_BUILD)/release.ok $(ECO_BUILD)/mapped.v $(ECO_BUILD)/
   $(ECO_BUILD)/release/narthex_seq.spef $(TIMED_COMMON) flow/eco_metal.tcl flow/eco_config.tcl \
   flow/handoff_extract.tcl scripts/eco_assign.py scripts/eco_netlist.py scripts/eco_wiring.py
 
-$(ECO_FINAL)/narthex_seq.odb $(ECO_FINAL)/narthex_seq.def $(ECO_FINAL)/narthex_seq.v $(ECO_FINAL)/eco_report.txt &: \
-  $(ECO_LAYOUT_INPUTS)
+ECO_LAYOUT_OUTPUTS := $(addprefix $(ECO_FINAL)/,narthex_seq.odb narthex_seq.def narthex_seq.v eco_report.txt)
+$(ECO_LAYOUT_OUTPUTS): private THREADS = $(ECO_THREADS)
+$(ECO_LAYOUT_OUTPUTS) &: $(ECO_LAYOUT_INPUTS)
 	rm -rf $(ECO_FINAL)
 	mkdir -p $(ECO_BUILD)/layout
 	ECO=$(ECO) ECO_DIR=$(ECO_BUILD) ECO_RELEASE=$(ECO_RELEASE_DIR) ECO_RELEASE_SPEF=$(ECO_BUILD)/release/narthex_seq.spef \
@@ -104,5 +111,6 @@ $(ECO_BUILD)/design.json: $(ECO_SRC)/applied design.json scripts/eco_design.py $
 
 # Equivalence of the ECO's netlist with the changed RTL, which the ECO's own
 # synthesis guides
+metal-eco-equiv: private THREADS = $(ECO_THREADS)
 metal-eco-equiv: $(ECO_FINAL)/narthex_seq.v $(ECO_BUILD)/synth/narthex_seq.v
 	$(call prove_eco_equivalence,$(ECO_BUILD)/equiv,$<,$(ECO_BUILD)/synth/stages,$(addprefix $(ECO_SRC)/,$(RTL_FILES)))
