@@ -77,8 +77,9 @@ $(ECO_BUILD)/release/narthex_seq.spef: $(ECO_BUILD)/release.ok flow/handoff_extr
 # The change in metal on the released database. The stage writes nothing when
 # the spares cannot take the patch or timing falls below its floor.
 ECO_LAYOUT_INPUTS := $(ECO_BUILD)/release.ok $(ECO_BUILD)/mapped.v $(ECO_BUILD)/points.tsv \
-  $(ECO_BUILD)/release/narthex_seq.spef $(TIMED_COMMON) flow/eco_metal.tcl flow/eco_config.tcl \
-  flow/handoff_extract.tcl scripts/eco_assign.py scripts/eco_netlist.py scripts/eco_wiring.py
+  $(ECO_BUILD)/release/narthex_seq.spef $(TIMED_COMMON) flow/eco_metal.tcl flow/eco_config.tcl flow/margins.tcl \
+  flow/session.tcl flow/eco_timing.tcl flow/handoff_extract.tcl scripts/eco_assign.py scripts/eco_netlist.py \
+  scripts/eco_wiring.py
 
 ECO_LAYOUT_OUTPUTS := $(addprefix $(ECO_FINAL)/,narthex_seq.odb narthex_seq.def narthex_seq.v eco_report.txt)
 $(ECO_LAYOUT_OUTPUTS): private THREADS = $(ECO_THREADS)
@@ -86,7 +87,8 @@ $(ECO_LAYOUT_OUTPUTS) &: $(ECO_LAYOUT_INPUTS)
 	rm -rf $(ECO_FINAL)
 	mkdir -p $(ECO_BUILD)/layout
 	ECO=$(ECO) ECO_DIR=$(ECO_BUILD) ECO_RELEASE=$(ECO_RELEASE_DIR) ECO_RELEASE_SPEF=$(ECO_BUILD)/release/narthex_seq.spef \
-	  ECO_EXTRACTOR=$(OPENROAD) $(LAYOUT_ENV) $(LAYOUT) flow/eco_metal.tcl \
+	  ECO_EXTRACTOR=$(OPENROAD) ECO_TIMER=$(OPENROAD) \
+	  $(LAYOUT_ENV) $(LAYOUT) flow/eco_metal.tcl \
 	  > $(ECO_BUILD)/layout/eco_metal.log 2>&1 || { grep -E '^(ECO STOP|Error|\[ERROR)' $(ECO_BUILD)/layout/eco_metal.log \
 	  || tail -n 30 $(ECO_BUILD)/layout/eco_metal.log; exit 1; }
 	cat $(ECO_FINAL)/eco_report.txt

@@ -12,20 +12,14 @@ set eco_patch_hold_margin 10
 set eco_repair_rounds 3
 set repair_buffer_function BUF*
 
-# Taps
-# A net with this much setup slack is read as it is, and below it the stage
-# reads the copy with the most slack. The costliest tap measured on release
-# 1.2 took 75.5 ps from the paths through a BUFx2, whose net was drawn out to
-# a spare 66 um away, so a net at this slack keeps more than the setup floor.
-set eco_tap_slack 100
-
 # Floors
-# The stage times on sign-off's parasitics and reads within a picosecond of it
-# near the limit (eco/README.rst). The setup floor is the layout's own repair
-# margin, so an ECO leaves the next one what the release had. Hold moves only
-# at the patch's endpoints, which keep their own margin, and at the ports with
-# the mean clock arrival, so its floor lies under the release's 10 ps.
-set eco_setup_floor 10
+# The stage times as sign-off does and reads within a picosecond of it near
+# the limit (eco/README.rst). The setup floor, the SRAM floors and the tap
+# thresholds are shared with the leakage recovery, which leaves the taps the
+# slack that they need. Hold moves only at the patch's endpoints, which keep
+# their own margin, and at the ports with the mean clock arrival, so its floor
+# lies under the release's 10 ps.
+source [file join [file dirname [info script]] margins.tcl]
 set eco_hold_floor 5
 
 # A trial run may raise the margins to try the repair on a patch that passes.

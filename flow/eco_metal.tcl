@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/modes.tcl
+source $flow_dir/session.tcl
 source $flow_dir/eco_config.tcl
 set eco $::env(ECO)
 set eco_dir $::env(ECO_DIR)
@@ -9,12 +10,12 @@ set release $::env(ECO_RELEASE)
 set work [file join $eco_dir layout]
 file mkdir $work
 
+# The router weighs each net by its slack, so the editing session keeps the
+# timing that routing had before: both corners and both modes, with the
+# parasitics read before and after the constraints. No figure that the stage
+# reports or compares comes from it (see Timing below).
 read_db $release/narthex_seq.odb
 read_libraries
-
-# The port budgets count from the mean clock arrival, which the constraints
-# measure as they are read, so the parasitics are read before them and again
-# after, as sign-off does.
 read_spef $::env(ECO_RELEASE_SPEF)
 read_modes
 read_spef $::env(ECO_RELEASE_SPEF)
@@ -199,17 +200,12 @@ proc leaf_clock_net {root x y} {
   error "no register of the clock $root in the layout"
 }
 
-proc pin_slack {term kind} {
+# A pin or port as the timing sessions name it
+proc term_object {term} {
   if {[string match *dbBTerm* $term]} {
-    set object [get_ports [$term getName]]
-  } else {
-    set object [get_pins [term_name $term]]
+    return [list port [$term getName]]
   }
-  set slack [get_property $object slack_$kind]
-  if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
-    return "untimed"
-  }
-  return [format %.1f $slack]
+  return [list pin [term_name $term]]
 }
 
 proc split_pin {name} {
@@ -253,28 +249,116 @@ proc nearest_free_spare {pattern x y} {
   return $best
 }
 
-proc scene_slacks {} {
-  set figures {}
-  foreach scene {ss ff shift_ss shift_ff} {
-    lappend figures setup_$scene [format %.1f [sta::worst_slack -max -corner $scene]]
-    lappend figures hold_$scene [format %.1f [sta::worst_slack -min -corner $scene]]
+# Timing
+# Each scene is timed as sign-off times it: one corner and one mode's
+# constraints in a session of its own, with the parasitics read before the
+# constraints, in the timer that sign-off runs (ECO_TIMER). The constraints
+# pick the register that counts as the mean clock arrival for the port
+# budgets, and they pick another with both corners loaded. The router's own
+# timer, even with one corner, read the port slacks of release 1.4 up to
+# 24.5 ps below sign-off. The sessions run one after the other.
+set scenes [list \
+  ss [list ss [dict get $mode_sdc func]] \
+  ff [list ff [dict get $mode_sdc func]] \
+  shift_ss [list ss [dict get $mode_sdc shift]] \
+  shift_ff [list ff [dict get $mode_sdc shift]]]
+
+# Times a layout (a DEF) in the scenes named. Returns for each its figures,
+# the setup and hold slack of each object, and in scene ss the wire
+# capacitance of the nets given and the slacks with each swap of a cell's
+# master.
+proc time_layout {label names layout spef objects {nets {}} {swaps {}} {paths ""}} {
+  global scenes work flow_dir
+  set timed [dict create]
+  foreach scene $names {
+    lassign [dict get $scenes $scene] corner sdc
+    set request [dict create layout $layout corner $corner sdc $sdc spef $spef objects $objects nets {} swaps {} \
+      paths [expr {$paths eq "" ? "" : "$paths/$scene"}]]
+    if {$scene eq "ss"} {
+      dict set request nets $nets
+      dict set request swaps $swaps
+    }
+    set name $work/session_${label}_$scene
+    set handle [open $name.request w]
+    puts $handle $request
+    close $handle
+    file delete $name.result
+    if {[catch {exec env ECO_SESSION_REQUEST=$name.request ECO_SESSION_RESULT=$name.result $::env(ECO_TIMER) -exit \
+        -no_splash -threads $::env(THREADS) $flow_dir/eco_timing.tcl > $name.log 2>@1} message] || ![file exists $name.result]} {
+      error "timing session of scene $scene failed, see $name.log: $message"
+    }
+    set handle [open $name.result]
+    set result [read $handle]
+    close $handle
+    set slacks [dict create]
+    foreach object $objects values [dict get $result slacks] {
+      dict set slacks $object $values
+    }
+    dict set result slacks $slacks
+    set caps [dict create]
+    foreach net [dict get $request nets] cap [dict get $result caps] {
+      dict set caps $net $cap
+    }
+    dict set result caps $caps
+    set swapped [dict create]
+    foreach {key swap swap_objects} [dict get $request swaps] values [dict get $result swapped] {
+      set slacks [dict create]
+      foreach object $swap_objects value $values {
+        dict set slacks $object $value
+      }
+      dict set swapped $key $slacks
+    }
+    dict set result swapped $swapped
+    dict set timed $scene $result
+    puts "timed $label in scene $scene: setup [dict get $result setup], hold [dict get $result hold],\
+      SRAM reads [dict get $result sram_read], SRAM inputs [dict get $result sram_input]"
   }
-  return $figures
+  return $timed
+}
+
+# Slack of a timed object, in one scene or the worst of them
+proc timed_slack {timed object side {scene ""}} {
+  set index [expr {$side eq "max" ? 0 : 1}]
+  set worst untimed
+  dict for {name result} $timed {
+    if {$scene ne "" && $name ne $scene} {
+      continue
+    }
+    set value [lindex [dict get $result slacks $object] $index]
+    if {$value ne "untimed" && ($worst eq "untimed" || $value < $worst)} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+proc worst_through {timed terms side {scene ""}} {
+  set worst untimed
+  foreach term $terms {
+    set slack [timed_slack $timed [term_object $term] $side $scene]
+    if {$slack ne "untimed" && ($worst eq "untimed" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc ps {value} {
+  return [expr {$value eq "untimed" ? "untimed" : [format %.1f $value]}]
 }
 
 # The router's own extractor read the patch's slowest path 4.7 ps faster than
-# sign-off, so the edited layout goes out as DEF to the extraction
-# that the hand-off uses, which gives sign-off's parasitics.
-proc extract_and_read {file} {
-  global work flow_dir
+# sign-off, so the edited layout goes out as DEF to the extraction that the
+# hand-off uses, which gives sign-off's parasitics. The sessions read that DEF.
+proc extract {} {
+  global work
   write_def $work/extract.def
   set ::env(DEF) $work/extract.def
-  set ::env(SPEF) $file
+  set ::env(SPEF) $work/narthex_seq.spef
   set ::env(NETLIST) $work/extract.v
-  if {[catch {exec $::env(ECO_EXTRACTOR) -exit -no_splash $flow_dir/handoff_extract.tcl > $work/extract.log 2>@1} message]} {
+  if {[catch {exec $::env(ECO_EXTRACTOR) -exit -no_splash $::flow_dir/handoff_extract.tcl > $work/extract.log 2>@1} message]} {
     error "extraction failed, see $work/extract.log: $message"
   }
-  read_spef $file
 }
 
 # The driver of a net, or the input port that drives it
@@ -320,12 +404,23 @@ proc tap_candidates {net} {
   return $found
 }
 
-proc driver_slack {driver} {
-  if {$driver eq "NULL"} {
-    return 1e6
+# Flavour of a net's driver, for the tap thresholds. An input port takes that
+# of the cell that drives it in the constraints (BUFx4, LVT). A macro has no
+# flavour of its own and takes the highest threshold.
+proc driver_flavour {driver} {
+  if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+    return L
   }
-  set slack [pin_slack $driver max]
-  return [expr {$slack eq "untimed" ? 1e6 : $slack}]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[[$driver getInst] getMaster] getName] -> flavour]} {
+    return $flavour
+  }
+  return R
+}
+
+proc wire_length {net} {
+  global dbu
+  set wire [$net getWire]
+  return [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
 }
 
 # Points of the change in the layout
@@ -356,41 +451,66 @@ while {[gets $points line] >= 0} {
 }
 close $points
 
-# Slack before, on the release's parasitics as sign-off extracts them
-set slack_before [scene_slacks]
-set endpoint_before [dict create]
-set endpoint_ports [dict create]
-dict for {port terms} $endpoints {
-  set endpoint [lindex $terms 1]
-  dict set endpoint_before $port [list [pin_slack $endpoint max] [pin_slack $endpoint min]]
-  dict set endpoint_ports [term_name $endpoint] $port
+# Nets that can carry each patch input, with their drivers
+set options_of [dict create]
+set objects {}
+dict for {port kept} $candidates {
+  set options {}
+  foreach entry $kept {
+    foreach candidate [tap_candidates [lindex $entry 0]] {
+      lappend options $candidate
+      set driver [lindex $candidate 2]
+      if {$driver ne "NULL"} {
+        lappend objects [term_object $driver]
+      }
+    }
+  }
+  dict set options_of $port $options
+}
+
+# Setup slack of the candidates' drivers on the release. Setup in the shift
+# mode, at a tenth of the functional clock, never lies below the functional
+# figure, so the functional scenes suffice.
+set choice_timed [time_layout choice {ss ff} $release/narthex_seq.def $::env(ECO_RELEASE_SPEF) [lsort -unique $objects]]
+
+proc driver_slack {driver} {
+  global choice_timed
+  if {$driver eq "NULL"} {
+    return 1e6
+  }
+  set slack [timed_slack $choice_timed [term_object $driver] max]
+  return [expr {$slack eq "untimed" ? 1e6 : $slack}]
 }
 
 # Taps
 # Each patch input reads the net with the most setup slack among the kept nets
-# that carry its value and their copies behind buffers and inverters. A net
-# with eco_tap_slack or more is taken as it is, since a tap costs its paths
-# far less. A complement is read through a spare inverter, which also keeps
-# the patch's wire off the kept net.
+# that carry its value and their copies behind buffers and inverters. A net is
+# taken as it is when its slack reaches the threshold of its driver's flavour,
+# since a tap costs its paths less than that. Otherwise the input reads the
+# net with the most slack of all, and a complement through a spare inverter,
+# which also keeps the patch's wire off the kept net.
 set anchors [dict create]
 set inverted_taps {}
 set taps {}
 dict for {port kept} $candidates {
   set default [lindex $kept 0 0]
   set options {}
-  foreach entry $kept {
-    foreach candidate [tap_candidates [lindex $entry 0]] {
-      lassign $candidate net inverted driver
-      lappend options [list [driver_slack $driver] $inverted $net $driver]
+  foreach candidate [dict get $options_of $port] {
+    lassign $candidate net inverted driver
+    set flavour [driver_flavour $driver]
+    lappend options [list [driver_slack $driver] $inverted $net $driver $flavour $eco_tap_slack($flavour)]
+  }
+  set direct {}
+  foreach option [lsearch -all -inline -index 1 $options 0] {
+    if {[lindex $option 0] >= [lindex $option 5]} {
+      lappend direct $option
     }
   }
-  set direct [lsort -real -decreasing -index 0 [lsearch -all -inline -index 1 $options 0]]
-  set chosen [lindex $direct 0]
-  set best [lindex [lsort -real -decreasing -index 0 $options] 0]
-  if {[lindex $chosen 0] < $eco_tap_slack && [lindex $best 0] > [lindex $chosen 0]} {
-    set chosen $best
+  set chosen [lindex [lsort -real -decreasing -index 0 $direct] 0]
+  if {$chosen eq ""} {
+    set chosen [lindex [lsort -real -decreasing -index 0 [lsort -integer -index 1 $options]] 0]
   }
-  lassign $chosen slack inverted net driver
+  lassign $chosen slack inverted net driver flavour threshold
   if {$driver eq "NULL"} {
     set driver [lindex $kept 0 1]
   }
@@ -399,7 +519,7 @@ dict for {port kept} $candidates {
     lappend inverted_taps $port
   }
   lappend taps [list $port [$default getName] [format %.1f [driver_slack [source_of $default]]] [$net getName] \
-    [expr {$inverted ? "complement" : "same"}] [format %.1f $slack] [llength $options]]
+    [expr {$inverted ? "complement" : "same"}] $flavour $threshold [format %.1f $slack] [llength $options]]
 }
 
 # Spares and places for the assignment
@@ -465,21 +585,10 @@ foreach line $plan_lines {
 # A tap's cost is what the worst paths through the tapped net lose, read at
 # the net's own loads so that the patch's new paths stay out of it. A new
 # register's cost is read at the other registers of its leaf clock net.
-proc worst_through {terms kind} {
-  set worst ""
-  foreach term $terms {
-    set slack [pin_slack $term $kind]
-    if {$slack ne "untimed" && ($worst eq "" || $slack < $worst)} {
-      set worst $slack
-    }
-  }
-  return [expr {$worst eq "" ? "untimed" : $worst}]
-}
-
 set tap_loads {}
 dict for {port value} $anchors {
   set net [lindex $value 0]
-  lappend tap_loads [list $port [$net getName] [sinks_of $net]]
+  lappend tap_loads [list $port $net [sinks_of $net]]
 }
 dict for {spare value} $leaf_nets {
   set net [lindex $value 0]
@@ -491,12 +600,46 @@ dict for {spare value} $leaf_nets {
       }
     }
   }
-  lappend tap_loads [list clock [$net getName] $terms]
+  lappend tap_loads [list clock $net $terms]
 }
-set tap_before {}
+
+# A tap behind an RVT driver is also timed with the driver in its LVT twin,
+# which has the same footprint, so that the two drives are compared on the
+# same wires.
+set tap_objects {}
+set tap_nets {}
+set tap_swaps {}
+set tap_length_before {}
 foreach entry $tap_loads {
-  set terms [lindex $entry 2]
-  lappend tap_before [list [worst_through $terms max] [worst_through $terms min]]
+  lassign $entry port net terms
+  set objects [lmap term $terms {term_object $term}]
+  lappend tap_objects {*}$objects
+  lappend tap_nets [$net getName]
+  lappend tap_length_before [wire_length $net]
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [driver_flavour $driver] eq "R"} {
+    set inst [$driver getInst]
+    regsub {_R$} [[$inst getMaster] getName] _L twin
+    lappend tap_swaps $port [list [$inst getName] $twin] $objects
+  }
+}
+set tap_objects [lsort -unique $tap_objects]
+
+# Slack before, on the release's parasitics as sign-off extracts them
+set endpoint_ports [dict create]
+set endpoint_objects {}
+dict for {port terms} $endpoints {
+  set endpoint [lindex $terms 1]
+  lappend endpoint_objects [term_object $endpoint]
+  dict set endpoint_ports [term_name $endpoint] $port
+}
+set release_timed [time_layout release [dict keys $scenes] $release/narthex_seq.def $::env(ECO_RELEASE_SPEF) \
+  [lsort -unique [concat $tap_objects $endpoint_objects]] $tap_nets $tap_swaps]
+set endpoint_before [dict create]
+dict for {port terms} $endpoints {
+  set object [term_object [lindex $terms 1]]
+  dict set endpoint_before $port [list [ps [timed_slack $release_timed $object max]] \
+    [ps [timed_slack $release_timed $object min]]]
 }
 
 # Edits
@@ -598,6 +741,28 @@ foreach object [lsort -unique $held] {
   $object setDoNotTouch 1
 }
 
+# The patch's own endpoints: the changed endpoints and the new registers
+proc patch_terms {} {
+  global endpoints used
+  set terms {}
+  dict for {port entry} $endpoints {
+    lappend terms [lindex $entry 1]
+  }
+  foreach entry $used {
+    if {[string match SDF* [lindex $entry 1]]} {
+      lappend terms [find_iterm [lindex $entry 0] D]
+    }
+  }
+  return $terms
+}
+
+proc time_patched {} {
+  global work scenes tap_objects tap_nets tap_swaps patched_timed
+  set objects [lsort -unique [concat $tap_objects [lmap term [patch_terms] {term_object $term}]]]
+  set patched_timed [time_layout patched [dict keys $scenes] $work/extract.def $work/narthex_seq.spef $objects \
+    $tap_nets $tap_swaps $work/paths]
+}
+
 # Route again
 # The wires of every net that gained or lost a pin are taken up, and the router
 # lays them again around the wires that stay. A stop on a pin without access
@@ -649,26 +814,21 @@ proc route_touched {} {
   }
   puts "router violations $violations"
   require_supplies
-  extract_and_read $work/narthex_seq.spef
+  extract
+  read_spef $work/narthex_seq.spef
+  time_patched
   return $violations
 }
 
 set violations [route_touched]
 
 proc patch_slacks {} {
-  global endpoints used
+  global patched_timed
   set rows {}
-  dict for {port terms} $endpoints {
-    set endpoint [lindex $terms 1]
-    lappend rows [list [term_name $endpoint] [pin_slack $endpoint max] [pin_slack $endpoint min]]
-  }
-  foreach entry $used {
-    set spare [lindex $entry 0]
-    set master [lindex $entry 1]
-    if {[string match SDF* $master]} {
-      set d [find_iterm $spare D]
-      lappend rows [list [term_name $d] [pin_slack $d max] [pin_slack $d min]]
-    }
+  foreach term [patch_terms] {
+    set object [term_object $term]
+    lappend rows [list [term_name $term] [ps [timed_slack $patched_timed $object max]] \
+      [ps [timed_slack $patched_timed $object min]]]
   }
   return $rows
 }
@@ -726,20 +886,64 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   set violations [route_touched]
   set patch_after [patch_slacks]
 }
-set slack_after [scene_slacks]
+
+# Figures by scene, each compared with its floor
+set floors [list setup $eco_setup_floor hold $eco_hold_floor sram_read $sram_floor(read) sram_input $sram_floor(input)]
+proc scene_table {timed} {
+  global floors
+  set table {}
+  dict for {scene result} $timed {
+    foreach check [dict keys $floors] {
+      lappend table ${check}_$scene [dict get $result $check]
+    }
+  }
+  return $table
+}
+set slack_before [scene_table $release_timed]
+set slack_after [scene_table $patched_timed]
 
 # A stopped run keeps this table too, since it measures what a tap costs.
-set tap_lines [list "Slack through the taps, ps, worst of the scenes at the tapped net's loads (release, after, cost)"]
-lappend tap_lines [format "  %-6s %-28s %5s %9s %9s %7s %9s %9s %7s" input net loads setup setup cost hold hold cost]
-foreach entry $tap_loads before $tap_before {
-  lassign $entry port name terms
-  set row [list $port $name [llength $terms]]
-  foreach kind {max min} old $before {
-    set new [worst_through $terms $kind]
-    set cost [expr {"untimed" in [list $old $new] ? "-" : [format %.1f [expr {$old - $new}]]}]
-    lappend row $old $new $cost
+set tap_lines [list "Taps as wired (release, after)"]
+lappend tap_lines [format "  %-6s %-24s %-28s %-22s %-7s %7s %7s %7s %7s" input net driver cell flavour um um fF fF]
+foreach entry $tap_loads length_before $tap_length_before {
+  lassign $entry port net terms
+  set driver [source_of $net]
+  if {$driver eq "NULL"} {
+    set names {- - -}
+  } elseif {[string match *dbBTerm* $driver]} {
+    set names [list [$driver getName] port L]
+  } else {
+    set master [[[$driver getInst] getMaster] getName]
+    set names [list [[$driver getInst] getName] $master [driver_flavour $driver]]
   }
-  lappend tap_lines [format "  %-6s %-28s %5d %9s %9s %7s %9s %9s %7s" {*}$row]
+  lappend tap_lines [format "  %-6s %-24s %-28s %-22s %-7s %7.1f %7.1f %7s %7s" $port [$net getName] {*}$names \
+    $length_before [wire_length $net] [dict get $release_timed ss caps [$net getName]] \
+    [dict get $patched_timed ss caps [$net getName]]]
+}
+lappend tap_lines ""
+lappend tap_lines "Slack through the taps at the tapped net's loads, ps (release, after, cost): setup at SS, setup and\
+  hold the worst of the scenes, and for an RVT driver the setup cost at SS with the driver in LVT"
+lappend tap_lines [format "  %-6s %-24s %5s  %7s %7s %6s  %7s %7s %6s  %7s %7s %6s  %6s" input net loads \
+  ss ss cost setup setup cost hold hold cost lvt]
+proc cost {before after} {
+  return [expr {"untimed" in [list $before $after] ? "-" : [format %.1f [expr {$before - $after}]]}]
+}
+foreach entry $tap_loads {
+  lassign $entry port net terms
+  set row [list $port [$net getName] [llength $terms]]
+  foreach {side scene} {max ss max "" min ""} {
+    set old [worst_through $release_timed $terms $side $scene]
+    set new [worst_through $patched_timed $terms $side $scene]
+    lappend row [ps $old] [ps $new] [cost $old $new]
+  }
+  set lvt -
+  if {[dict exists $release_timed ss swapped $port]} {
+    set old [dict create ss [dict create slacks [dict get $release_timed ss swapped $port]]]
+    set new [dict create ss [dict create slacks [dict get $patched_timed ss swapped $port]]]
+    set lvt [cost [worst_through $old $terms max] [worst_through $new $terms max]]
+  }
+  lappend row $lvt
+  lappend tap_lines [format "  %-6s %-24s %5d  %7s %7s %6s  %7s %7s %6s  %7s %7s %6s  %6s" {*}$row]
 }
 set file [open $work/taps.txt w]
 puts $file [join $tap_lines \n]
@@ -751,25 +955,28 @@ puts [join $tap_lines \n]
 set broken {}
 foreach {key value} $slack_before {
   set after [dict get $slack_after $key]
-  set floor [expr {[string match setup* $key] ? $eco_setup_floor : $eco_hold_floor}]
+  regexp {^(setup|hold|sram_read|sram_input)_(.*)$} $key -> check scene
+  set floor [dict get $floors $check]
+  if {"untimed" in [list $value $after]} {
+    error "$key is untimed"
+  }
   if {$after < $floor && $after < $value} {
-    lappend broken [list $key $value $after $floor]
+    lappend broken [list $key $check $scene $value $after $floor]
   }
 }
 if {[llength $broken] > 0} {
+  set what {setup "worst setup slack" hold "worst hold slack" sram_read "worst setup slack of the SRAM reads"
+    sram_input "worst setup slack at the SRAM inputs"}
   foreach entry $broken {
-    lassign $entry key value after floor
-    regexp {^(setup|hold)_(.*)$} $key -> check scene
-    set side [expr {$check eq "setup" ? "max" : "min"}]
-    tee -variable paths [list report_checks -corner $scene -path_delay $side -sort_by_slack -group_path_count 5 \
-      -fields {slew cap fanout} -digits 1]
-    set file [open $work/stop_$key.rpt w]
-    puts $file $paths
+    lassign $entry key check scene value after floor
+    file copy -force $work/paths/$scene/$check.rpt $work/stop_$key.rpt
+    set file [open $work/stop_$key.rpt]
+    set paths [read $file]
     close $file
     regexp {Startpoint: (\S+)} $paths -> start
     regexp {Endpoint: (\S+)} $paths -> end
-    puts "ECO STOP: worst $check slack of scene $scene would fall from $value to $after ps, below the floor of $floor ps,\
-      on the path from $start to $end ($work/stop_$key.rpt)."
+    puts "ECO STOP: [dict get $what $check] of scene $scene would fall from $value to $after ps, below the floor of\
+      $floor ps, on the path from $start to $end ($work/stop_$key.rpt)."
   }
   error "no database written: the patch takes timing below its floor"
 }
@@ -797,9 +1004,10 @@ foreach entry $used {
   puts $report [format "  %-24s %-22s %-22s %8.2f %8.2f %6.1f" $spare $master $gate $x $y $distance]
 }
 puts $report ""
-puts $report "Taps (patch input, kept net and its driver's setup slack, net read, polarity, its slack, candidates)"
+puts $report "Taps (patch input, kept net and its driver's setup slack, net read, polarity, its driver's flavour and\
+  threshold, its slack, candidates)"
 foreach entry $taps {
-  puts $report [format "  %-6s %-28s %8s  %-28s %-10s %8s %3d" {*}$entry]
+  puts $report [format "  %-6s %-28s %8s  %-28s %-10s %-2s %4s %8s %3d" {*}$entry]
 }
 puts $report ""
 puts $report "Clock of new registers (leaf net of the nearest register of the same clock)"
@@ -828,9 +1036,18 @@ puts $report "Functional constraints [dict get $mode_sdc func]"
 puts $report ""
 puts $report [join $tap_lines \n]
 puts $report ""
-puts $report "Worst slack by scene, ps, on sign-off's extraction (release, after; floors setup $eco_setup_floor, hold $eco_hold_floor)"
+puts $report "Worst slack by scene, ps, in one-corner sessions on sign-off's extraction (release, after, floor)"
 foreach {key value} $slack_before {
-  puts $report [format "  %-16s %8s %8s" $key $value [dict get $slack_after $key]]
+  regexp {^(setup|hold|sram_read|sram_input)_} $key -> check
+  puts $report [format "  %-20s %8s %8s %6s" $key $value [dict get $slack_after $key] [dict get $floors $check]]
+}
+puts $report ""
+puts $report "Register picked as the mean clock arrival for the port budgets (release, after)"
+dict for {scene result} $release_timed {
+  dict for {clock pin} [dict get $result references] {
+    puts $report [format "  %-9s %-9s %-44s %s" $scene $clock $pin \
+      [dict get $patched_timed $scene references $clock]]
+  }
 }
 puts $report ""
 puts $report "Slack at the patch's endpoints, ps, worst of the scenes (release, first route, final)"
