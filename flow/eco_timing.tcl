@@ -101,7 +101,8 @@ dict set result caps $caps
 # swap alone and put back afterwards
 set block [ord::get_db_block]
 set swapped {}
-foreach {name master objects} [dict get $request swaps] {
+foreach {key swap objects} [dict get $request swaps] {
+  lassign $swap name master
   set inst [$block findInst $name]
   set old [$inst getMaster]
   $inst swapMaster [[ord::get_db] findMaster $master]
