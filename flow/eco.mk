@@ -16,6 +16,9 @@ ECO_LIBS := $(foreach lib,$(SLOW_LIBS),--lib $(lib))
 # would rebuild the released layout first.
 ECO_THREADS ?= $(THREADS)
 
+# A probe of the tap cost may name the nets that it taps in its folder.
+ECO_TAP_FILE := $(wildcard eco/$(ECO)/tap_nets)
+
 # Spare kinds as the floorplan places them
 ECO_SPARE_KINDS = $(shell printf 'source flow/config.tcl\nforeach {function master count} $$spare_cells {puts $$master}\n' | tclsh 2>/dev/null)
 
@@ -79,7 +82,7 @@ $(ECO_BUILD)/release/narthex_seq.spef: $(ECO_BUILD)/release.ok flow/handoff_extr
 ECO_LAYOUT_INPUTS := $(ECO_BUILD)/release.ok $(ECO_BUILD)/mapped.v $(ECO_BUILD)/points.tsv \
   $(ECO_BUILD)/release/narthex_seq.spef $(TIMED_COMMON) flow/eco_metal.tcl flow/eco_config.tcl flow/margins.tcl \
   flow/session.tcl flow/eco_timing.tcl flow/handoff_extract.tcl scripts/eco_assign.py scripts/eco_netlist.py \
-  scripts/eco_wiring.py
+  scripts/eco_wiring.py $(ECO_TAP_FILE)
 
 ECO_LAYOUT_OUTPUTS := $(addprefix $(ECO_FINAL)/,narthex_seq.odb narthex_seq.def narthex_seq.v eco_report.txt)
 $(ECO_LAYOUT_OUTPUTS): private THREADS = $(ECO_THREADS)
@@ -87,7 +90,7 @@ $(ECO_LAYOUT_OUTPUTS) &: $(ECO_LAYOUT_INPUTS)
 	rm -rf $(ECO_FINAL)
 	mkdir -p $(ECO_BUILD)/layout
 	ECO=$(ECO) ECO_DIR=$(ECO_BUILD) ECO_RELEASE=$(ECO_RELEASE_DIR) ECO_RELEASE_SPEF=$(ECO_BUILD)/release/narthex_seq.spef \
-	  ECO_EXTRACTOR=$(OPENROAD) ECO_TIMER=$(OPENROAD) \
+	  ECO_EXTRACTOR=$(OPENROAD) ECO_TIMER=$(OPENROAD) $(if $(ECO_TAP_FILE),ECO_TAP_NETS="$$(cat $(ECO_TAP_FILE))") \
 	  $(LAYOUT_ENV) $(LAYOUT) flow/eco_metal.tcl \
 	  > $(ECO_BUILD)/layout/eco_metal.log 2>&1 || { grep -E '^(ECO STOP|Error|\[ERROR)' $(ECO_BUILD)/layout/eco_metal.log \
 	  || tail -n 30 $(ECO_BUILD)/layout/eco_metal.log; exit 1; }

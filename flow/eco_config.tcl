@@ -37,3 +37,7 @@ if {[info exists ::env(ECO_FUNC_SDC)]} {
 
 # Router rounds after a stop on a pin without access (DRT-1231)
 set eco_route_rounds 3
+
+# A probe of the tap cost may name the nets that it must tap (ECO_TAP_NETS),
+# and the stage reads each as it is, whatever its slack.
+set eco_tap_nets [expr {[info exists ::env(ECO_TAP_NETS)] ? $::env(ECO_TAP_NETS) : ""}]

@@ -492,6 +492,7 @@ proc driver_slack {driver} {
 set anchors [dict create]
 set inverted_taps {}
 set taps {}
+set named {}
 dict for {port kept} $candidates {
   set default [lindex $kept 0 0]
   set options {}
@@ -510,6 +511,12 @@ dict for {port kept} $candidates {
   if {$chosen eq ""} {
     set chosen [lindex [lsort -real -decreasing -index 0 [lsort -integer -index 1 $options]] 0]
   }
+  foreach option $options {
+    if {[[lindex $option 2] getName] in $eco_tap_nets && ![lindex $option 1]} {
+      set chosen $option
+      lappend named [[lindex $option 2] getName]
+    }
+  }
   lassign $chosen slack inverted net driver flavour threshold
   if {$driver eq "NULL"} {
     set driver [lindex $kept 0 1]
@@ -519,7 +526,13 @@ dict for {port kept} $candidates {
     lappend inverted_taps $port
   }
   lappend taps [list $port [$default getName] [format %.1f [driver_slack [source_of $default]]] [$net getName] \
-    [expr {$inverted ? "complement" : "same"}] $flavour $threshold [format %.1f $slack] [llength $options]]
+    [expr {$inverted ? "complement" : "same"}] $flavour $threshold [format %.1f $slack] [llength $options] \
+    [expr {[$net getName] in $named ? "named" : ""}]]
+}
+foreach name $eco_tap_nets {
+  if {$name ni $named} {
+    error "ECO_TAP_NETS names $name, which carries no patch input at its own polarity"
+  }
 }
 
 # Spares and places for the assignment
@@ -603,9 +616,11 @@ dict for {spare value} $leaf_nets {
   lappend tap_loads [list clock $net $terms]
 }
 
-# A tap behind an RVT driver is also timed with the driver in its LVT twin,
-# which has the same footprint, so that the two drives are compared on the
-# same wires.
+# Each tap on a logic net is also timed with its driver in the twin of
+# another flavour, which has the same footprint, so that the drives are
+# compared on the same wires: an RVT driver in LVT, and an LVT or SLVT driver
+# in RVT, as the leakage recovery may leave it.
+set twin_flavour {R L L R SL R}
 set tap_objects {}
 set tap_nets {}
 set tap_swaps {}
@@ -617,10 +632,14 @@ foreach entry $tap_loads {
   lappend tap_nets [$net getName]
   lappend tap_length_before [wire_length $net]
   set driver [driver_of $net]
-  if {$driver ne "NULL" && [driver_flavour $driver] eq "R"} {
-    set inst [$driver getInst]
-    regsub {_R$} [[$inst getMaster] getName] _L twin
-    lappend tap_swaps $port [list [$inst getName] $twin] $objects
+  if {$port eq "clock" || $driver eq "NULL"} {
+    continue
+  }
+  set flavour [driver_flavour $driver]
+  set master [[$driver getInst] getMaster]
+  regsub {_(R|L|SL)$} [$master getName] _[dict get $twin_flavour $flavour] twin
+  if {$twin ne [$master getName] && [[ord::get_db] findMaster $twin] ne "NULL"} {
+    lappend tap_swaps $port [list [[$driver getInst] getName] $twin] $objects
   }
 }
 set tap_objects [lsort -unique $tap_objects]
@@ -922,9 +941,9 @@ foreach entry $tap_loads length_before $tap_length_before {
 }
 lappend tap_lines ""
 lappend tap_lines "Slack through the taps at the tapped net's loads, ps (release, after, cost): setup at SS, setup and\
-  hold the worst of the scenes, and for an RVT driver the setup cost at SS with the driver in LVT"
+  hold the worst of the scenes, and the setup cost at SS with the driver in its twin (RVT in LVT, others in RVT)"
 lappend tap_lines [format "  %-6s %-24s %5s  %7s %7s %6s  %7s %7s %6s  %7s %7s %6s  %6s" input net loads \
-  ss ss cost setup setup cost hold hold cost lvt]
+  ss ss cost setup setup cost hold hold cost twin]
 proc cost {before after} {
   return [expr {"untimed" in [list $before $after] ? "-" : [format %.1f [expr {$before - $after}]]}]
 }
@@ -936,13 +955,13 @@ foreach entry $tap_loads {
     set new [worst_through $patched_timed $terms $side $scene]
     lappend row [ps $old] [ps $new] [cost $old $new]
   }
-  set lvt -
+  set twin -
   if {[dict exists $release_timed ss swapped $port]} {
     set old [dict create ss [dict create slacks [dict get $release_timed ss swapped $port]]]
     set new [dict create ss [dict create slacks [dict get $patched_timed ss swapped $port]]]
-    set lvt [cost [worst_through $old $terms max] [worst_through $new $terms max]]
+    set twin [cost [worst_through $old $terms max] [worst_through $new $terms max]]
   }
-  lappend row $lvt
+  lappend row $twin
   lappend tap_lines [format "  %-6s %-24s %5d  %7s %7s %6s  %7s %7s %6s  %7s %7s %6s  %6s" {*}$row]
 }
 set file [open $work/taps.txt w]
@@ -1005,9 +1024,9 @@ foreach entry $used {
 }
 puts $report ""
 puts $report "Taps (patch input, kept net and its driver's setup slack, net read, polarity, its driver's flavour and\
-  threshold, its slack, candidates)"
+  threshold, its slack, candidates, named in ECO_TAP_NETS)"
 foreach entry $taps {
-  puts $report [format "  %-6s %-28s %8s  %-28s %-10s %-2s %4s %8s %3d" {*}$entry]
+  puts $report [format "  %-6s %-28s %8s  %-28s %-10s %-2s %4s %8s %3d %s" {*}$entry]
 }
 puts $report ""
 puts $report "Clock of new registers (leaf net of the nearest register of the same clock)"
