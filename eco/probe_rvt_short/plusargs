@@ -1,0 +1,1 @@
+# No runs of its own: a probe is never signed off.
