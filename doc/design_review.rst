@@ -488,8 +488,11 @@ already name the lanes pass's rows. The last column names the testbench run
        and stops the metal-only stage under its 10 ps floor.
      - serious
      - Nets behind an RVT driver are read as they are only from 106 ps.
-       Probe runs of the metal-only stage measure a short and a long tap at
-       RVT drive.
+       Probe runs of the metal-only stage measured a short and a long tap at
+       RVT drive: 8.1 and 124.5 ps (7.2 and 108.0 ps at LVT drive). The
+       64 ps margin holds (RVT costs 1.13 to 1.22 times LVT); the 106 and
+       100 ps thresholds do not, and 135 and 118 ps are the corrected
+       values, open as ``tap_cost`` in ``signoff/pending``.
      - ``eco_tap_slack`` in ``flow/margins.tcl``; probe runs, run 31
    * - K3
      - The worst SRAM read path has 67.4 ps at SS, under the 70 ps allowance,

@@ -40,6 +40,7 @@ Run Commit  Stage reached  WNS       TNS   Hold      Overflow DRC Area   Cells  
 28  0542cff release        +28.8 (s) 0     +11.1 (s) 0        0   10,013 79,716 ``28-release-1.4.rst``
 29  55e0e3d metal-only ECO +28.5 (s) 0     +11.1 (s) 0        0   10,013 79,716 ``29-eco-replay-1.4.rst``
 30  41fbe7d recovery tries +33.7 (o) 0     +11.1 (o)              10,013 79,716 ``30-correlated-recovery/``
+31  7a254f5 metal-only ECO +28.5 (o) 0     +11.1 (o) 0        0   10,013 79,716 ``31-eco-probes-rvt.rst``
 === ======= ============== ========= ===== ========= ======== === ====== ====== ==========================
 
 Run 09 (``09-own-checks-failing.rst``) shows each of the project's own checks

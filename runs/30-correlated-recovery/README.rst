@@ -216,4 +216,4 @@ What was not run
 No sign-off ran on any attempt of this run, the rehearsal was not replayed
 on it, and the hand-off views were not renewed; release 1.4 stays the
 release. The probe runs of the metal-only stage at RVT drive ran on release
-1.4's layout (run 31).
+1.4's layout (run 31) and found the 106 ps threshold too low.
