@@ -321,9 +321,10 @@ clock-report: $(FINAL_DIR)/narthex_seq.def $(HANDOFF)/narthex_seq.spef
 
 # Leakage of the standard cells at SS, TT and FF by flavour and cell group,
 # the macros apart as an estimate, with each cell's worst setup slack at the
-# slow corner under the 950 MHz constraints on the hand-off parasitics. The
-# goal is half of release 1.3's figure at SS, summed by the same script; a
-# miss fails unless signoff/pending lists it under leakage_goal.
+# slow corner under the 950 MHz constraints on the hand-off parasitics, timed
+# in a session of the open timer as sign-off opens it. The goal is half of
+# release 1.3's figure at SS, summed by the same script; a miss fails unless
+# signoff/pending lists it under leakage_goal.
 LEAKAGE_DIR := $(HANDOFF)/leakage
 LEAKAGE_REFERENCE_UW := 1563.51
 LEAKAGE_GOAL_SHARE := 0.5
@@ -333,7 +334,8 @@ LEAKAGE_MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_12
 define leakage
 mkdir -p $(LEAKAGE_DIR); \
 THREADS=$(THREADS) CORNER=ss DEF=$(FINAL_DIR)/narthex_seq.def SDC=constraints/func_950.sdc PARASITICS=$(HANDOFF)/narthex_seq.spef \
-  REPORT=$(LEAKAGE_DIR)/cell_slack.csv $(LAYOUT) scripts/cell_slack.tcl > $(LEAKAGE_DIR)/cell_slack.log 2>&1 \
+  REPORT=$(LEAKAGE_DIR)/cell_slack.csv $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/cell_slack.tcl \
+  > $(LEAKAGE_DIR)/cell_slack.log 2>&1 \
   || { tail -n 30 $(LEAKAGE_DIR)/cell_slack.log; exit 1; }; \
 python3 scripts/leakage.py $(FINAL_DIR)/narthex_seq.def $(LEAKAGE_DIR)/leakage.rpt --liberty-dir $(LIB_DIR) \
   --lef $(LEAKAGE_LEFS) --macro-lib $(LEAKAGE_MACRO_LIBS) --slack $(LEAKAGE_DIR)/cell_slack.csv \
@@ -343,9 +345,10 @@ endef
 
 # Setup and hold margins against release 1.3, by endpoint class, and the SRAM
 # paths through each cell (see scripts/margin_check.py), on the hand-off
-# parasitics. Each corner and the SRAM paths take a session of their own. The
-# SRAM floors and keeps come from flow/margins.tcl, the other margins from the
-# recovery's settings.
+# parasitics. Each corner and the SRAM paths take a session of their own in
+# the open timer, opened as sign-off opens it, so that every figure is
+# sign-off's. The SRAM floors and keeps come from flow/margins.tcl, the other
+# margins from the recovery's settings.
 MARGIN_DIR := $(HANDOFF)/margins
 MARGIN_REFERENCE := handoff/release_1.3/margins.csv
 SRAM_REFERENCE := handoff/release_1.3/sram_paths.csv
@@ -359,11 +362,13 @@ mkdir -p $(MARGIN_DIR); \
 for table in $(MARGIN_TABLES); do \
   IFS=: read name corner sdc <<< "$$table"; \
   THREADS=$(THREADS) CORNER=$$corner DEF=$(FINAL_DIR)/narthex_seq.def SDC=$$sdc PARASITICS=$(HANDOFF)/narthex_seq.spef \
-    REPORT=$(MARGIN_DIR)/$$name.csv $(LAYOUT) scripts/endpoint_slack.tcl > $(MARGIN_DIR)/$$name.log 2>&1 \
+    REPORT=$(MARGIN_DIR)/$$name.csv $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/endpoint_slack.tcl \
+    > $(MARGIN_DIR)/$$name.log 2>&1 \
     || { tail -n 30 $(MARGIN_DIR)/$$name.log; exit 1; }; \
 done; \
 THREADS=$(THREADS) CORNER=ss DEF=$(FINAL_DIR)/narthex_seq.def SDC=constraints/func_950.sdc PARASITICS=$(HANDOFF)/narthex_seq.spef \
-  REPORT=$(MARGIN_DIR)/sram_paths.csv $(LAYOUT) scripts/sram_paths.tcl > $(MARGIN_DIR)/sram_paths.log 2>&1 \
+  REPORT=$(MARGIN_DIR)/sram_paths.csv $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/sram_paths.tcl \
+  > $(MARGIN_DIR)/sram_paths.log 2>&1 \
   || { tail -n 30 $(MARGIN_DIR)/sram_paths.log; exit 1; }; \
 python3 scripts/margin_check.py --func-ss $(MARGIN_DIR)/func_ss.csv --func-ff $(MARGIN_DIR)/func_ff.csv \
   --shift-ff $(MARGIN_DIR)/shift_ff.csv --sram-paths $(MARGIN_DIR)/sram_paths.csv --reference $(MARGIN_REFERENCE) \
@@ -372,10 +377,10 @@ python3 scripts/margin_check.py --func-ss $(MARGIN_DIR)/func_ss.csv --func-ff $(
 endef
 
 .PHONY: leakage margin-check
-leakage: $(FINAL_DIR)/narthex_seq.def $(HANDOFF)/narthex_seq.spef
+leakage: $(FINAL_DIR)/narthex_seq.def $(HANDOFF)/narthex_seq.spef $(SEQUENTIAL_COPIES)
 	$(leakage)
 
-margin-check: leakage
+margin-check: leakage $(SEQUENTIAL_COPIES)
 	$(margin_check)
 
 # Release 1.3's SRAM table is written from that release's final layout, rebuilt
@@ -384,17 +389,19 @@ margin-check: leakage
 SRAM_REFERENCE_DEF ?=
 SRAM_REFERENCE_DIR := build/sram_reference
 .PHONY: sram-reference
-sram-reference:
+sram-reference: $(SEQUENTIAL_COPIES)
 	@test -f "$(SRAM_REFERENCE_DEF)" || { echo "sram-reference: SRAM_REFERENCE_DEF names no file"; exit 1; }
 	mkdir -p $(SRAM_REFERENCE_DIR)
 	DEF=$(SRAM_REFERENCE_DEF) SPEF=$(SRAM_REFERENCE_DIR)/narthex_seq.spef NETLIST=$(SRAM_REFERENCE_DIR)/narthex_seq.v \
 	  $(OPENROAD) -exit -no_splash flow/handoff_extract.tcl > $(SRAM_REFERENCE_DIR)/extract.log 2>&1 \
 	  || { tail -n 30 $(SRAM_REFERENCE_DIR)/extract.log; exit 1; }
 	THREADS=$(THREADS) CORNER=ss DEF=$(SRAM_REFERENCE_DEF) SDC=constraints/func_950.sdc PARASITICS=$(SRAM_REFERENCE_DIR)/narthex_seq.spef \
-	  REPORT=$(SRAM_REFERENCE_DIR)/sram_paths.csv $(LAYOUT) scripts/sram_paths.tcl > $(SRAM_REFERENCE_DIR)/sram_paths.log 2>&1 \
+	  REPORT=$(SRAM_REFERENCE_DIR)/sram_paths.csv $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/sram_paths.tcl \
+	  > $(SRAM_REFERENCE_DIR)/sram_paths.log 2>&1 \
 	  || { tail -n 30 $(SRAM_REFERENCE_DIR)/sram_paths.log; exit 1; }
 	THREADS=$(THREADS) CORNER=ff DEF=$(SRAM_REFERENCE_DEF) SDC=constraints/func_950.sdc PARASITICS=$(SRAM_REFERENCE_DIR)/narthex_seq.spef \
-	  REPORT=$(SRAM_REFERENCE_DIR)/func_ff.csv $(LAYOUT) scripts/endpoint_slack.tcl > $(SRAM_REFERENCE_DIR)/func_ff.log 2>&1 \
+	  REPORT=$(SRAM_REFERENCE_DIR)/func_ff.csv $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/endpoint_slack.tcl \
+	  > $(SRAM_REFERENCE_DIR)/func_ff.log 2>&1 \
 	  || { tail -n 30 $(SRAM_REFERENCE_DIR)/func_ff.log; exit 1; }
 	python3 scripts/margin_check.py --write-sram-reference $(SRAM_REFERENCE) --sram-paths $(SRAM_REFERENCE_DIR)/sram_paths.csv \
 	  --func-ff $(SRAM_REFERENCE_DIR)/func_ff.csv --label "release 1.3"

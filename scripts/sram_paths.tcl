@@ -1,15 +1,13 @@
-# Slack of the SRAM paths through each standard cell, at one corner
+# Slack of the SRAM paths through each standard cell, at one corner, in a
+# timing session as sign-off opens it (flow/session.tcl)
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/common.tcl
 source $flow_dir/margins.tcl
+source $flow_dir/session.tcl
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
-source [file join [file dirname [info script]] one_corner.tcl]
-read_spef $::env(PARASITICS)
-# Port budgets count from the mean clock arrival, picked when the constraints
-# are read, so they are read again on the parasitics.
-read_sdc $::env(SDC)
+open_session $::env(DEF) $corner $::env(SDC) $::env(PARASITICS)
 report_worst_slack -max -digits 1
 
 # A pair is a direction, an SRAM pin and a standard cell, and its slack is that
@@ -23,13 +21,17 @@ foreach direction {read input} {
   }
 }
 
-# Paths of one pin are enumerated in slack order up to this count. Reconvergent
-# logic can hold far more under the listing limit, and a pin that reaches the
-# count is timed cell by cell instead (about 15 ms a cell for an input pin).
-set path_count 40000
-
 proc ps {seconds} {
   return [expr {$seconds * 1e12}]
+}
+
+# Setup slack of a pin in ps, empty where untimed
+proc pin_setup {pin} {
+  set seconds [pin_slack $pin max]
+  if {$seconds eq ""} {
+    return ""
+  }
+  return [ps $seconds]
 }
 
 proc plain_name {object} {
@@ -44,18 +46,6 @@ proc is_macro {inst} {
   return [[[sta::sta_to_db_inst $inst] getMaster] isBlock]
 }
 
-# Worst slack over every pin of a cell, on any path
-proc cell_worst {inst} {
-  set worst 1e30
-  foreach pin [get_pins -of_objects $inst] {
-    set slack [$pin slack max]
-    if {$slack ne "" && abs($slack) < 1e-6} {
-      set worst [expr {min($worst, [ps $slack])}]
-    }
-  }
-  return $worst
-}
-
 proc note_cell {inst slack} {
   global worst_of
   set name [plain_name $inst]
@@ -64,41 +54,14 @@ proc note_cell {inst slack} {
   }
 }
 
-# Every path of the pin under the limit, in slack order. The cells that a path
-# crosses run from its end back to its startpoint; the pins before that are
-# the launch clock's, which the rule leaves to the clock checks.
-proc enumerate_pin {direction pin} {
-  global listed path_count statistics
-  set side [expr {$direction eq "read" ? "-from" : "-to"}]
-  set ends [find_timing_paths $side $pin -path_delay max -group_path_count $path_count \
-    -endpoint_path_count $path_count -unique_paths_to_endpoint -slack_max $listed($direction)]
-  if {[llength $ends] >= $path_count} {
-    return 0
-  }
-  dict incr statistics paths [llength $ends]
-  foreach end $ends {
-    set slack [ps [$end slack]]
-    set start [$end startpoint]
-    foreach step [[$end path] pins] {
-      if {![$step is_top_level_port]} {
-        set inst [$step instance]
-        if {![is_macro $inst]} {
-          note_cell $inst $slack
-        }
-      }
-      if {$step eq $start} {
-        break
-      }
-    }
-  }
-  return 1
-}
-
-# The worst path between the pin and each cell of its cone, one query a cell:
-# through the cell's inputs that a read reaches, or through its outputs that
-# feed an input pin
-proc query_cells {direction pin} {
-  global listed statistics
+# Cone of an SRAM pin: the pins that a read reaches or that feed an input pin,
+# as an array, and the pins of its standard cells on the side that the pairs
+# are timed through (a cell's inputs for reads, its outputs for inputs)
+proc cone_of {direction pin} {
+  upvar in_cone in_cone
+  upvar through_of through_of
+  array unset in_cone
+  array unset through_of
   if {$direction eq "read"} {
     set cone [get_fanout -from $pin]
     set side input
@@ -106,33 +69,156 @@ proc query_cells {direction pin} {
     set cone [get_fanin -to $pin]
     set side output
   }
-  set pins_of [dict create]
   foreach step $cone {
-    if {[$step is_top_level_port] || [get_property $step direction] ne $side} {
+    set in_cone($step) 1
+  }
+  foreach step $cone {
+    if {[$step is_top_level_port] || [is_macro [$step instance]]} {
       continue
     }
-    set inst [$step instance]
-    if {![is_macro $inst]} {
-      dict lappend pins_of $inst $step
+    if {[get_property $step direction] eq $side} {
+      set through_of($step) [$step instance]
     }
   }
-  dict for {inst through} $pins_of {
-    if {[cell_worst $inst] >= $listed($direction)} {
+  return $cone
+}
+
+# Pins just outside the cone that every other path into it (reads) or out of
+# it (inputs) must cross, and the output ports that inputs' cones drive
+proc cone_border {direction cone} {
+  upvar in_cone in_cone
+  set border {}
+  set ports {}
+  foreach step $cone {
+    if {[$step is_top_level_port] || [is_macro [$step instance]]} {
       continue
     }
-    dict incr statistics queries
-    if {$direction eq "read"} {
-      set ends [find_timing_paths -from $pin -through $through -path_delay max]
+    set output [expr {[get_property $step direction] eq "output"}]
+    if {$direction eq "read" && $output} {
+      set beyond [get_pins -of_objects [$step instance] -filter "direction == input"]
+    } elseif {$direction eq "input" && $output} {
+      set net [get_nets -of_objects $step]
+      set beyond [get_pins -of_objects $net -filter "direction == input"]
+      lappend ports {*}[get_ports -quiet -of_objects $net]
+    } elseif {$direction eq "input"} {
+      set beyond [get_pins -of_objects [$step instance] -filter "direction == output"]
     } else {
-      set ends [find_timing_paths -through $through -to $pin -path_delay max]
+      continue
     }
-    foreach end $ends {
-      note_cell $inst [ps [$end slack]]
+    foreach pin $beyond {
+      if {![info exists in_cone($pin)]} {
+        lappend border $pin
+      }
     }
+  }
+  return [list [lsort -unique $border] [lsort -unique $ports]]
+}
+
+# Only the paths of one SRAM pin are left timed: the launches outside the cone
+# and the border are false paths for setup. None of them is named in the
+# constraints, so taking them out again leaves the constraints as they were.
+# The path enumeration cannot serve instead: with -unique_paths_to_endpoint or
+# -unique_edges_to_endpoint it skips paths (a read pin of release 1.3 gave
+# other pairs at 5,000 and 20,000 paths), and without either it returns a
+# path once for every pattern of rise and fall along it.
+proc isolate {direction pin} {
+  global launch_pins
+  upvar in_cone in_cone
+  upvar through_of through_of
+  set cone [cone_of $direction $pin]
+  lassign [cone_border $direction $cone] border ports
+  set kept([$pin instance]) 1
+  if {$direction eq "input"} {
+    foreach step $cone {
+      if {![$step is_top_level_port]} {
+        set kept([$step instance]) 1
+      }
+    }
+  }
+  set launches {}
+  foreach clock_pin $launch_pins {
+    if {![info exists kept([$clock_pin instance])]} {
+      lappend launches $clock_pin
+    }
+  }
+  set exceptions {}
+  foreach {key objects} [list -from $launches -through $border -to $ports] {
+    if {[llength $objects] > 0} {
+      set_false_path -setup $key $objects
+      lappend exceptions $key $objects
+    }
+  }
+  return $exceptions
+}
+
+proc release {exceptions} {
+  foreach {key objects} $exceptions {
+    unset_path_exceptions -setup $key $objects
   }
 }
 
+# A read launches from one register pin, so once it is isolated each pin of
+# its cone carries the read's arrival alone and the pin's slack is that of the
+# worst path from the read through it.
+proc settle_read {pin} {
+  set exceptions [isolate read $pin]
+  foreach step [array names through_of] {
+    set slack [pin_setup $step]
+    if {$slack ne ""} {
+      note_cell $through_of($step) $slack
+    }
+  }
+  release $exceptions
+}
+
+# Paths into an input pin launch from many registers. Where one register's
+# arrival is far below another's, the timer drops it (clock reconvergence
+# pessimism is kept per launching clock pin), so a pin's slack upstream can
+# miss a path into the SRAM. So each query here takes the worst path into the
+# pin through the cells still open, which is the worst path of every open cell
+# on it, and settles those cells. The isolation only makes the queries faster.
+proc settle_input {pin} {
+  global listed statistics
+  set exceptions [isolate input $pin]
+  set open [dict create]
+  foreach step [array names through_of] {
+    dict lappend open $through_of($step) $step
+  }
+  while {[dict size $open] > 0} {
+    dict incr statistics queries
+    set worst ""
+    foreach end [find_timing_paths -to $pin -through [concat {*}[dict values $open]] -path_delay max \
+        -slack_max $listed(input)] {
+      if {$worst eq "" || [$end slack] < [$worst slack]} {
+        set worst $end
+      }
+    }
+    if {$worst eq ""} {
+      break
+    }
+    set slack [ps [$worst slack]]
+    set path [$worst path]
+    set start [[$path start_path] pin]
+    set settled 0
+    foreach step [$path pins] {
+      if {[info exists through_of($step)] && [dict exists $open $through_of($step)]} {
+        note_cell $through_of($step) $slack
+        dict unset open $through_of($step)
+        incr settled
+      }
+      if {$step eq $start} {
+        break
+      }
+    }
+    if {$settled == 0} {
+      error "sram_paths: the worst path into [plain_name $pin] through its open cells crosses none of them"
+    }
+  }
+  release $exceptions
+}
+
 # SRAM pins
+set launch_pins [all_registers -clock_pins]
 set sram_pins {}
 foreach cell [get_cells *] {
   if {![is_macro $cell]} {
@@ -151,27 +237,30 @@ if {[llength $sram_pins] == 0} {
 
 # One row a pin, then one a pair
 set started [clock milliseconds]
-set statistics [dict create pins 0 enumerated 0 paths 0 queries 0 pairs 0]
+set worst_before [sta::worst_slack -max]
+set statistics [dict create pins 0 queries 0 pairs 0]
 set rows {}
 foreach {pin direction} $sram_pins {
   set name [plain_name $pin]
-  set slack [$pin slack max]
-  if {$slack eq "" || abs($slack) > 1e-6} {
+  set slack [pin_setup $pin]
+  if {$slack eq ""} {
     lappend rows "pin,$direction,$name,,,"
     continue
   }
-  set slack [ps $slack]
   lappend rows [format "pin,%s,%s,,,%.4f" $direction $name $slack]
   if {$slack >= $listed($direction)} {
     continue
   }
   dict incr statistics pins
   set worst_of [dict create]
-  if {[enumerate_pin $direction $pin]} {
-    dict incr statistics enumerated
+  set pin_started [clock milliseconds]
+  if {$direction eq "read"} {
+    settle_read $pin
   } else {
-    query_cells $direction $pin
+    settle_input $pin
   }
+  puts [format "sram_paths: %s %s, %d cells, %.1f s" $direction $name [dict size $worst_of] \
+    [expr {([clock milliseconds] - $pin_started) / 1000.0}]]
   foreach cell [lsort [dict keys $worst_of]] {
     lassign [dict get $worst_of $cell] master slack
     if {$slack < $listed($direction)} {
@@ -181,9 +270,14 @@ foreach {pin direction} $sram_pins {
   }
 }
 
-set cost [format "%d pins under the limit, %d enumerated in full (%d paths), %d cells timed alone, %d pairs, %.1f s" \
-  [dict get $statistics pins] [dict get $statistics enumerated] [dict get $statistics paths] \
-  [dict get $statistics queries] [dict get $statistics pairs] [expr {([clock milliseconds] - $started) / 1000.0}]]
+# The isolation must leave the session as the constraints made it.
+if {[sta::worst_slack -max] != $worst_before} {
+  error "sram_paths: the worst setup slack moved from $worst_before to [sta::worst_slack -max] s"
+}
+
+set cost [format "%d pins under the limit, %d worst-path queries, %d pairs, %.1f s" \
+  [dict get $statistics pins] [dict get $statistics queries] [dict get $statistics pairs] \
+  [expr {([clock milliseconds] - $started) / 1000.0}]]
 set report [open $::env(REPORT) w]
 puts $report "# SRAM paths of $::env(DEF) at $corner under $::env(SDC)"
 puts $report "# listed_ps read=$listed(read) input=$listed(input)"
