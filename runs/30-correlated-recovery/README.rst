@@ -177,8 +177,16 @@ attempt g's final layout (``attempt_g_*``): the margin check passes every
 rule but the SRAM floor, whose six misses are listed (``OPEN``); 48
 endpoints lie under 53 ps (54 in release 1.3), hold is 11.10 ps at FF, and
 the flavour check passes (clock tree SLVT, 1,130 registers in RVT). Those
-two checks still read the router's timer in this run; their port to the
-open timer follows. Attempt g was not signed off.
+two checks read the router's timer in this run. They now time in the open
+timer (``scripts/endpoint_slack.tcl``, ``scripts/sram_paths.tcl``,
+``scripts/cell_slack.tcl``), and release 1.3's tables were written again
+with it: the same 54 endpoints under 53 ps, ports at 28.79 ps, worst SRAM
+read 67.69 ps and input 63.26 ps. On release 1.4 that check fails only the
+six SRAM floor misses, and its tables equal sign-off's within the 0.001 ps
+of their rounding. The SRAM path table now takes about 80 minutes a layout
+(18 s in the router's timer), which makes ``make margin-check`` about
+90 minutes long. Attempt g was not re-checked with it, and was not signed
+off.
 
 Reading the constraints again
 -----------------------------
