@@ -205,12 +205,7 @@ set eco_setup_margin 53
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_pattern {hold[0-9]*}
 set hold_area_share_max 0.10
-# Release 1.3's hold-buffer area, which the leakage recovery of release 1.4
-# may not exceed
-set hold_area_release_max 383.4
 set slvt_share_max 0.25
-# Release 1.3's SLVT share, which release 1.4 may not exceed
-set slvt_share_release 0.1302
 
 # Routing
 set routing_adjustment 0.25

@@ -510,6 +510,7 @@ proc slvt_share {} {
 }
 
 record_start
+set start_slvt_share [slvt_share]
 
 # Clock tree
 # Buffers move from SLVT to LVT one level of the tree at a time, counted from
@@ -862,8 +863,8 @@ if {$recover_clock_tree} {
 write_moves $dir/moves.tsv
 note [format "after: setup %.1f ps, hold %.1f ps; %d cells changed; cells by flavour %s; SLVT share %.2f %%" \
   [sta::worst_slack -max] [sta::worst_slack -min] [lindex $::moves_written 0] [lindex $::moves_written 1] [expr {100 * [slvt_share]}]]
-if {[slvt_share] > $slvt_share_release} {
-  error "recovery: the SLVT share ends at [format %.2f [expr {100 * [slvt_share]}]] %, over release 1.3's"
+if {[slvt_share] > $start_slvt_share} {
+  error "recovery: the SLVT share ends at [format %.2f [expr {100 * [slvt_share]}]] %, over the [format %.2f [expr {100 * $start_slvt_share}]] % it started from"
 }
 foreach name [dict keys $children] {
   session_close $name

@@ -43,6 +43,7 @@ module cfg_ring_node #(
   logic [7:0]  job_address;
   logic [15:0] job_data;
   logic [1:0]  job_status;
+  logic [15:0] answer_data;
 
   // core side synchronizers
   logic acknowledge_synced;
@@ -171,16 +172,19 @@ module cfg_ring_node #(
   // The request registers are loaded only as the request rises, never at the
   // take, because the core may still read them for an orphaned request or for
   // a few core cycles after a ring reset has dropped one.
+  //
+  // The core's status may change at the capture edge, when a core reset
+  // answers the request again, so it is sampled into the status flops alone.
+  // The response data is captured whatever the status, and the status chooses
+  // it at the send.
   always_ff @(posedge gated_clk) begin
     if (take) begin
       job_write   <= word_write;
       job_address <= word_address;
       job_data    <= word_data;
     end else if (capture) begin
-      job_status <= response_status;
-      if (response_status == STATUS_OK) begin
-        job_data <= response_data;
-      end
+      job_status  <= response_status;
+      answer_data <= response_data;
     end else if (give_up) begin
       job_status <= STATUS_RESET;
     end
@@ -216,7 +220,7 @@ module cfg_ring_node #(
       end
     end else if (send) begin
       forward_valid = 1'b1;
-      forward_data  = {4'(NODE_ID), 1'b1, job_write, job_status, job_address, job_data};
+      forward_data  = {4'(NODE_ID), 1'b1, job_write, job_status, job_address, job_status == STATUS_OK ? answer_data : job_data};
     end
   end
 

@@ -22,22 +22,33 @@ module desc_ingress (
   logic              ready_flag;
   logic              accept;
   logic              head_ring_full;
+  logic              second_ring_full;
+  logic              write_second;
 
   assign desc_ready = ready_flag && !reset;
   assign accept = desc_valid && desc_ready;
 
-  // ring levels and the full check of the head's ring
+  // ring levels
   always_comb begin
     for (int r = 0; r < 8; r++) begin
       ring_level[r] = write_pointer[r] - read_pointer[r];
     end
   end
 
-  assign ring_write_ring = entry[0][2:0];
-  assign head_ring_full = ring_level[ring_write_ring][8];
-  assign ring_write_valid = count != 2'd0 && !head_ring_full;
+  // The younger entry goes ahead of the older one when the older one's ring
+  // is full and the younger one is for another ring with room, so that a full
+  // ring holds up only its own descriptors.
+  assign head_ring_full = ring_level[entry[0][2:0]][8];
+  assign second_ring_full = ring_level[entry[1][2:0]][8];
+  assign write_second = count == 2'd2
+                     && head_ring_full
+                     && entry[1][2:0] != entry[0][2:0]
+                     && !second_ring_full;
+
+  assign ring_write_valid = count != 2'd0 && (!head_ring_full || write_second);
+  assign ring_write_ring = write_second ? entry[1][2:0] : entry[0][2:0];
   assign ring_write_address = write_pointer[ring_write_ring][7:0];
-  assign ring_write_data = entry[0];
+  assign ring_write_data = write_second ? entry[1] : entry[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -55,8 +66,9 @@ module desc_ingress (
     end
   end
 
+  // The older entry stays in place when the younger one is written.
   always_ff @(posedge clk) begin
-    if (ring_write_valid) begin
+    if (ring_write_valid && !write_second) begin
       entry[0] <= entry[1];
     end
     if (accept) begin

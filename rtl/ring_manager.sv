@@ -5,8 +5,8 @@
 // rotating order, alternating its two classes, among those whose head slot is
 // free and whose class has context room, and reads the head into the lane's
 // two-entry buffer. Each lane allocates one job per cycle from its buffer. The
-// lanes share the successor list queues and the record room, and lane 0 is
-// served first.
+// lanes share the successor list queues and the record room. When only one of
+// them can go there, the lane that lost the last such turn goes first.
 module ring_manager (
   input  logic                   clk,
   input  logic                   reset,
@@ -218,28 +218,45 @@ module ring_manager (
     assign list_write_word[lane] = {successor_count[lane], head[lane][62:9]};
   end
 
-  // Lane 0 goes first on the shared room. Lane 1 then needs room for two
-  // records, and room for two list writes when both go to one bank.
-  assign same_bank = has_list[0] && buffer_slot[0][0][0] == buffer_slot[1][0][0];
+  // The lane that goes first on the shared room needs room for one record and
+  // one list write. The other lane then needs room for two records, and for
+  // two list writes when both go to one bank.
+  logic       lane1_first;
+  logic [1:0] ready;
+  logic [1:0] alone;
+  logic [1:0] shared;
+  logic [1:0] first_goes;
+  logic [1:0] lost;
 
-  assign allocate[0] = head_valid[0]
-                    && own_room[0]
-                    && record_room
-                    && error_room
-                    && (!has_list[0] || list_room[buffer_slot[0][0][0]]);
+  assign same_bank = has_list[0] && has_list[1] && buffer_slot[0][0][0] == buffer_slot[1][0][0];
 
-  logic lane1_alone;
-  logic lane1_shared;
+  for (genvar lane = 0; lane < 2; lane++) begin : g_room
+    logic bank;
 
-  assign lane1_alone = record_room
-                    && error_room
-                    && (!has_list[1] || list_room[buffer_slot[1][0][0]]);
-  assign lane1_shared = record_room_pair
-                     && error_room_pair
-                     && (!has_list[1] || (same_bank ? list_room_pair[buffer_slot[1][0][0]] : list_room[buffer_slot[1][0][0]]));
-  assign allocate[1] = head_valid[1]
-                    && own_room[1]
-                    && (allocate[0] ? lane1_shared : lane1_alone);
+    assign bank = buffer_slot[lane][0][0];
+    assign ready[lane] = head_valid[lane] && own_room[lane];
+    assign alone[lane] = record_room
+                      && error_room
+                      && (!has_list[lane] || list_room[bank]);
+    assign shared[lane] = record_room_pair
+                       && error_room_pair
+                       && (!has_list[lane] || (same_bank ? list_room_pair[bank] : list_room[bank]));
+    assign first_goes[lane] = ready[lane] && alone[lane];
+    assign lost[lane] = first_goes[lane] && !allocate[lane];
+  end
+
+  assign allocate[0] = ready[0] && (lane1_first && first_goes[1] ? shared[0] : alone[0]);
+  assign allocate[1] = ready[1] && (!lane1_first && first_goes[0] ? shared[1] : alone[1]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane1_first <= 1'b0;
+    end else if (lost[1]) begin
+      lane1_first <= 1'b1;
+    end else if (lost[0]) begin
+      lane1_first <= 1'b0;
+    end
+  end
 
   // invariants
   // The flag holds the checks off until the first reset has acted, because
