@@ -104,12 +104,23 @@ reason = "the ring node reads the core's synchronized reset as a level, to answe
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+to = ["u_regs.access_*"]
 reason = "held stable from the rise of the request until the acknowledge is seen, and captured in the core only under the synchronized request"
+
+# A core reset may answer a request again with status reset while the node
+# captures the first answer, so the status may change at the capture edge.
+# Each is therefore sampled into one register alone.
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_status"]
+to = ["u_ring_node.job_status*"]
+reason = "set with the acknowledge and held while it is high, except that a core reset may set the reset bit then; sampled into the node's status flops alone, only under the synchronized acknowledge, and the send reads the captured status"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.response_status", "u_regs.response_data"]
-reason = "held stable while the acknowledge is high, and captured in the ring node only under the synchronized acknowledge"
+from = ["u_regs.response_data"]
+to = ["u_ring_node.answer_data*"]
+reason = "set with the acknowledge and held until the next request, since the reset answer changes no data bit; captured into the node's answer register alone, only under the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
