@@ -86,12 +86,14 @@ The n-th descriptor accepted into ring r since the end of the last core reset
 gets slot ``r*64 + (n mod 64)``, counting n from 0. A class c therefore owns
 slots ``c*128`` to ``c*128+127``. The descriptor waits at the head of its ring
 until that slot is free, and while the completion queue has fewer than 8
-free places (*Completion queue*). Rings are independent, so a blocked ring
-never blocks another ring once its descriptors have been accepted. Rings 0 to 3
-and rings 4 to 7 form two allocation lanes, each of which reads one head per
-cycle, and within a lane the rings take turns: while a ring's head slot is free
-and no issue or deadline read of its class is waiting, no other ring of its lane
-is read twice before it. The input link holds a
+free places (*Completion queue*). A write into a ring goes ahead of a read of
+its head, so while a ring is written in every cycle its head waits. Rings are
+independent, so a blocked ring never blocks another ring once its descriptors
+have been accepted. Rings 0 to 3 and rings 4 to 7 form two allocation lanes,
+each of which reads one head per cycle, and within a lane the rings take turns:
+while a ring's head slot is free, the ring is not being written, and no issue
+or deadline read of its class is waiting, no other ring of its lane is read
+twice before it. The input link holds a
 two-entry buffer ahead of the rings, and ``desc_ready`` falls when that buffer
 is full, which happens only when a ring is full.
 
@@ -155,14 +157,17 @@ Issue
 
 A ready job enters its class's ready window of ``READY_DEPTH`` entries. When
 the window is full, or when jobs of the class are already waiting outside it,
-the job is marked in the class's ready mask instead. Whenever a window entry
-frees, the window refills from the mask, searching from the slot after the last
-one refilled, so a marked job enters the window within 128 refills of its class.
+the job is marked in the class's ready mask instead. The next job to refill is
+found, searching from the slot after the last one found, as soon as no job found
+earlier waits to enter the window, and it waits outside the mask until the
+window has room. A job marked after that search waits for the next round. After
+a core reset the search starts at the class's first slot (``c*128``). A marked
+job enters the window within 128 refills of its class.
 
 Each cycle, every class whose issue enable is set, whose engine port has room,
-and for which a deadline monitor is free, picks the window job with the
-earliest deadline. The job takes its monitor when it is picked, and is then
-running. A port has room while fewer than three of its picked jobs wait for the
+and which is handed a deadline monitor, picks the window job with the earliest
+deadline. The job takes its monitor when it is picked, and is then running. A
+port has room while fewer than three of its picked jobs wait for the
 engine, and picked jobs are offered in pick order. The earliest-deadline rule
 applies at the pick. Deadlines are compared modulo 2^24: deadline a is earlier
 than b when ``(b - a) mod 2^24`` lies in ``[1, 2^23)``. Between equal deadlines
@@ -203,14 +208,17 @@ Deadline monitors
 
 Sixteen monitors form one pool. Monitors ``2c`` and ``2c+1`` are reserved for
 class c, and monitors 8 to 15 are shared. A class takes a reserved monitor
-first. Which class gets a shared monitor when several ask in one cycle is free.
+first. At most two shared monitors are handed out per cycle, and which of the
+classes that ask for one get them is free.
 Every class can therefore always run at least two jobs.
 
 A completion frees its job's monitor as it is accepted, when no older
 completion of its class is still waiting and at least 64 places of the
-completion queue are free. With all sixteen monitors held, a ready job of that
-class whose port has room is then offered at most three core cycles after the
-edge at which the completion was accepted.
+completion queue are free. With all sixteen monitors held, a freed reserved
+monitor goes to its class and a freed shared one to one of the classes that ask
+for it, and a ready job of the class that takes it, whose port has room, is
+offered at most three core cycles after the edge at which the completion was
+accepted.
 
 A running job's monitor compares the job's deadline with the core timebase T in
 every cycle. When ``(T - deadline) mod 2^24`` lies in ``[1, 2^23)`` the deadline
@@ -258,11 +266,15 @@ Completion queue
 Records are read at ``cq_valid``, ``cq_ready`` and ``cq_data``. The queue holds
 512 records plus the one offered at the port. Every accepted completion, abort,
 release and allocation reserves a place before it starts. While fewer than 8
-places are free, only completions are accepted, one for each free place, and
-aborts, releases and allocations wait. When the queue is full, completions are
-held off (``cpl_C_ready`` low) as well. Records about one
-slot leave in the order of the events. The order between records about
-different slots that arise in one cycle is free.
+places are free, only completions are accepted, at most one for each free
+place, and aborts, releases and allocations wait. Completions also wait behind
+releases that wait. Once four successor lists wait for the release ports, the
+release pipeline takes nothing, and each port holds up to two accepted
+completions and holds the rest off (``cpl_C_ready`` low) with places still
+free. When the queue is full, completions are held off as well. Completions of
+one class are processed, and their records written, in the order in which they
+were accepted. Records about one slot leave in the order of the events. The
+order between records about different slots that arise in one cycle is free.
 
 While ``cq_ready`` is high, the record of a completion that finds the release
 pipeline idle is offered at most four core cycles after the edge at which the
@@ -350,25 +362,40 @@ Status Name          Meaning
 ====== ============= ==============================================================
 0      ok            Done. A read returns the register, a write echoes the data
 1      busy          A request was still in progress. Nothing was done
-2      reset         The core is in reset. Nothing was done
+2      reset         The core is in reset, or a core reset overtook the request.
+                     Nothing is done after the reset
 3      bad address   No such register, or a write to a read-only one. Nothing done
 ====== ============= ==============================================================
 
 The node passes every word on through one register, so ``cfg_out`` at ring
 edge t+1 is ``cfg_in`` at edge t, except for requests to its own node. A request
 to ``NODE_ID`` is taken off the ring, the output word in that cycle is empty,
-and the answer is sent in the first later cycle whose input word is empty.
-Only one request is in progress at a time. A request that arrives while another
-is in progress is answered in place with status busy, and a request that
-arrives while the core is in reset is answered in place with status reset. A
-request in progress when the core reset asserts is answered with status ok or
-reset, and a write in progress may or may not take effect. When both busy and
-reset apply, the answer is reset. An answer other than an ok read carries the
-request's data field unchanged. A response word, whatever its node, passes
-through unchanged, and the status bits of a request are ignored. A request
-counts as in progress until its answer has left the node, and the node sees a
-core reset two or three ring cycles late, so a very short core reset may be
-answered by the core itself with status reset.
+and the answer is sent in the first cycle whose input word is empty once the
+core has answered. For a request at edge t, that is no later than the first
+empty input word from edge t+8 on, or from edge t+5 on if the node sent no
+answer in the three ring cycles before t. The node raises its request to the
+core once its previous handshake has returned to idle, at most four ring cycles
+after it sent the previous answer, and the core's acknowledge, given within
+five core cycles (5.9 ns at 850 MHz), shows at the node's synchronizer by the
+third ring edge after the raise, so the answer can go at the fifth. The first
+request taken after a ring reset that cut a handshake can wait up to 9 ring
+cycles, and the first after a core reset that cut one up to 11, because that
+handshake must return to idle first.
+
+Only one request is in progress at a time, from the cycle in which it is taken
+until the cycle in which its answer is sent, and a request in the next cycle is
+a new one. A request that arrives while another is in progress is answered in
+place with status busy, and a request that arrives while the core is in reset
+is answered in place with status reset. A request in progress when the core
+reset asserts is answered with status ok or reset. A request answered with
+status reset is not made after the reset, and the reset undoes whatever it did
+before. One answered ok may have been made before the reset, and undone by it,
+or after it. When both busy and reset apply, the answer is reset. An answer
+other than an ok read carries the request's data field unchanged. A response
+word, whatever its node, passes through unchanged, and the status bits of a
+request are ignored. The node sees a core reset two or three ring cycles late,
+so a very short core reset may be answered by the core itself with status
+reset.
 
 Registers
 ^^^^^^^^^
@@ -429,7 +456,8 @@ Ring reset alone
 Only the ring node is reset. The node's forwarding register has no reset and is
 loaded every ring cycle, so during the reset every word, including requests to
 this node, passes through unchanged after one ring cycle. A request in progress
-is abandoned without an answer. The core keeps running with its configuration.
+is abandoned without an answer, and a write may or may not have taken effect.
+The core keeps running with its configuration.
 
 Scan
 ----

@@ -233,7 +233,8 @@ two cycles. The eight rings together could take four jobs per cycle, against
 the one per cycle that the input link delivers, and the two allocation lanes
 read two heads per cycle. A write to a ring goes ahead of
 a head read of the same ring, because ``desc_ready`` may fall only when a ring
-is full.
+is full. The head of a ring that is written in every cycle is therefore read
+only when the writes pause or the ring is full.
 
 The successor lists are interleaved by ``slot[0]``. A job with successors costs
 one list write at allocation and one read at completion, and the has-successors
@@ -357,22 +358,24 @@ window keeps the order of its entries in flops: each insert compares the new
 deadline with every stored one, and the results sit in one triangle of an
 order matrix (28 flops at a depth of 8). The pick is then a check of each row,
 made from flops in one cycle, so back-to-back issue in one class is correct and
-a job picked in one cycle is never picked again in the next. A class issues when its issue enable is set, its
-engine port can take the job and a deadline monitor is free. The issue port
-reads the high context half and builds the context from it, the slot, the
-deadline, the issue time and the tag. Its skid buffer lets ``eng_C_ready`` go
-straight into a register.
+a job picked in one cycle is never picked again in the next. A class issues
+when its issue enable is set, its engine port can take the job and a deadline
+monitor is handed to it. The issue port reads the high context half and builds
+the context from it, the slot, the deadline, the issue time and the tag. Its
+skid buffer lets ``eng_C_ready`` go straight into a register.
 
 Deadline monitors
 ^^^^^^^^^^^^^^^^^
 
 Sixteen monitors form one pool, with two reserved for each class and eight
-shared. The tag of an issued job is the index of its monitor and that monitor's
-generation count. Each monitor compares its job's deadline with the core
-timebase in each cycle. Deadlines are 24 bits and are compared modulo 2^24.
-Software keeps each live deadline within 2^22 ticks of the timebase. Any two
-live deadlines then lie within 2^23 of each other, and the modular comparison
-orders them correctly.
+shared. A class takes a reserved monitor first, and at most two shared monitors
+are handed out per cycle, to the classes that need one in rotating order. The
+tag of an issued job is the index of its monitor and that monitor's generation
+count. Each monitor compares its job's deadline with the core timebase in each
+cycle. Deadlines are 24 bits and are compared modulo 2^24. Software keeps each
+live deadline within 2^22 ticks of the timebase. Any two live deadlines then
+lie within 2^23 of each other, and the modular comparison orders them
+correctly.
 
 Completion queue
 ^^^^^^^^^^^^^^^^
@@ -561,12 +564,15 @@ Full window
 A job that becomes ready while its window is full is marked in the class's
 128-bit ready mask instead. While the mask is not empty, newly ready jobs of
 the class are marked there too, and cannot overtake the jobs already waiting.
-When an entry frees, the window refills from the mask with a deadline read,
-searching from the slot after the last one refilled. A marked job therefore
-enters the window within 128 refills. A lowest-slot search would let uplink
-slots of a class (the lower 64) starve its downlink slots. Releases and
-allocations never wait for window space, and an engine that holds its ready low
-stops only that class.
+The window finds its next refill in the mask as soon as no job that it found
+earlier waits to enter, searching from the slot after the last one found, or
+from the class's first slot after a core reset. It takes that job out of the
+mask and holds it until the window has room, and then brings it in with a
+deadline read. A job marked after the search waits for the next round, and a
+marked job therefore enters the window within 128 refills. A lowest-slot
+search would let uplink slots of a class (the lower 64) starve its downlink
+slots. Releases and allocations never wait for window space, and an engine that
+holds its ready low stops only that class.
 
 Aborts and late completions
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
