@@ -13,8 +13,9 @@ from a pass over the hand-off views and the completion queue's margins for
 release 1.1, rows H4 to H6 from a pass over the clock tree, the ECO stage's
 timing and the testbench's own checks for release 1.2, rows G1 to G5
 from a pass over the 950 MHz speed grade for release 1.3, rows V1 to V5
-from a pass over the leakage recovery for release 1.4, and rows K1 to K7
-from a pass over its second round. The speed-grade pass
+from a pass over the leakage recovery for release 1.4, rows K1 to K7
+from a pass over its second round, and rows P1 to P3 from a pass over the
+port rules of *Narthex-SEQ interface* against the RTL. The speed-grade pass
 numbered its rows S1 to S5; they are G1 to G5 here, in the same order, because
 S1 to S6 already name the second pass's rows. The leakage pass numbered its
 rows L1 to L5; they are V1 to V5 here, in the same order, because L1 to L9
@@ -549,3 +550,46 @@ already name the lanes pass's rows. The last column names the testbench run
      - The quote is gone; the margin check compares with release 1.3's
        table.
      - ``make margin-check``
+   * - P1
+     - The input buffer holds a descriptor for ring 2, which is full while its
+       head waits for its slot, and behind it one for ring 5, which is empty.
+       The ring 5 descriptor waits until ring 2 has room and ``desc_ready``
+       stays low, although a blocked ring must never block another ring once
+       its descriptors have been accepted.
+     - moderate
+     - The buffer writes its younger entry first when the older one's ring is
+       full and the younger one's ring differs and has room, and keeps the
+       order within each ring. ``desc_ready`` is low only while the buffer
+       holds two descriptors, and for more than one cycle only while neither
+       can be written.
+     - directed cases on the top-level testbench
+   * - P2
+     - The completion queue stays at its allocation margin, with room for one
+       allocation and not two, while the processor reads one record per cycle.
+       Lane 0, always served first, allocates in every cycle in which rings 0
+       to 3 have a job, and lane 1, which then needs room for two, waits for
+       as long as that lasts. MIMO and LDPC jobs stop while FFT and channel
+       estimation jobs go on.
+     - moderate
+     - The lanes take turns at the record room and the list queues. When these
+       fit only one lane's job, the lane that lost the last such turn goes
+       first, so a lane that loses a turn allocates in the next cycle in which
+       it could allocate alone. The margins are unchanged. The lane that goes
+       first needs room for one record, and the other then room for two, and
+       for two list writes when both go to one bank.
+     - directed cases on the top-level testbench
+   * - P3
+     - The core answers a read of ``ID`` with status ok, and a short core
+       reset makes it answer the same request again with status reset while
+       the ring node still samples under the first acknowledge. The node
+       sampled the status twice, into its status flops and into the enable of
+       its data capture, so the two samples could differ. The answer then
+       carried status ok with the request's data field in place of 0x4E53, or
+       status reset with the register's value.
+     - moderate
+     - The node samples the status once, into its status flops, and captures
+       the response data into a register of its own at every capture. At the
+       send the captured status chooses that register for an ok answer and
+       the request's data field for any other.
+     - the crossing entry of the response status names the status flops as
+       its only destination

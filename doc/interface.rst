@@ -93,9 +93,18 @@ have been accepted. Rings 0 to 3 and rings 4 to 7 form two allocation lanes,
 each of which reads one head per cycle, and within a lane the rings take turns:
 while a ring's head slot is free, the ring is not being written, and no issue
 or deadline read of its class is waiting, no other ring of its lane is read
-twice before it. The input link holds a
-two-entry buffer ahead of the rings, and ``desc_ready`` falls when that buffer
-is full, which happens only when a ring is full.
+twice before it. The two lanes share room in the completion queue and in the
+successor list queues. When that room fits only one lane's job, the lane that
+lost the last such turn goes first, so a lane that could allocate alone but
+loses a turn allocates in the next cycle in which it can allocate alone.
+
+The input link holds a two-entry buffer ahead of the rings. The older
+descriptor is written into its ring first, but when its ring is full and the
+younger one is for another ring with room, the younger one is written first.
+The order within each ring is kept. ``desc_ready`` is low only while the
+buffer holds two descriptors, and for more than one cycle only while neither
+can be written. For example, while the older descriptor waits for a full ring,
+descriptors for other rings pass it and are accepted at one in two cycles.
 
 Software rules
 ^^^^^^^^^^^^^^

@@ -71,7 +71,8 @@ release engine (669), and 1,790 connect only among themselves.
      - Run 11
      - Cause of the difference
    * - ``desc_ingress``
-     - Two-entry input buffer, ring select and write pointers, ``desc_ready``
+     - Two-entry input buffer that writes its younger entry first past a
+       full ring, ring select and write pointers, ``desc_ready``
      - 2,000
      - 932
      - No input register ahead of the buffer
@@ -231,10 +232,14 @@ allocation.
 A descriptor ring also sees a write and a read per job and sustains one job in
 two cycles. The eight rings together could take four jobs per cycle, against
 the one per cycle that the input link delivers, and the two allocation lanes
-read two heads per cycle. A write to a ring goes ahead of
-a head read of the same ring, because ``desc_ready`` may fall only when a ring
-is full. The head of a ring that is written in every cycle is therefore read
-only when the writes pause or the ring is full.
+read two heads per cycle. A write to a ring goes ahead of a head read of the
+same ring, because ``desc_ready`` may fall only while the input buffer holds two
+descriptors that cannot be written. The buffer writes its older entry first,
+and its younger one first when the older one's ring is full and the younger
+one's ring differs and has room, so a full ring holds up only its own
+descriptors and the order within each ring is kept. The head of a ring that is
+written in every cycle is therefore read only when the writes pause or the ring
+is full.
 
 The successor lists are interleaved by ``slot[0]``. A job with successors costs
 one list write at allocation and one read at completion, and the has-successors
@@ -311,29 +316,34 @@ context half or room in the completion queue. At exactly one allocation per
 cycle every lost cycle would be lost for good, and the backlog in the rings
 would grow over a long run.
 
-The two lanes share three resources. In each case lane 0 is served first, and
-lane 1 waits only when lane 0 also allocates and the resource has room for one
-more job alone:
+The two lanes share three resources. When the list queues or the record room
+have room for one of the two jobs only, the lanes take turns, and the lane that
+lost the last such turn goes first (lane 0 after a core reset). The lane that
+goes first needs room for one record and one list write. The other then needs
+room for two records, and for two list writes when both go to one bank:
 
 ============================ ==============================================================
 Resource                     Rule
 ============================ ==============================================================
 Successor list queue         Each bank's queue of six words takes two writes in a cycle.
-                             When both jobs have successors in one bank, lane 1 waits unless
-                             the queue has room for two
+                             When both jobs have successors in one bank, the lane that goes
+                             second waits unless the queue has room for two
 Record reservation           Each allocation reserves a record (for a possible count error)
                              and gives it back a cycle later if none is found. Allocations
-                             go on only while 8 records are free
+                             go on only while 8 records are free, or 9 for both lanes, and
+                             while the staging buffer has room for one or for both
 Scoreboard                   Two allocation ports. The two slots always differ because they
                              lie in different rings. Each allocation's lookup sees the
                              releases of the same cycle and every update still waiting to be
                              written, from both release ports and both allocation ports
 ============================ ==============================================================
 
-Lane 1 therefore loses a cycle to lane 0 only in a cycle in which lane 0
-allocates and the shared room is down to one job. The two lanes write different
-classes, so their context writes never meet. A count error found at each of
-two allocations in one cycle gives two records, in lane order.
+A lane therefore loses a cycle only in a cycle in which the other allocates
+and the shared room is down to one job. It then goes first until it has
+allocated, so a lane that loses a turn allocates in the next cycle in which it
+could allocate alone. The two lanes write different classes, so their context
+writes never meet. A count error found at each of two allocations in one cycle
+gives two records, in lane order.
 
 Releases and the counters
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -647,8 +657,9 @@ Crossings
 Crossing          How                                 Constraint
 ================= =================================== ================================================
 Register ring     Four-phase request and acknowledge  Held data and handshake bounded by one core
-                  through ``sync_cell``, data held    period
-                  stable until acknowledged
+                  through ``sync_cell``, request and  period
+                  response fields held stable, each
+                  sampled into one register
 Timebase          Gray code, each bit through its     ``time_gray`` to the first stage bounded by one
                   own two-flop synchronizer           core period
 Resets            ``reset_sync`` in each domain, the  Pin to the first stage bounded by one period of
@@ -663,6 +674,20 @@ the new count. The ring node answers a request for the core with status reset
 while it sees the core in reset. These bounds, together with the removal of the
 hold checks on the same asynchronous paths, are the block's only timing
 exceptions.
+
+On the register ring the node loads its request registers only as the request
+rises, and the core changes its response status and data only when it answers,
+so each side samples stable fields once its synchronizer shows the other
+side's handshake. The exception is a core reset that overtakes a request. After
+the reset the core answers that request again with status reset, which changes
+one status bit, and the node may still be sampling under the acknowledge that
+it saw before the reset. The node therefore samples the response status once,
+into its status flops, and captures the response data into a register of its
+own at every capture. At the send the captured status chooses between that
+register and the request's data field, so an ok answer carries the core's data
+and any other answer the request's data unchanged, whichever value of the bit
+was caught. A second sample of the status, to enable the data capture, could
+disagree with the first.
 
 Port budgets
 ------------
