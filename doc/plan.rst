@@ -71,7 +71,8 @@ release engine (669), and 1,790 connect only among themselves.
      - Run 11
      - Cause of the difference
    * - ``desc_ingress``
-     - Two-entry input buffer, ring select and write pointers, ``desc_ready``
+     - Two-entry input buffer that writes its younger entry first past a
+       full ring, ring select and write pointers, ``desc_ready``
      - 2,000
      - 932
      - No input register ahead of the buffer
@@ -231,8 +232,13 @@ allocation.
 A descriptor ring also sees a write and a read per job and sustains one job in
 two cycles. The eight rings together could take four jobs per cycle, against
 the one per cycle that the input link delivers, and the two allocation lanes
-read two heads per cycle. A write to a ring goes ahead of
-a head read of the same ring, because ``desc_ready`` may fall only when a ring
+read two heads per cycle. A write to a ring goes ahead of a head read of the
+same ring, because ``desc_ready`` may fall only while the input buffer holds two
+descriptors that cannot be written. The buffer writes its older entry first,
+and its younger one first when the older one's ring is full and the younger
+one's ring differs and has room, so a full ring holds up only its own
+descriptors and the order within each ring is kept. The head of a ring that is
+written in every cycle is therefore read only when the writes pause or the ring
 is full.
 
 The successor lists are interleaved by ``slot[0]``. A job with successors costs
@@ -310,29 +316,34 @@ context half or room in the completion queue. At exactly one allocation per
 cycle every lost cycle would be lost for good, and the backlog in the rings
 would grow over a long run.
 
-The two lanes share three resources. In each case lane 0 is served first, and
-lane 1 waits only when lane 0 also allocates and the resource has room for one
-more job alone:
+The two lanes share three resources. When the list queues or the record room
+have room for one of the two jobs only, the lanes take turns, and the lane that
+lost the last such turn goes first (lane 0 after a core reset). The lane that
+goes first needs room for one record and one list write. The other then needs
+room for two records, and for two list writes when both go to one bank:
 
 ============================ ==============================================================
 Resource                     Rule
 ============================ ==============================================================
 Successor list queue         Each bank's queue of six words takes two writes in a cycle.
-                             When both jobs have successors in one bank, lane 1 waits unless
-                             the queue has room for two
+                             When both jobs have successors in one bank, the lane that goes
+                             second waits unless the queue has room for two
 Record reservation           Each allocation reserves a record (for a possible count error)
                              and gives it back a cycle later if none is found. Allocations
-                             go on only while 8 records are free
+                             go on only while 8 records are free, or 9 for both lanes, and
+                             while the staging buffer has room for one or for both
 Scoreboard                   Two allocation ports. The two slots always differ because they
                              lie in different rings. Each allocation's lookup sees the
                              releases of the same cycle and every update still waiting to be
                              written, from both release ports and both allocation ports
 ============================ ==============================================================
 
-Lane 1 therefore loses a cycle to lane 0 only in a cycle in which lane 0
-allocates and the shared room is down to one job. The two lanes write different
-classes, so their context writes never meet. A count error found at each of
-two allocations in one cycle gives two records, in lane order.
+A lane therefore loses a cycle only in a cycle in which the other allocates
+and the shared room is down to one job. It then goes first until it has
+allocated, so a lane that loses a turn allocates in the next cycle in which it
+could allocate alone. The two lanes write different classes, so their context
+writes never meet. A count error found at each of two allocations in one cycle
+gives two records, in lane order.
 
 Releases and the counters
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -357,22 +368,24 @@ window keeps the order of its entries in flops: each insert compares the new
 deadline with every stored one, and the results sit in one triangle of an
 order matrix (28 flops at a depth of 8). The pick is then a check of each row,
 made from flops in one cycle, so back-to-back issue in one class is correct and
-a job picked in one cycle is never picked again in the next. A class issues when its issue enable is set, its
-engine port can take the job and a deadline monitor is free. The issue port
-reads the high context half and builds the context from it, the slot, the
-deadline, the issue time and the tag. Its skid buffer lets ``eng_C_ready`` go
-straight into a register.
+a job picked in one cycle is never picked again in the next. A class issues
+when its issue enable is set, its engine port can take the job and a deadline
+monitor is handed to it. The issue port reads the high context half and builds
+the context from it, the slot, the deadline, the issue time and the tag. Its
+skid buffer lets ``eng_C_ready`` go straight into a register.
 
 Deadline monitors
 ^^^^^^^^^^^^^^^^^
 
 Sixteen monitors form one pool, with two reserved for each class and eight
-shared. The tag of an issued job is the index of its monitor and that monitor's
-generation count. Each monitor compares its job's deadline with the core
-timebase in each cycle. Deadlines are 24 bits and are compared modulo 2^24.
-Software keeps each live deadline within 2^22 ticks of the timebase. Any two
-live deadlines then lie within 2^23 of each other, and the modular comparison
-orders them correctly.
+shared. A class takes a reserved monitor first, and at most two shared monitors
+are handed out per cycle, to the classes that need one in rotating order. The
+tag of an issued job is the index of its monitor and that monitor's generation
+count. Each monitor compares its job's deadline with the core timebase in each
+cycle. Deadlines are 24 bits and are compared modulo 2^24. Software keeps each
+live deadline within 2^22 ticks of the timebase. Any two live deadlines then
+lie within 2^23 of each other, and the modular comparison orders them
+correctly.
 
 Completion queue
 ^^^^^^^^^^^^^^^^
@@ -561,12 +574,15 @@ Full window
 A job that becomes ready while its window is full is marked in the class's
 128-bit ready mask instead. While the mask is not empty, newly ready jobs of
 the class are marked there too, and cannot overtake the jobs already waiting.
-When an entry frees, the window refills from the mask with a deadline read,
-searching from the slot after the last one refilled. A marked job therefore
-enters the window within 128 refills. A lowest-slot search would let uplink
-slots of a class (the lower 64) starve its downlink slots. Releases and
-allocations never wait for window space, and an engine that holds its ready low
-stops only that class.
+The window finds its next refill in the mask as soon as no job that it found
+earlier waits to enter, searching from the slot after the last one found, or
+from the class's first slot after a core reset. It takes that job out of the
+mask and holds it until the window has room, and then brings it in with a
+deadline read. A job marked after the search waits for the next round, and a
+marked job therefore enters the window within 128 refills. A lowest-slot
+search would let uplink slots of a class (the lower 64) starve its downlink
+slots. Releases and allocations never wait for window space, and an engine that
+holds its ready low stops only that class.
 
 Aborts and late completions
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -641,8 +657,9 @@ Crossings
 Crossing          How                                 Constraint
 ================= =================================== ================================================
 Register ring     Four-phase request and acknowledge  Held data and handshake bounded by one core
-                  through ``sync_cell``, data held    period
-                  stable until acknowledged
+                  through ``sync_cell``, request and  period
+                  response fields held stable, each
+                  sampled into one register
 Timebase          Gray code, each bit through its     ``time_gray`` to the first stage bounded by one
                   own two-flop synchronizer           core period
 Resets            ``reset_sync`` in each domain, the  Pin to the first stage bounded by one period of
@@ -657,6 +674,20 @@ the new count. The ring node answers a request for the core with status reset
 while it sees the core in reset. These bounds, together with the removal of the
 hold checks on the same asynchronous paths, are the block's only timing
 exceptions.
+
+On the register ring the node loads its request registers only as the request
+rises, and the core changes its response status and data only when it answers,
+so each side samples stable fields once its synchronizer shows the other
+side's handshake. The exception is a core reset that overtakes a request. After
+the reset the core answers that request again with status reset, which changes
+one status bit, and the node may still be sampling under the acknowledge that
+it saw before the reset. The node therefore samples the response status once,
+into its status flops, and captures the response data into a register of its
+own at every capture. At the send the captured status chooses between that
+register and the request's data field, so an ok answer carries the core's data
+and any other answer the request's data unchanged, whichever value of the bit
+was caught. A second sample of the status, to enable the data capture, could
+disagree with the first.
 
 Port budgets
 ------------
