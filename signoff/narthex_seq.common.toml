@@ -78,6 +78,13 @@ files = ["model/narthex_model.sv", "tb/narthex_stimulus.sv", "tb/narthex_seq_tb.
 plusargs = ["+test=case +case=stalled_head", "+test=case +case=reset_edges"]
 timescale = "1ns/1ps"
 
+# Directed cases on a full ring and on both lanes at the record margin
+[[extra_bench]]
+top = "narthex_order_cases_tb"
+files = ["model/narthex_model.sv", "tb/narthex_stimulus.sv", "tb/narthex_seq_tb.sv", "tests/cases/narthex_order_cases_tb.sv"]
+plusargs = ["+test=case +case=blocked_ring", "+test=case +case=margin_lanes"]
+timescale = "1ns/1ps"
+
 # Reserved field of the engine context
 [[allow]]
 what = "constant_output"
