@@ -306,14 +306,29 @@ done; \
 tclsh scripts/clock_summary.tcl $(HANDOFF)/clock_ss_groups.txt $(HANDOFF)/clock_ff_groups.txt $(HANDOFF)/clock_summary.txt
 endef
 
+# The final layout's hold-buffer area and SLVT share may not exceed those of
+# the timing ECO's layout, which is measured first by the same scripts.
+TIMING_ECO_DIR := $(FLOW_BUILD)/eco
+
+$(TIMING_ECO_DIR)/hold_area.rpt $(TIMING_ECO_DIR)/vt_share.rpt: $(TIMING_ECO_DIR)/%.rpt: \
+  $(TIMING_ECO_DIR)/narthex_seq.def scripts/%.tcl flow/config.tcl flow/common.tcl flow/netlist.tcl
+	DEF=$< REPORT=$@ $(LAYOUT) scripts/$*.tcl > $(TIMING_ECO_DIR)/$*.log 2>&1 \
+	  || { tail -n 30 $(TIMING_ECO_DIR)/$*.log; exit 1; }
+
 define hold_area
-DEF=$(FINAL_DIR)/narthex_seq.def REPORT=$(FINAL_DIR)/hold_area.rpt $(LAYOUT) scripts/hold_area.tcl > $(FINAL_DIR)/hold_area.log 2>&1 \
+$(MAKE) --no-print-directory $(TIMING_ECO_DIR)/hold_area.rpt || exit 1; \
+reference=$$(sed -n 's/^hold-buffer area \([0-9.]*\) um2$$/\1/p' $(TIMING_ECO_DIR)/hold_area.rpt); \
+DEF=$(FINAL_DIR)/narthex_seq.def REFERENCE_AREA=$$reference REPORT=$(FINAL_DIR)/hold_area.rpt \
+  $(LAYOUT) scripts/hold_area.tcl > $(FINAL_DIR)/hold_area.log 2>&1 \
   || { tail -n 30 $(FINAL_DIR)/hold_area.log; exit 1; }; \
 cat $(FINAL_DIR)/hold_area.rpt
 endef
 
 define vt_share
-DEF=$(FINAL_DIR)/narthex_seq.def REPORT=$(FINAL_DIR)/vt_share.rpt $(LAYOUT) scripts/vt_share.tcl > $(FINAL_DIR)/vt_share.log 2>&1 \
+$(MAKE) --no-print-directory $(TIMING_ECO_DIR)/vt_share.rpt || exit 1; \
+read slvt cells <<< "$$(sed -n 's/^SLVT cells \([0-9]*\) of \([0-9]*\)$$/\1 \2/p' $(TIMING_ECO_DIR)/vt_share.rpt)"; \
+DEF=$(FINAL_DIR)/narthex_seq.def REFERENCE_SLVT=$$slvt REFERENCE_CELLS=$$cells REPORT=$(FINAL_DIR)/vt_share.rpt \
+  $(LAYOUT) scripts/vt_share.tcl > $(FINAL_DIR)/vt_share.log 2>&1 \
   || { tail -n 30 $(FINAL_DIR)/vt_share.log; exit 1; }; \
 cat $(FINAL_DIR)/vt_share.rpt
 endef
@@ -345,22 +360,86 @@ python3 scripts/leakage.py $(FINAL_DIR)/narthex_seq.def $(LEAKAGE_DIR)/leakage.r
   --reference-uw $(LEAKAGE_REFERENCE_UW) --goal-share $(LEAKAGE_GOAL_SHARE) --pending signoff/pending --pending-key leakage_goal
 endef
 
-# Setup and hold margins against release 1.3, by endpoint class, and the SRAM
-# paths through each cell (see scripts/margin_check.py), on the hand-off
-# parasitics. Each corner and the SRAM paths take a session of their own in
-# the open timer, opened as sign-off opens it, so that every figure is
-# sign-off's. The SRAM floors and keeps come from flow/margins.tcl, the other
-# margins from the recovery's settings.
+# Setup and hold margins of the final layout against the timing ECO's layout,
+# by endpoint class, and the SRAM paths through each cell (see
+# scripts/margin_check.py), each layout on its parasitics as sign-off extracts
+# them. Each corner and the SRAM paths take a session of their own in the open
+# timer, opened as sign-off opens it, so that every figure is sign-off's. The
+# SRAM floors and keeps come from flow/margins.tcl, the other margins from the
+# recovery's settings.
 MARGIN_DIR := $(HANDOFF)/margins
-MARGIN_REFERENCE := handoff/release_1.3/margins.csv
-SRAM_REFERENCE := handoff/release_1.3/sram_paths.csv
 MARGIN_TABLES := func_ss:ss:constraints/func_950.sdc func_ff:ff:constraints/func_950.sdc shift_ff:ff:constraints/shift.sdc
 SRAM_SETTINGS = $(shell printf 'source flow/config.tcl\nsource flow/margins.tcl\nforeach {key value} [array get sram_floor] {puts "--sram-floor $$key=$$value"}\nforeach {key value} [array get sram_keep] {puts "--sram-keep $$key=$$value"}\n' | FLOW_HOME=$(FLOW_HOME) tclsh)
 MARGIN_SETTINGS = $(shell printf 'source flow/config.tcl\nsource flow/recover_config.tcl\nputs "--margin $$recover_setup_margin --rvt-margin $$recover_rvt_margin --hold-margin $$recover_hold_margin"\n' | FLOW_HOME=$(FLOW_HOME) tclsh) \
   $(SRAM_SETTINGS)
+TIMING_SESSION := flow/config.tcl flow/common.tcl flow/session.tcl flow/handoff_liberty.tcl $(SEQUENTIAL_COPIES)
+
+# SRAM path table of a layout at SS under the 950 MHz constraints:
+# $(call sram_table,DEF,SPEF,FOLDER). A layout takes most of an hour in one
+# session, and a session gains little from threads (a pin takes about half as
+# long at six threads as at one). So SRAM_SLICES sessions run side by side on
+# the threads shared out among them, one each by default, each with every
+# SRAM_SLICES-th pin, and the merge puts their rows back in the order of a
+# single session.
+SRAM_SLICES ?= $(THREADS)
+SRAM_SESSIONS = $(shell echo $$(( $(SRAM_SLICES) < $(THREADS) ? $(SRAM_SLICES) : $(THREADS) )))
+
+define sram_table
+mkdir -p $(3); \
+rm -f $(3)/sram_paths.csv $(3)/sram_paths_*.csv; \
+pids=(); \
+for ((slice = 0; slice < $(SRAM_SESSIONS); slice++)); do \
+  threads=$$(( $(THREADS) / $(SRAM_SESSIONS) + (slice < $(THREADS) % $(SRAM_SESSIONS)) )); \
+  SLICE=$$slice COUNT=$(SRAM_SESSIONS) THREADS=$$threads CORNER=ss DEF=$(1) SDC=constraints/func_950.sdc \
+    PARASITICS=$(2) REPORT=$(3)/sram_paths_$$slice.csv \
+    $(OPENROAD) -exit -no_splash -threads $$threads scripts/sram_paths.tcl > $(3)/sram_paths_$$slice.log 2>&1 & \
+  pids+=($$!); \
+done; \
+failed=0; \
+for ((slice = 0; slice < $(SRAM_SESSIONS); slice++)); do \
+  wait $${pids[$$slice]} || { tail -n 30 $(3)/sram_paths_$$slice.log; failed=1; }; \
+done; \
+[ $$failed = 0 ] || exit 1; \
+python3 scripts/sram_merge.py $(3)/sram_paths.csv \
+  $$(for ((slice = 0; slice < $(SRAM_SESSIONS); slice++)); do echo $(3)/sram_paths_$$slice.csv; done) || exit 1
+endef
+
+# Reference tables of the timing ECO's layout, on the parasitics that the
+# recovery extracts from it as sign-off does. They sit beside that layout, so
+# that a build in another folder never reads them.
+TIMING_ECO_DEF := $(TIMING_ECO_DIR)/narthex_seq.def
+TIMING_ECO_SPEF := $(FLOW_BUILD)/recover/eco.spef
+MARGIN_REFERENCE_DIR := $(TIMING_ECO_DIR)/margins
+MARGIN_REFERENCE := $(MARGIN_REFERENCE_DIR)/margins.csv
+SRAM_REFERENCE := $(MARGIN_REFERENCE_DIR)/sram_reference.csv
+
+$(MARGIN_REFERENCE_DIR)/func_ss.csv $(MARGIN_REFERENCE_DIR)/func_ff.csv: $(MARGIN_REFERENCE_DIR)/func_%.csv: \
+  $(TIMING_ECO_DEF) $(TIMING_ECO_SPEF) constraints/func_950.sdc scripts/endpoint_slack.tcl $(TIMING_SESSION)
+	mkdir -p $(@D)
+	THREADS=$(THREADS) CORNER=$* DEF=$(TIMING_ECO_DEF) SDC=constraints/func_950.sdc PARASITICS=$(TIMING_ECO_SPEF) \
+	  REPORT=$@ $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/endpoint_slack.tcl > $(@D)/func_$*.log 2>&1 \
+	  || { tail -n 30 $(@D)/func_$*.log; exit 1; }
+
+$(MARGIN_REFERENCE_DIR)/sram_paths.csv: $(TIMING_ECO_DEF) $(TIMING_ECO_SPEF) constraints/func_950.sdc \
+  scripts/sram_paths.tcl scripts/sram_merge.py flow/margins.tcl $(TIMING_SESSION)
+	$(call sram_table,$(TIMING_ECO_DEF),$(TIMING_ECO_SPEF),$(@D))
+
+$(MARGIN_REFERENCE): $(MARGIN_REFERENCE_DIR)/func_ss.csv $(MARGIN_REFERENCE_DIR)/func_ff.csv scripts/margin_check.py \
+  flow/recover_config.tcl
+	python3 scripts/margin_check.py --write-reference $@ --func-ss $(word 1,$^) --func-ff $(word 2,$^) \
+	  $(MARGIN_SETTINGS) --label "the timing ECO's layout"
+
+$(SRAM_REFERENCE): $(MARGIN_REFERENCE_DIR)/sram_paths.csv $(MARGIN_REFERENCE_DIR)/func_ff.csv scripts/margin_check.py
+	python3 scripts/margin_check.py --write-sram-reference $@ --sram-paths $(word 1,$^) --func-ff $(word 2,$^) \
+	  --label "the timing ECO's layout"
+
+.PHONY: margin-reference
+margin-reference: $(MARGIN_REFERENCE) $(SRAM_REFERENCE)
 
 define margin_check
 mkdir -p $(MARGIN_DIR); \
+$(MAKE) --no-print-directory margin-reference \
+  || { echo "margin-check: no reference tables of the timing ECO's layout"; exit 1; }; \
 for table in $(MARGIN_TABLES); do \
   IFS=: read name corner sdc <<< "$$table"; \
   THREADS=$(THREADS) CORNER=$$corner DEF=$(FINAL_DIR)/narthex_seq.def SDC=$$sdc PARASITICS=$(HANDOFF)/narthex_seq.spef \
@@ -368,15 +447,12 @@ for table in $(MARGIN_TABLES); do \
     > $(MARGIN_DIR)/$$name.log 2>&1 \
     || { tail -n 30 $(MARGIN_DIR)/$$name.log; exit 1; }; \
 done; \
-THREADS=$(THREADS) CORNER=ss DEF=$(FINAL_DIR)/narthex_seq.def SDC=constraints/func_950.sdc PARASITICS=$(HANDOFF)/narthex_seq.spef \
-  REPORT=$(MARGIN_DIR)/sram_paths.csv $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/sram_paths.tcl \
-  > $(MARGIN_DIR)/sram_paths.log 2>&1 \
-  || { tail -n 30 $(MARGIN_DIR)/sram_paths.log; exit 1; }; \
+$(call sram_table,$(FINAL_DIR)/narthex_seq.def,$(HANDOFF)/narthex_seq.spef,$(MARGIN_DIR)); \
 python3 scripts/margin_check.py --func-ss $(MARGIN_DIR)/func_ss.csv --func-ff $(MARGIN_DIR)/func_ff.csv \
   --shift-ff $(MARGIN_DIR)/shift_ff.csv --sram-paths $(MARGIN_DIR)/sram_paths.csv --reference $(MARGIN_REFERENCE) \
   --sram-reference $(SRAM_REFERENCE) --cells $(LEAKAGE_DIR)/cells.csv \
-  $(MARGIN_SETTINGS) --report $(MARGIN_DIR)/margins.rpt --label "the final layout" --reference-label "release 1.3" \
-  --pending signoff/pending --pending-key sram_floor
+  $(MARGIN_SETTINGS) --report $(MARGIN_DIR)/margins.rpt --label "the final layout" \
+  --reference-label "the timing ECO's layout" --pending signoff/pending --pending-key sram_floor
 endef
 
 .PHONY: leakage margin-check
@@ -385,29 +461,6 @@ leakage: $(FINAL_DIR)/narthex_seq.def $(HANDOFF)/narthex_seq.spef $(SEQUENTIAL_C
 
 margin-check: leakage $(SEQUENTIAL_COPIES)
 	$(margin_check)
-
-# Release 1.3's SRAM table is written from that release's final layout, rebuilt
-# from its commit: make sram-reference SRAM_REFERENCE_DEF=FILE. The parasitics
-# are extracted as for the hand-off, into a folder of its own.
-SRAM_REFERENCE_DEF ?=
-SRAM_REFERENCE_DIR := build/sram_reference
-.PHONY: sram-reference
-sram-reference: $(SEQUENTIAL_COPIES)
-	@test -f "$(SRAM_REFERENCE_DEF)" || { echo "sram-reference: SRAM_REFERENCE_DEF names no file"; exit 1; }
-	mkdir -p $(SRAM_REFERENCE_DIR)
-	DEF=$(SRAM_REFERENCE_DEF) SPEF=$(SRAM_REFERENCE_DIR)/narthex_seq.spef NETLIST=$(SRAM_REFERENCE_DIR)/narthex_seq.v \
-	  $(OPENROAD) -exit -no_splash flow/handoff_extract.tcl > $(SRAM_REFERENCE_DIR)/extract.log 2>&1 \
-	  || { tail -n 30 $(SRAM_REFERENCE_DIR)/extract.log; exit 1; }
-	THREADS=$(THREADS) CORNER=ss DEF=$(SRAM_REFERENCE_DEF) SDC=constraints/func_950.sdc PARASITICS=$(SRAM_REFERENCE_DIR)/narthex_seq.spef \
-	  REPORT=$(SRAM_REFERENCE_DIR)/sram_paths.csv $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/sram_paths.tcl \
-	  > $(SRAM_REFERENCE_DIR)/sram_paths.log 2>&1 \
-	  || { tail -n 30 $(SRAM_REFERENCE_DIR)/sram_paths.log; exit 1; }
-	THREADS=$(THREADS) CORNER=ff DEF=$(SRAM_REFERENCE_DEF) SDC=constraints/func_950.sdc PARASITICS=$(SRAM_REFERENCE_DIR)/narthex_seq.spef \
-	  REPORT=$(SRAM_REFERENCE_DIR)/func_ff.csv $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/endpoint_slack.tcl \
-	  > $(SRAM_REFERENCE_DIR)/func_ff.log 2>&1 \
-	  || { tail -n 30 $(SRAM_REFERENCE_DIR)/func_ff.log; exit 1; }
-	python3 scripts/margin_check.py --write-sram-reference $(SRAM_REFERENCE) --sram-paths $(SRAM_REFERENCE_DIR)/sram_paths.csv \
-	  --func-ff $(SRAM_REFERENCE_DIR)/func_ff.csv --label "release 1.3"
 
 project-checks: $(HANDOFF)/narthex_seq.spef
 

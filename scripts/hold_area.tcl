@@ -116,12 +116,23 @@ puts $report [format "%-22s %8d %10.1f" total [tcl::mathop::+ {*}[dict values $g
 puts $report ""
 puts $report [format "standard-cell area %.1f um2, limit %.1f um2 (%.0f %%)" $cell_area $limit [expr {100 * $share_limit}]]
 puts $report [format "hold buffers take %.2f %% of the standard-cell area" [expr {100 * $total / $cell_area}]]
-set release_limit [expr {[info exists ::env(RELEASE_MAX)] ? $::env(RELEASE_MAX) : $hold_area_release_max}]
-# The reference release's figure is given to a tenth of a um2, so the area is
-# held to it at that precision.
-puts $report [format "hold-buffer area %.3f um2 against %.1f um2 of the reference release" $total $release_limit]
-set passed [expr {$total <= $limit && round(10 * $total) <= round(10 * $release_limit)}]
-puts $report [expr {$passed ? "PASS" : "FAIL hold buffers over a limit"}]
+
+# Without REFERENCE_AREA the layout is only measured, as the reference of
+# another. The final layout may not exceed the timing ECO's hold-buffer area,
+# compared to 0.001 um2.
+if {![info exists ::env(REFERENCE_AREA)]} {
+  puts $report [format "hold-buffer area %.3f um2" $total]
+  puts $report "measured only, no limit applied"
+  set passed 1
+} else {
+  set reference $::env(REFERENCE_AREA)
+  if {![string is double -strict $reference] || $reference < 0} {
+    error "hold_area: REFERENCE_AREA is no area: '$reference'"
+  }
+  puts $report [format "hold-buffer area %.3f um2 against %.3f um2 of the timing ECO's layout" $total $reference]
+  set passed [expr {$total <= $limit && round(1000 * $total) <= round(1000 * $reference)}]
+  puts $report [expr {$passed ? "PASS" : "FAIL hold buffers over a limit"}]
+}
 close $report
 
 set handle [open $::env(REPORT)]

@@ -235,12 +235,28 @@ if {[llength $sram_pins] == 0} {
   error "sram_paths: no SRAM pin found"
 }
 
+# Slice of the pins
+# Sessions side by side (SLICE of COUNT) each take every COUNT-th SRAM pin, so
+# that the pins under the listing limit, which hold nearly all of the time,
+# spread over the slices. scripts/sram_merge.py puts the slices' rows back in
+# the order of a single session.
+set slice_count [expr {[info exists ::env(COUNT)] ? $::env(COUNT) : 1}]
+set slice [expr {[info exists ::env(SLICE)] ? $::env(SLICE) : 0}]
+if {![string is integer -strict $slice_count] || ![string is integer -strict $slice] || $slice_count < 1
+    || $slice < 0 || $slice >= $slice_count} {
+  error "sram_paths: no slice $slice of $slice_count"
+}
+
 # One row a pin, then one a pair
 set started [clock milliseconds]
 set worst_before [sta::worst_slack -max]
 set statistics [dict create pins 0 queries 0 pairs 0]
 set rows {}
+set index -1
 foreach {pin direction} $sram_pins {
+  if {[incr index] % $slice_count != $slice} {
+    continue
+  }
   set name [plain_name $pin]
   set slack [pin_setup $pin]
   if {$slack eq ""} {
@@ -281,6 +297,9 @@ set cost [format "%d pins under the limit, %d worst-path queries, %d pairs, %.1f
 set report [open $::env(REPORT) w]
 puts $report "# SRAM paths of $::env(DEF) at $corner under $::env(SDC)"
 puts $report "# listed_ps read=$listed(read) input=$listed(input)"
+if {[info exists ::env(COUNT)]} {
+  puts $report "# slice $slice of $slice_count, [expr {[llength $sram_pins] / 2}] SRAM pins"
+}
 puts $report "# cost $cost"
 puts $report "kind,direction,pin,cell,master,slack_ps"
 puts $report [join $rows "\n"]
