@@ -499,7 +499,7 @@ project-checks: $(FINAL_DIR)/narthex_seq.def
 	( $(hold_area) ) || status=1; \
 	( $(vt_share) ) || status=1; \
 	( $(flavour_check) ) || status=1; \
-	( $(leakage) && $(margin_check) ) || status=1; \
+	( ( $(leakage) ) && ( $(margin_check) ) ) || status=1; \
 	exit $$status
 
 # One layout is signed off at both speed grades, each under its own name and
@@ -522,7 +522,7 @@ signoff: final handoff
 	( $(hold_area) ) || status=1; \
 	( $(vt_share) ) || status=1; \
 	( $(flavour_check) ) || status=1; \
-	( $(leakage) && $(margin_check) ) || status=1; \
+	( ( $(leakage) ) && ( $(margin_check) ) ) || status=1; \
 	( $(four_state_check) ) || status=1; \
 	( $(scan_shift_check) ) || status=1; \
 	exit $$status
