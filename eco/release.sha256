@@ -1,1 +1,1 @@
-2270090ad9739a210b05ca6c999876ff6335ca2d696612edd8e59dbf2713a909  build/flow/final/narthex_seq.def
+82d93df2a138488fe835d8b03be834a820deb43c4bdac015570ac075f6699ecb  build/flow/final/narthex_seq.def
