@@ -588,6 +588,7 @@ Standard cells                SS, 100 C TT        FF
 Release 1.2                   1,172.6   142.3     83.1
 Release 1.3                   1,563.5   211.4     128.2
 Release 1.4                   1,189.7   160.4     97.9
+Release 1.5                   1,450.8   200.3     122.7
 ============================= ========= ========= =========
 
 The 20 SRAMs add 2,578 uW by their model, which is typical only (25 C,
@@ -618,9 +619,50 @@ The figures of the new layout, from run 28 (release 1.4; clock figures from
   the SRAMs' 2.58 mW of it; power 113.6 mW at 850 MHz and 126.7 mW at
   950 MHz (estimates, typical-only SRAM model).
 
-Release 1.4 stays the hand-off. The second round of the leakage work
-(run 30) has produced no layout that is signed off or that leaks less than
-1.4, so no view of this document's later sections has changed since 1.4.
+Release 1.5
+-----------
+
+Release 1.5 mends three cases in which the block broke *Narthex-SEQ
+interface* (Slot allocation and Register ring). Software sees the
+following:
+
+- A descriptor for a ring with room is written and offered even while the
+  descriptor ahead of it in the input buffer waits for a full ring, and
+  ``desc_ready`` rises again; past a full ring, other rings' descriptors are
+  accepted at one in two cycles.
+- With exactly 8 free places in the completion queue, the two allocation
+  lanes take turns, so a job of MIMO detection or LDPC is no longer held
+  back behind a stream of FFT and channel estimation jobs.
+- A register ring request that a core reset overtakes is answered ok with
+  the register's value or reset with the request's data, never a mix.
+
+The change is in the RTL, so the netlist, placement and routing are new. The
+outline, pins, pin order, floorplan, macro placement, power grid and spare
+cells are made by the same scripts as in 1.4, and the ``boundary`` session
+finds the abstract's size, pins and routing obstructions and the pin files
+equal to 1.1's, noting the threshold implant layers as in 1.4.
+
+======================= ========= ==================================================
+View or rule            In 1.5    What changed
+======================= ========= ==================================================
+LEF abstract            unchanged size, pins and obstructions as in 1.4
+Pin order files         unchanged equal to 1.1's
+GDS, DEF, netlist, SPEF new       new netlist, placement and wires
+Constraints             new       the same names, resolved on the new layout
+Liberty models          new       the same four names, each serving both grades
+Clock report            new       the tree is built again: core skew 28.3 ps at SS
+                                  and 22.4 ps at FF, insertion 196.1 to 255.5 ps
+                                  at SS (latest sink a ring memory)
+Leakage table           new       standard cells 1,450.8 uW at SS
+======================= ========= ==================================================
+
+Sign-off's worst slack is +90.2 ps at 850 MHz and +28.2 ps at 950 MHz (SS,
+``func``, ``cpl_mimo_data[13]`` to ``u_release.pending[10]``), and hold
++11.1 ps at FF (run 32). Power at the typical corner is 114.1 mW at 850 MHz
+and 127.3 mW at 950 MHz, with 2.75 mW of leakage (estimates, typical-only
+SRAM model). The cells are 18.3% RVT, 68.8% LVT and 12.9% SLVT.
+
+Release 1.5 is the hand-off.
 
 Changes after hand-off
 ----------------------

@@ -41,6 +41,7 @@ Run Commit  Stage reached  WNS       TNS   Hold      Overflow DRC Area   Cells  
 29  55e0e3d metal-only ECO +28.5 (s) 0     +11.1 (s) 0        0   10,013 79,716 ``29-eco-replay-1.4.rst``
 30  41fbe7d recovery tries +33.7 (o) 0     +11.1 (o)              10,013 79,716 ``30-correlated-recovery/``
 31  7a254f5 metal-only ECO +28.5 (o) 0     +11.1 (o) 0        0   10,013 79,716 ``31-eco-probes-rvt.rst``
+32  d8443b9 release        +28.2 (s) 0     +11.1 (s) 0        0   9,961  79,393 ``32-mended-rtl-release.rst``
 === ======= ============== ========= ===== ========= ======== === ====== ====== ==========================
 
 Run 09 (``09-own-checks-failing.rst``) shows each of the project's own checks
@@ -59,10 +60,12 @@ whose layout run 28 signs off; attempts a to h are in its record.
 Run 30's figures are those of attempt g, the only one that ran to its end;
 it was not signed off.
 
+Run 32 lays out the RTL of d8443b9 anew and signs it off at both grades
+(release 1.5); its WNS is that of 950 MHz, and +90.2 ps at 850 MHz.
+
 ``signoff.csv`` holds the main figures of the last whole sign-off of each
 name, written with ``--record``: ``narthex_seq`` and ``narthex_seq_950`` by
-the record runs of run 28 on the build of a fresh clone of 0542cff, and the
-ECO rehearsal's variants ``narthex_seq-rehearsal`` and
-``narthex_seq_950-rehearsal`` by run 29 on the main build. The runs wrote
-their rows in two folders, and the file joins the rows of each name
-unchanged. The sign-off command compares later runs with it.
+the record runs of run 32 on the main build, and the ECO rehearsal's
+variants ``narthex_seq-rehearsal`` and ``narthex_seq_950-rehearsal`` by run
+29, on release 1.4's layout. The sign-off command compares later runs with
+it.
