@@ -77,25 +77,25 @@ ECO reads its rules in the open timer (run 30). A fresh clone of e1699da
 with an empty build folder rebuilt the same timing-ECO DEF and the same
 final DEF (sha256 ``82d93df2...``, now ``eco/release.sha256``).
 
-=============================== ============== ==============
-Figure                          Release 1.4    Release 1.5
-=============================== ============== ==============
-Synthesized cells               64,457         63,416
-Logic cells placed              78,564         78,241
-Cell area (sign-off)            10,013.1 um2   9,961.2 um2
-Wire length                     797,606 um     823,316 um
-Setup at 950 MHz, SS            +28.79 ps      +28.17 ps
-Setup at 850 MHz, SS            +90.79 ps      +90.17 ps
-Hold at FF                      +11.10 ps      +11.06 ps
-Endpoints under 53 ps (950)     54             72, all ports
-Core skew SS / FF               33.1 / 22.9 ps 28.3 / 22.4 ps
-Latest sink at SS               241.5 ps       255.5 ps
-Hold-buffer area                383.439 um2    375.974 um2
-RVT / LVT / SLVT                38.85 / 51.97 / 9.18 %   18.26 / 68.80 / 12.94 %
-Leakage at SS                   1,189.7 uW     1,450.8 uW
-Power at 950 MHz (typical)      126.71 mW      127.27 mW
-Ring scan chain                 95 flops       111 flops
-=============================== ============== ==============
+=========================== ====================== =======================
+Figure                      Release 1.4            Release 1.5
+=========================== ====================== =======================
+Synthesized cells           64,457                 63,416
+Logic cells placed          78,564                 78,241
+Cell area (sign-off)        10,013.1 um2           9,961.2 um2
+Wire length                 797,606 um             823,316 um
+Setup at 950 MHz, SS        +28.79 ps              +28.17 ps
+Setup at 850 MHz, SS        +90.79 ps              +90.17 ps
+Hold at FF                  +11.10 ps              +11.06 ps
+Endpoints under 53 ps (950) 54                     72, all ports
+Core skew SS / FF           33.1 / 22.9 ps         28.3 / 22.4 ps
+Latest sink at SS           241.5 ps               255.5 ps
+Hold-buffer area            383.439 um2            375.974 um2
+RVT / LVT / SLVT            38.85 / 51.97 / 9.18 % 18.26 / 68.80 / 12.94 %
+Leakage at SS               1,189.7 uW             1,450.8 uW
+Power at 950 MHz (typical)  126.71 mW              127.27 mW
+Ring scan chain             95 flops               111 flops
+=========================== ====================== =======================
 
 The worst setup path at 950 MHz is ``cpl_mimo_data[13]`` to
 ``u_release.pending[10]``; the timing ECO's own reading was +28.1 ps. The
@@ -192,6 +192,9 @@ GDS outline                 41 layers, every shape inside the die
 The three reads under the floor are listed as ``sram_floor`` in
 ``signoff/pending``. The SRAM figures rest on the typical-only SRAM model
 and are estimates.
+
+Continuous integration ran in a fresh clone of 76a3b63 with an empty
+``HOME`` and ended ``ci: 8 passed, 0 failed``.
 
 Not done
 --------

@@ -79,7 +79,11 @@ an empty build folder rebuilt the same final DEF (sha256 `82d93df2...`, kept in
 hand-off check's 15 sessions, the cell census, the GDS outline, the clock
 report, hold-buffer area, SLVT share, the flavour check, the leakage
 measurement (goal open, listed), the margin check (three SRAM floor misses
-open, listed), the four-state check and the scan shift.
+open, listed), the four-state check and the scan shift. Continuous
+integration, which runs the flow through placement at the 950 MHz
+constraints and the early sign-off of both names, passed in a fresh clone of
+commit 76a3b63 with an empty `HOME`: `ci: 8 passed, 0 failed` in about 20
+minutes. Later commits change only documents and run records.
 
 `signoff/pending` lists three rows of the project's own, which no sign-off
 check reads: `leakage_goal`, `sram_floor` and `tap_cost`. The standard cells
