@@ -196,19 +196,28 @@ and are estimates.
 Continuous integration ran in a fresh clone of 76a3b63 with an empty
 ``HOME`` and ended ``ci: 8 passed, 0 failed``.
 
+ECO rehearsal
+-------------
+
+The metal-only ECO rehearsal was replayed on this layout in the fresh
+clone's build, whose final DEF matches
+``eco/release.sha256``: ``make metal-eco ECO=rehearsal ECO_THREADS=4`` took
+five spares, routed 13 nets again and passed its guard (``ECO GUARD PASS``,
+731,788 cells compared, 15 pin connections changed). Its taps cost 15.8 ps
+(LVT driver, 32 loads), 38.0 ps (SLVT) and 40.8 ps (LVT), under the 42.9 ps
+behind the 53 ps margin; worst setup at SS went from +28.17 to +26.95 ps,
+and the SRAM reads and hold did not move. Its variants
+were signed off with ``--record`` in that clone (its ``lock`` check found no
+locked copy beside that clone and was not applicable; the record runs of
+the main build passed it), ``SIGNOFF PASS narthex_seq-rehearsal: 28
+passed`` and ``SIGNOFF PASS narthex_seq_950-rehearsal: 28 passed``, with
+``frozen`` passing (6 of 6 items) at both grades; setup +88.95 and
++26.95 ps, hold +11.06 ps. Their rows in ``runs/signoff.csv`` are now those
+of release 1.5's layout.
+
 Not done
 --------
 
-- The metal-only ECO rehearsal was replayed on this layout in the clone's build, whose final DEF matches
-  ``eco/release.sha256``: ``make metal-eco ECO=rehearsal ECO_THREADS=4`` took
-  five spares, routed 13 nets again and passed its guard (``ECO GUARD PASS``,
-  731,788 cells compared, 15 pin connections changed). Its taps cost 15.8 ps
-  (LVT driver, 32 loads), 38.0 ps (SLVT) and 40.8 ps (LVT), under the 42.9 ps
-  behind the 53 ps margin; worst setup at SS went from +28.17 to +26.95 ps,
-  and the SRAM reads and hold did not move. Its variants at
-  both grades are not yet signed off on this layout, and
-  ``runs/signoff.csv`` keeps run 29's rehearsal rows, from release 1.4's
-  layout.
 - The probes of the tap cost (``eco/probe_rvt_short``, ``eco/probe_rvt_long``)
   name nets of release 1.4's layout, so they no longer apply. They run at
   commit 28f8d8e on a build of release 1.4 (``ECO_RELEASE_DIR``), as run 31

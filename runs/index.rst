@@ -67,5 +67,5 @@ Run 32 lays out the RTL of d8443b9 anew and signs it off at both grades
 name, written with ``--record``: ``narthex_seq`` and ``narthex_seq_950`` by
 the record runs of run 32 on the main build, and the ECO rehearsal's
 variants ``narthex_seq-rehearsal`` and ``narthex_seq_950-rehearsal`` by run
-29, on release 1.4's layout. The sign-off command compares later runs with
-it.
+32 on the build of a fresh clone of 76a3b63, whose final DEF is the main
+build's. The sign-off command compares later runs with it.

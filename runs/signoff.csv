@@ -18,19 +18,19 @@ narthex_seq,wire_length_um,823316
 narthex_seq-rehearsal,bench_jobs_per_kcycle,1000
 narthex_seq-rehearsal,bench_llr_latency,3
 narthex_seq-rehearsal,bench_release_latency_max,10
-narthex_seq-rehearsal,cell_area_um2,10013.1
+narthex_seq-rehearsal,cell_area_um2,9961.22
 narthex_seq-rehearsal,core_area_um2,48861.1
 narthex_seq-rehearsal,die_area_um2,49030.2
-narthex_seq-rehearsal,excepted_endpoints,10728
+narthex_seq-rehearsal,excepted_endpoints,10762
 narthex_seq-rehearsal,exceptions,21
-narthex_seq-rehearsal,hold_slack_ns,0.011096
+narthex_seq-rehearsal,hold_slack_ns,0.011056
 narthex_seq-rehearsal,max_delays_ns,6.176
 narthex_seq-rehearsal,period_ns,1.176
-narthex_seq-rehearsal,power_mw,113.579
-narthex_seq-rehearsal,setup_slack_ns,0.09052
-narthex_seq-rehearsal,synth_cells,63813
-narthex_seq-rehearsal,timed_endpoints,51036
-narthex_seq-rehearsal,wire_length_um,797864
+narthex_seq-rehearsal,power_mw,114.085
+narthex_seq-rehearsal,setup_slack_ns,0.088953
+narthex_seq-rehearsal,synth_cells,63739
+narthex_seq-rehearsal,timed_endpoints,51104
+narthex_seq-rehearsal,wire_length_um,823542
 narthex_seq_950,bench_jobs_per_kcycle,1000
 narthex_seq_950,bench_llr_latency,3
 narthex_seq_950,bench_release_latency_max,10
@@ -50,16 +50,16 @@ narthex_seq_950,wire_length_um,823316
 narthex_seq_950-rehearsal,bench_jobs_per_kcycle,1000
 narthex_seq_950-rehearsal,bench_llr_latency,3
 narthex_seq_950-rehearsal,bench_release_latency_max,10
-narthex_seq_950-rehearsal,cell_area_um2,10013.1
+narthex_seq_950-rehearsal,cell_area_um2,9961.22
 narthex_seq_950-rehearsal,core_area_um2,48861.1
 narthex_seq_950-rehearsal,die_area_um2,49030.2
-narthex_seq_950-rehearsal,excepted_endpoints,10728
+narthex_seq_950-rehearsal,excepted_endpoints,10762
 narthex_seq_950-rehearsal,exceptions,21
-narthex_seq_950-rehearsal,hold_slack_ns,0.011096
+narthex_seq_950-rehearsal,hold_slack_ns,0.011056
 narthex_seq_950-rehearsal,max_delays_ns,6.052
 narthex_seq_950-rehearsal,period_ns,1.052
-narthex_seq_950-rehearsal,power_mw,126.711
-narthex_seq_950-rehearsal,setup_slack_ns,0.028521
-narthex_seq_950-rehearsal,synth_cells,63813
-narthex_seq_950-rehearsal,timed_endpoints,51036
-narthex_seq_950-rehearsal,wire_length_um,797864
+narthex_seq_950-rehearsal,power_mw,127.274
+narthex_seq_950-rehearsal,setup_slack_ns,0.026953
+narthex_seq_950-rehearsal,synth_cells,63739
+narthex_seq_950-rehearsal,timed_endpoints,51104
+narthex_seq_950-rehearsal,wire_length_um,823542

@@ -83,7 +83,11 @@ open, listed), the four-state check and the scan shift. Continuous
 integration, which runs the flow through placement at the 950 MHz
 constraints and the early sign-off of both names, passed in a fresh clone of
 commit 76a3b63 with an empty `HOME`: `ci: 8 passed, 0 failed` in about 20
-minutes. Later commits change only documents and run records.
+minutes. Later commits change only documents and run records. The
+metal-only ECO rehearsal, replayed on the new layout, was signed off as a
+variant of each grade, `SIGNOFF PASS narthex_seq-rehearsal: 28 passed` and
+`SIGNOFF PASS narthex_seq_950-rehearsal: 28 passed`, with nothing frozen
+changed; its costliest tap took 40.8 ps on an LVT driver (run 32).
 
 `signoff/pending` lists three rows of the project's own, which no sign-off
 check reads: `leakage_goal`, `sram_floor` and `tap_cost`. The standard cells
