@@ -178,8 +178,8 @@ other nodes on the ring. Each node adds one ``ring_clk`` cycle to the words
 that pass through it.
 
 A request for our node is taken off the ring and answered later, in the first
-cycle whose input word is empty once the core has answered, within 8 ring
-cycles on a quiet ring (*Narthex-SEQ interface*, Register ring). Two cases are answered in place, in the cycle
+cycle whose input word is empty once the core has answered, within the bound
+of *Narthex-SEQ interface* (Register ring). Two cases are answered in place, in the cycle
 in which the request arrives: status busy when another request is still in
 progress, and status reset while the core is in reset. Neither does anything,
 and the master may retry.

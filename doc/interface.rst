@@ -387,9 +387,10 @@ core once its previous handshake has returned to idle, at most four ring cycles
 after it sent the previous answer, and the core's acknowledge, given within
 five core cycles (5.9 ns at 850 MHz), shows at the node's synchronizer by the
 third ring edge after the raise, so the answer can go at the fifth. The first
-request taken after a ring reset that cut a handshake can wait up to 9 ring
-cycles, and the first after a core reset that cut one up to 11, because that
-handshake must return to idle first.
+request taken after a ring reset can wait up to 9 ring cycles, and the first
+after a core reset that cut a handshake up to 11. After every ring reset the
+node lets a handshake that the reset may have cut return to idle before it
+raises a request, since it cannot know whether the core was still in one.
 
 Only one request is in progress at a time, from the cycle in which it is taken
 until the cycle in which its answer is sent, and a request in the next cycle is

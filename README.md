@@ -25,34 +25,10 @@ by layer.
 ## Status
 
 **Signed off, release 1.5, commit 76a3b63, at two speed grades; its leakage
-goal is missed and open.** Release 1.5 mends three breaches of *Narthex-SEQ
-interface* that legal input could reach in release 1.4:
-
-- A descriptor accepted behind one whose ring was full waited for that ring,
-  and `desc_ready` stayed low. The input buffer now writes its younger entry
-  first when the older one's ring is full and the younger one's ring has
-  room, keeping the order within each ring.
-- At exactly 8 free places of the completion queue, lane 0 took the shared
-  record room in every turn and lane 1 was never allocated. The lanes now
-  take turns when only one of them fits: the lane that lost the last turn
-  goes first. The margins are unchanged.
-- The ring node sampled the core's asynchronous response status into its
-  status flops and into the load enables of its data flops, so a core reset
-  that answered a request again at the capture edge could give an ok status
-  with the request's data, or a reset status with the register's. The status
-  is now sampled once, the response data goes into a register of its own, and
-  the captured status chooses between them when the answer is sent.
-
-Two directed cases on the top-level bench (`tests/cases/narthex_order_cases_tb.sv`,
-`blocked_ring` and `margin_lanes`) fail on the RTL of release 1.4 and pass on
-1.5. The crossing entries of the response status and data now name the one
-register that samples each, so the crossings check fails on release 1.4's
-RTL (48 unlisted crossings, among them `u_regs.response_status[1]` to
-`u_ring_node.job_data[9]`) and passes on 1.5's. The change is in the RTL, so
-the layout was built anew from synthesis, with the scripts and settings
-that followed release 1.4, whose recovery is that of run 30 (run 32). One layout, closed at 950 MHz, is signed
-off twice from the same database: as `narthex_seq` at 850 MHz (1,176 ps) and
-as `narthex_seq_950` at 950 MHz (1,052 ps).
+goal is missed and open.** One layout, closed at 950 MHz, is signed off twice
+from the same database: as `narthex_seq` at 850 MHz (1,176 ps) and as
+`narthex_seq_950` at 950 MHz (1,052 ps). The layout was built from synthesis
+by the scripts and settings in this repository (run 32).
 
 ```
 signoff run signoff/narthex_seq_950.toml -D flow=build/flow --out build/signoff/narthex_seq_950 -j 8 --record
@@ -107,22 +83,26 @@ tree settings and spare cells are those of release 1.4, and `make handoff-check`
 compares the abstract and pin files with release 1.1's (`handoff/release_1.1`).
 The netlist, placement and routing are new.
 
-Since release 1.4:
+What release 1.5 does:
 
-- The RTL mends above, with the directed cases and crossing entries.
+- The input buffer writes its younger entry first when the older one's ring
+  is full and the younger one's ring has room, keeping the order within each
+  ring. When only one lane of the completion queue fits, the lanes take turns,
+  the lane that lost the last turn first. The ring node samples the core's
+  response status once, keeps the response data in a register of its own,
+  and chooses between them by the captured status when the answer is sent.
+  The directed cases `blocked_ring` and `margin_lanes`
+  (`tests/cases/narthex_order_cases_tb.sv`) test the first two, and the
+  crossing entries of the response status and data name the one register
+  that samples each.
 - The margin check, the hold-area check and the SLVT check hold the final
   layout to the timing ECO's layout of the same build (`make
-  margin-reference`), no longer to release 1.3's tables and figures, since
-  the layout before the recovery is now built anew. The SRAM path table runs
-  in slices side by side (`SRAM_SLICES`): six slices of one thread took
-  22 minutes on the timing ECO's layout, one session of six threads 58.
+  margin-reference`). The SRAM path table runs in slices side by side
+  (`SRAM_SLICES`): six slices of one thread took 22 minutes on the timing
+  ECO's layout, one session of six threads 58.
 - The recovery reads its rules in the open timer and keeps the cells around
   held paths, as described above (run 30), and holds the SLVT share to the
   one it starts from.
-- The interface states the write-before-read order of a ring, the refill
-  search, the hand-out of shared monitors, the completion queue's
-  back-pressure and order, and the register ring's answer time and reset
-  outcomes more exactly. The design did not change for these.
 
 Leakage and power against releases 1.3 and 1.4 (the cells by `make leakage`,
 the typical figures by sign-off's power check at each grade):
