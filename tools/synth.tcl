@@ -13,6 +13,7 @@ set platform $env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
   read_lef $platform/lef/$macro.lef
 }
@@ -43,6 +44,11 @@ set_keep_hierarchy -all -across
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# Leakage counts in the choice between the twins of a cell in RVT, LVT and
+# SLVT: an SLVT cell leaks about seven times its LVT twin at the slow corner,
+# so upsizing in LVT mostly costs less than a faster flavour.
+set_layout_estimate -figures {leak_price 1.0}
 
 read_sdc -read_dir /opt/signoff $sdc_file
 synthesize -stages $out_dir/stages
