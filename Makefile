@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # Slow-corner libraries: LVT first, since the first sets the units, and the macros last
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SLOW_LIBS := $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))
+SLOW_LIBS := $(foreach flavour,LVT SLVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))
 SLOW_LIBS += $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(LIB_DIR)/$(macro).lib)
 export SLOW_LIBS
 

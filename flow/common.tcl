@@ -11,8 +11,7 @@ proc stage_dir {stage} {
   return $build_dir/$stage
 }
 
-# The flavours that a stage reads: all three, or LVT and SLVT alone in the
-# stages up to the timing ECO
+# The flavours that a stage reads: all three in every stage
 proc stage_flavors {} {
   return [expr {$::with_rvt ? $::vt_flavors : $::layout_vt_flavors}]
 }
@@ -39,7 +38,7 @@ proc read_physical_libraries {} {
   foreach lef $cell_lefs {
     read_lef $lef
   }
-  if {$::with_rvt} {
+  if {$::with_rvt && [[ord::get_db] findMaster INVx2_ASAP7_75t_R] eq "NULL"} {
     read_lef $::rvt_lef
   }
   foreach master $macro_masters {
@@ -215,4 +214,40 @@ proc save_stage {stage} {
   write_db $dir/narthex_seq.odb
   write_def $dir/narthex_seq.def
   write_verilog $dir/narthex_seq.v
+}
+
+# Cells in RVT whose worst setup slack, over all their pins, lies under the
+# margin take their LVT twin: the registers alone, or every cell but the
+# spares.
+proc raise_rvt {margin {registers_only 0}} {
+  set raised 0
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_R$} $master -> function] || [is_spare $inst]} {
+      continue
+    }
+    if {$registers_only && ![regexp {^(SDFH|DFFHQN)x[0-9]$} $function]} {
+      continue
+    }
+    set worst ""
+    foreach pin [get_pins -of_objects $cell] {
+      set value [get_property $pin slack_max]
+      if {$value eq "" || abs($value) > 1e20} {
+        continue
+      }
+      if {$worst eq "" || $value < $worst} {
+        set worst $value
+      }
+    }
+    if {$worst ne "" && $worst < $margin} {
+      set twin [[ord::get_db] findMaster ${function}_ASAP7_75t_L]
+      if {$twin eq "NULL"} {
+        error "raise_rvt: $master has no LVT twin"
+      }
+      $inst swapMaster $twin
+      incr raised
+    }
+  }
+  puts "raise_rvt: $raised [expr {$registers_only ? {registers} : {cells}}] from RVT to LVT under $margin ps"
 }

@@ -11,15 +11,16 @@ set lib_dir $platform_dir/lib/NLDM
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
-  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
-# Flavours, LVT first since the first sets the units. The stages up to the
-# timing ECO close the layout in LVT and SLVT and read nothing else: with RVT
-# read as well, even barred from the repairs, global placement came out
-# otherwise than release 1.3's. RVT cells come only from the leakage recovery
-# after the timing ECO (flow/recover.tcl), and the recovery, the stages and
-# the checks after it read all three (with_rvt, set to 0 by those stages).
-set layout_vt_flavors {LVT SLVT}
+# Flavours, LVT first since the first sets the units. Synthesis maps to all
+# three with leakage priced (tools/synth.tcl), and the repairs of the stages
+# up to the timing ECO may take any of them (with_rvt, set to 0 by those
+# stages). From the timing ECO on, flavours change only in the leakage
+# recovery (flow/recover.tcl): the stages after it read all three and bar
+# RVT from their own repairs.
+set layout_vt_flavors {LVT SLVT RVT}
 set vt_flavors {LVT SLVT RVT}
 set rvt_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
 set recovery_only_cells {*_ASAP7_75t_R}
@@ -158,21 +159,25 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # setup bound and equal in every hold bound.
 set mode_sdc {func constraints/func_950.sdc shift constraints/shift.sdc}
 
-# Flavours that the registers and the clock tree are built in. Synthesis maps
-# the registers to LVT, and to SLVT on its worst paths (47 registers in release
-# 1.3), and the scan swap keeps the flavour; none enters in RVT. The leakage
-# recovery after the timing ECO may raise a register to RVT where its paths
-# allow. The floorplan check holds both settings and the registers' flavours
-# in the placed layout.
-set register_vts {L SL}
+# Flavours that the registers, the logic and the clock tree are built in.
+# Synthesis maps the registers to RVT where its timing allows and to LVT or
+# SLVT elsewhere, and the scan swap keeps the flavour. Before the repairs of
+# the clock tree, routing and timing ECO stages, every RVT register whose
+# worst setup slack lies under register_raise_margin takes its LVT twin
+# (raise_rvt in flow/common.tcl). The leakage recovery after the timing
+# ECO may move a register either way where its paths allow. The floorplan
+# check holds these settings and the flavours in the placed layout.
+set register_vts {L SL R}
+set logic_vts {L SL R}
 
 # Clock tree
-# The tree is built of SLVT buffers to keep the insertion near 250 ps, and it
-# holds under 1 % of the cells.
-set clock_tree_vt SL
+# The tree is built of LVT buffers. Against SLVT buffers, the mean insertion
+# at SS after global routing rose from 222 to 236 ps, with the same skew, for
+# a sixth of the tree's leakage (run 33). It holds under 1 % of the cells.
+set clock_tree_vt L
 set clock_estimate_layer M5
-set cts_root_buffer BUFx16f_ASAP7_75t_SL
-set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 20
 set cts_max_skew 40
@@ -181,7 +186,10 @@ set skew_max 80
 
 # SRAM clock pins
 set sram_clock_pin clk
-set sram_clock_buffer BUFx8_ASAP7_75t_SL
+# The 20 buffers that feed the SRAM clock pins stay SLVT, as in release 1.5:
+# the SRAM reads are the class nearest their floor.
+set sram_clock_vt SL
+set sram_clock_buffer BUFx8_ASAP7_75t_$sram_clock_vt
 # The buffer stands clear of the macro's 2 um halo. At 1.5 um it lay inside it,
 # and the placer moved four of them 20 to 40 um, round the scoreboard.
 set sram_buffer_offset 2.8
@@ -190,6 +198,17 @@ set sram_feed_choices 6
 
 # Repair
 set setup_margin 10
+# Registers in RVT whose worst setup slack lies under this margin take their
+# LVT twin before each repair from the clock tree on.
+set register_raise_margin 70
+# Slew limit share that the timing ECO keeps in hand after its hold repair:
+# the open timer read scan-enable slews up to 10 % above the router's at SS
+# on a layout with RVT repairs (run 33).
+set eco_slew_margin 15
+# After its setup repair the timing ECO gives every RVT cell under this setup
+# slack its LVT twin: the margin check's RVT margin of 64 ps
+# (flow/recover_config.tcl), and 6 ps for the routing still to come.
+set rvt_raise_margin 70
 set hold_margin 10
 # On sign-off's parasitics, with the constraints read after them, the router
 # read hold at most 0.8 ps kinder than sign-off over the 19,709 endpoints under

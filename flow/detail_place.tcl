@@ -1,7 +1,7 @@
 # Detailed placement with repairs
 
 source [file join [file dirname [info script]] common.tcl]
-# closed in LVT and SLVT alone, as the layout of release 1.3
+# repairs may take every flavour (flow/config.tcl)
 set with_rvt 0
 source $flow_dir/hooks.tcl
 open_stage scan

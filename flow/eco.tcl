@@ -1,7 +1,7 @@
 # Timing ECO on the routed layout
 
 source [file join [file dirname [info script]] common.tcl]
-# closed in LVT and SLVT alone, as the layout of release 1.3
+# repairs may take every flavour (flow/config.tcl)
 set with_rvt 0
 source $flow_dir/modes.tcl
 source $flow_dir/hooks.tcl
@@ -37,11 +37,15 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $lim
     repair_design
   }
   if {$setup_before < $eco_setup_margin} {
+    raise_rvt $register_raise_margin 1
+    tool_hook eco_repair
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
   }
+  raise_rvt $rvt_raise_margin
   if {$hold_before < $eco_hold_margin} {
     repair_hold $eco_hold_margin
   }
+  repair_design -slew_margin $eco_slew_margin
   join_regions
   detailed_placement
   check_placement

@@ -1,7 +1,7 @@
 # Floorplan
 
 source [file join [file dirname [info script]] common.tcl]
-# closed in LVT and SLVT alone, as the layout of release 1.3
+# repairs may take every flavour (flow/config.tcl)
 set with_rvt 0
 
 read_physical_libraries

@@ -23,7 +23,8 @@ set recover_registers 1
 set recover_clock_tree 0
 
 # The flavours that each kind of cell may take after the recovery. The tree
-# is built in SLVT and the registers in LVT and SLVT (flow/config.tcl).
+# is built in LVT, its SRAM buffers in SLVT, and the registers in all three
+# (flow/config.tcl).
 set recover_clock_vts {SL L}
 set recover_register_vts {SL L R}
 set recover_logic_vts {SL L R}

@@ -1,7 +1,7 @@
 # Global and detailed routing
 
 source [file join [file dirname [info script]] common.tcl]
-# closed in LVT and SLVT alone, as the layout of release 1.3
+# repairs may take every flavour (flow/config.tcl)
 set with_rvt 0
 source $flow_dir/hooks.tcl
 source $flow_dir/modes.tcl
@@ -67,6 +67,7 @@ tool_hook route_estimate
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+raise_rvt $register_raise_margin 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_hold $hold_margin

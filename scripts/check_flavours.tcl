@@ -29,13 +29,16 @@ if {[info exists ::env(FINAL)] && $::env(FINAL)} {
   set register_flavours_allowed $recover_register_vts
   set logic_flavours $recover_logic_vts
 } else {
-  set clock_flavours [list $clock_tree_vt]
+  set clock_flavours [lsort -unique [list $clock_tree_vt $sram_clock_vt]]
   set register_flavours_allowed $register_vts
-  set logic_flavours {L SL}
-  foreach master [concat $cts_buffers [list $cts_root_buffer $sram_clock_buffer]] {
+  set logic_flavours $logic_vts
+  foreach master [concat $cts_buffers [list $cts_root_buffer]] {
     if {![string match "*_ASAP7_75t_$clock_tree_vt" $master]} {
       fail "clock tree buffer $master is not of the clock tree's flavour $clock_tree_vt"
     }
+  }
+  if {![string match "*_ASAP7_75t_$sram_clock_vt" $sram_clock_buffer]} {
+    fail "SRAM clock buffer $sram_clock_buffer is not of the flavour $sram_clock_vt"
   }
 }
 
