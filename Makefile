@@ -16,18 +16,16 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FUNC := constraints/func_950.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-# Slow-corner libraries: LVT first, since the first sets the units, and the macros last
+# Slow-corner libraries: LVT first, since the first sets the units, then SLVT
+# and RVT, and the macros last
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS := $(foreach flavour,LVT SLVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))
 SLOW_LIBS += $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(LIB_DIR)/$(macro).lib)
 export SLOW_LIBS
 
 # The cells that a netlist of the layout may hold, for the equivalence check
-# and the cell models: those of synthesis, and the RVT cells that the leakage
-# recovery puts into the layout after the timing ECO
-NETLIST_LIBS := $(filter-out $(LIB_DIR)/fakeram%,$(SLOW_LIBS)) \
-  $(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib*)))) \
-  $(filter $(LIB_DIR)/fakeram%,$(SLOW_LIBS))
+# and the cell models: those of synthesis, in all three flavours
+NETLIST_LIBS := $(SLOW_LIBS)
 export NETLIST_LIBS
 
 include tools/tools.mk
