@@ -17,7 +17,7 @@ mkdir -p "$out_dir/in"
 
 libs=()
 quoted=()
-# NETLIST_LIBS adds the RVT cells that the leakage recovery leaves in a layout
+# NETLIST_LIBS lists the cells that a netlist of the layout may hold
 for lib in ${NETLIST_LIBS:-$SLOW_LIBS}; do
   libs+=(--lib "$lib")
   quoted+=("'$lib'")
