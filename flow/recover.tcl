@@ -846,6 +846,25 @@ if {[llength $mended] > 0} {
 }
 note "[expr {[llength $mended] / 2}] cells under what their flavour needs went one step faster"
 
+# Cells that the closure put into RVT keep the RVT margin as well. The timing
+# ECO raises those under it on the router's estimate, and the detailed
+# routing after that and the moves here can take a few ps more; any RVT
+# cell left under the margin takes its LVT twin.
+set short {}
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+      || [flavour_of [$master getName]] ne "R" || [is_spare $inst] || [string match TIE* [$master getName]]} {
+    continue
+  }
+  set name [inst_name $inst]
+  if {[cell_slack $name] < $recover_rvt_margin} {
+    lappend short $name
+  }
+}
+set raised [round "RVT under the RVT margin to L" $short L]
+note "[llength $raised] of [llength $short] RVT cells under the RVT margin went to LVT"
+
 lassign [broken_moves [dict create]] back reason
 if {$reason ne ""} {
   error "recovery: a rule is broken at the end: $reason"
