@@ -2,19 +2,19 @@ name,figure,value
 narthex_seq,bench_jobs_per_kcycle,1000
 narthex_seq,bench_llr_latency,3
 narthex_seq,bench_release_latency_max,10
-narthex_seq,cell_area_um2,9961.22
+narthex_seq,cell_area_um2,10136.8
 narthex_seq,core_area_um2,48861.1
 narthex_seq,die_area_um2,49030.2
 narthex_seq,excepted_endpoints,10760
 narthex_seq,exceptions,21
-narthex_seq,hold_slack_ns,0.011056
+narthex_seq,hold_slack_ns,0.011396
 narthex_seq,max_delays_ns,6.176
 narthex_seq,period_ns,1.176
-narthex_seq,power_mw,114.081
-narthex_seq,setup_slack_ns,0.090168
-narthex_seq,synth_cells,63416
+narthex_seq,power_mw,114.171
+narthex_seq,setup_slack_ns,0.089949
+narthex_seq,synth_cells,63930
 narthex_seq,timed_endpoints,51100
-narthex_seq,wire_length_um,823316
+narthex_seq,wire_length_um,820450
 narthex_seq-rehearsal,bench_jobs_per_kcycle,1000
 narthex_seq-rehearsal,bench_llr_latency,3
 narthex_seq-rehearsal,bench_release_latency_max,10
@@ -34,19 +34,19 @@ narthex_seq-rehearsal,wire_length_um,823542
 narthex_seq_950,bench_jobs_per_kcycle,1000
 narthex_seq_950,bench_llr_latency,3
 narthex_seq_950,bench_release_latency_max,10
-narthex_seq_950,cell_area_um2,9961.22
+narthex_seq_950,cell_area_um2,10136.8
 narthex_seq_950,core_area_um2,48861.1
 narthex_seq_950,die_area_um2,49030.2
 narthex_seq_950,excepted_endpoints,10760
 narthex_seq_950,exceptions,21
-narthex_seq_950,hold_slack_ns,0.011056
+narthex_seq_950,hold_slack_ns,0.011396
 narthex_seq_950,max_delays_ns,6.052
 narthex_seq_950,period_ns,1.052
-narthex_seq_950,power_mw,127.269
-narthex_seq_950,setup_slack_ns,0.028168
-narthex_seq_950,synth_cells,63416
+narthex_seq_950,power_mw,127.376
+narthex_seq_950,setup_slack_ns,0.027949
+narthex_seq_950,synth_cells,63930
 narthex_seq_950,timed_endpoints,51100
-narthex_seq_950,wire_length_um,823316
+narthex_seq_950,wire_length_um,820450
 narthex_seq_950-rehearsal,bench_jobs_per_kcycle,1000
 narthex_seq_950-rehearsal,bench_llr_latency,3
 narthex_seq_950-rehearsal,bench_release_latency_max,10
