@@ -589,6 +589,7 @@ Release 1.2                   1,172.6   142.3     83.1
 Release 1.3                   1,563.5   211.4     128.2
 Release 1.4                   1,189.7   160.4     97.9
 Release 1.5                   1,450.8   200.3     122.7
+Release 1.6                   728.9     101.6     63.9
 ============================= ========= ========= =========
 
 The 20 SRAMs add 2,578 uW by their model, which is typical only (25 C,
@@ -662,7 +663,61 @@ Sign-off's worst slack is +90.2 ps at 850 MHz and +28.2 ps at 950 MHz (SS,
 and 127.3 mW at 950 MHz, with 2.75 mW of leakage (estimates, typical-only
 SRAM model). The cells are 18.3% RVT, 68.8% LVT and 12.9% SLVT.
 
-Release 1.5 is the hand-off.
+Release 1.6
+-----------
+
+Release 1.6 cuts the standard cells' standby leakage at SS, 100 C to
+728.9 uW, under half of release 1.3's figure, by closing the layout in
+three flavours (*Narthex-SEQ design plan*, Closure in three flavours). The
+RTL, outline, pins, pin order, floorplan, macro placement, power grid and
+spare cells are those of release 1.5, and the ``boundary`` session finds the
+abstract's size, pins and routing obstructions and the pin files equal to
+1.1's. The netlist, placement, routing and clock tree are new, and the
+function is release 1.5's.
+
+======================= ========= ==================================================
+View or rule            In 1.6    What changed
+======================= ========= ==================================================
+LEF abstract            unchanged size, pins and obstructions as in 1.5
+Pin order files         unchanged equal to 1.1's
+GDS, DEF, netlist, SPEF new       new netlist, placement and wires; 76.6% of the
+                                  cells are RVT
+Constraints             new       the same names, resolved on the new layout
+Liberty models          new       the same four names, each serving both grades
+Clock report            new       the tree is built of LVT buffers, with SLVT
+                                  buffers at the 20 SRAM clock pins; see below
+Leakage table           new       standard cells 728.9 uW at SS
+======================= ========= ==================================================
+
+The clock tree's flavour moves the insertion that the LLR neighbours time
+their ends on. From ``make clock-report`` on the routed layout (run 33), in
+ps, with the 5% derate:
+
+======================= ========================== ==========================
+Figure                  SS                         FF
+======================= ========================== ==========================
+Core insertion          196.7 to 270.5, mean 227.5 116.6 to 163.1, mean 135.5
+Core skew               38.5                       26.6
+LLR station 1           200.3 to 260.8             119.3 to 156.4
+LLR station 2           208.6 to 258.1             123.6 to 156.2
+LLR station 3           200.7 to 240.5             119.7 to 145.0
+Ring clock insertion    110.6 to 132.3             64.2 to 76.4
+======================= ========================== ==========================
+
+Release 1.5 read a core insertion of 196.1 to 255.5 ps and a skew of 28.3 ps
+at SS, and 22.4 ps of skew at FF.
+
+Sign-off's worst slack is +90.0 ps at 850 MHz and +27.9 ps at 950 MHz (SS,
+``func``, ``cpl_mimo_data[13]`` to ``u_monitors.aborted[4]``), and hold
++11.4 ps at FF (run 33). Power at the typical corner is 114.2 mW at 850 MHz
+and 127.4 mW at 950 MHz, with 2.66 mW of leakage (estimates, typical-only
+SRAM model). The cells are 76.6% RVT, 15.5% LVT and 7.9% SLVT. The
+registers are 10,577 RVT, 916 LVT and 11 SLVT cells. Of the 58 synchronizer
+flops of the clock crossings and reset synchronizers, 57 are RVT and one
+SLVT, where release 1.5 had them in LVT; an RVT flop resolves a metastable
+state more slowly, and no MTBF figure has been computed for either release.
+
+Release 1.6 is the hand-off.
 
 Changes after hand-off
 ----------------------

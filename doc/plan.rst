@@ -950,12 +950,12 @@ workload run, gives 113.8 mW at 850 MHz and 126.9 mW at 950 MHz. At 850 MHz,
 analysis scales with the clock (42.56 mW). The macro power is an estimate,
 and so are the total and the drop (run 22 traces both).
 
-LVT is the main flavor. SLVT goes only where a path needs it and is kept to 25%
-of the cells. On run 19, 3,668 placed cells were SLVT (4.65%), most of them
-added by the setup repair of the timing ECO. Closing at 950 MHz took the
-share to 13.02% on run 24 (10,379 of 79,716 cells), and the leakage recovery
-of release 1.4 brings it to 9.18% (7,319 cells), with 38.85% of the cells in
-RVT (Leakage recovery below).
+RVT is the main flavor. Synthesis and the closure stages use all three, and
+SLVT goes only where a path needs it and is kept to 25% of the cells
+(Closure in three flavours below). Up to release 1.5 the layout was closed in
+LVT and SLVT: closing at 950 MHz took the SLVT share to 13.02% on run 24
+(10,379 of 79,716 cells). The layout of run 33 holds 7.93% SLVT, 15.48% LVT
+and 76.59% RVT.
 
 Leakage recovery (release 1.4)
 ------------------------------
@@ -973,9 +973,8 @@ release. Release 1.3 measures 1,563.5 uW at SS (run 26), and the goal of
 release 1.4 is half of that, 781.8 uW, on the layout plan of 1.3: RTL,
 outline, pins, floorplan, macros, power grid and spare cells unchanged.
 
-The layout is closed as before in LVT and SLVT, by stages that read no other
-flavour, so that it is release 1.3's up to the timing ECO. A recovery stage
-after the ECO (``flow/recover.tcl``) then raises the threshold of cells with
+Release 1.4 closed the layout as 1.3 did, in LVT and SLVT, so that it was
+release 1.3's up to the timing ECO. A recovery stage after the ECO (``flow/recover.tcl``) then raises the threshold of cells with
 slack to spare: SLVT to LVT first, since that step saves about six times what
 LVT to RVT saves on the same cell, then LVT to RVT. The flavours of a cell
 share footprint, pins and routing obstructions, so no cell or wire moves and
@@ -1029,12 +1028,10 @@ held paths free to move, a recovery on another closure of the layout reached
 865.5 uW but broke the port margins; repairs in LVT before SLVT reached
 837.3 uW and broke them too, with 417.2 um2 of hold buffers.
 
-The settings name the flavours that the registers and the clock tree are
-built in (``register_vts``: LVT, and SLVT where synthesis put 47 registers on
-its worst paths; ``clock_tree_vt``: SLVT), and the CI floorplan check holds
-both. The recovery keeps them (``recover_registers`` and
-``recover_clock_tree`` are 0), so the clock tree's insertion and skew are
-release 1.3's.
+In release 1.4 the registers were LVT and SLVT and the clock tree SLVT, and
+the recovery kept both. The settings name the flavours that the registers,
+the logic and the clock tree are built in (``register_vts``, ``logic_vts``,
+``clock_tree_vt``, ``sram_clock_vt``), and the CI floorplan check holds them.
 
 Leakage recovery, second round
 ------------------------------
@@ -1113,9 +1110,59 @@ own slack (the 54 endpoints under 53 ps, the SRAM pins and SRAM-path cells
 under their keep), and those are where the SLVT cells are: SLVT keeps
 792.5 uW of the 1,396.4. Every level of the clock tree broke over 1,200
 held endpoints, and a register move shifts the port budgets' reference.
-The six reads under the SRAM floor run through SLVT cells alone, so the
-floor is listed as open. The next attempts differ in kind: a closure that
-repairs in LVT where it now uses SLVT, or synthesis in RVT first.
+The six reads under the SRAM floor ran through SLVT cells alone. The
+closure in three flavours below, which differs in kind, meets both the goal
+and the floor.
+
+Closure in three flavours
+-------------------------
+
+Under the rules above the recovery can only move cells off the held paths,
+so the leakage has to fall in the closure itself. Synthesis maps to RVT,
+LVT and SLVT, with leakage priced: the leakiest twin of a cell counts as
+twice its area (``tools/synth.tcl``), since an SLVT cell leaks about seven
+times its LVT twin at SS, so synthesis upsizes in a slower flavour before it
+takes SLVT. On the RTL of release 1.5 it maps 58,296 RVT, 5,443 LVT and 191
+SLVT cells, against 58,368 LVT and 5,048 SLVT at the old price of 0.04, for
+0.3% more area (run 33). The layout stages read all three flavours and their
+repairs may take any of them.
+
+The clock tree is built of LVT buffers. Against SLVT buffers the mean
+insertion at SS after global routing rose from 222 to 236 ps with the same
+skew (run 33), for a sixth of the tree's leakage; the 20 buffers that feed
+the SRAM clock pins stay SLVT, since the SRAM reads are the class nearest
+their floor.
+
+An RVT register's setup time and clock-to-output cost about 8 ps on the
+worst port and SRAM paths. Before the setup repairs of the clock tree,
+routing and timing ECO stages, every RVT register whose worst setup slack
+lies under 70 ps takes its LVT twin (``raise_rvt`` in ``flow/common.tcl``),
+and after the timing ECO's setup repair every RVT cell under 70 ps does, so
+that the RVT margin of 64 ps holds with 6 ps for the routing still to come.
+The detailed routing after that raise and the hold repair can still leave
+a few RVT cells under 64 ps, so the recovery's last round gives every RVT
+cell under the margin, moved or not, its LVT twin. The timing ECO keeps 15% of the slew limits in hand, since the open
+timer read scan-enable slews up to 10% above the router's on RVT buffers.
+The recovery then runs as above on the ECO's layout.
+
+The attempts of run 33, each from synthesis, at the timing ECO and after
+the recovery, leakage at SS in uW and setup at 950 MHz in ps:
+
+========================= ============ ============ ===================================
+Attempt                   ECO stage    Final        Outcome
+========================= ============ ============ ===================================
+Release 1.5's scripts     1,569.0      1,450.8      worst setup 28.2
+RVT in synthesis at the   922.7        878.2        ports 5.6, SRAM reads 45.7 under
+old price, LVT tree                                 the 80 ps floor, 28 scan-enable
+                                                    slew violations at SS
+and RVT registers raised  not measured not run      ports 7.0 at the ECO (router)
+leakage priced            755.3        728.2        setup 27.9, no SRAM read under
+                                                    its floor after the recovery
+and every RVT cell raised 756.0        728.8        six RVT cells under the 64 ps RVT
+                                                    margin (59.7 to 63.2 ps)
+and the recovery's RVT    756.0        728.9        the layout of release 1.6
+round
+========================= ============ ============ ===================================
 
 Hold-buffer budget
 ------------------

@@ -42,6 +42,7 @@ Run Commit  Stage reached  WNS       TNS   Hold      Overflow DRC Area   Cells  
 30  41fbe7d recovery tries +33.7 (o) 0     +11.1 (o)              10,013 79,716 ``30-correlated-recovery/``
 31  7a254f5 metal-only ECO +28.5 (o) 0     +11.1 (o) 0        0   10,013 79,716 ``31-eco-probes-rvt.rst``
 32  d8443b9 release        +28.2 (s) 0     +11.1 (s) 0        0   9,961  79,393 ``32-mended-rtl-release.rst``
+33  7479920 release        +27.9 (s) 0     +11.4 (s) 0        0   10,137 80,919 ``33-three-flavours/``
 === ======= ============== ========= ===== ========= ======== === ====== ====== ==========================
 
 Run 09 (``09-own-checks-failing.rst``) shows each of the project's own checks
@@ -63,9 +64,14 @@ it was not signed off.
 Run 32 lays out the RTL of d8443b9 anew and signs it off at both grades
 (release 1.5); its WNS is that of 950 MHz, and +90.2 ps at 850 MHz.
 
+Run 33 closes the same RTL in RVT, LVT and SLVT and signs it off at both
+grades (release 1.6); its WNS is that of 950 MHz, and +90.0 ps at 850 MHz.
+Its attempts A to R4 are in its record.
+
 ``signoff.csv`` holds the main figures of the last whole sign-off of each
 name, written with ``--record``: ``narthex_seq`` and ``narthex_seq_950`` by
-the record runs of run 32 on the main build, and the ECO rehearsal's
-variants ``narthex_seq-rehearsal`` and ``narthex_seq_950-rehearsal`` by run
-32 on the build of a fresh clone of 76a3b63, whose final DEF is the main
-build's. The sign-off command compares later runs with it.
+the record runs of run 33 on the build of a fresh clone of 7479920, and the
+ECO rehearsal's variants ``narthex_seq-rehearsal`` and
+``narthex_seq_950-rehearsal`` by run 32 on the build of a fresh clone of
+76a3b63 (release 1.5's layout), since the rehearsal was not replayed on
+release 1.6's. The sign-off command compares later runs with it.

@@ -13,7 +13,7 @@ grades from one layout: 850 MHz and 950 MHz.
 
 <img src="runs/layout.png" width="240" alt="Final layout of narthex_seq, cells coloured by unit, spare clusters outlined">
 
-The picture is the final layout of run 32 (release 1.5) with the routing left out, drawn by
+The picture is the final layout of run 33 (release 1.6) with the routing left out, drawn by
 `make picture`: ring memories in the north and south bands, the completion
 queue and successor lists west of the scoreboard (red) in the centre, the
 context memories in two columns by the east engine ports, the ready windows and
@@ -24,140 +24,127 @@ by layer.
 
 ## Status
 
-**Signed off, release 1.5, commit 76a3b63, at two speed grades; its leakage
-goal is missed and open.** One layout, closed at 950 MHz, is signed off twice
-from the same database: as `narthex_seq` at 850 MHz (1,176 ps) and as
-`narthex_seq_950` at 950 MHz (1,052 ps). The layout was built from synthesis
-by the scripts and settings in this repository (run 32).
+**Signed off, release 1.6, commit e252732, at two speed grades, with its leakage goal met; the release run of the 950 MHz grade is still to be run.**
+One layout, closed at 950 MHz, is signed off twice from the same database:
+as `narthex_seq` at 850 MHz (1,176 ps) and as `narthex_seq_950` at 950 MHz
+(1,052 ps). The layout was built from synthesis by the scripts and settings
+in this repository (run 33).
 
 ```
-signoff run signoff/narthex_seq_950.toml -D flow=build/flow --out build/signoff/narthex_seq_950 -j 8 --record
-SIGNOFF PASS narthex_seq_950: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-signoff run signoff/narthex_seq.toml -D flow=build/flow --out build/signoff/narthex_seq -j 8 --record
+signoff run signoff/narthex_seq.toml -D flow=build/flow --out build/signoff/narthex_seq -j 4 --record
 SIGNOFF PASS narthex_seq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+signoff run signoff/narthex_seq_950.toml -D flow=build/flow --out build/signoff/narthex_seq_950 -j 6 --record
+SIGNOFF PASS narthex_seq_950: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-The record runs wrote `runs/signoff.csv` (`--record`), and the release runs
-then passed on the same build:
+The record runs wrote `runs/signoff.csv` (`--record`), and the release run
+of `narthex_seq` then passed on the same build:
 
 ```
-signoff run signoff/narthex_seq_950.toml -D flow=build/flow --out build/signoff/narthex_seq_950.release -j 8 --release
-SIGNOFF PASS narthex_seq_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-signoff run signoff/narthex_seq.toml -D flow=build/flow --out build/signoff/narthex_seq.release -j 8 --release
+signoff run signoff/narthex_seq.toml -D flow=build/flow --out build/signoff/narthex_seq.release -j 6 --release
 SIGNOFF PASS narthex_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-The sign-offs ran on the main build. A fresh clone of the same scripts with
-an empty build folder rebuilt the same final DEF (sha256 `82d93df2...`, kept in
-`eco/release.sha256`). Every project script passed on the same build: the
-hand-off check's 15 sessions, the cell census, the GDS outline, the clock
-report, hold-buffer area, SLVT share, the flavour check, the leakage
-measurement (goal open, listed), the margin check (three SRAM floor misses
-open, listed), the four-state check and the scan shift. Continuous
-integration, which runs the flow through placement at the 950 MHz
-constraints and the early sign-off of both names, passed in a fresh clone of
-commit 76a3b63 with an empty `HOME`: `ci: 8 passed, 0 failed` in about 20
-minutes. Later commits change only documents and run records. The
-metal-only ECO rehearsal, replayed on the new layout, was signed off as a
-variant of each grade, `SIGNOFF PASS narthex_seq-rehearsal: 28 passed` and
-`SIGNOFF PASS narthex_seq_950-rehearsal: 28 passed`, with nothing frozen
-changed; its costliest tap took 40.8 ps on an LVT driver (run 32).
+The release run of `narthex_seq_950` (`--release`) was not run on this
+layout: it could not end within the session after the record run, which had
+to be run a second time (run 33), so the release bar of the 950 MHz grade
+stays open until it is run.
 
-`signoff/pending` lists three rows of the project's own, which no sign-off
-check reads: `leakage_goal`, `sram_floor` and `tap_cost`. The standard cells
-leak 1,450.8 uW at SS, 100 C, 92.8% of release 1.3's 1,563.5 uW and more than
-release 1.4's 1,189.7 uW, against the goal of half of 1.3's. The recovery
-after the timing ECO reads every rule in one-corner sessions of the open
-timer, which read endpoints as sign-off does (run 30), and keeps 61,103 cells
-around the endpoints and SRAM reads that are held to their own slack. It moved
-14,674 cells and left 14,497 in RVT, against 30,972 RVT cells in release
-1.4, whose recovery was timed in the router's session. Three SRAM
-reads of the successor lists stay under the 80 ps SRAM floor (74.3 to 75.2 ps),
-and the tap costs measured at RVT drive are not yet in the margins
-(`tap_cost`, run 31).
+The build was made in a fresh clone of commit 7479920 with an empty build
+folder, beside the project's locked copy. The layout up to the timing ECO
+was built by `make signoff SIGNOFF_FLAGS=--record` at commit abe6758, whose
+margin check found six RVT cells under the RVT margin; commit 7479920 adds
+the recovery's last round, and `make final handoff` built the layout again
+from the recovery on. The two record runs and the project scripts then ran
+side by side on that build, not as the one command `make signoff` (run 33).
 
-The outline, pins, pin order, floorplan, macro placement, power grid, clock
-tree settings and spare cells are those of release 1.4, and `make handoff-check`
-compares the abstract and pin files with release 1.1's (`handoff/release_1.1`).
-The netlist, placement and routing are new.
+The standard cells leak 728.9 uW at SS, 100 C, 46.6% of release 1.3's
+1,563.5 uW, against the goal of half of it. The layout is closed in three
+flavours: synthesis maps to RVT, LVT and SLVT with leakage priced, so that
+an SLVT twin counts as twice its area, the repairs may take any flavour,
+RVT registers and cells short of slack take their LVT twin before and after
+the repairs, and the clock tree is built of LVT buffers (*Narthex-SEQ design
+plan*, Closure in three flavours). The cells are 76.6% RVT, 15.5% LVT and
+7.9% SLVT. The recovery after the timing ECO then works as in release 1.5.
 
-What release 1.5 does:
+Every project script passed on that build: the hand-off check's 15
+sessions, the cell census, the GDS outline, the clock report, hold-buffer
+area, SLVT share, the flavour check, the leakage measurement (goal met), the
+margin check (every rule holds, no SRAM pin under its floor), the
+four-state check and the scan shift. Continuous integration ran in a fresh
+clone of commit 7479920 with an empty `HOME`: `ci: 7 passed, 1 failed`, the
+synthesis step's timing report lacking the RVT cells' LEF. Commit 05ad890
+mends that script, and `make synth` then passed in that clone; CI was not
+run again in full. The metal-only ECO rehearsal was not replayed on this
+layout: `eco/release.sha256` names its final DEF, so `make metal-eco` runs
+on it, but no variant of release 1.6 is signed off, and the rehearsal rows
+of `runs/signoff.csv` are those of release 1.5 (run 32).
 
-- The input buffer writes its younger entry first when the older one's ring
-  is full and the younger one's ring has room, keeping the order within each
-  ring. When only one lane of the completion queue fits, the lanes take turns,
-  the lane that lost the last turn first. The ring node samples the core's
-  response status once, keeps the response data in a register of its own,
-  and chooses between them by the captured status when the answer is sent.
-  The directed cases `blocked_ring` and `margin_lanes`
-  (`tests/cases/narthex_order_cases_tb.sv`) test the first two, and the
-  crossing entries of the response status and data name the one register
-  that samples each.
-- The margin check, the hold-area check and the SLVT check hold the final
-  layout to the timing ECO's layout of the same build (`make
-  margin-reference`). The SRAM path table runs in slices side by side
-  (`SRAM_SLICES`): six slices of one thread took 22 minutes on the timing
-  ECO's layout, one session of six threads 58.
-- The recovery reads its rules in the open timer and keeps the cells around
-  held paths, as described above (run 30), and holds the SLVT share to the
-  one it starts from.
+`signoff/pending` lists one row of the project's own, which no sign-off
+check reads: `tap_cost`, the tap costs measured at RVT drive that are not
+yet in the margins (run 31); three quarters of the cells are now RVT.
 
-Leakage and power against releases 1.3 and 1.4 (the cells by `make leakage`,
+The outline, pins, pin order, floorplan, macro placement, power grid and
+spare cells are those of release 1.5, and `make handoff-check` compares the
+abstract and pin files with release 1.1's (`handoff/release_1.1`). The
+netlist, placement, routing and clock tree are new; the RTL is release
+1.5's.
+
+Leakage and power against releases 1.3 to 1.5 (the cells by `make leakage`,
 the typical figures by sign-off's power check at each grade):
 
-| Figure | 1.3 | 1.4 | 1.5 | Runs |
-|---|---|---|---|---|
-| Standard cells at SS, 100 C | 1,563.5 uW | 1,189.7 uW (76.1% of 1.3) | 1,450.8 uW (92.8% of 1.3) | 26, 28, 32 |
-| Standard cells at TT | 211.4 uW | 160.4 uW | 200.3 uW | 26, 28, 32 |
-| Standard cells at FF | 128.2 uW | 97.9 uW | 122.7 uW | 26, 28, 32 |
-| SRAMs (typical model, every corner) | 2,578 uW | 2,578 uW | 2,578 uW (estimate) | 26, 28, 32 |
-| RVT / LVT / SLVT cells | 0 / 86.98 / 13.02% | 38.85 / 51.97 / 9.18% | 18.26 / 68.80 / 12.94% | 26, 28, 32 |
-| Leakage, sign-off power (typical) | 2.76 mW | 2.71 mW | 2.75 mW | 24, 28, 32 |
-| Power at 850 MHz (typical, workload) | 113.79 mW | 113.57 mW | 114.08 mW | 24, 28, 32 |
-| Power at 950 MHz | 126.94 mW | 126.71 mW | 127.27 mW | 24, 28, 32 |
+| Figure | 1.3 | 1.4 | 1.5 | 1.6 | Runs |
+|---|---|---|---|---|---|
+| Standard cells at SS, 100 C | 1,563.5 uW | 1,189.7 uW (76.1% of 1.3) | 1,450.8 uW (92.8% of 1.3) | 728.9 uW (46.6% of 1.3) | 26, 28, 32, 33 |
+| Standard cells at TT | 211.4 uW | 160.4 uW | 200.3 uW | 101.6 uW | 26, 28, 32, 33 |
+| Standard cells at FF | 128.2 uW | 97.9 uW | 122.7 uW | 63.9 uW | 26, 28, 32, 33 |
+| SRAMs (typical model, every corner) | 2,578 uW | 2,578 uW | 2,578 uW | 2,578 uW (estimate) | 26, 28, 32, 33 |
+| RVT / LVT / SLVT cells | 0 / 86.98 / 13.02% | 38.85 / 51.97 / 9.18% | 18.26 / 68.80 / 12.94% | 76.59 / 15.48 / 7.93% | 26, 28, 32, 33 |
+| Leakage, sign-off power (typical) | 2.76 mW | 2.71 mW | 2.75 mW | 2.66 mW | 24, 28, 32, 33 |
+| Power at 850 MHz (typical, workload) | 113.79 mW | 113.57 mW | 114.08 mW | 114.17 mW | 24, 28, 32, 33 |
+| Power at 950 MHz | 126.94 mW | 126.71 mW | 127.27 mW | 127.38 mW | 24, 28, 32, 33 |
 
-Targets against the measured figures of run 32, at both grades where the
-grade matters. The figures of release 1.4 (run 28) stand after the semicolon.
+Targets against the measured figures of run 33, at both grades where the
+grade matters. The figures of release 1.5 (run 32) stand after the semicolon.
 
 | Target | Limit | 850 MHz (`narthex_seq`) | 950 MHz (`narthex_seq_950`) | Source | State |
 |---|---|---|---|---|---|
-| Setup, `func` and `shift`, SS to FF, 5% OCV | 0 ps or more | +90.2 ps (SS, `func`); 1.4: +90.8 | +28.2 ps (SS, `func`, `cpl_mimo_data[13]` to `u_release.pending[10]`); 1.4: +28.8 | sign-off slack, run 32 | met |
-| Hold, both modes, every corner | 0 ps or more | +11.1 ps (FF); 1.4: +11.1 | +11.1 ps (FF); 1.4: +11.1 | sign-off slack, run 32 | met |
-| Timing ECO margins, against the timing ECO's layout | 53 ps (LVT, SLVT drivers), 64 ps through RVT cells, the endpoints under 53 ps and every SRAM path through each cell no worse, hold 11 ps, SRAM floors 80 ps (reads) and 26 ps (inputs) | 72 under 53 ps (72 after the timing ECO), all port paths, worst +28.2 ps; SRAM pins no worse at SS and FF; hold +11.06 ps; three reads under the 80 ps floor (74.3 to 75.2 ps); 1.4: 54 under 53 ps | the same layout | `make margin-check` (950 MHz, hand-off parasitics), run 32 | met but the listed SRAM floor |
-| Standard-cell leakage at SS, 100 C | half of 1.3's, 781.8 uW | 1,450.8 uW, 92.8% of 1.3's 1,563.5 uW; 1.4: 1,189.7 | the same | `make leakage`, run 32 | missed, pending |
-| Core skew, SRAM clock pins counted | 80 ps | 28.3 ps (SS), 22.4 ps (FF); 1.4: 33.1, 22.9 | the same tree | `make clock-report`, run 32 | met |
-| Core insertion at every sink | 350 ps | 196.1 to 255.5 ps (SS, late derate); 1.4: 177.6 to 241.5 | the same tree | `make clock-report`, run 32 | met |
-| Port registers' arrival | within 30 ps of the mean | 13.2 ps at worst (SS), none of 2,535 port registers over; 1.4: 13.3 | the same tree | sign-off clocks (port skew), run 32 | met |
-| Hold buffers | 10% of cell area, and the timing ECO's area | 3.77% (375.974 um2, 5,206 buffers), equal to the timing ECO's; 1.4: 3.83%, 383.439 um2 | the same layout | `make hold-area`, run 32 | met |
-| SLVT share | 25% of cells, and the timing ECO's share | 12.94% (10,270 of 79,393 cells), against 13.27% after the timing ECO; RVT 18.26%, LVT 68.80%; 1.4: 9.18% | the same layout | `make vt-share`, run 32 | met |
-| Static IR drop per rail | 3% | 0.55% (VSS, 3.87 mV, estimate); 1.4: 0.52% | 0.62% (VSS, 4.33 mV); 1.4: 0.58% | sign-off ir, run 32 | met |
-| LLR feedthrough | exactly 3 cycles | 3 | 3 | bench `llr`, run 32 | met |
-| Completion to issue of a freed successor | 10 cycles | 10 | 10 | bench `latency`, run 32 | met, no margin |
-| Sustained dispatch | 1,000 jobs per kcycle | 1,000, least of six windows (five seeds and the heaviest mix), rounded down | 1,000 | bench `workload`, run 32 | met |
-| Outline | 156.546 x 313.2 um, 49,030 um2 | 49,030.2 um2, core 48,861.1 um2 | the same | sign-off goals, run 32 | met |
-| GDS inside the outline | no shape outside the die | none (41 layers) | the same | `make gds-outline-check`, run 32 | met |
-| Spare cells | about 1% of logic cells, a cluster within 27 um of every logic cell | 800 (1.0%) and 80 ties, 110.2 um2; farthest logic cell 24.9 um | the same | `make cell-census`, run 32 | met |
-| DRC, LVS, routing | no marker | 0 | 0 | sign-off, run 32 | met |
-| Coverage | 90% of lines and branches | 99.74% and 99.75% | the same | sign-off coverage, run 32 | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off mutants, run 32 | met |
-| Cells | about 48,000 (estimate), 96,000 placed ceiling | 63,416 synthesized; 78,241 logic cells, 880 spare cells and 272 ties placed (79,393 as sign-off counts them), besides 7,046 taps and end caps and the fill | the same | sign-off size and placement, `make cell-census`, run 32 | over the estimate, under the ceiling |
-| Scan | 16 chains, every chain shifts | 15 x 759 or 760 core, 111 ring | the same | `make scan-shift`, run 32 | met |
-| Four-state reset | no unknown control output | none in 628 cycles | the same | `make xcheck`, run 32 | met |
-| Power (typical, workload) | none | 114.08 mW (estimate); 1.4: 113.57 | 127.27 mW (estimate); 1.4: 126.71 | sign-off power, run 32 | |
-| Leakage (typical, sign-off) | none | 2.75 mW; 1.4: 2.71 | the same | sign-off power, run 32 | |
+| Setup, `func` and `shift`, SS to FF, 5% OCV | 0 ps or more | +90.0 ps (SS, `func`); 1.5: +90.2 | +27.9 ps (SS, `func`, `cpl_mimo_data[13]` to `u_monitors.aborted[4]`); 1.5: +28.2 | sign-off slack, run 33 | met |
+| Hold, both modes, every corner | 0 ps or more | +11.4 ps (FF); 1.5: +11.1 | +11.4 ps (FF); 1.5: +11.1 | sign-off slack, run 33 | met |
+| Timing ECO margins, against the timing ECO's layout | 53 ps (LVT, SLVT drivers), 64 ps through RVT cells, the endpoints under 53 ps and every SRAM path through each cell no worse, hold 11 ps, SRAM floors 80 ps (reads) and 26 ps (inputs) | 98 under 53 ps (98 after the timing ECO): 81 ports, worst +27.9 ps, and 17 of the release arbitration, worst +42.4 ps; every RVT cell at 64 ps or more; SRAM pins no worse at SS and FF; hold +11.40 ps; SRAM reads at 87.5 ps and inputs at 67.9 ps at worst; 1.5: 72 under 53 ps, three reads under the floor | the same layout | `make margin-check` (950 MHz, hand-off parasitics), run 33 | met |
+| Standard-cell leakage at SS, 100 C | half of 1.3's, 781.8 uW | 728.9 uW, 46.6% of 1.3's 1,563.5 uW; 1.5: 1,450.8 | the same | `make leakage`, run 33 | met |
+| Core skew, SRAM clock pins counted | 80 ps | 38.5 ps (SS), 26.6 ps (FF); 1.5: 28.3, 22.4 | the same tree | `make clock-report`, run 33 | met |
+| Core insertion at every sink | 350 ps | 196.7 to 270.5 ps (SS, late derate); 1.5: 196.1 to 255.5 | the same tree | `make clock-report`, run 33 | met |
+| Port registers' arrival | within 30 ps of the mean | 23.1 ps at worst (SS), none of 2,527 port registers over; 1.5: 13.2 | the same tree | sign-off clocks (port skew), run 33 | met |
+| Hold buffers | 10% of cell area, and the timing ECO's area | 5.07% (513.522 um2, 5,755 buffers), equal to the timing ECO's; 1.5: 3.77%, 375.974 um2 | the same layout | `make hold-area`, run 33 | met |
+| SLVT share | 25% of cells, and the timing ECO's share | 7.93% (6,414 of 80,919 cells), against 8.34% after the timing ECO; RVT 76.59%, LVT 15.48%; 1.5: 12.94% | the same layout | `make vt-share`, run 33 | met |
+| Static IR drop per rail | 3% | 0.49% (VDD, 3.44 mV, estimate); 1.5: 0.55% | 0.55% (VDD, 3.84 mV); 1.5: 0.62% | sign-off ir, run 33 | met |
+| LLR feedthrough | exactly 3 cycles | 3 | 3 | bench `llr`, run 33 | met |
+| Completion to issue of a freed successor | 10 cycles | 10 | 10 | bench `latency`, run 33 | met, no margin |
+| Sustained dispatch | 1,000 jobs per kcycle | 1,000, least of six windows (five seeds and the heaviest mix), rounded down | 1,000 | bench `workload`, run 33 | met |
+| Outline | 156.546 x 313.2 um, 49,030 um2 | 49,030.2 um2, core 48,861.1 um2 | the same | sign-off goals, run 33 | met |
+| GDS inside the outline | no shape outside the die | none (41 layers) | the same | `make gds-outline-check`, run 33 | met |
+| Spare cells | about 1% of logic cells, a cluster within 27 um of every logic cell | 800 (1.0%) and 80 ties, 110.2 um2; farthest logic cell 24.9 um | the same | `make cell-census`, run 33 | met |
+| DRC, LVS, routing | no marker | 0 | 0 | sign-off, run 33 | met |
+| Coverage | 90% of lines and branches | 99.74% and 99.75% | the same | sign-off coverage, run 33 | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off mutants, run 33 | met |
+| Cells | about 48,000 (estimate), 96,000 placed ceiling | 63,930 synthesized; 79,766 logic cells, 880 spare cells and 273 ties placed (80,919 as sign-off counts them), besides 7,046 taps and end caps and the fill | the same | sign-off size and placement, `make cell-census`, run 33 | over the estimate, under the ceiling |
+| Scan | 16 chains, every chain shifts | 15 x 759 or 760 core, 111 ring | the same | `make scan-shift`, run 33 | met |
+| Four-state reset | no unknown control output | none in 628 cycles | the same | `make xcheck`, run 33 | met |
+| Power (typical, workload) | none | 114.17 mW (estimate); 1.5: 114.08 | 127.38 mW (estimate); 1.5: 127.27 | sign-off power, run 33 | |
+| Leakage (typical, sign-off) | none | 2.66 mW; 1.5: 2.75 | the same | sign-off power, run 33 | |
 
 The two grades share one layout, so the figures of the layout (tree, cells,
 area, flavours, spares, scan) are the same for both. Leakage does not change
 with the clock.
 
 The requirements estimate about 48,000 cells as placed. The synthesized count
-is a third over that and the placed count 63% over, even at the smallest
+is a third over that and the placed count 69% over, even at the smallest
 ready-window depth (8). The scoreboard's four forwarding
 lookups, the list and record queues and the 128-bit context registers are
 larger than estimated (*Narthex-SEQ design plan*, Units), and the layout adds
-about 16,000 repair, hold, port and clock buffers. The locked ceiling of
+about 17,000 repair, hold, port and clock buffers. The locked ceiling of
 96,000 placed cells is met.
 
 ## Releases
@@ -167,7 +154,8 @@ Each release is named by the commit that its sign-off built. Tags (`v1.0`,
 
 | Release | Commit | Grades | Signed off by | Final DEF sha256 |
 |---|---|---|---|---|
-| 1.5 | 76a3b63 (`76a3b63fa5ac1b0c0fa524267844bfd0d8e32ba2`), layout of d8443b9 | 850 and 950 MHz | run 32 | `82d93df2...` (`eco/release.sha256`) |
+| 1.6 | e252732 (`e25273279daed854ce72599cdf2da1fd4a06a02f`), layout of 7479920 | 850 and 950 MHz | run 33 | `2ffb6f7b...` (`eco/release.sha256`) |
+| 1.5 | 76a3b63 (`76a3b63fa5ac1b0c0fa524267844bfd0d8e32ba2`), layout of d8443b9 | 850 and 950 MHz | run 32 | `82d93df2...` |
 | 1.4 | 7821878 (`7821878e24f01bb6dd22e25306f433646c636771`), layout of 0542cff | 850 and 950 MHz | runs 28 and 29 | `2270090a...` |
 | 1.3 | f2caef4 (`f2caef4a6989f4e4d3d1c232c9fce6e6fdc22fc4`) | 850 and 950 MHz | runs 24 and 25 | `ff6f30d5...` |
 | 1.2 | d11f0ef (`d11f0efcb5b3b5c2a836d6821536e31f5adc0f26`) | 850 MHz | runs 19 and 20 | `aeed84c8...` |
@@ -176,8 +164,10 @@ Each release is named by the commit that its sign-off built. Tags (`v1.0`,
 
 A release is rebuilt from its commit in a clone of its own, with an empty
 build folder, by `make signoff SIGNOFF_FLAGS=--record` and the two release
-runs, as below for 1.3. Release 1.5, the current one, builds from its commit
-the final DEF whose sha256 `eco/release.sha256` holds. Release 1.4 is built
+runs, as below for 1.3. Release 1.6, the current one, builds from its commit
+the final DEF whose sha256 `eco/release.sha256` holds. Release 1.5 is built
+from commit `76a3b63fa5ac1b0c0fa524267844bfd0d8e32ba2`, and its final DEF
+has the sha256 `82d93df2...` of its own `eco/release.sha256`. Release 1.4 is built
 from commit `7821878e24f01bb6dd22e25306f433646c636771`, and its final DEF
 has the sha256 `2270090a...` of its own `eco/release.sha256`. The probes of
 the metal-only stage's tap cost (`eco/probe_rvt_short`,
@@ -203,7 +193,7 @@ out `d11f0efcb5b3b5c2a836d6821536e31f5adc0f26`,
 `narthex_seq` alone, at 850 MHz. Each commit carries its own sign-off
 configuration and `runs/signoff.csv`, so its sign-off compares that commit's
 committed limits and record, not those of a later release. The limits file of
-`narthex_seq` is the same in all five. The shift-mode stand-alone constraints
+`narthex_seq` is the same in every release. The shift-mode stand-alone constraints
 of 1.0 read up to 245 ps more slack than sign-off at 11 ports and its GDS
 reaches 33 nm past the outline, so its hand-off views are replaced by those of
 1.1 and later. A 1.2 part is not a 950 MHz part.
@@ -237,7 +227,9 @@ reaches 33 nm past the outline, so its hand-off views are replaced by those of
   sinks of the core tree (251.4 ps at SS), since their clock pins lie 70 to
   100 um from any leaf buffer; feeding them from a net one level up made the
   skew worse (run 17). In 1.3 and 1.4 they reach 232.6 ps, and in 1.5 a
-  ring memory is again the latest sink (`g_ring[1]`, 255.5 ps).
+  ring memory is again the latest sink (`g_ring[1]`, 255.5 ps). In 1.6,
+  with the tree in LVT, the latest sink is a register of engine port 3
+  (270.5 ps) and the core skew 38.5 ps at SS, against 28.3 ps in 1.5.
 - Even on sign-off's parasitics and Liberty, with one corner loaded, about 80
   hold ends (mostly ring inputs) read up to 7.65 ps harsher in the router than
   at sign-off. The cause is not found; the router is the harsher side.
@@ -262,25 +254,26 @@ reaches 33 nm past the outline, so its hand-off views are replaced by those of
   on a combinational loop-back (`eco/timing_stop`), not on a tap's cost alone;
   the costliest tap measured took 75.5 ps of a net's setup slack (on 1.2 at
   850 MHz), and 40.8 ps on 1.3 at 950 MHz (run 25).
-- At 950 MHz, 72 endpoints end under the timing ECO's 53 ps setup margin at
-  sign-off (run 32), all of them port paths, down to +28.2 ps
-  (`cpl_mimo_data[13]` to `u_release.pending[10]`), which the repair did not
-  bring up to the margin. A metal-only change whose only tap lies on one of
+- At 950 MHz, 98 endpoints end under the timing ECO's 53 ps setup margin
+  (run 33): 81 port paths, down to +27.9 ps (`cpl_mimo_data[13]` to
+  `u_monitors.aborted[4]`), and 17 of the release arbitration, down to
+  +42.4 ps, which the repair did not bring up to the margin (release 1.5:
+  72, all ports). A metal-only change whose only tap lies on one of
   those nets, below 100 ps, stops at the stage's floor and needs a layout
   run.
-- The leakage goal, half of release 1.3's standard-cell leakage at SS
-  (781.8 uW), is missed: release 1.5 leaks 1,450.8 uW, 92.8%, more than
-  release 1.4's 1,189.7 uW (runs 28 and 32, `signoff/pending`). The
-  registers (304 uW) and the clock tree (161 uW) keep their cells: every
-  round that moved registers broke about 618 held endpoints, 40 of them with
-  no moved cell in their cones (run 32), and each level of the clock tree
-  broke over a thousand (run 30). 827 uW stays in SLVT. Recoveries that
-  moved registers and clock buffers, or repaired in LVT before SLVT, reached
-  865.5 and 837.3 uW on another closure of the layout and broke the margins
-  (run 27).
-- The recovery holds 100 endpoints and 4,017 SRAM read pins and cell
+- The leakage goal is met by the closure, not by the recovery: on the
+  timing ECO's layout the cells already leak 756.0 uW, and the recovery takes
+  them to 728.9 uW. It costs hold buffers (513.5 um2 against 376.0 um2 in
+  release 1.5, mostly on the LLR inputs), clock skew (38.5 against 28.3 ps
+  at SS) and port-register spread (23.1 against 13.2 ps at SS, limit
+  30 ps), all within their limits (run 33).
+- The 58 synchronizer flops of the clock crossings and resets are 57 RVT and
+  one SLVT, where release 1.5 had them in LVT. An RVT flop resolves a
+  metastable state more slowly; no MTBF figure has been computed for either
+  release, and no setting keeps the synchronizers in a faster flavour.
+- The recovery holds 127 endpoints and 5,315 SRAM read pins and cell
   outputs to their slack after the timing ECO, to 0.001 ps, and keeps the
-  flavour of the 61,103 cells around them, since a move there can change
+  flavour of the 61,366 cells around them, since a move there can change
   them through slew and load alone. The SRAM pins' figures rest on the
   typical-only SRAM model and are estimates; the rule keeps the slack that
   covers a slower SRAM, it does not measure one.
@@ -290,7 +283,8 @@ reaches 33 nm past the outline, so its hand-off views are replaced by those of
   kit's load slopes. Probes on release 1.4 measured a long tap at RVT drive
   at 124.5 ps (108.0 ps at LVT drive), above what the tap thresholds and
   SRAM keeps of `flow/margins.tcl` assume; the corrected values are not yet
-  applied (run 31, `tap_cost` in `signoff/pending`).
+  applied (run 31, `tap_cost` in `signoff/pending`). Since release 1.6
+  three quarters of the cells, and so most tap drivers, are RVT.
 - The boundary check against release 1.1 notes, and does not fail, the two
   obstructions on the RVT implant layers that the abstract gains over the
   whole outline; before release 1.4 it failed any added obstruction. The
