@@ -116,7 +116,7 @@ Sign-off, record runs (``runs/signoff.csv``), then the release runs:
    SIGNOFF PASS narthex_seq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The release run of ``narthex_seq_950`` was not run: after its record run had
-to run a second time, it could not end within the session.
+to run a second time, it was left out of this run.
 
 The first run of ``narthex_seq_950``, beside the 850 MHz run and the margin
 check's eight SRAM slices, was killed by the kernel for want of memory after

@@ -47,8 +47,8 @@ SIGNOFF PASS narthex_seq: 29 passed; not applicable: frozen, antenna, rebuilt, l
 ```
 
 The release run of `narthex_seq_950` (`--release`) was not run on this
-layout: it could not end within the session after the record run, which had
-to be run a second time (run 33), so the release bar of the 950 MHz grade
+layout: after the record run, which had to be run a second time, it was
+left out of run 33, so the release bar of the 950 MHz grade
 stays open until it is run.
 
 The build was made in a fresh clone of commit 7479920 with an empty build
