@@ -174,8 +174,8 @@ Not done in this run
 - Continuous integration ran on commit 7479920 in a fresh clone with an
   empty ``HOME``: ``ci: 7 passed, 1 failed``. The synthesis step's timing
   report (``scripts/synth_timing.tcl``) read no RVT LEF and stopped at
-  ORD-2013. Commit 05ad890 adds it, and ``make synth`` then passed in that
-  clone; the whole of CI was not run again.
+  ORD-2013. Commit 05ad890 adds it, and CI then passed in a fresh clone of
+  commit ebb9ebb with an empty ``HOME`` (``ci: 8 passed, 0 failed``).
 - The metal-only rehearsal was not replayed on release 1.6's layout, and
   no variant of it is signed off; the tap costs at RVT drive of run 31 are
   still not in the margins, while 76.6% of the cells are now RVT.

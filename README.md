@@ -75,8 +75,8 @@ margin check (every rule holds, no SRAM pin under its floor), the
 four-state check and the scan shift. Continuous integration ran in a fresh
 clone of commit 7479920 with an empty `HOME`: `ci: 7 passed, 1 failed`, the
 synthesis step's timing report lacking the RVT cells' LEF. Commit 05ad890
-mends that script, and `make synth` then passed in that clone; CI was not
-run again in full. The metal-only ECO rehearsal was not replayed on this
+mends that script, and CI then passed in a fresh clone of commit ebb9ebb
+with an empty `HOME`: `ci: 8 passed, 0 failed`. The metal-only ECO rehearsal was not replayed on this
 layout: `eco/release.sha256` names its final DEF, so `make metal-eco` runs
 on it, but no variant of release 1.6 is signed off, and the rehearsal rows
 of `runs/signoff.csv` are those of release 1.5 (run 32).
